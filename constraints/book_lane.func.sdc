@@ -1,0 +1,93 @@
+# ============================================================================
+# book_lane.func.sdc
+# Book lane constraints, functional mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+create_clock -name clk -period 1024 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold   8 [get_clocks clk]
+
+# The flow sets clock_tree_built to 1 and reads this file again after the
+# tree is built, so that the port budgets below count from the mean arrival.
+if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+}
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The book macros have a typical view only, so they are derated by 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Scan shift is off in functional operation, so scan_en is held low.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Port electrical
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# ----------------------------------------------------------------------------
+# Lane requests from the forward crossbar
+# ----------------------------------------------------------------------------
+
+# The forward register sits at the DR side of the spine band, up to 250 um
+# of band away, and the lane only needs port to input register.
+set request_inputs  [get_ports {req*_valid req*_data[*]}]
+set request_credits [get_ports {req*_credit}]
+set_input_delay  {*}$outside -max 600 $request_inputs
+set_input_delay  {*}$outside -min   0 $request_inputs
+
+# Credit flop to the top's credit register at the lane's port, half each.
+set_output_delay {*}$outside -max 512 $request_credits
+set_output_delay {*}$outside -min   0 $request_credits
+
+# ----------------------------------------------------------------------------
+# Lane results to the return crossbar
+# ----------------------------------------------------------------------------
+
+# The grant loop runs from the head register through the central arbiter
+# and back to the head register in one cycle. The lane keeps 450 ps of it:
+# 180 ps from the head register to its port, and 270 ps from the grant port
+# through the pop to the next head. The top keeps 574 ps.
+set result_outputs [get_ports {rsp*_valid rsp*_data[*]}]
+set grant_inputs   [get_ports {rsp*_grant}]
+set_output_delay {*}$outside -max 844 $result_outputs
+set_output_delay {*}$outside -min   0 $result_outputs
+set_input_delay  {*}$outside -max 754 $grant_inputs
+set_input_delay  {*}$outside -min   0 $grant_inputs
+
+# ----------------------------------------------------------------------------
+# Reset and scan ports
+# ----------------------------------------------------------------------------
+
+# Reset register in the top to rst_n_q, half each.
+set_input_delay  {*}$outside -max 512 [get_ports rst_n]
+set_input_delay  {*}$outside -min   0 [get_ports rst_n]
+
+set scan_inputs  [get_ports {scan_en scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay  {*}$outside -max 512 $scan_inputs
+set_input_delay  {*}$outside -min   0 $scan_inputs
+set_output_delay {*}$outside -max 512 $scan_outputs
+set_output_delay {*}$outside -min   0 $scan_outputs

@@ -1,0 +1,117 @@
+# ============================================================================
+# dispatch_reorder.func.sdc
+# Dispatch and reorder constraints, functional mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+create_clock -name clk -period 1024 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold   8 [get_clocks clk]
+
+# The flow sets clock_tree_built to 1 and reads this file again after the
+# tree is built, so that the port budgets below count from the mean arrival.
+if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+}
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The directory and reorder macros have a typical view only, so they are
+# derated by 10%.
+set typical_only [get_lib_cells {*/fakeram7_256x32 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $typical_only
+set_timing_derate -late  1.10 -cell_delay $typical_only
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Scan shift is off in functional operation, so scan_en is held low.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Port electrical
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# ----------------------------------------------------------------------------
+# Decoder streams
+# ----------------------------------------------------------------------------
+
+# These ports are wired straight to the chip's decoder ports, so they carry
+# the chip's budgets.
+set decoder_inputs  [get_ports {dec*_valid dec*_event[*]}]
+set decoder_credits [get_ports {dec*_credit}]
+set_input_delay  {*}$outside -max 665 $decoder_inputs
+set_input_delay  {*}$outside -min   0 $decoder_inputs
+set_output_delay {*}$outside -max 665 $decoder_credits
+set_output_delay {*}$outside -min   0 $decoder_credits
+
+# ----------------------------------------------------------------------------
+# Retire streams
+# ----------------------------------------------------------------------------
+
+# Wired straight to the chip's retire ports, with the chip's budgets.
+set retire_outputs [get_ports {ret*_valid ret*_record[*]}]
+set retire_credits [get_ports {ret*_credit}]
+set_output_delay {*}$outside -max 460 $retire_outputs
+set_output_delay {*}$outside -min   0 $retire_outputs
+set_input_delay  {*}$outside -max 410 $retire_credits
+set_input_delay  {*}$outside -min   0 $retire_credits
+
+# ----------------------------------------------------------------------------
+# Forward requests and lane credits
+# ----------------------------------------------------------------------------
+
+# Launch register to the top's forward register just across the west
+# channel, half each.
+set forward_outputs [get_ports {fwd*_valid fwd*_target[*] fwd*_req[*]}]
+set_output_delay {*}$outside -max 512 $forward_outputs
+set_output_delay {*}$outside -min   0 $forward_outputs
+
+# The top's credit register sits at its lane's port, up to 340 um of spine
+# away, so the top keeps 600 ps and the counter update gets the rest.
+set credit_inputs [get_ports {fwd*_credit[*]}]
+set_input_delay  {*}$outside -max 600 $credit_inputs
+set_input_delay  {*}$outside -min   0 $credit_inputs
+
+# ----------------------------------------------------------------------------
+# Returned results
+# ----------------------------------------------------------------------------
+
+# The top's return register is 90 to 170 um from the spine pins, but inside
+# the DR the result runs about 150 um more to the reorder macros at the
+# south end and meets their derated setup, so the DR keeps 624 ps.
+set return_inputs [get_ports {rtn*_valid rtn*_result[*]}]
+set_input_delay  {*}$outside -max 400 $return_inputs
+set_input_delay  {*}$outside -min   0 $return_inputs
+
+# ----------------------------------------------------------------------------
+# Reset and scan ports
+# ----------------------------------------------------------------------------
+
+# Reset register in the top to rst_n_q, half each.
+set_input_delay  {*}$outside -max 512 [get_ports rst_n]
+set_input_delay  {*}$outside -min   0 [get_ports rst_n]
+
+set scan_inputs  [get_ports {scan_en scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay  {*}$outside -max 512 $scan_inputs
+set_input_delay  {*}$outside -min   0 $scan_inputs
+set_output_delay {*}$outside -max 512 $scan_outputs
+set_output_delay {*}$outside -min   0 $scan_outputs
