@@ -9,6 +9,9 @@ set stages   [lindex $argv 2]
 set run_dir  [lindex $argv 3]
 set libs     [lrange $argv 4 end]
 set tools_dir [file dirname [info script]]
+if {$argc < 5} {
+    error "usage: eqcheck_job.tcl LEVEL NETLIST STAGES RUN_DIR LIBERTY..."
+}
 
 # ----------------------------------------------------------------------------
 # Netlist without scan outputs
