@@ -1,0 +1,59 @@
+# ============================================================================
+# config.mk
+# Book lane settings for the layout flow
+# ============================================================================
+
+LEDGER_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME = book_lane
+export PLATFORM    = asap7
+
+# ----------------------------------------------------------------------------
+# Netlist and constraints
+# ----------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES = $(LEDGER_ROOT)/build/book_lane/synth/book_lane.v
+export SDC_FILE            = $(LEDGER_ROOT)/constraints/book_lane.func.sdc
+export ASAP7_USE_VT        = LVT RVT SLVT
+export CORNER              = WC
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export DIE_AREA            = 0 0 160 180
+export CORE_AREA           = 1.08 1.08 158.92 178.92
+export POST_FLOORPLAN_TCL  = $(LEDGER_ROOT)/flow/common/floorplan.tcl
+export IO_CONSTRAINTS      = $(LEDGER_ROOT)/flow/common/pin_placement.tcl
+export MACRO_PLACEMENT_TCL = $(LEDGER_ROOT)/flow/common/macro_placement.tcl
+export MACRO_PLACE_HALO    = 1.0 1.0
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+export TAPCELL_TCL         = $(LEDGER_ROOT)/flow/common/tapcell.tcl
+export PDN_TCL             = $(LEDGER_ROOT)/flow/common/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export IO_PLACER_H            = M4
+export IO_PLACER_V            = M5
+export PLACE_PINS_ARGS        = -min_distance 2 -min_distance_in_tracks
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6

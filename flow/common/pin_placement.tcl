@@ -1,0 +1,174 @@
+# ============================================================================
+# pin_placement.tcl
+# Port placement by level, facing each neighbour
+# ============================================================================
+
+set block  [ord::get_db_block]
+set die    [$block getDieArea]
+set width  [ord::dbu_to_microns [$die xMax]]
+set height [ord::dbu_to_microns [$die yMax]]
+
+# A partition's ports get ranges and orders here, and the flow's place_pins
+# puts them on the layers that the level's settings give, once the cells
+# have a first placement. The top's ports are placed outright.
+
+# Port names matching each pattern in turn, bits in ascending order
+proc port_names {args} {
+  set names {}
+  foreach pattern $args {
+    set matched {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend matched [$bterm getName]
+      }
+    }
+    if {$matched eq {}} {
+      error "pin_placement: no port matches $pattern"
+    }
+    lappend names {*}[lsort -dictionary $matched]
+  }
+  return $names
+}
+
+proc edge_group {edge from to args} {
+  set_io_pin_constraint -region $edge:[format %.3f $from]-[format %.3f $to] \
+    -pin_names [port_names {*}$args] -group -order
+}
+
+proc edge_range {edge from to args} {
+  set_io_pin_constraint -region $edge:[format %.3f $from]-[format %.3f $to] \
+    -pin_names [port_names {*}$args]
+}
+
+switch $::env(DESIGN_NAME) {
+
+  book_lane {
+    # ------------------------------------------------------------------------
+    # Book lane
+    # ------------------------------------------------------------------------
+
+    # The lane is drawn as the north-west copy: the band lies south and the
+    # centre east. Along the east half of the south edge the ports run from
+    # the forward registers' end to the arbiter's end, and the mirrored
+    # copies line up bit for bit across the band for the pair merges.
+    set start [expr {$width / 2.0}]
+    set end   [expr {$width - 2.0}]
+    set step  [expr {($end - $start) / 100.0}]
+
+    edge_group bottom $start                        [expr {$start + 2 * $step}]  clk rst_n
+    edge_group bottom [expr {$start + 2 * $step}]   [expr {$start + 38 * $step}] req0_valid req0_data* req1_valid req1_data*
+    edge_group bottom [expr {$start + 38 * $step}]  [expr {$start + 40 * $step}] req0_credit req1_credit
+    edge_group bottom [expr {$start + 40 * $step}]  [expr {$start + 98 * $step}] rsp0_valid rsp0_data* rsp1_valid rsp1_data*
+    edge_group bottom [expr {$start + 98 * $step}]  $end                         rsp0_grant rsp1_grant
+
+    # Scan ports leave by the outer edge, which is a top edge in every copy.
+    edge_group top [expr {$width * 0.375}] [expr {$width * 0.5}] scan_en scan_in* scan_out*
+  }
+
+  dispatch_reorder {
+    # ------------------------------------------------------------------------
+    # Dispatch and reorder
+    # ------------------------------------------------------------------------
+
+    # Decoder and spine windows are centred on the spine band. The directory
+    # above and the reorder buffer below leave 33 um of the east edge free.
+    # A pin group keeps to one layer at two tracks a pin, which the spine
+    # and retire buses overfill, so they are held to their ranges only.
+    set spine [expr {$height / 2.0}]
+
+    edge_group left  $spine                 [expr {$spine + 24.0}] dec0_valid dec0_event* dec0_credit
+    edge_group left  [expr {$spine - 24.0}] $spine                 dec1_valid dec1_event* dec1_credit
+
+    edge_range right [expr {$spine + 0.8}]  [expr {$spine + 16.4}] fwd0_valid fwd0_target* fwd0_req* fwd0_credit* fwd1_valid fwd1_target* fwd1_req* fwd1_credit*
+    edge_range right [expr {$spine - 16.4}] [expr {$spine - 0.2}]  rtn0_valid rtn0_result* rtn1_valid rtn1_result*
+    place_pin -pin_name clk   -layer M4 -location [list $width $spine]                 -pin_size {0.24 0.024} -force_to_die_boundary
+    place_pin -pin_name rst_n -layer M4 -location [list $width [expr {$spine + 0.48}]] -pin_size {0.24 0.024} -force_to_die_boundary
+
+    # Retire records leave southward, toward the trigger block.
+    edge_range bottom 1.0 [expr {$width - 1.0}] ret0_valid ret0_record* ret0_credit ret1_valid ret1_record* ret1_credit
+
+    edge_group top [expr {$width / 2.0}] [expr {$width - 1.0}] scan_en scan_in* scan_out*
+  }
+
+  ledger_top {
+    # ------------------------------------------------------------------------
+    # Top
+    # ------------------------------------------------------------------------
+
+    # Every port that joins a partition pin straight is put on the nearest
+    # die edge opposite that pin, on its layer and track, so that the wire
+    # is a short straight run.
+    set placed {}
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} {
+          continue
+        }
+        set mterm  [$iterm getMTerm]
+        set shape  [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+        set layer  [[$shape getTechLayer] getName]
+        set bbox   [$iterm getBBox]
+        set x      [ord::dbu_to_microns [expr {([$bbox xMin] + [$bbox xMax]) / 2}]]
+        set y      [ord::dbu_to_microns [expr {([$bbox yMin] + [$bbox yMax]) / 2}]]
+        set toward [list [list west $x] [list east [expr {$width - $x}]] \
+                         [list south $y] [list north [expr {$height - $y}]]]
+        set side   [lindex [lsort -real -index 1 $toward] 0 0]
+        dict set placed [$bterm getName] [list $side $layer $x $y]
+        break
+      }
+    }
+
+    # Scan ports of the DR and of the top's own chains are kept east of
+    # x = 100 um, clear of the decoder and retire ports.
+    set scan_start 124.0
+    set scan_pitch 0.48
+    set index 0
+    foreach name [port_names scan_en {scan_in\[1[6-9]\]} {scan_out\[1[6-9]\]}] {
+      dict set placed $name [list north M5 [expr {$scan_start + $index * $scan_pitch}] $height]
+      incr index
+    }
+    set index 0
+    foreach name [port_names {scan_in\[2[0-3]\]} {scan_out\[2[0-3]\]}] {
+      dict set placed $name [list south M5 [expr {$scan_start + $index * $scan_pitch}] 0]
+      incr index
+    }
+
+    # Clock and reset enter at the west channel, which carries the trunk
+    # from the north edge down to the spine.
+    set channel {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "dispatch_reorder"} {
+        set channel [expr {[ord::dbu_to_microns [[$inst getBBox] xMax]] + 6.0}]
+      }
+    }
+    dict set placed clk   [list north M5 [expr {$channel - 1.0}] $height]
+    dict set placed rst_n [list north M5 [expr {$channel + 1.0}] $height]
+
+    foreach name [dict keys $placed] {
+      lassign [dict get $placed $name] side layer x y
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      set wire       [ord::dbu_to_microns [$tech_layer getWidth]]
+      switch $side {
+        west  { place_pin -pin_name $name -layer $layer -location [list 0.12 $y] -pin_size [list 0.24 $wire] -force_to_die_boundary }
+        east  { place_pin -pin_name $name -layer $layer -location [list [expr {$width - 0.12}] $y] -pin_size [list 0.24 $wire] -force_to_die_boundary }
+        south { place_pin -pin_name $name -layer $layer -location [list $x 0.12] -pin_size [list $wire 0.24] -force_to_die_boundary }
+        north { place_pin -pin_name $name -layer $layer -location [list $x [expr {$height - 0.12}]] -pin_size [list $wire 0.24] -force_to_die_boundary }
+      }
+    }
+
+    set missing {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] eq "SIGNAL" && ![dict exists $placed [$bterm getName]]} {
+        lappend missing [$bterm getName]
+      }
+    }
+    if {$missing ne {}} {
+      error "pin_placement: no place for [llength $missing] ports: [lrange $missing 0 9]"
+    }
+  }
+}

@@ -1,0 +1,63 @@
+# ============================================================================
+# config.mk
+# Top settings for the layout flow
+# ============================================================================
+
+LEDGER_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME = ledger_top
+export PLATFORM    = asap7
+
+# ----------------------------------------------------------------------------
+# Netlist and constraints
+# ----------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES = $(LEDGER_ROOT)/build/ledger_top/synth/ledger_top.v
+export SDC_FILE            = $(LEDGER_ROOT)/constraints/ledger_top.func.sdc
+export ASAP7_USE_VT        = LVT RVT SLVT
+export CORNER              = WC
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# Abstracts written from each partition's placed database
+LEDGER_LANE     = $(LEDGER_ROOT)/build/book_lane/flow/results/asap7/book_lane/base
+LEDGER_DISPATCH = $(LEDGER_ROOT)/build/dispatch_reorder/flow/results/asap7/dispatch_reorder/base
+
+export ADDITIONAL_LEFS = $(LEDGER_LANE)/book_lane.lef \
+                         $(LEDGER_DISPATCH)/dispatch_reorder.lef
+export ADDITIONAL_LIBS = $(LEDGER_LANE)/book_lane_typ.lib \
+                         $(LEDGER_DISPATCH)/dispatch_reorder_typ.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export DIE_AREA             = 0 0 376 376
+export CORE_AREA            = 1.08 1.08 374.92 374.92
+export POST_FLOORPLAN_TCL   = $(LEDGER_ROOT)/flow/common/floorplan.tcl
+export MACRO_PLACEMENT_TCL  = $(LEDGER_ROOT)/flow/common/macro_placement.tcl
+export POST_MACRO_PLACE_TCL = $(LEDGER_ROOT)/flow/common/pin_placement.tcl
+export MACRO_PLACE_HALO     = 1.0 1.0
+export MACRO_ROWS_HALO_X    = 1.0
+export MACRO_ROWS_HALO_Y    = 1.0
+export TAPCELL_TCL          = $(LEDGER_ROOT)/flow/common/tapcell.tcl
+export PDN_TCL              = $(LEDGER_ROOT)/flow/common/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.45
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ----------------------------------------------------------------------------
+# Routing and reports
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+export PRE_FINAL_REPORT_TCL  = $(LEDGER_ROOT)/flow/common/layer_rc.tcl
