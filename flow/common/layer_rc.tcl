@@ -1,0 +1,9 @@
+# ============================================================================
+# layer_rc.tcl
+# Resistance of the power-only layers M8 and M9
+# ============================================================================
+
+# The platform gives M8 and M9 no resistance, which stops the flow's own
+# drop analysis on the top's straps. These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
