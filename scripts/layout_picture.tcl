@@ -1,0 +1,34 @@
+# ============================================================================
+# layout_picture.tcl
+# Picture of one placed level from its DEF
+# ============================================================================
+
+set level    $::env(LAYOUT_LEVEL)
+set root     $::env(LEDGER_ROOT)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram7_64x256 fakeram7_256x32 fakeregfile_64x64} {
+  read_lef $platform/lef/$macro.lef
+}
+
+# The top holds the partitions' abstracts.
+if {$level eq "ledger_top"} {
+  foreach partition {book_lane dispatch_reorder} {
+    read_lef $root/build/$partition/flow/results/asap7/$partition/base/$partition.lef
+  }
+}
+
+read_def $root/build/$level/flow/placed.def
+
+# The picture is drawn in a GUI session of its own, which then closes.
+set picture $root/build/$level/${level}_placed.png
+gui::show "
+  gui::fit
+  gui::set_display_controls {Nets/*}               visible false
+  gui::set_display_controls {Misc/Instances/names} visible false
+  save_image -resolution 0.1 $picture
+" false
