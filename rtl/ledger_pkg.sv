@@ -54,7 +54,7 @@ package ledger_pkg;
     logic [15:0] locate;
     logic [31:0] price;
     logic [31:0] quantity;
-    logic [31:0] sequence;
+    logic [31:0] feed_sequence;
     logic [43:0] timestamp;
   } event_t;
 
@@ -80,7 +80,7 @@ package ledger_pkg;
 
   // Retired record fields
   typedef struct packed {
-    logic [31:0] sequence;
+    logic [31:0] feed_sequence;
     logic [15:0] locate;
     logic [2:0]  action;
     logic        side;
