@@ -1,0 +1,146 @@
+=====================================
+Ledger-BLD design review of the plan
+=====================================
+
+The plan was read against the requirements in independent passes that worked
+concrete cases through it (ordinary operation, limits and mode changes, budgets,
+and a second pass on the lane store, configuration, queue depths and credits). Each
+fault that could be shown with a failing case is listed below with its severity,
+the change made to the plan or the reason for none, and the test or run that covers
+it. Test names are the runs of the top testbench (``ledger_tb``), the lane
+testbench (``book_lane_tb``) and the DR testbench (``dispatch_reorder_tb``), and
+the protocol models of the model folder.
+
+1 Findings
+==========
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A migration commit is written after two lookups of the same instrument have
+       already read the old entry, so those events go to the old lane and slot,
+       which the other stream may have taken by then.
+     - high
+     - Every directory write is compared with the two lookups behind it and with
+       the event held at launch, and replaces their lane, slot and new-book flag
+       (specification, section 7.1).
+     - message model; ``ledger_tb +test=migration``; ``dispatch_reorder_tb``
+       migration run
+   * - R2
+     - A read skipped inside the forwarding window lets an older write reach the
+       macro unseen (order X, Y, Z, X on one bank), so the update starts from a
+       stale book.
+     - high
+     - No read is skipped. RR takes the youngest match among W and the bank's write
+       buffer as it loads, and only the W path is a one-cycle loop (section 6.2).
+     - lane pipeline model; ``ledger_tb +test=forwarding``; ``book_lane_tb``
+       forwarding runs
+   * - R3
+     - With a three-entry return buffer behind a five-cycle credit loop, one lane
+       returns 0.6 results per cycle per stream, so one busy book holds its stream
+       to 0.6 events per cycle.
+     - medium
+     - The crossbar grants the lane's queue head directly and the grant pops it in
+       the same cycle. The top holds no return queues (section 5).
+     - ``ledger_tb +test=one_book``; ``ledger_tb +test=workload``
+   * - R4
+     - Back-to-back packets to the top agent under full lane traffic win one grant
+       in five and have no credit, so results are lost and the stream stops.
+     - high
+     - A packet to the agent waits for an empty ROB and holds its stream's dispatch
+       until its record retires, as a DR packet does.
+     - ``ledger_tb +test=config``
+   * - R5
+     - A block reset alone leaves the neighbours' credit counts stale, and a retire
+       credit in the first cycle after reset is dropped by logic still in reset.
+     - medium
+     - Both neighbours reset with the same ``rst_n``, everything in flight is
+       dropped, and the retire credit input passes as many registers as the reset
+       (section 2.2).
+     - ``ledger_tb +test=reset``; ``dispatch_reorder_tb`` reset run
+   * - R6
+     - A migration takes the last free slot while the old slot stays allocated, so a
+       new instrument in that window gets status 3 and its next event finds an
+       empty book.
+     - medium
+     - While a migration is open, an allocation that finds no free slot stalls its
+       stream until the old slot is freed (section 7.2).
+     - ``ledger_tb +test=migration``
+   * - R7
+     - An execute larger than the level wraps, a modify to 0 leaves a level of size
+       0, and an ask at price 0 looks empty.
+     - low
+     - A level is empty when its quantity is 0. An execute of at least the level's
+       quantity and a modify to 0 remove the level, and an add of 0 changes
+       nothing.
+     - reference model cases; ``ledger_tb +test=smoke``
+   * - R8
+     - Clock and reset entering on the west edge cannot cross the DR, because the
+       top has only vertical M7 over a partition.
+     - high
+     - Clock and reset enter on the north edge at the west channel and run down
+       it to the spine (section 9).
+     - floorplan check script; top clock tree run
+   * - R9
+     - With about 420 ps of clock latency at the decoder credit register, the
+       665 ps output delay seemed to leave negative slack.
+     - none
+     - No change. Port budgets count from the mean clock arrival at the
+       registers, so the latency cancels and 329 ps remain. The port registers are
+       kept within 30 ps of the mean.
+     - sign-off port and clock items at every level; flat timing run
+   * - R10
+     - A 24 um spine band broke the 12 um channel limit, and 12 um already gives
+       770 tracks for about 460 wires.
+     - high
+     - The band is 12 um, the die is 376 x 376 um, and the DR's macros sit at its
+       ends so that 36 um of its east edge takes the spine pins (section 9).
+     - floorplan check script; top global route overflow
+   * - R11
+     - A central return mux brings every lane's result to x = 208 um, about 1,016
+       wires across one cut of the band.
+     - high
+     - The grant logic is central and one-hot, and each lane pair's results are
+       merged at that pair's ports, so every cut carries about 460 wires.
+     - top global route congestion map
+   * - S1
+     - One book with an event every cycle fills its bank's write buffer at the
+       first lost write and then stalls every other read, four events in eight
+       cycles.
+     - high
+     - W replaces the buffer entry when both are on the same slot, and a read is
+       held only when the buffer would be full with another slot than that of the
+       write due (section 6.3).
+     - lane pipeline model; ``book_lane_tb`` one-book run;
+       ``ledger_tb +test=one_book``
+   * - S2
+     - A directory entry written by a configuration packet points to a slot that
+       the allocator still counts as free and to a book that was never cleared.
+     - high
+     - The directory is never written by configuration. Placement for test goes
+       through the migrate register, which keeps the allocator and the book
+       consistent (section 7.1).
+     - ``ledger_tb +test=config``; ``dispatch_reorder_tb`` configuration run
+   * - S3
+     - Four-entry output queues cover four issues in the six-cycle reservation
+       loop, and a pipeline frozen on a full queue loses forwarding matches.
+     - high
+     - Each output queue has eight entries, an entry is reserved at issue, and the
+       lane pipeline never stalls after the bank read (section 4).
+     - lane pipeline model; ``book_lane_tb`` backpressure run
+   * - S4
+     - The number of retire credits was not defined, so a trigger block returning
+       16 can wrap a counter sized for 8 and hang the stream.
+     - medium
+     - The trigger block holds at most 16 retire credits per stream, and the DR's
+       counter is sized for 16. Full rate needs at least 7 + n (section 4).
+     - ``ledger_tb +test=backpressure`` with 8 and 16 credits

@@ -1,0 +1,401 @@
+==========================================
+Ledger-BLD book lane dispatcher
+==========================================
+
+Specification, with floorplan and clocking.
+
+1 Design
+========
+
+Ledger-BLD takes decoded market-data events from two decoder pipes, keeps a
+price-level book for every instrument, and returns one 192-bit best bid and offer
+record for every event. Records of one stream leave in feed order. Records of the
+two streams are independent, and their relative order is free.
+
+The design is built in ASAP7 at 976.5625 MHz (period 1.024 ns, 2.5 times the 25GbE
+PCS clock). It is one top, ``ledger_top``, that holds one dispatch-and-reorder
+partition, ``dispatch_reorder`` (instance ``u_dispatch``, the DR), four instances of
+one book lane partition, ``book_lane`` (``u_lane0`` to ``u_lane3``), and the top's own
+crossbar, spine registers, configuration agent and reset registers. The three module
+names are also the names of the sign-off levels.
+
+Each stream s (0 or 1) belongs to one exchange feed group, and each instrument
+belongs to one stream. An event is looked up in its stream's directory by its locate
+index, sent through the crossbar to the lane that holds its book, applied there as a
+read-modify-write, and its result is written into its stream's reorder buffer (ROB)
+slot. The ROB retires records in feed order.
+
+The main figures are listed below.
+
+=======================================  ==============================
+Figure                                   Value
+=======================================  ==============================
+Clock                                    976.5625 MHz (1.024 ns)
+Streams                                  2, one event per cycle each
+Instruments                              512 per stream
+Lanes                                    4, 256 books each
+Price levels per side (LEVELS)           4 (3 accepted)
+Book record                              512 bits
+Reorder buffer                           64 entries per stream
+Round trip, dispatch to ROB write        9 cycles (limit 12)
+Event to record                          15 cycles (limit 18)
+SRAM macros                              42
+=======================================  ==============================
+
+The ports, fields, registers and the outcome of every conflict are given in the
+Ledger-BLD interface specification. This document derives the sizes, margins and
+budgets.
+
+2 Clock, modes and reset
+========================
+
+2.1 Clock
+---------
+
+There is one clock, ``clk``, synchronous with both neighbours. There are no
+asynchronous domains. The clock is timed in two modes, listed below.
+
+======  ==========  =========  ====================================
+Mode    Period      scan_en    Use
+======  ==========  =========  ====================================
+func    1.024 ns    0          normal operation
+shift   10 ns       1          scan shift at 100 MHz
+======  ==========  =========  ====================================
+
+Setup is timed at SS (0.63 V, 100 C) with 5% on-chip variation, early and late, on
+cells and nets. Hold is timed at SS and FF. The uncertainty is 30 ps for setup and
+8 ps for hold. The kit's SRAM views are typical only, so their delays carry a 10%
+derate and every figure that rests on them is an estimate.
+
+Each partition builds its own clock tree. The top's tree runs from the clock port on
+the north edge down the west channel and along the spine band, and balances the
+partitions' clock pins against the insertion delay that their timing views give.
+
+2.2 Reset
+---------
+
+``rst_n`` is synchronous and active low. It must be held low for at least 16 cycles.
+The top registers it once for every partition instance and once for its own logic,
+and every partition registers it once more at its input, so the logic of a partition
+sees the reset two cycles after the top's port. Sixteen cycles cover these two
+registers, the two retire credit registers and the one-entry stages of every queue,
+with margin for the neighbours' own reset registers.
+
+While the reset is applied, no credit is issued, no record is valid, and every
+queue, counter and pointer returns to its reset value. Datapath registers have no
+reset, and their valid bits do. A reset in mid-traffic drops every event, request,
+result and record in flight. Both neighbours reset their ends of the decoder and
+retire interfaces with the same ``rst_n``, so their credit counters restart from
+zero with it.
+
+The first cycle in which each port may transfer after ``rst_n`` rises is listed
+below. Cycle 1 is the first cycle with ``rst_n`` high at the top's port.
+
+======================  ====================================================
+Port                    First transfer
+======================  ====================================================
+``ret{s}_credit``       cycle 1 (the input passes two registers, as the reset
+                        does, so the credit reaches a counter that is out of reset)
+``dec{s}_credit``       after the directory sweep (section 7.1), then one
+                        credit per cycle up to 8
+``dec{s}_valid``        the cycle after the decoder holds its first credit
+``ret{s}_valid``        after the first record has passed the pipeline
+======================  ====================================================
+
+3 Pipeline
+==========
+
+The uncontended pipeline of one event is listed below. The event is on its port in
+cycle 0. Each stage is loaded at the end of its cycle.
+
+=====  ======  =====================================================================
+Cycle  Level   Stage
+=====  ======  =====================================================================
+0      DR      entry register captures the event
+1      DR      entry FIFO (bypassed when empty), directory address to ``dir_ram``
+2      DR      directory data, lookup register
+3      DR      hit or allocate, lane credit, ROB slot, ROB header write, launch register
+4      top     spine, forward register
+5      lane    lane input register
+6      lane    arbitration, issue register
+7      lane    ``book_ram`` read address sampled
+8      lane    read data, bank and half mux, forwarding, read register RR
+9      lane    ``book_update``, write register W
+10     lane    write of W (or into the bank's write buffer), output queue, head register
+11     top     grant, lane pair merge, return register
+12     DR      spine, ROB write of both BBO macros, valid flag
+13     DR      head valid, ROB read address
+14     DR      read data, retire output register
+15     DR      record on ``ret{s}_record``
+=====  ======  =====================================================================
+
+The dispatch launch register is loaded at the end of cycle 3 and the ROB write is
+sampled at the end of cycle 12, so the round trip is 9 cycles against the
+specification's bound of 12. Event in to record out is 15 cycles against 18. The
+three spare cycles are kept for spine registers if placement shows that they are
+needed. The bound holds for every lane because the forward and return paths have
+the same register count to each lane.
+
+The DR's own depths at its ports are 4 cycles in (event on ``dec{s}_event`` in cycle
+0, request on ``fwd{s}_req`` in cycle 4) and 3 cycles out (result on ``rtn{s}_result``
+in cycle 12, record on ``ret{s}_record`` in cycle 15). The top testbench measures
+event to record at the top's ports and derives the round trip as that figure less 6
+cycles (3 from the port to the launch register, 3 from the ROB write to the port).
+The DR testbench checks the two depths at the DR's ports.
+
+4 Flow control and buffer sizes
+===============================
+
+Every credit is a one-cycle pulse that returns one buffer entry. A sender may
+transfer in any cycle in which it holds a credit, and its counter starts at zero
+after reset. The loops that size the buffers are listed below, counted from the
+cycle in which a credit is used to the first cycle in which the same credit can be
+used again.
+
+========================  =================================================  ======  =======
+Buffer                    Loop                                                Cycles  Entries
+========================  =================================================  ======  =======
+lane input queue          launch, forward register, lane input register,     6       8
+                          issue and credit register, top credit register,
+                          DR counter
+lane output queue         reservation at issue, pipeline to the head         6       8
+                          register, grant and pop, reservation free
+decoder entry FIFO        DR pop and credit register, decoder counter,       3 + n   8
+                          decoder send (n cycles inside the decoder)
+ROB                       launch to retire, uncontended                      12      64
+retire credits            retire, record on the port, turnaround in the      7 + n   16 max
+                          trigger block (n cycles), two input registers,
+                          counter
+========================  =================================================  ======  =======
+
+The lane output queue reserves one entry at issue for every request that gives a
+result, so the lane pipeline never stalls after the bank read. A reservation that
+is freed by a pop at the end of cycle 11 serves an issue at the end of cycle 12.
+
+The trigger block may hold at most 16 retire credits per stream outstanding, and
+the DR's counter is sized for 16. One record per cycle per stream needs at least
+7 + n credits, where n is the trigger block's turnaround from record to credit. The
+testbench runs with 8 and with 16.
+
+5 Throughput
+============
+
+Each stream carries one event per cycle, so the design must sustain two events per
+cycle. The workload figure is the number of events accepted on both decoder ports
+per cycle over a window after warm-up, and the target is 2.0.
+
+The directory takes one read per cycle per stream. An allocation writes the
+directory and stalls its own stream's lookups for one cycle, so allocations are made
+in warm-up. The ROB has one write port per stream, and the return crossbar grants one
+result per stream per cycle, so every returning result finds the ROB free. With
+instruments spread over all lanes each lane receives 0.5 events per cycle and can
+issue one.
+
+On the way back the crossbar's grant reaches the lane's output queue in the cycle
+in which it is made (head register, grant, pop, next head in the head register), so
+one lane returns one result per stream per cycle. One book with an event every cycle
+then runs at one event per cycle, and the top holds no return queues.
+
+6 Lane
+======
+
+6.1 Book store
+--------------
+
+Each lane holds 256 books of 512 bits in eight ``fakeram7_64x256`` macros. The bank
+is slot bit 0 and the half is slot bit 7. Each macro holds one side of one half of
+one bank, so a book is one word of the bid macro and the same word of the ask macro
+(address slot bits 6 to 1). A bank does one access per cycle, read or write. A read
+and a write in different banks proceed together.
+
+6.2 Forwarding
+--------------
+
+Every issued event reads its bank in cycle 7, and no read is skipped. An older
+event on the same slot whose write the macro had not sampled when this event's read
+was sampled is forwarded, as follows.
+
+* As RR loads in cycle 8, it takes the youngest match among W and the bank's write
+  buffer in place of the macro's data.
+* In the update stage of cycle 9, the event takes W when the event in W is on the
+  same slot. This is the only one-cycle loop.
+* A request with the new-book flag starts from an empty book and takes neither.
+
+6.3 Writes and stalls
+---------------------
+
+A read wins over a waiting write. In cycle 10, W is written to its bank when the bank
+has no read in that cycle and its write buffer is empty or holds the same slot.
+Otherwise W goes into the bank's one-entry write buffer. When the buffer already
+holds the same slot, W replaces it, because W's record already contains the
+buffer's update. The buffer drains in a cycle in which its bank has no read.
+
+A read is held at issue for one cycle only when, in the cycle of that read, the
+bank's buffer would be full with another slot than that of the write then due to
+the same bank. One book with an event every cycle therefore never stalls, because
+each W replaces the buffer entry of the same slot.
+
+7 Dispatch and reorder
+======================
+
+7.1 Directory
+-------------
+
+Each stream has a 512-entry directory in two ``fakeram7_256x32`` macros (locate bit
+8 selects the macro). An entry holds a valid bit, the lane and the book slot. After
+reset the DR writes zeros into all 256 words of its four directory macros in
+parallel, then issues the first decoder credit.
+
+Every directory write (allocation and migration commit) is compared with the
+locates of the two lookups behind it and of the event held at the launch stage, and
+replaces their lane, slot and new-book flag on a match. The write is sampled after
+both of those lookups were read, so without this bypass they would act on the old
+entry. Configuration packets never write the directory.
+
+7.2 Allocation
+--------------
+
+An event whose locate has no entry allocates a book. The slot allocator keeps a
+256-bit free map and an occupancy count per lane, and chooses the least-loaded
+enabled lane, with ties to the lowest index. It makes one allocation per cycle for
+both streams. When no enabled lane has a free slot the event completes in the DR
+with status 3, except while a migration is open, when the stream stalls until the
+migration frees its old slot.
+
+7.3 Migration
+-------------
+
+The rebalancer counts the events dispatched to each lane over a window and keeps one
+majority candidate per lane. At the end of a window, when enabled, it migrates the
+hottest lane's candidate to the lightest lane if the counts differ by more than the
+threshold and the lightest lane has a free slot. The DR's migrate register starts a
+migration of a named instrument for test. One migration is open at a time.
+
+Instrument i of stream s moves from lane A slot a to lane B slot b in these steps.
+
+1. Slot b is allocated in lane B.
+2. Stream s's dispatch stops at its first event for i.
+3. Four read-out requests follow i's earlier events in lane A's stream-s queue, and
+   lane A returns the book as four 128-bit beats to the rebalancer.
+4. Eight 64-bit write-in requests and a commit go to lane B on stream s.
+5. The commit's acknowledgement writes the directory entry of i (with the bypass of
+   section 7.1), frees slot a and releases stream s. The held event then goes to
+   lane B slot b.
+
+7.4 Reorder buffer
+------------------
+
+Each stream's ROB has 64 entries in three ``fakeregfile_64x64`` macros (header,
+bid, ask) with valid, status and changed flags in registers. The header macro is
+written at dispatch and the two BBO macros by the returning result, so each macro
+has one writer. Events completed in the DR (status 2, 3, 4, and DR configuration)
+set only the flags, and the retire stage supplies zeros or the configuration data.
+
+8 Memories
+==========
+
+The 42 macros are listed below. The kit's views of these macros are typical only.
+
+==============  ===================  ==========  =====  ===============================
+Memory          Macro                Count       Level  Organisation
+==============  ===================  ==========  =====  ===============================
+directory       fakeram7_256x32      2 x 2       DR     locate bit 8 selects the macro
+reorder buffer  fakeregfile_64x64    3 x 2       DR     header, bid, ask
+book store      fakeram7_64x256      8 x 4       lane   bank, half, side
+==============  ===================  ==========  =====  ===============================
+
+9 Floorplan
+===========
+
+The die is a square with the DR along the west edge and the four lanes around a
+central spine band, their ports facing it. Decoder ports enter on the west edge,
+and retired records and their credits leave on the western half of the south edge,
+toward the trigger block. The clock and reset enter on the north edge at the channel
+east of the DR, because the top has no horizontal signal layer over a partition.
+
+The first outlines follow from 54% utilisation (standard cells and macros over the
+core) on an estimate of 3,100 um2 of cells per lane and 2,800 um2 in the DR, as
+listed below. They are set again from the measured areas at RTL freeze.
+
+=========  =====================  ===================  ==========  ==========
+Level      Macro area (um2)       Cell area (um2)      Needed      Outline
+=========  =====================  ===================  ==========  ==========
+lane       8 x 33.25 x 46.8       3,100                28,790      160 x 180
+           = 12,448
+DR         4 x 8.36 x 42 +        2,800                10,390      28 x 372
+           6 x 8.36 x 28 = 2,809
+=========  =====================  ===================  ==========  ==========
+
+The regions of the top are listed below. Every gap between partitions is 12 um,
+the specification's limit.
+
+===============  ============  ============  ====================================
+Region           x (um)        y (um)        Notes
+===============  ============  ============  ====================================
+``u_dispatch``   2 to 30       2 to 374      directory macros north, ROB macros south
+west channel     30 to 42      2 to 374      clock trunk
+``u_lane0``      42 to 202     194 to 374    R0, ports on its south edge
+``u_lane1``      214 to 374    194 to 374    MY, ports on its south edge
+``u_lane2``      42 to 202     2 to 182      MX, ports on its north edge
+``u_lane3``      214 to 374    2 to 182      R180, ports on its north edge
+spine band       42 to 374     182 to 194    forward and return registers, grant logic
+centre channel   202 to 214    outside band
+===============  ============  ============  ====================================
+
+The top has no horizontal signal layer above a partition (M7 is vertical, M8 and M9
+carry power), so the spine runs in the band on M2, M4 and M6. Each cross-section of
+the band carries about 460 wires (forward 2 x 84, return 2 x 138, lane credits and
+grants), about 60% of its 770 horizontal tracks. The grant logic is central and
+one-hot, and each lane pair's results are merged at that pair's ports, so no cut of
+the band carries more.
+
+10 Timing budgets
+=================
+
+10.1 Top ports
+--------------
+
+The top's port budgets are listed below, in the func mode. Port budgets count from
+the mean clock arrival at the registers, so the port registers are kept within
+30 ps of it.
+
+===================  ======  ===========  =======================================
+Port                 Dir     Delay (ps)   Left for the design at SS
+===================  ======  ===========  =======================================
+``dec{s}_*``         in      665          329 ps to the entry register
+``dec{s}_credit``    out     665          329 ps from the credit register
+``ret{s}_*``         out     460          534 ps from the retire register
+``ret{s}_credit``    in      410          584 ps to the first credit register
+other ports          both    512
+===================  ======  ===========  =======================================
+
+The figure left is the period less the delay and the 30 ps setup uncertainty. The
+decoder budget leaves about a third of a cycle, so the entry registers and decoder
+credit registers sit at the DR's west edge beside the decoder ports.
+
+10.2 Partition ports
+--------------------
+
+The partition port budgets split each top-level path between the two partitions
+and the top's wire. They are given in the partitions' constraints, each with its
+reason, and in their sign-off configurations.
+
+11 Power
+========
+
+Partitions route on M1 to M6 and have their power pins on M6. The top routes
+signals on M1 to M7, and M8 and M9 carry only power from the bump array. Macro power
+is taken as 3 mW per ``fakeram7_64x256`` and 2 mW per other macro.
+
+The static IR-drop limit of 3% is shared between the levels, because the drop in the
+top's grid and the drop in a partition's grid add along every path from a bump to a
+cell. The top takes 2% and each partition 1%.
+
+12 Scan
+=======
+
+Scan shift runs at 100 MHz in the shift mode. Each partition instance has four
+chains and the top has four of its own, 24 in all at the top's ports. Chains 4k to
+4k+3 run through ``u_lane{k}``, chains 16 to 19 through ``u_dispatch`` and chains 20
+to 23 through the top's own registers. The chains are stitched by location after a
+first global placement, and ``scan_en`` is distributed by a buffer tree.

@@ -1,0 +1,45 @@
+include = "signoff/ledger_top.limits.toml"
+design  = "designs/ledger_top.json"
+
+[files]
+synth = "build/ledger_top/synth/ledger_top.v"
+def   = "build/ledger_top/final/ledger_top.def"
+gds   = "build/ledger_top/final/ledger_top.gds"
+
+[[macro]]
+name = "book_lane"
+lef  = "build/book_lane/views/book_lane.lef"
+gds  = "build/book_lane/final/book_lane.gds"
+lib  = { slow = "build/book_lane/views/book_lane_slow.lib", fast = "build/book_lane/views/book_lane_fast.lib", typical = "build/book_lane/views/book_lane_typical.lib" }
+
+[[macro]]
+name = "dispatch_reorder"
+lef  = "build/dispatch_reorder/views/dispatch_reorder.lef"
+gds  = "build/dispatch_reorder/final/dispatch_reorder.gds"
+lib  = { slow = "build/dispatch_reorder/views/dispatch_reorder_slow.lib", fast = "build/dispatch_reorder/views/dispatch_reorder_fast.lib", typical = "build/dispatch_reorder/views/dispatch_reorder_typical.lib" }
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ledger_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ledger_top.shift.sdc"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after the first global placement"
