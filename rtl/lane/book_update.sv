@@ -19,10 +19,12 @@ module book_update
   input  level_t [LEVELS-1:0]    read_this,
   input  level_t [LEVELS-1:0]    read_other,
 
-  // Update stage
+  // Read and update stages
+  output logic [7:0]             lookup_slot,
   output logic                   update_book,
   output logic                   update_store,
   output logic [7:0]             update_slot,
+  output logic                   update_event,
 
   // Write register
   output logic                   write_valid,
@@ -128,7 +130,9 @@ module book_update
     update_from_read  <= !read_request.new_book && !read_same_slot;
   end
 
-  assign update_slot = update_request.slot;
+  assign lookup_slot  = read_request.slot;
+  assign update_slot  = update_request.slot;
+  assign update_event = update_valid && update_request.action <= ACT_CLEAR;
 
   // Write register
   logic                  write_side;
