@@ -129,12 +129,16 @@ switch $::env(DESIGN_NAME) {
       error "ledger_top: partitions need $need_x x $need_y um, die is $die_x1 x $die_y1"
     }
 
+    # Each partition is placed from the snapped edge of its neighbour, and
+    # the gap is kept 0.05 um short, so that snapping never widens a channel
+    # past 12 um.
     place $dispatch $margin $margin R0
+    set dr_box [$dispatch getBBox]
 
-    set west  [expr {$margin + $dr_width + $gap}]
-    set east  [expr {$west + $lane_width + $gap}]
-    set south $margin
-    set north [expr {$margin + $lane_height + $gap}]
+    set west  [expr {[ord::dbu_to_microns [$dr_box xMax]] + $gap - 0.05}]
+    set east  [expr {$west + $lane_width + $gap - 0.05}]
+    set south [ord::dbu_to_microns [$dr_box yMin]]
+    set north [expr {$south + $lane_height + $gap - 0.05}]
     foreach inst $lanes {
       if {![regexp {u_lane(\d+)$} [$inst getName] -> index]} {
         error "ledger_top: lane instance [$inst getName] has no index"

@@ -49,6 +49,9 @@ export PDN_TCL              = $(LEDGER_ROOT)/flow/common/pdn.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
+# Every port but the clock, reset and scan enable joins a partition pin a
+# few um away, and the partitions buffer their own ports.
+export DONT_BUFFER_PORTS      = 1
 export PLACE_DENSITY          = 0.45
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
