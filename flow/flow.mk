@@ -95,5 +95,9 @@ flow-pictures:
 FLOORPLAN_LEVELS ?= $(FLOW_LEVELS)
 
 check-floorplan:
-	LEDGER_ROOT=$(LEDGER_ROOT) FLOORPLAN_LEVELS="$(FLOORPLAN_LEVELS)" \
-	  openroad -no_splash -exit $(LEDGER_ROOT)/scripts/check_floorplan.tcl
+	status=0; \
+	for level in $(FLOORPLAN_LEVELS); do \
+	  LEDGER_ROOT=$(LEDGER_ROOT) FLOORPLAN_LEVEL=$$level \
+	    openroad -no_splash -exit $(LEDGER_ROOT)/scripts/check_floorplan.tcl || status=1; \
+	done; \
+	exit $$status
