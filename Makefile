@@ -1,0 +1,62 @@
+# ============================================================================
+# Makefile
+# Build, check and hand-off targets for every level
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+LEVELS       := book_lane dispatch_reorder ledger_top
+BUILD        := build
+JOBS         ?= 8
+
+export PYTHONDONTWRITEBYTECODE := 1
+
+.PHONY: all ci bench early check-floorplan signoff model views clean help
+
+all: help
+
+help:
+	@echo "make ci                CI: lock, design and bench at every level, book_lane placed,"
+	@echo "                       equivalence of its netlist, early sign-off, floorplan check"
+	@echo "make bench             sign-off lock, design and bench groups at every level"
+	@echo "make early             sign-off early checks at every level"
+	@echo "make model             protocol models (outside CI)"
+	@echo "make signoff           every level from a clean checkout to GDS, then sign-off"
+
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off function groups
+# ----------------------------------------------------------------------------
+
+BENCH_CHECKS ?= lock,design,bench
+
+bench: $(addprefix bench-,$(LEVELS))
+
+bench-%:
+	signoff run signoff/$*.toml -j $(JOBS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/$*.bench
+
+# ----------------------------------------------------------------------------
+# Early sign-off on the placed or synthesized design
+# ----------------------------------------------------------------------------
+
+early: $(addprefix early-,$(LEVELS))
+
+early-dispatch_reorder: $(EARLY_INPUT_dispatch_reorder)
+early-ledger_top: $(EARLY_INPUT_ledger_top)
+
+early-%:
+	signoff run signoff/$*.toml -j $(JOBS) --early $(EARLY_INPUT_$*) --out $(BUILD)/signoff/$*.early
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+
+# CI places only the lane, so the floorplan check holds the lane alone.
+ci: bench place-ci eqcheck-ci early
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_LEVELS=book_lane
+
+clean:
+	rm -rf $(BUILD)/*
