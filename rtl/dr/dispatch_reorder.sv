@@ -126,7 +126,7 @@ module dispatch_reorder (
   logic [1:0]          config_request;
   logic [1:0][7:0]     config_register;
   logic [1:0]          config_write;
-  logic [1:0][63:0]    config_data;
+  logic [1:0][17:0]    config_data;
   logic [1:0][5:0]     config_slot;
   logic [1:0]          config_done;
   logic [5:0]          config_done_slot;

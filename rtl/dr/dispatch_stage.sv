@@ -63,7 +63,7 @@ module dispatch_stage (
   output logic        config_request,
   output logic [7:0]  config_register,
   output logic        config_write,
-  output logic [63:0] config_data,
+  output logic [17:0] config_data,
   output logic [5:0]  config_slot,
 
   output logic        fwd_valid,
@@ -108,12 +108,14 @@ module dispatch_stage (
 
   logic         read_valid;
   stage_event_t read_event;
+  logic [1:0]   held;
+  stage_event_t held_event [2];
+  placement_t   held_place [2];
+  logic         write_side;
+  logic         read_side;
   logic         queue_valid;
   stage_event_t queue_event;
   placement_t   queue_place;
-  logic         spare_valid;
-  stage_event_t spare_event;
-  placement_t   spare_place;
 
   logic         write_valid;
   logic [8:0]   write_locate;
@@ -122,8 +124,7 @@ module dispatch_stage (
 
   placement_t   landing_read;
   placement_t   landing_place;
-  placement_t   spare_update;
-  placement_t   queue_update;
+  placement_t   held_update [2];
   placement_t   new_place;
   logic [8:0]   new_locate;
   logic         new_write;
@@ -198,7 +199,7 @@ module dispatch_stage (
   // Lookup issue
   // A read is issued only when the two-entry launch queue will still have room for its
   // data without a launch in the next cycle, because the macro output is not held.
-  assign occupied  = {1'b0, queue_valid} + {1'b0, spare_valid} + {1'b0, read_valid};
+  assign occupied  = {1'b0, held[0]} + {1'b0, held[1]} + {1'b0, read_valid};
   assign room      = (occupied <= 2'd1) | ((occupied == 2'd2) & launch);
   assign port_free = ~head_lookup | ~(write_valid & (write_locate[8] == head_locate[8]));
   assign issue     = head_valid & room & port_free & ~probe;
@@ -243,17 +244,14 @@ module dispatch_stage (
       landing_place = new_place;
     end
 
-    spare_update = spare_place;
-    if (new_write && new_locate == spare_event.locate[8:0]) begin
-      spare_update = new_place;
-    end
-
-    queue_update = queue_place;
-    if (alloc_grant) begin
-      queue_update = '{valid: 1'b1, lane: offer_lane, slot: offer_slot, new_book: 1'b1};
-    end
-    else if (commit && commit_locate == queue_event.locate[8:0]) begin
-      queue_update = new_place;
+    for (int i = 0; i < 2; i++) begin
+      held_update[i] = held_place[i];
+      if (alloc_grant && read_side == i[0]) begin
+        held_update[i] = '{valid: 1'b1, lane: offer_lane, slot: offer_slot, new_book: 1'b1};
+      end
+      else if (new_write && new_locate == held_event[i].locate[8:0]) begin
+        held_update[i] = new_place;
+      end
     end
   end
 
@@ -339,41 +337,44 @@ module dispatch_stage (
   end
 
   // Launch queue
+  // Two slots written in turn by the landing read, so a launch moves only the read side
+  // and never the event registers.
+  assign queue_valid = held[read_side];
+  assign queue_event = held_event[read_side];
+  assign queue_place = held_place[read_side];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_valid <= 1'b0;
-      spare_valid <= 1'b0;
-    end
-    else if (!queue_valid || launch) begin
-      queue_valid <= spare_valid | read_valid;
-      spare_valid <= spare_valid & read_valid;
+      held       <= 2'b00;
+      write_side <= 1'b0;
+      read_side  <= 1'b0;
     end
     else begin
-      spare_valid <= spare_valid | read_valid;
+      for (int i = 0; i < 2; i++) begin
+        if (read_valid && write_side == i[0]) begin
+          held[i] <= 1'b1;
+        end
+        else if (launch && read_side == i[0]) begin
+          held[i] <= 1'b0;
+        end
+      end
+      if (read_valid) begin
+        write_side <= ~write_side;
+      end
+      if (launch) begin
+        read_side <= ~read_side;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!queue_valid || launch) begin
-      if (spare_valid) begin
-        queue_event <= spare_event;
-        queue_place <= spare_update;
-        spare_event <= read_event;
-        spare_place <= landing_place;
+  for (genvar i = 0; i < 2; i++) begin : g_held
+    always_ff @(posedge clk) begin
+      if (read_valid && write_side == i) begin
+        held_event[i] <= read_event;
+        held_place[i] <= landing_place;
       end
       else begin
-        queue_event <= read_event;
-        queue_place <= landing_place;
-      end
-    end
-    else begin
-      queue_place <= queue_update;
-      if (spare_valid) begin
-        spare_place <= spare_update;
-      end
-      else begin
-        spare_event <= read_event;
-        spare_place <= landing_place;
+        held_place[i] <= held_update[i];
       end
     end
   end
@@ -432,21 +433,11 @@ module dispatch_stage (
   end
 
   // DR configuration access
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      config_request <= 1'b0;
-    end
-    else begin
-      config_request <= launch_dr;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    config_register <= queue_event.locate[11:4];
-    config_write    <= queue_event.locate[3];
-    config_data     <= {queue_event.price, queue_event.quantity};
-    config_slot     <= rob_tail;
-  end
+  assign config_request  = launch_dr;
+  assign config_register = queue_event.locate[11:4];
+  assign config_write    = queue_event.locate[3];
+  assign config_data     = queue_event.quantity[17:0];
+  assign config_slot     = rob_tail;
 
   // Launched events for the rebalancer and the dispatch count
   always_ff @(posedge clk) begin

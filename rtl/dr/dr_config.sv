@@ -10,7 +10,7 @@ module dr_config (
   input  logic [1:0]      request,
   input  logic [1:0][7:0] register,
   input  logic [1:0]      write,
-  input  logic [1:0][63:0] data,
+  input  logic [1:0][17:0] data,
   input  logic [1:0][5:0] slot,
 
   output logic [1:0]      done,
@@ -52,7 +52,7 @@ module dr_config (
   logic [1:0]       pending;
   logic [1:0][7:0]  pending_register;
   logic [1:0]       pending_write;
-  logic [1:0][63:0] pending_data;
+  logic [1:0][17:0] pending_data;
   logic [1:0][5:0]  pending_slot;
   logic [1:0][31:0] dispatched;
   logic             waiting;
@@ -60,9 +60,7 @@ module dr_config (
   logic             stream;
   logic [7:0]       address;
   logic             writing;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0]      value;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [17:0]      value;
   logic             known;
   logic             writable;
   logic [63:0]      read_value;

@@ -126,51 +126,52 @@ module rebalancer (
   end
 
   // Event counts and majority candidates per lane
-  // Both streams can launch to one lane in a cycle, so the vote takes stream 0 first.
+  // Both streams can launch to one lane in a cycle. Their instruments always differ, so the
+  // vote of the pair is taken in one step, stream 0 first.
   for (genvar k = 0; k < 4; k++) begin : g_vote
     logic [1:0]  here;
-    logic        middle_stream;
-    logic [8:0]  middle_locate;
-    logic [16:0] middle_count;
-    logic        final_stream;
-    logic [8:0]  final_locate;
-    logic [16:0] final_count;
+    logic [1:0]  same;
+    logic        empty_vote;
+    logic        single_vote;
+    logic        next_stream;
+    logic [8:0]  next_locate;
+    logic [16:0] next_count;
 
-    assign here[0] = launched[0] & (launched_lane[0] == 2'(k));
-    assign here[1] = launched[1] & (launched_lane[1] == 2'(k));
+    assign here[0]     = launched[0] & (launched_lane[0] == 2'(k));
+    assign here[1]     = launched[1] & (launched_lane[1] == 2'(k));
+    assign same[0]     = ~candidate_stream[k] & (candidate_locate[k] == launched_locate[0]);
+    assign same[1]     = candidate_stream[k] & (candidate_locate[k] == launched_locate[1]);
+    assign empty_vote  = (candidate_count[k] == 17'd0);
+    assign single_vote = (candidate_count[k] == 17'd1);
 
     always_comb begin
-      middle_stream = candidate_stream[k];
-      middle_locate = candidate_locate[k];
-      middle_count  = candidate_count[k];
-      if (here[0]) begin
-        if (middle_count == 17'd0) begin
-          middle_stream = 1'b0;
-          middle_locate = launched_locate[0];
-          middle_count  = 17'd1;
+      next_stream = candidate_stream[k];
+      next_locate = candidate_locate[k];
+      next_count  = candidate_count[k];
+      if (here == 2'b11) begin
+        if (empty_vote) begin
+          next_stream = 1'b0;
+          next_locate = launched_locate[0];
         end
-        else if (!middle_stream && middle_locate == launched_locate[0]) begin
-          middle_count = middle_count + 17'd1;
+        else if (single_vote && !same[0]) begin
+          next_stream = 1'b1;
+          next_locate = launched_locate[1];
         end
-        else begin
-          middle_count = middle_count - 17'd1;
+        else if (!same[0] && !same[1]) begin
+          next_count = candidate_count[k] - 17'd2;
         end
       end
-
-      final_stream = middle_stream;
-      final_locate = middle_locate;
-      final_count  = middle_count;
-      if (here[1]) begin
-        if (final_count == 17'd0) begin
-          final_stream = 1'b1;
-          final_locate = launched_locate[1];
-          final_count  = 17'd1;
+      else if (here != 2'b00) begin
+        if (empty_vote) begin
+          next_stream = here[1];
+          next_locate = here[1] ? launched_locate[1] : launched_locate[0];
+          next_count  = 17'd1;
         end
-        else if (final_stream && final_locate == launched_locate[1]) begin
-          final_count = final_count + 17'd1;
+        else if ((here[0] && same[0]) || (here[1] && same[1])) begin
+          next_count = candidate_count[k] + 17'd1;
         end
         else begin
-          final_count = final_count - 17'd1;
+          next_count = candidate_count[k] - 17'd1;
         end
       end
     end
@@ -182,13 +183,13 @@ module rebalancer (
       end
       else begin
         count[k]           <= count[k] + {16'd0, here[0]} + {16'd0, here[1]};
-        candidate_count[k] <= final_count;
+        candidate_count[k] <= next_count;
       end
     end
 
     always_ff @(posedge clk) begin
-      candidate_stream[k] <= final_stream;
-      candidate_locate[k] <= final_locate;
+      candidate_stream[k] <= next_stream;
+      candidate_locate[k] <= next_locate;
     end
   end
 

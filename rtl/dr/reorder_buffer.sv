@@ -34,36 +34,41 @@ module reorder_buffer (
 
   localparam int DEPTH = ledger_pkg::ROB_DEPTH;
 
-  localparam logic [1:0] FROM_LANE   = 2'd0;
-  localparam logic [1:0] FROM_DR     = 2'd1;
-  localparam logic [1:0] FROM_CONFIG = 2'd2;
-
   ledger_pkg::result_t result_fields;
 
   logic [DEPTH-1:0]      valid;
   logic [DEPTH-1:0][2:0] status;
   logic [DEPTH-1:0]      changed;
-  logic [DEPTH-1:0][1:0] source;
+  logic                  result_seen;
+  logic [5:0]            result_slot;
+  logic [2:0]            result_status;
+  logic                  result_changed;
   logic [5:0]            head;
+  logic [5:0]            head_plus;
+  logic                  head_valid;
   logic [6:0]            count;
   logic [6:0]            count_next;
   logic [63:0]           config_word;
   logic                  credit_early;
   logic                  credit_late;
   logic [4:0]            credits;
+  logic [4:0]            credits_next;
+  logic                  credit_ok;
   logic                  retire;
   logic                  read_valid;
   logic [2:0]            read_status;
   logic                  read_changed;
-  logic [1:0]            read_source;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]           header_word;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [63:0]           bid_word;
   logic [63:0]           ask_word;
+  logic                  done_in_dr;
+  logic                  dr_config_record;
+  logic [2:0]            record_status;
+  logic                  record_changed;
   logic [63:0]           record_bid;
   logic [63:0]           record_ask;
-  logic [191:0]          record;
 
   assign result_fields = ledger_pkg::result_t'(result);
 
@@ -72,18 +77,20 @@ module reorder_buffer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tail     <= 6'd0;
-      head     <= 6'd0;
-      count    <= 7'd0;
-      not_full <= 1'b1;
-      empty    <= 1'b1;
+      tail      <= 6'd0;
+      head      <= 6'd0;
+      head_plus <= 6'd1;
+      count     <= 7'd0;
+      not_full  <= 1'b1;
+      empty     <= 1'b1;
     end
     else begin
       if (allocate) begin
         tail <= tail + 6'd1;
       end
       if (retire) begin
-        head <= head + 6'd1;
+        head      <= head_plus;
+        head_plus <= head_plus + 6'd1;
       end
       count    <= count_next;
       not_full <= (count_next != 7'(DEPTH));
@@ -92,11 +99,12 @@ module reorder_buffer (
   end
 
   // Macros
+  // A record completed in the DR keeps its status in the header word.
   rob_ram u_header (
     .clk           (clk),
     .write         (header_write),
     .write_address (header_slot),
-    .write_data    ({12'd0, header_data}),
+    .write_data    ({8'd0, header_done, header_status, header_data}),
     .read          (retire),
     .read_address  (head),
     .read_data     (header_word)
@@ -122,43 +130,55 @@ module reorder_buffer (
     .read_data     (ask_word)
   );
 
+  // Result register
+  // The status flops take a returned result one cycle after the macros do, which keeps the
+  // input port off the entry logic. The head check and the retire read look at this register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_seen <= 1'b0;
+    end
+    else begin
+      result_seen <= result_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_slot    <= result_fields.rob_slot;
+    result_status  <= result_fields.status;
+    result_changed <= result_fields.changed;
+  end
+
   // Entry state
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic from_result;
     logic from_header;
     logic from_config;
 
-    assign from_result = result_valid & (result_fields.rob_slot == 6'(i));
+    assign from_result = result_seen & (result_slot == 6'(i));
     assign from_header = header_write & header_done & (header_slot == 6'(i));
     assign from_config = config_done & (config_slot == 6'(i));
 
+    // The late result flag can land in the cycle its entry retires, so the retire wins.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        valid[i] <= 1'b0;
+      end
+      else if (retire && head == 6'(i)) begin
         valid[i] <= 1'b0;
       end
       else if (from_result || from_header || from_config) begin
         valid[i] <= 1'b1;
       end
-      else if (retire && head == 6'(i)) begin
-        valid[i] <= 1'b0;
-      end
     end
 
     always_ff @(posedge clk) begin
       if (from_result) begin
-        status[i]  <= result_fields.status;
-        changed[i] <= result_fields.changed;
-        source[i]  <= FROM_LANE;
-      end
-      else if (from_header) begin
-        status[i]  <= header_status;
-        changed[i] <= 1'b0;
-        source[i]  <= FROM_DR;
+        status[i]  <= result_status;
+        changed[i] <= result_changed;
       end
       else if (from_config) begin
         status[i]  <= config_status;
         changed[i] <= 1'b0;
-        source[i]  <= FROM_CONFIG;
       end
     end
   end
@@ -179,22 +199,53 @@ module reorder_buffer (
     credit_late  <= credit_early;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credits <= 5'd0;
-    end
-    else if (credit_late && !retire && credits != 5'd16) begin
-      credits <= credits + 5'd1;
+  always_comb begin
+    credits_next = credits;
+    if (credit_late && !retire && credits != 5'd16) begin
+      credits_next = credits + 5'd1;
     end
     else if (!credit_late && retire) begin
-      credits <= credits - 5'd1;
+      credits_next = credits - 5'd1;
     end
   end
 
-  // Head check and macro read
-  assign retire  = valid[head] & (credits != 5'd0);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits   <= 5'd0;
+      credit_ok <= 1'b0;
+    end
+    else begin
+      credits   <= credits_next;
+      credit_ok <= (credits_next != 5'd0);
+    end
+  end
+
+  // Head check
+  // The head's valid flag is found a cycle ahead, from the flops and every completion of
+  // this cycle, so that retire is the AND of two registers.
+  function automatic logic completes(input logic [5:0] slot);
+    return (result_valid & (result_fields.rob_slot == slot)) |
+           (result_seen & (result_slot == slot)) |
+           (header_write & header_done & (header_slot == slot)) |
+           (config_done & (config_slot == slot));
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end
+    else if (retire) begin
+      head_valid <= valid[head_plus] | completes(head_plus);
+    end
+    else begin
+      head_valid <= valid[head] | completes(head);
+    end
+  end
+
+  assign retire  = head_valid & credit_ok;
   assign retired = retire;
 
+  // Macro read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
@@ -205,27 +256,38 @@ module reorder_buffer (
   end
 
   always_ff @(posedge clk) begin
-    read_status  <= status[head];
-    read_changed <= changed[head];
-    read_source  <= source[head];
+    if (result_seen && result_slot == head) begin
+      read_status  <= result_status;
+      read_changed <= result_changed;
+    end
+    else begin
+      read_status  <= status[head];
+      read_changed <= changed[head];
+    end
   end
 
   // Record
   // The bid and ask words of an entry completed in the DR are left over from an older entry,
   // so they are replaced here.
+  assign done_in_dr       = header_word[55];
+  assign dr_config_record = (header_word[3:1] == ledger_pkg::ACT_CONFIG) & (header_word[19:16] == ledger_pkg::TGT_DR);
+
   always_comb begin
-    record_bid = 64'd0;
-    record_ask = 64'd0;
-    if (read_source == FROM_LANE) begin
-      record_bid = bid_word;
-      record_ask = ask_word;
+    record_status  = read_status;
+    record_changed = read_changed;
+    record_bid     = bid_word;
+    record_ask     = ask_word;
+    if (done_in_dr) begin
+      record_status  = header_word[54:52];
+      record_changed = 1'b0;
+      record_bid     = 64'd0;
+      record_ask     = 64'd0;
     end
-    else if (read_source == FROM_CONFIG) begin
+    else if (dr_config_record) begin
+      record_bid = 64'd0;
       record_ask = config_word;
     end
   end
-
-  assign record = {header_word[51:0], read_status, read_changed, 8'd0, record_bid, record_ask};
 
   // Retire output register
   always_ff @(posedge clk) begin
@@ -238,7 +300,7 @@ module reorder_buffer (
   end
 
   always_ff @(posedge clk) begin
-    ret_record <= record;
+    ret_record <= {header_word[51:0], record_status, record_changed, 8'd0, record_bid, record_ask};
   end
 
 endmodule
