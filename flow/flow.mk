@@ -26,7 +26,7 @@ flow_make    = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(F
 # Netlist of each level from synthesis, unless FLOW_NETLIST_<level> names
 # another
 flow_netlist = $(or $(FLOW_NETLIST_$(1)),$(LEDGER_ROOT)/build/$(1)/synth/$(1).v)
-flow_hooks   = $(wildcard $(LEDGER_ROOT)/flow/common/*.tcl) $(LEDGER_ROOT)/flow/$(1)/config.mk
+flow_hooks   = $(wildcard $(LEDGER_ROOT)/flow/common/*.tcl $(LEDGER_ROOT)/flow/scan/*.tcl) $(LEDGER_ROOT)/flow/$(1)/config.mk
 
 .PHONY: flow-place flow-pictures place-ci check-floorplan $(addprefix place-,$(FLOW_LEVELS))
 

@@ -28,9 +28,13 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export DIE_AREA            = 0 0 160 180
-export CORE_AREA           = 1.08 1.08 158.92 178.92
-export POST_FLOORPLAN_TCL  = $(LEDGER_ROOT)/flow/common/floorplan.tcl
+# Core for 54% with 12,449 um2 of macros and about 4,600 um2 of placed
+# cells and taps. Its width holds four macros and two pin channels of
+# 15 um, and its height makes the top square.
+export DIE_AREA            = 0 0 166 192
+export CORE_AREA           = 1.08 1.08 164.92 190.92
+export FOOTPRINT_TCL       = $(LEDGER_ROOT)/flow/common/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(LEDGER_ROOT)/flow/scan/scan_swap.tcl
 export IO_CONSTRAINTS      = $(LEDGER_ROOT)/flow/common/pin_placement.tcl
 export MACRO_PLACEMENT_TCL = $(LEDGER_ROOT)/flow/common/macro_placement.tcl
 export MACRO_PLACE_HALO    = 1.0 1.0
@@ -49,6 +53,7 @@ export PLACE_PINS_ARGS        = -min_distance 2 -min_distance_in_tracks
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(LEDGER_ROOT)/flow/scan/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -30,9 +30,12 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export DIE_AREA            = 0 0 28 372
-export CORE_AREA           = 1.08 1.08 26.92 370.92
-export POST_FLOORPLAN_TCL  = $(LEDGER_ROOT)/flow/common/floorplan.tcl
+# Core for 54% with 2,809 um2 of macros and about 5,300 um2 of placed cells
+# and taps, over the full height of the top less its margins.
+export DIE_AREA            = 0 0 40 396
+export CORE_AREA           = 1.08 1.08 38.92 394.92
+export FOOTPRINT_TCL       = $(LEDGER_ROOT)/flow/common/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(LEDGER_ROOT)/flow/scan/scan_swap.tcl
 export IO_CONSTRAINTS      = $(LEDGER_ROOT)/flow/common/pin_placement.tcl
 export MACRO_PLACEMENT_TCL = $(LEDGER_ROOT)/flow/common/macro_placement.tcl
 export MACRO_PLACE_HALO    = 1.0 1.0
@@ -51,6 +54,7 @@ export PLACE_PINS_ARGS        = -min_distance 1 -min_distance_in_tracks
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(LEDGER_ROOT)/flow/scan/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -34,9 +34,12 @@ export ADDITIONAL_LIBS = $(LEDGER_LANE)/book_lane_typ.lib \
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export DIE_AREA             = 0 0 376 376
-export CORE_AREA            = 1.08 1.08 374.92 374.92
-export POST_FLOORPLAN_TCL   = $(LEDGER_ROOT)/flow/common/floorplan.tcl
+# The partitions, two 2 um margins and three 12 um channels make a square
+# of 400 um.
+export DIE_AREA             = 0 0 400 400
+export CORE_AREA            = 1.08 1.08 398.92 398.92
+export FOOTPRINT_TCL        = $(LEDGER_ROOT)/flow/common/floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(LEDGER_ROOT)/flow/scan/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(LEDGER_ROOT)/flow/common/macro_placement.tcl
 export POST_MACRO_PLACE_TCL = $(LEDGER_ROOT)/flow/common/pin_placement.tcl
 export MACRO_PLACE_HALO     = 1.0 1.0
@@ -55,6 +58,7 @@ export DONT_BUFFER_PORTS      = 1
 export PLACE_DENSITY          = 0.45
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(LEDGER_ROOT)/flow/scan/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
 # Routing and reports
