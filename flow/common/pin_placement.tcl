@@ -97,8 +97,11 @@ switch $::env(DESIGN_NAME) {
 
     # Every port that joins a partition pin straight is put on the nearest
     # die edge opposite that pin, on its layer and track, so that the wire
-    # is a short straight run.
-    set placed {}
+    # is a short straight run. Its net is kept from repair, because the top
+    # has no rows beside its edges and a buffer would land in a channel far
+    # away. The partitions drive and buffer these ports themselves.
+    set placed   {}
+    set straight {}
     foreach bterm [$block getBTerms] {
       set net [$bterm getNet]
       if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
@@ -119,6 +122,9 @@ switch $::env(DESIGN_NAME) {
                          [list south $y] [list north [expr {$height - $y}]]]
         set side   [lindex [lsort -real -index 1 $toward] 0 0]
         dict set placed [$bterm getName] [list $side $layer $x $y]
+        if {[llength [$net getITerms]] == 1} {
+          dict set straight [$bterm getName] $net
+        }
         break
       }
     }
@@ -130,11 +136,13 @@ switch $::env(DESIGN_NAME) {
     set index 0
     foreach name [port_names scan_en {scan_in\[1[6-9]\]} {scan_out\[1[6-9]\]}] {
       dict set placed $name [list north M5 [expr {$scan_start + $index * $scan_pitch}] $height]
+      dict unset straight $name
       incr index
     }
     set index 0
     foreach name [port_names {scan_in\[2[0-3]\]} {scan_out\[2[0-3]\]}] {
       dict set placed $name [list south M5 [expr {$scan_start + $index * $scan_pitch}] 0]
+      dict unset straight $name
       incr index
     }
 
@@ -159,6 +167,10 @@ switch $::env(DESIGN_NAME) {
         south { place_pin -pin_name $name -layer $layer -location [list $x 0.12] -pin_size [list $wire 0.24] -force_to_die_boundary }
         north { place_pin -pin_name $name -layer $layer -location [list $x [expr {$height - 0.12}]] -pin_size [list $wire 0.24] -force_to_die_boundary }
       }
+    }
+
+    dict for {name net} $straight {
+      $net setDoNotTouch 1
     }
 
     set missing {}
