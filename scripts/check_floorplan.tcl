@@ -237,7 +237,14 @@ switch $level {
   ledger_top {
     check_ports decoder {$side eq "west" && abs($y - $::centre_y) <= 32.0} dec*
     check_ports retire  {$side eq "south" && $x < 60.0} ret*
-    check_ports clock   {$side eq "north" && $x >= 30.0 && $x <= 42.0} clk rst_n
+    # Clock and reset enter above the channel east of the DR.
+    set ::channel 0.0
+    foreach macro $macros {
+      if {[[$macro getMaster] getName] eq "dispatch_reorder"} {
+        set ::channel [um [[$macro getBBox] xMax]]
+      }
+    }
+    check_ports clock   {$side eq "north" && $x >= $::channel && $x <= $::channel + 12.0} clk rst_n
     check_ports scan    {($side eq "north" || $side eq "south") && $x > 100.0} scan*
   }
 }
@@ -364,43 +371,38 @@ report $supply_ok routing/supply "grid on $supply_layers"
 # ----------------------------------------------------------------------------
 
 # Length of the chain from a scan input port to the scan output port of the
-# same index, through scan flops (SI to Q or QN) and buffers or inverters,
-# or 0 where it does not arrive.
+# same index, through scan flops (SI to QN) and buffers or inverters, or 0
+# where it does not arrive. The search is breadth first, because a flop's
+# output also feeds its logic.
 proc chain_length {in_net out_name} {
-  set net   $in_net
-  set flops 0
-  for {set step 0} {$step < 100000} {incr step} {
+  set queue   [list [list $in_net 0]]
+  set visited [dict create [$in_net getId] 1]
+  while {$queue ne {}} {
+    lassign [lindex $queue 0] net flops
+    set queue [lrange $queue 1 end]
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $out_name} {
         return [expr {max($flops, 1)}]
       }
     }
-    set next {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set master [[$iterm getInst] getMaster]
-      set pin    [[$iterm getMTerm] getName]
-      set scan   [expr {[string match SDF* [$master getName]] && $pin eq "SI"}]
-      set pass   [expr {[regexp {^(BUF|INV|HB)} [$master getName]]}]
+      set scan   [expr {[string match SDF* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"}]
+      set pass   [regexp {^(BUF|INV|HB)} [$master getName]]
       if {!$scan && !$pass} {
         continue
       }
       foreach out [[$iterm getInst] getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          set next [$out getNet]
+        set next [$out getNet]
+        if {[$out isOutputSignal] && $next ne "NULL" && ![dict exists $visited [$next getId]]} {
+          dict set visited [$next getId] 1
+          lappend queue [list $next [expr {$flops + $scan}]]
         }
       }
-      if {$scan} {
-        incr flops
-      }
-      break
     }
-    if {$next eq {}} {
-      return 0
-    }
-    set net $next
   }
   return 0
 }
