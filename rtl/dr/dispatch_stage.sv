@@ -152,7 +152,6 @@ module dispatch_stage (
   logic         inject_go;
   logic [1:0]   occupied;
   logic         room;
-  logic         port_free;
   logic         issue;
   request_t     event_request;
   logic [2:0]   event_target;
@@ -198,11 +197,12 @@ module dispatch_stage (
 
   // Lookup issue
   // A read is issued only when the two-entry launch queue will still have room for its
-  // data without a launch in the next cycle, because the macro output is not held.
+  // data without a launch in the next cycle, because the macro output is not held. A
+  // directory write holds every issue for its cycle, which keeps the head's fields off
+  // this path.
   assign occupied  = {1'b0, held[0]} + {1'b0, held[1]} + {1'b0, read_valid};
   assign room      = (occupied <= 2'd1) | ((occupied == 2'd2) & launch);
-  assign port_free = ~head_lookup | ~(write_valid & (write_locate[8] == head_locate[8]));
-  assign issue     = head_valid & room & port_free & ~probe;
+  assign issue     = head_valid & room & ~write_valid & ~probe;
   assign pop       = issue;
 
   assign dir_read        = (issue & head_lookup) | probe_grant;

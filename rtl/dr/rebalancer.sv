@@ -136,6 +136,9 @@ module rebalancer (
     logic        next_stream;
     logic [8:0]  next_locate;
     logic [16:0] next_count;
+    logic [16:0] count_up;
+    logic [16:0] count_down;
+    logic [16:0] count_down_two;
 
     assign here[0]     = launched[0] & (launched_lane[0] == 2'(k));
     assign here[1]     = launched[1] & (launched_lane[1] == 2'(k));
@@ -143,6 +146,11 @@ module rebalancer (
     assign same[1]     = candidate_stream[k] & (candidate_locate[k] == launched_locate[1]);
     assign empty_vote  = (candidate_count[k] == 17'd0);
     assign single_vote = (candidate_count[k] == 17'd1);
+
+    // The three sums come straight from the register, so the vote only selects among them.
+    assign count_up       = candidate_count[k] + 17'd1;
+    assign count_down     = candidate_count[k] - 17'd1;
+    assign count_down_two = candidate_count[k] - 17'd2;
 
     always_comb begin
       next_stream = candidate_stream[k];
@@ -158,7 +166,7 @@ module rebalancer (
           next_locate = launched_locate[1];
         end
         else if (!same[0] && !same[1]) begin
-          next_count = candidate_count[k] - 17'd2;
+          next_count = count_down_two;
         end
       end
       else if (here != 2'b00) begin
@@ -168,10 +176,10 @@ module rebalancer (
           next_count  = 17'd1;
         end
         else if ((here[0] && same[0]) || (here[1] && same[1])) begin
-          next_count = candidate_count[k] + 17'd1;
+          next_count = count_up;
         end
         else begin
-          next_count = candidate_count[k] - 17'd1;
+          next_count = count_down;
         end
       end
     end

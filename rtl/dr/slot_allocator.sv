@@ -34,7 +34,10 @@ module slot_allocator (
   logic [LANES-1:0][7:0]       first_free;
   logic [SLOTS-1:0]            offered_lane_used;
   logic [7:0]                  second_free;
-  logic [LANES-1:0][8:0]       occupancy_taken;
+  logic [LANES-1:0][LANES-1:0] ahead;
+  logic [LANES-1:0][LANES-1:0] ahead_taken;
+  logic [LANES-1:0]            wins_kept;
+  logic [LANES-1:0]            wins_taken;
   logic [LANES-1:0]            eligible;
   logic [LANES-1:0]            eligible_taken;
   logic [1:0]                  lane_kept;
@@ -89,22 +92,19 @@ module slot_allocator (
     return {pick[3:0], inner};
   endfunction
 
-  // Least-loaded eligible lane, ties to the lowest index
-  function automatic logic [1:0] least_loaded(input logic [3:0][8:0] load, input logic [3:0] allowed);
+  // Lowest eligible lane that wins every pairwise comparison, one-hot
+  function automatic logic [3:0] lightest(input logic [3:0][3:0] order, input logic [3:0] allowed);
     logic [3:0] wins;
 
     for (int k = 0; k < 4; k++) begin
       wins[k] = allowed[k];
       for (int j = 0; j < 4; j++) begin
-        if (j < k) begin
-          wins[k] = wins[k] & (~allowed[j] | (load[k] < load[j]));
-        end
-        else if (j > k) begin
-          wins[k] = wins[k] & (~allowed[j] | (load[k] <= load[j]));
+        if (j != k) begin
+          wins[k] = wins[k] & (~allowed[j] | order[k][j]);
         end
       end
     end
-    return {wins[3] | wins[2], wins[3] | wins[1]};
+    return wins;
   endfunction
 
   // Free slots per lane
@@ -118,16 +118,50 @@ module slot_allocator (
   assign offered_lane_used = used[offer_lane] | (256'd1 << offer_slot);
   assign second_free       = first_clear256(offered_lane_used);
 
+  // Lane k is ahead of lane j when it has fewer books, or as many and a lower index. With
+  // the offer taken its own lane has one more, and the comparisons are made for that case
+  // too, straight from the occupancy registers.
   for (genvar k = 0; k < LANES; k++) begin : g_load
-    assign occupancy_taken[k] = occupancy[k] + {8'd0, offer_lane == 2'(k)};
-    assign eligible[k]        = lane_enable[k] & ~occupancy[k][8];
-    assign eligible_taken[k]  = lane_enable[k] & ~occupancy_taken[k][8];
+    assign eligible[k]       = lane_enable[k] & ~occupancy[k][8];
+    assign eligible_taken[k] = lane_enable[k] & ~((offer_lane == 2'(k)) ? (occupancy[k] == 9'd255) : occupancy[k][8]);
+
+    for (genvar j = 0; j < LANES; j++) begin : g_pair
+      logic [9:0] load_k;
+      logic [9:0] load_j;
+      logic       plain_ahead;
+      logic       own_ahead;
+      logic       other_ahead;
+
+      assign load_k            = {1'b0, occupancy[k]};
+      assign load_j            = {1'b0, occupancy[j]};
+      assign plain_ahead       = (j < k) ? (load_k < load_j) : (load_k <= load_j);
+      assign own_ahead         = (j < k) ? (load_k + 10'd1 < load_j) : (load_k < load_j);
+      assign other_ahead       = (j < k) ? (load_k <= load_j) : (load_k <= load_j + 10'd1);
+      assign ahead[k][j]       = plain_ahead;
+      assign ahead_taken[k][j] = (offer_lane == 2'(k)) ? own_ahead :
+                                 (offer_lane == 2'(j)) ? other_ahead :
+                                                         plain_ahead;
+    end
   end
 
-  assign lane_kept  = least_loaded(occupancy, eligible);
-  assign lane_taken = least_loaded(occupancy_taken, eligible_taken);
-  assign slot_kept  = first_free[lane_kept];
-  assign slot_taken = (lane_taken == offer_lane) ? second_free : first_free[lane_taken];
+  assign wins_kept  = lightest(ahead, eligible);
+  assign wins_taken = lightest(ahead_taken, eligible_taken);
+  assign lane_kept  = {wins_kept[3] | wins_kept[2], wins_kept[3] | wins_kept[1]};
+  assign lane_taken = {wins_taken[3] | wins_taken[2], wins_taken[3] | wins_taken[1]};
+
+  always_comb begin
+    slot_kept  = 8'd0;
+    slot_taken = 8'd0;
+    for (int k = 0; k < LANES; k++) begin
+      slot_kept = slot_kept | ({8{wins_kept[k]}} & first_free[k]);
+      if (offer_lane == 2'(k)) begin
+        slot_taken = slot_taken | ({8{wins_taken[k]}} & second_free);
+      end
+      else begin
+        slot_taken = slot_taken | ({8{wins_taken[k]}} & first_free[k]);
+      end
+    end
+  end
 
   // Offer and grants
   assign candidate_current = candidate_valid & (candidate_enable == lane_enable) & ~reserve_block;
