@@ -102,8 +102,9 @@ The findings are listed below.
      - A 24 um spine band broke the 12 um channel limit, and 12 um already gives
        770 tracks for about 460 wires.
      - high
-     - The band is 12 um, the die is 376 x 376 um, and the DR's macros sit at its
-       ends so that 36 um of its east edge takes the spine pins (section 9).
+     - The band is 12 um, the die is re-derived from the outlines (400 x 400 um
+       after the first synthesis), and the DR's macros sit at its ends so that its
+       east edge beside the band takes the spine pins (section 9).
      - floorplan check script; top global route overflow
    * - R11
      - A central return mux brings every lane's result to x = 208 um, about 1,016

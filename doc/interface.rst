@@ -45,35 +45,35 @@ return the first one in the first cycle after ``rst_n`` rises.
 The ports of ``dispatch_reorder`` are listed below. The ``dec*`` and ``ret*`` ports
 are those of the top and connect to them directly.
 
-============================  =====  ==============================================
-Port                          Dir    Function
-============================  =====  ==============================================
-``fwd{s}_valid``              out    lane request or agent packet, from the launch register
-``fwd{s}_target[2:0]``        out    0 to 3 lane, 4 configuration agent
-``fwd{s}_req[82:0]``          out    request (section 5)
-``fwd{s}_credit[3:0]``        in     one pulse per freed lane input entry, bit k from lane k
-``rtn{s}_valid``              in     result transfer, always accepted
-``rtn{s}_result[137:0]``      in     result (section 6)
-``clk``, ``rst_n``            in
-``scan_en``, ``scan_in[3:0]``  in
-``scan_out[3:0]``             out
-============================  =====  ==============================================
+==============================  =====  ==============================================
+Port                            Dir    Function
+==============================  =====  ==============================================
+``fwd{s}_valid``                out    lane request or agent packet, from the launch register
+``fwd{s}_target[2:0]``          out    0 to 3 lane, 4 configuration agent
+``fwd{s}_req[82:0]``            out    request (section 5)
+``fwd{s}_credit[3:0]``          in     one pulse per freed lane input entry, bit k from lane k
+``rtn{s}_valid``                in     result transfer, always accepted
+``rtn{s}_result[137:0]``        in     result (section 6)
+``clk``, ``rst_n``              in
+``scan_en``, ``scan_in[3:0]``   in
+``scan_out[3:0]``               out
+==============================  =====  ==============================================
 
 The ports of ``book_lane`` are listed below.
 
-============================  =====  ==============================================
-Port                          Dir    Function
-============================  =====  ==============================================
-``req{s}_valid``              in     request transfer, needs a credit
-``req{s}_data[82:0]``         in     request (section 5)
-``req{s}_credit``             out    one pulse per freed input entry; 8 pulses after reset
-``rsp{s}_valid``              out    head of the output queue is valid (from a register)
-``rsp{s}_data[137:0]``        out    head of the output queue (from a register)
-``rsp{s}_grant``              in     pops the head at the end of this cycle
-``clk``, ``rst_n``            in
-``scan_en``, ``scan_in[3:0]``  in
-``scan_out[3:0]``             out
-============================  =====  ==============================================
+==============================  =====  ==============================================
+Port                            Dir    Function
+==============================  =====  ==============================================
+``req{s}_valid``                in     request transfer, needs a credit
+``req{s}_data[82:0]``           in     request (section 5)
+``req{s}_credit``               out    one pulse per freed input entry; 8 pulses after reset
+``rsp{s}_valid``                out    head of the output queue is valid (from a register)
+``rsp{s}_data[137:0]``          out    head of the output queue (from a register)
+``rsp{s}_grant``                in     pops the head at the end of this cycle
+``clk``, ``rst_n``              in
+``scan_en``, ``scan_in[3:0]``   in
+``scan_out[3:0]``               out
+==============================  =====  ==============================================
 
 ``rsp{s}_grant`` may be asserted only while ``rsp{s}_valid`` is asserted. The top
 asserts it in the same cycle in which it sees the head.

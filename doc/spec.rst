@@ -153,7 +153,7 @@ cycle in which a credit is used to the first cycle in which the same credit can 
 used again.
 
 ========================  =================================================  ======  =======
-Buffer                    Loop                                                Cycles  Entries
+Buffer                    Loop                                               Cycles  Entries
 ========================  =================================================  ======  =======
 lane input queue          launch, forward register, lane input register,     6       8
                           issue and credit register, top credit register,
@@ -313,18 +313,25 @@ and retired records and their credits leave on the western half of the south edg
 toward the trigger block. The clock and reset enter on the north edge at the channel
 east of the DR, because the top has no horizontal signal layer over a partition.
 
-The first outlines follow from 54% utilisation (standard cells and macros over the
-core) on an estimate of 3,100 um2 of cells per lane and 2,800 um2 in the DR, as
-listed below. They are set again from the measured areas at RTL freeze.
+The plan's first outlines (lane 160 x 180 um, DR 28 x 372 um, die 376 x 376 um) rested
+on an estimate of 3,100 um2 of cells per lane and 2,800 um2 in the DR. The first
+synthesis gave 3,820 um2 for the lane and 4,440 um2 for the DR. With the scan swap
+and 5% for placement repair, the outlines at 54% utilisation (standard cells and
+macros over the core) are as listed below.
 
-=========  =====================  ===================  ==========  ==========
-Level      Macro area (um2)       Cell area (um2)      Needed      Outline
-=========  =====================  ===================  ==========  ==========
-lane       8 x 33.25 x 46.8       3,100                28,790      160 x 180
-           = 12,448
-DR         4 x 8.36 x 42 +        2,800                10,390      28 x 372
+=========  =====================  ===============  ==========  ==========
+Level      Macro area (um2)       Cells (um2)      Needed      Outline
+=========  =====================  ===============  ==========  ==========
+lane       8 x 33.25 x 46.8       4,600            31,100      166 x 192
+           = 12,449
+DR         4 x 8.36 x 42 +        5,300            14,900      40 x 396
            6 x 8.36 x 28 = 2,809
-=========  =====================  ===================  ==========  ==========
+=========  =====================  ===============  ==========  ==========
+
+The lane's width holds two columns of macros with two 15 um pin channels between
+them, which leave room for taps and the hold buffers on the macro pins. At 28 um
+the DR would have been near 80% utilisation. The die follows from the partitions,
+two 2 um margins and three 12 um channels, and is 400 x 400 um.
 
 The regions of the top are listed below. Every gap between partitions is 12 um,
 the specification's limit.
@@ -332,15 +339,23 @@ the specification's limit.
 ===============  ============  ============  ====================================
 Region           x (um)        y (um)        Notes
 ===============  ============  ============  ====================================
-``u_dispatch``   2 to 30       2 to 374      directory macros north, ROB macros south
-west channel     30 to 42      2 to 374      clock trunk
-``u_lane0``      42 to 202     194 to 374    R0, ports on its south edge
-``u_lane1``      214 to 374    194 to 374    MY, ports on its south edge
-``u_lane2``      42 to 202     2 to 182      MX, ports on its north edge
-``u_lane3``      214 to 374    2 to 182      R180, ports on its north edge
-spine band       42 to 374     182 to 194    forward and return registers, grant logic
-centre channel   202 to 214    outside band
+``u_dispatch``   2 to 42       2 to 398      directory macros north, ROB macros south
+west channel     42 to 54      2 to 398      clock and reset enter at x 47 to 49
+``u_lane0``      54 to 220     206 to 398    R0, ports on its south edge
+``u_lane1``      232 to 398    206 to 398    MY, ports on its south edge
+``u_lane2``      54 to 220     2 to 194      MX, ports on its north edge
+``u_lane3``      232 to 398    2 to 194      R180, ports on its north edge
+spine band       54 to 398     194 to 206    forward and return registers, grant logic
+centre channel   220 to 232    outside band
 ===============  ============  ============  ====================================
+
+In the lane the eight macros stand as two columns of three at the outer side (bid
+west, ask east) with a facing pair back to back at the far end between them, their
+pins toward the logic. The update datapath, queues and ports lie on the band side.
+In the DR the macros form one column on its east edge, with the directory at the
+north end and the reorder buffer at the south end. The decoder ports lie within
+24 um of the spine centre line (y = 200 um), the spine ports within 16.4 um of it,
+and the retire ports on the DR's south face.
 
 The top has no horizontal signal layer above a partition (M7 is vertical, M8 and M9
 carry power), so the spine runs in the band on M2, M4 and M6. Each cross-section of
@@ -377,8 +392,29 @@ credit registers sit at the DR's west edge beside the decoder ports.
 --------------------
 
 The partition port budgets split each top-level path between the two partitions
-and the top's wire. They are given in the partitions' constraints, each with its
-reason, and in their sign-off configurations.
+and the top's wire, as listed below for the func mode. Minimum delays are 0, and
+every port has 2,000 ps in the shift mode. The driver is ``BUFx2_ASAP7_75t_R`` and
+the load 4 fF.
+
+=====  ===============================  ====  ========  =============================================
+Level  Ports                            Dir   Max (ps)  Reason
+=====  ===============================  ====  ========  =============================================
+DR     ``dec*_valid``, ``dec*_event``   in    665       wired straight to the top's decoder ports
+DR     ``dec*_credit``                  out   665       wired straight to the top's port
+DR     ``ret*_valid``, ``ret*_record``  out   460       wired straight to the top's retire ports
+DR     ``ret*_credit``                  in    410       wired straight to the top's port
+DR     ``fwd*``                         out   512       launch register to the top's forward register
+DR     ``fwd*_credit``                  in    600       the top's credit register sits at its lane
+DR     ``rtn*``                         in    400       624 ps left to the ROB macros and valid flags
+lane   ``req*_valid``, ``req*_data``    in    600       the forward register is up to 250 um away
+lane   ``req*_credit``                  out   512       credit register to the top's credit register
+lane   ``rsp*_valid``, ``rsp*_data``    out   844       180 ps from the head register to the port
+lane   ``rsp*_grant``                   in    754       270 ps for the pop and the next head
+both   ``rst_n``, scan ports            both  512       half of the cycle each side
+=====  ===============================  ====  ========  =============================================
+
+The grant loop (head register, port, central grant, port, pop, next head) is one
+cycle. The lane keeps 450 ps of it (180 out, 270 in) and the top 574 ps.
 
 11 Power
 ========
