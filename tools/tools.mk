@@ -7,6 +7,8 @@ GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 TCLSH   ?= tclsh
 
+include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
+
 LEVELS     := book_lane dispatch_reorder ledger_top
 PARTITIONS := book_lane dispatch_reorder
 
@@ -49,31 +51,56 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 # ----------------------------------------------------------------------------
 
 # The checker refuses paths through links and inputs in its own folder, so
-# it runs in the real folder with its inputs one folder below.
+# it runs in the real folder with its inputs one folder below. The rule takes
+# the level, the netlist and the run folder.
 EQCHECK_NETLIST_book_lane        ?= build/book_lane/synth/book_lane.v
 EQCHECK_NETLIST_dispatch_reorder ?= build/dispatch_reorder/synth/dispatch_reorder.v
 
 define eqcheck_rules
-.PHONY: eqcheck-$(1)
-eqcheck-$(1): build/$(1)/eqcheck/pass
-
-build/$(1)/eqcheck/pass: tools/eqcheck_job.tcl $$(EQCHECK_NETLIST_$(1)) $$(SOURCES_$(1))
-	rm -rf build/$(1)/eqcheck
-	mkdir -p build/$(1)/eqcheck/in
+$(3)/pass: tools/eqcheck_job.tcl $(2) $$(SOURCES_$(1))
+	rm -rf $(3)
+	mkdir -p $(3)/in
 	$$(GATESYN) ref --top $(1) --threads 4 --ignore-assertions \
 	    $$(foreach lib,$$(LIBERTY),--lib $$(lib)) \
-	    --remove-port scan_out --findings build/$(1)/eqcheck/in/ref.findings \
-	    -o build/$(1)/eqcheck/in/ref.v $$(SOURCES_$(1)) > build/$(1)/eqcheck/ref.log 2>&1 \
-	    || (tail -20 build/$(1)/eqcheck/ref.log; exit 1)
-	$$(TCLSH) tools/eqcheck_job.tcl $(1) $$(EQCHECK_NETLIST_$(1)) build/$(1)/synth/stages \
-	    build/$(1)/eqcheck $$(LIBERTY)
-	cd $$$$(realpath build/$(1)/eqcheck) && \
+	    --remove-port scan_out --findings $(3)/in/ref.findings \
+	    -o $(3)/in/ref.v $$(SOURCES_$(1)) > $(3)/ref.log 2>&1 \
+	    || (tail -20 $(3)/ref.log; exit 1)
+	$$(TCLSH) tools/eqcheck_job.tcl $(1) $(2) build/$(1)/synth/stages $(3) $$(LIBERTY)
+	cd $$$$(realpath $(3)) && \
 	    { $$(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -12 eqcheck.log; exit 1; }; }
-	tail -1 build/$(1)/eqcheck/eqcheck.log
+	tail -1 $(3)/eqcheck.log
 	touch $$@
 endef
-$(foreach level,$(PARTITIONS),$(eval $(call eqcheck_rules,$(level))))
 
-# CI proves the lane's last netlist, which EQCHECK_NETLIST_book_lane names.
+.PHONY: $(addprefix eqcheck-,$(PARTITIONS))
+$(foreach level,$(PARTITIONS),$(eval eqcheck-$(level): build/$(level)/eqcheck/pass))
+$(foreach level,$(PARTITIONS),$(eval $(call eqcheck_rules,$(level),$$(EQCHECK_NETLIST_$(level)),build/$(level)/eqcheck)))
+
+# ----------------------------------------------------------------------------
+# Netlists of placed and routed databases
+# ----------------------------------------------------------------------------
+
+# Only the layout tool reads its own databases, so each netlist of a
+# database is written by it.
+PLACED_DB = build/$(1)/flow/results/asap7/$(1)/base/3_place.odb
+
+define placed_netlist_rules
+build/$(1)/checks/$(1).placed.v: $(call PLACED_DB,$(1)) scripts/write_netlist.tcl
+	mkdir -p build/$(1)/checks
+	NETLIST_DB=$$< NETLIST_OUT=$$@ $$(OPENROAD_EXE) -no_splash -exit -threads 4 \
+	    scripts/write_netlist.tcl > build/$(1)/checks/write_netlist.log 2>&1 \
+	    || (tail -20 build/$(1)/checks/write_netlist.log; exit 1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call placed_netlist_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# CI equivalence
+# ----------------------------------------------------------------------------
+
+# CI proves the lane's placed netlist, after scan swap, stitch and placement
+# repair, with scan_en held at 0.
+EQCHECK_CI_NETLIST ?= build/book_lane/checks/book_lane.placed.v
+
 .PHONY: eqcheck-ci
-eqcheck-ci: eqcheck-book_lane
+eqcheck-ci: build/book_lane/checks/eqcheck/pass
+$(eval $(call eqcheck_rules,book_lane,$(EQCHECK_CI_NETLIST),build/book_lane/checks/eqcheck))
