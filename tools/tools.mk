@@ -104,3 +104,15 @@ EQCHECK_CI_NETLIST ?= build/book_lane/checks/book_lane.placed.v
 .PHONY: eqcheck-ci
 eqcheck-ci: build/book_lane/checks/eqcheck/pass
 $(eval $(call eqcheck_rules,book_lane,$(EQCHECK_CI_NETLIST),build/book_lane/checks/eqcheck))
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+POPPY ?= poppy
+
+# $(call simulate,TOP,DEFINES,FILES,PLUSARG_FILE,LOG) runs one four-state
+# simulation, with the cell models' specify blocks off, and fails on an
+# $error, a $fatal or a run over 15 minutes.
+simulate = timeout 900 $(POPPY) sim --threads 4 -nospecify --top $(1) \
+           $(foreach define,$(2),-D $(define)) $(if $(4),-f $(4)) $(3) > $(5) 2>&1
