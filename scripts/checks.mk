@@ -1,0 +1,87 @@
+# ============================================================================
+# checks.mk
+# Scan, X, flat timing and target checks of every level
+# ============================================================================
+
+CHECK_LEVELS := book_lane dispatch_reorder ledger_top
+
+# Final netlist of each level. A placed netlist, such as
+# build/LEVEL/checks/LEVEL.placed.v, can stand in until routing exists.
+$(foreach level,$(CHECK_LEVELS),$(eval FINAL_NETLIST_$(level) ?= build/$(level)/final/$(level).v))
+
+MACRO_MODELS := tb/macros/fakeram7_64x256.v tb/macros/fakeram7_256x32.v tb/macros/fakeregfile_64x64.v
+
+.PHONY: checks scan-sim xcheck $(addprefix scan-sim-,$(CHECK_LEVELS))
+
+checks: scan-sim xcheck
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+
+# The kit ships RVT models only, so the LVT and SLVT cells are run-time
+# copies with the module names changed. The primitives are guarded against
+# a second definition.
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS    := build/checks/cells/asap7_cells.v
+
+$(CELL_MODELS): $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)
+	mkdir -p $(dir $@)
+	test -n "$^"
+	for vt in R L SL; do \
+	  for file in $^; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file; \
+	  done; \
+	done > $@
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+
+# Chains are traced from each scan input through the netlist, then flushed
+# with random bits at the shift period. The top runs with both partitions'
+# netlists, so its 24 chains include the 20 that pass through them.
+SCAN_CHAINS_book_lane        := 4
+SCAN_CHAINS_dispatch_reorder := 4
+SCAN_CHAINS_ledger_top       := 24
+
+SCAN_NETLISTS_book_lane        = $(FINAL_NETLIST_book_lane)
+SCAN_NETLISTS_dispatch_reorder = $(FINAL_NETLIST_dispatch_reorder)
+SCAN_NETLISTS_ledger_top       = $(FINAL_NETLIST_ledger_top) $(FINAL_NETLIST_book_lane) $(FINAL_NETLIST_dispatch_reorder)
+
+scan-sim: $(addprefix scan-sim-,$(CHECK_LEVELS))
+
+define scan_sim_rules
+scan-sim-$(1): build/$(1)/checks/scan/pass
+
+build/$(1)/checks/scan/pass: scripts/scan_chains.tcl tb/scan_shift_tb.sv $(CELL_MODELS) $(MACRO_MODELS) $$(SCAN_NETLISTS_$(1))
+	rm -rf build/$(1)/checks/scan
+	mkdir -p build/$(1)/checks/scan
+	$$(TCLSH) scripts/scan_chains.tcl $(1) $(SCAN_CHAINS_$(1)) build/$(1)/checks/scan $$(SCAN_NETLISTS_$(1))
+	cat build/$(1)/checks/scan/scan_chains.txt
+	$$(call simulate,scan_shift_tb,SCAN_TOP=$(1) SCAN_WIDTH=$(SCAN_CHAINS_$(1)),$(CELL_MODELS) $(MACRO_MODELS) $$(SCAN_NETLISTS_$(1)) tb/scan_shift_tb.sv,build/$(1)/checks/scan/scan_chains.args,build/$(1)/checks/scan/sim.log) \
+	    || (tail -30 build/$(1)/checks/scan/sim.log; exit 1)
+	grep '^chain' build/$(1)/checks/scan/sim.log
+	grep -q '^SCAN PASS' build/$(1)/checks/scan/sim.log
+	touch $$@
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call scan_sim_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Four-state reset simulation
+# ----------------------------------------------------------------------------
+
+# The top's RTL runs from X through two resets. XCHECK_SOURCES can name a
+# changed copy of the RTL.
+XCHECK_SOURCES ?= $(SOURCES_ledger_top)
+
+xcheck: build/checks/xcheck/pass
+
+build/checks/xcheck/pass: tb/xcheck_tb.sv $(MACRO_MODELS) $(XCHECK_SOURCES)
+	rm -rf build/checks/xcheck
+	mkdir -p build/checks/xcheck
+	$(call simulate,xcheck_tb,,$(MACRO_MODELS) $(XCHECK_SOURCES) tb/xcheck_tb.sv,,build/checks/xcheck/sim.log) \
+	    || (tail -30 build/checks/xcheck/sim.log; exit 1)
+	tail -2 build/checks/xcheck/sim.log
+	grep -q '^XCHECK PASS' build/checks/xcheck/sim.log
+	touch $@
