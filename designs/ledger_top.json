@@ -5,7 +5,6 @@
     "rtl/mem/book_ram.sv",
     "rtl/mem/dir_ram.sv",
     "rtl/mem/rob_ram.sv",
-    "rtl/mem/clock_gate.sv",
     "rtl/lane/book_update.sv",
     "rtl/lane/book_store.sv",
     "rtl/lane/lane_issue.sv",
