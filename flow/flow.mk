@@ -38,7 +38,8 @@ flow-place: $(addprefix place-,$(FLOW_LEVELS))
 
 # The netlist and SDC are copied in as the flow's own synthesis results, and
 # make is told that they are up to date, so that no stage runs again for
-# nothing.
+# nothing. Told so, it would also keep a database read from an older
+# netlist, so 1_synth.odb is removed before every placement.
 define flow_level_rules
 place-$(1): $(call flow_work,$(1))/placed.def
 
@@ -51,6 +52,7 @@ $(call flow_results,$(1))/1_2_yosys.sdc: $(LEDGER_ROOT)/constraints/$(1).func.sd
 	cp -p $$< $$@
 
 $(call flow_results,$(1))/3_place.odb: $(call flow_results,$(1))/1_2_yosys.v $(call flow_results,$(1))/1_2_yosys.sdc $(call flow_hooks,$(1)) $(2)
+	rm -f $(call flow_results,$(1))/1_synth.odb $(call flow_results,$(1))/1_synth.sdc
 	$(call flow_make,$(1)) clean_floorplan clean_place
 	$(call flow_make,$(1)) place
 
@@ -58,8 +60,10 @@ $(call flow_work,$(1))/placed.def: $(call flow_results,$(1))/3_place.odb
 	$(call flow_make,$(1)) 3_place.odb.def
 	cp $(call flow_results,$(1))/3_place.odb.def $$@
 
+# The top reads one slow view of each partition, which the flow writes as
+# its _typ view when no corner list is given.
 $(call flow_results,$(1))/$(1).lef: $(call flow_results,$(1))/3_place.odb
-	$(call flow_make,$(1)) ABSTRACT_SOURCE=3_place do-generate_abstract
+	$(call flow_make,$(1)) ABSTRACT_SOURCE=3_place CORNERS= do-generate_abstract
 endef
 
 $(eval $(call flow_level_rules,book_lane,))
