@@ -245,7 +245,9 @@ switch $level {
       }
     }
     check_ports clock   {$side eq "north" && $x >= $::channel && $x <= $::channel + 12.0} clk rst_n
-    check_ports scan    {($side eq "north" || $side eq "south") && $x > 100.0} scan*
+    # Scan ports leave by the north edge, or by the south edge east of the
+    # retire ports.
+    check_ports scan    {$side eq "north" || ($side eq "south" && $x > 100.0)} scan*
   }
 }
 

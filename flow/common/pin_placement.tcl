@@ -129,22 +129,28 @@ switch $::env(DESIGN_NAME) {
       }
     }
 
-    # Scan ports of the DR and of the top's own chains are kept east of
-    # x = 100 um, clear of the decoder and retire ports.
-    set scan_start 124.0
+    # The top's own chains and scan_en use the mouths of the centre channel,
+    # where the top's registers and repeaters have rows: the chains on the
+    # south edge, east of the retire ports, and scan_en on the north edge.
+    # The DR's chains stay opposite its pins on the north edge, which the
+    # loop above has chosen.
+    set lane_boxes {}
+    foreach inst [$block getInsts] {
+      if {[regexp {u_lane([01])$} [$inst getName] -> index]} {
+        dict set lane_boxes $index [$inst getBBox]
+      }
+    }
+    set centre [ord::dbu_to_microns [expr {([[dict get $lane_boxes 0] xMax] + [[dict get $lane_boxes 1] xMin]) / 2}]]
     set scan_pitch 0.48
+    set names [port_names {scan_in\[2[0-3]\]} {scan_out\[2[0-3]\]}]
+    set first [expr {$centre - ([llength $names] - 1) * $scan_pitch / 2.0}]
     set index 0
-    foreach name [port_names scan_en {scan_in\[1[6-9]\]} {scan_out\[1[6-9]\]}] {
-      dict set placed $name [list north M5 [expr {$scan_start + $index * $scan_pitch}] $height]
+    foreach name $names {
+      dict set placed $name [list south M5 [expr {$first + $index * $scan_pitch}] 0]
       dict unset straight $name
       incr index
     }
-    set index 0
-    foreach name [port_names {scan_in\[2[0-3]\]} {scan_out\[2[0-3]\]}] {
-      dict set placed $name [list south M5 [expr {$scan_start + $index * $scan_pitch}] 0]
-      dict unset straight $name
-      incr index
-    }
+    dict set placed scan_en [list north M5 $centre $height]
 
     # Clock and reset enter at the west channel, which carries the trunk
     # from the north edge down to the spine.
