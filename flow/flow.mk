@@ -88,10 +88,14 @@ $(foreach level,$(FLOW_EARLY_PLACED),$(eval early-$(level): $(call flow_work,$(l
 # Pictures and floorplan check
 # ----------------------------------------------------------------------------
 
+# Each level is drawn in full and as a copy of at most 640 pixels in 32
+# colours, which is small enough to keep with the run records.
 flow-pictures:
 	for level in $(FLOW_LEVELS); do \
 	  QT_QPA_PLATFORM=offscreen LAYOUT_LEVEL=$$level LEDGER_ROOT=$(LEDGER_ROOT) \
 	    openroad -no_splash -exit $(LEDGER_ROOT)/scripts/layout_picture.tcl || exit 1; \
+	  magick $(LEDGER_ROOT)/build/$$level/$${level}_placed.png -resize 640x640 -colors 32 \
+	    $(LEDGER_ROOT)/build/$$level/$${level}_placed_small.png || exit 1; \
 	done
 
 # The check reads the placed DEF and settings of every level in

@@ -24,11 +24,15 @@ if {$level eq "ledger_top"} {
 
 read_def $root/build/$level/flow/placed.def
 
+# Standard cells are drawn only while a row is at least a pixel high, so
+# the picture is drawn at 0.25 um a pixel and reduced afterwards.
+set resolution 0.25
+
 # The picture is drawn in a GUI session of its own, which then closes.
 set picture $root/build/$level/${level}_placed.png
 gui::show "
   gui::fit
   gui::set_display_controls {Nets/*}               visible false
   gui::set_display_controls {Misc/Instances/names} visible false
-  save_image -resolution 0.1 $picture
+  save_image -resolution $resolution $picture
 " false
