@@ -107,6 +107,10 @@ proc read_netlist {text} {
         continue
       }
       set inst [string trimleft $inst "\\"]
+      if {[string match DFF* $type]} {
+        incr flops
+        continue
+      }
       if {[string match SDF* $type]} {
         incr flops
       } elseif {![regexp {^(BUF|HB|INV)} $type] && ![info exists defined($type)]} {
@@ -316,7 +320,7 @@ for {set index 0} {$index < $width} {incr index} {
 }
 close $table
 
-# Every scan flop of the hierarchy must sit on a chain.
+# Every flop of the hierarchy must be a scan flop on a chain.
 proc flop_count {module} {
   global modules
   set count $modules($module,flops)
@@ -335,7 +339,7 @@ if {$width != $expected} {
   incr failures
 }
 if {$chained != $total} {
-  puts "SCAN FAIL: [expr {$total - $chained}] of $total scan flops are on no chain"
+  puts "SCAN FAIL: [expr {$total - $chained}] of $total flops are on no chain"
   incr failures
 }
 
@@ -343,5 +347,5 @@ set channel [open $out_dir/scan_chains.args w]
 puts $channel [join $arguments \n]
 close $channel
 
-puts "scan chains: $width traced, $chained of $total scan flops on them, table in $out_dir/scan_chains.txt"
+puts "scan chains: $width traced, $chained of $total flops on them, table in $out_dir/scan_chains.txt"
 exit [expr {$failures > 0}]
