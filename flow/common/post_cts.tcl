@@ -28,8 +28,9 @@ if {[llength $::macro_clock_pins] && ![llength $leaves]} {
 }
 
 # Each SRAM gets a copy of the leaf buffer nearest its clock pin, fed from
-# the same net and placed just outside the macro, so that it is clocked with
-# the registers round it.
+# the same net, so that it is clocked with the registers round it. The copy
+# stands midway between that leaf and the pin, which splits the wire's delay
+# and keeps the slew sharp at both ends.
 set index 0
 foreach iterm $::macro_clock_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -51,13 +52,8 @@ foreach iterm $::macro_clock_pins {
   [$buffer findITerm Y] connect $net
   $iterm connect $net
 
-  set macro_box [[$iterm getInst] getBBox]
-  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-    set x [expr {[$macro_box xMin] - [[$nearest getMaster] getWidth] - [ord::microns_to_dbu 0.5]}]
-  } else {
-    set x [expr {[$macro_box xMax] + [ord::microns_to_dbu 0.5]}]
-  }
-  $buffer setLocation $x $pin_y
+  lassign [$nearest getLocation] leaf_x leaf_y
+  $buffer setLocation [expr {($leaf_x + $pin_x) / 2}] [expr {($leaf_y + $pin_y) / 2}]
   $buffer setPlacementStatus PLACED
   puts "Clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName], beside [$nearest getName]"
   incr index

@@ -6,6 +6,9 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                    -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# M2 carries the followpin rails, so it keeps half its tracks for signals.
+# M2 carries the followpin rails and the cells' pin access, so it keeps half
+# its tracks. Above it the wires run straight out of the SRAM pin channels,
+# where the detailed router filled a 25% reserve with no violation, so 15%
+# is held back.
 set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) 0.15
