@@ -1,0 +1,19 @@
+# ============================================================================
+# final.tcl
+# Sign-off DEF and GDS of a routed level
+# ============================================================================
+
+set level $::env(DESIGN_NAME)
+set final [file join [file dirname $::env(WORK_HOME)] final]
+file mkdir $final
+
+# A GDS older than the final database belongs to an earlier layout.
+set database $::env(RESULTS_DIR)/6_final.odb
+set gds      $::env(RESULTS_DIR)/6_final.gds
+if {![file exists $gds] || [file mtime $gds] < [file mtime $database]} {
+  error "final: $gds is missing or older than $database"
+}
+
+read_db $database
+write_def [file join $final $level.def]
+file copy -force $gds [file join $final $level.gds]
