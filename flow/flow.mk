@@ -24,9 +24,10 @@ flow_make    = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(F
                -o $(call flow_results,$(1))/1_2_yosys.sdc
 
 # Netlist of each level from synthesis, unless FLOW_NETLIST_<level> names
-# another
+# another, and the hooks that placement runs
 flow_netlist = $(or $(FLOW_NETLIST_$(1)),$(LEDGER_ROOT)/build/$(1)/synth/$(1).v)
-flow_hooks   = $(wildcard $(LEDGER_ROOT)/flow/common/*.tcl $(LEDGER_ROOT)/flow/scan/*.tcl) $(LEDGER_ROOT)/flow/$(1)/config.mk
+flow_hooks   = $(addprefix $(LEDGER_ROOT)/flow/common/,floorplan.tcl pin_placement.tcl macro_placement.tcl tapcell.tcl pdn.tcl) \
+               $(wildcard $(LEDGER_ROOT)/flow/scan/*.tcl) $(LEDGER_ROOT)/flow/$(1)/config.mk
 
 .PHONY: flow-place flow-pictures place-ci check-floorplan $(addprefix place-,$(FLOW_LEVELS))
 
@@ -69,6 +70,19 @@ endef
 $(eval $(call flow_level_rules,book_lane,))
 $(eval $(call flow_level_rules,dispatch_reorder,))
 $(eval $(call flow_level_rules,ledger_top,$(call flow_results,book_lane)/book_lane.lef $(call flow_results,dispatch_reorder)/dispatch_reorder.lef))
+
+# ----------------------------------------------------------------------------
+# Global route of the placed levels
+# ----------------------------------------------------------------------------
+
+# The placed database is routed globally with the route step's layers, for
+# its overflow and guides. The top is routed on its partitions' abstracts.
+.PHONY: flow-congestion $(addprefix congestion-,$(FLOW_LEVELS))
+
+flow-congestion: $(addprefix congestion-,$(FLOW_LEVELS))
+
+$(foreach level,$(FLOW_LEVELS),$(eval congestion-$(level): $(call flow_results,$(level))/3_place.odb ; \
+  $(call flow_make,$(level)) run RUN_SCRIPT=$(LEDGER_ROOT)/flow/common/congestion.tcl RUN_LOG_NAME_STEM=3_congestion))
 
 # CI places the lane, the main partition, on every landing.
 place-ci: place-book_lane
