@@ -31,12 +31,16 @@ include model/model.mk
 # Sign-off function groups
 # ----------------------------------------------------------------------------
 
-BENCH_CHECKS ?= lock,design,bench
+# Mutants and coverage run at a level once its testbench passes there.
+BENCH_CHECKS                  ?= lock,design,bench
+BENCH_CHECKS_book_lane        ?= $(BENCH_CHECKS),coverage,mutants
+BENCH_CHECKS_dispatch_reorder ?= $(BENCH_CHECKS)
+BENCH_CHECKS_ledger_top       ?= $(BENCH_CHECKS)
 
 bench: $(addprefix bench-,$(LEVELS))
 
 bench-%:
-	signoff run signoff/$*.toml -j $(JOBS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/$*.bench
+	signoff run signoff/$*.toml -j $(JOBS) --only $(BENCH_CHECKS_$*) --out $(BUILD)/signoff/$*.bench
 
 # ----------------------------------------------------------------------------
 # Early sign-off on the placed or synthesized design
