@@ -26,7 +26,7 @@ flow_make    = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(F
 # Netlist of each level from synthesis, unless FLOW_NETLIST_<level> names
 # another, and the hooks that placement runs
 flow_netlist = $(or $(FLOW_NETLIST_$(1)),$(LEDGER_ROOT)/build/$(1)/synth/$(1).v)
-flow_hooks   = $(addprefix $(LEDGER_ROOT)/flow/common/,floorplan.tcl pin_placement.tcl macro_placement.tcl tapcell.tcl pdn.tcl) \
+flow_hooks   = $(addprefix $(LEDGER_ROOT)/flow/common/,floorplan.tcl pin_placement.tcl macro_placement.tcl tapcell.tcl pdn.tcl place_repair.tcl) \
                $(wildcard $(LEDGER_ROOT)/flow/scan/*.tcl) $(LEDGER_ROOT)/flow/$(1)/config.mk
 
 .PHONY: flow-place flow-pictures place-ci check-floorplan $(addprefix place-,$(FLOW_LEVELS))

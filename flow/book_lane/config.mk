@@ -54,6 +54,7 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(LEDGER_ROOT)/flow/scan/scan_stitch.tcl
+export POST_RESIZE_TCL        = $(LEDGER_ROOT)/flow/common/place_repair.tcl
 
 # ----------------------------------------------------------------------------
 # Routing
