@@ -13,7 +13,7 @@ MACRO_MODELS := tb/macros/fakeram7_64x256.v tb/macros/fakeram7_256x32.v tb/macro
 
 .PHONY: checks scan-sim xcheck $(addprefix scan-sim-,$(CHECK_LEVELS))
 
-checks: scan-sim xcheck
+checks: scan-sim xcheck flat-timing
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -85,3 +85,46 @@ build/checks/xcheck/pass: tb/xcheck_tb.sv $(MACRO_MODELS) $(XCHECK_SOURCES)
 	tail -2 build/checks/xcheck/sim.log
 	grep -q '^XCHECK PASS' build/checks/xcheck/sim.log
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+# The top is linked with every partition instance's netlist and parasitics,
+# and timed against its own SDC in both modes: setup at SS, hold at SS and
+# FF, one session each. The parasitics default to those that sign-off
+# extracted for each level. Placed netlists have no clock tree, so they need
+# FLAT_CLOCK_TREE=0.
+FLAT_TIMING_TOOL ?= sta
+FLAT_CLOCK_TREE  ?= 1
+FLAT_NETLISTS     = $(FINAL_NETLIST_ledger_top) $(FINAL_NETLIST_book_lane) $(FINAL_NETLIST_dispatch_reorder)
+FLAT_LIBERTY_SS   = $(LIBERTY)
+FLAT_LIBERTY_FF   = $(subst _SS_,_FF_,$(LIBERTY))
+
+$(foreach level,$(CHECK_LEVELS),$(foreach corner,SS FF,$(eval FLAT_SPEF_$(level)_$(corner) ?= build/signoff/$(level)/parasitics/$(corner).spef)))
+FLAT_SPEFS = $(foreach level,$(CHECK_LEVELS),$(foreach corner,SS FF,$(FLAT_SPEF_$(level)_$(corner))))
+
+# $(call flat_run,CORNER,MODE) times one corner and mode, and marks a
+# failure in the shell variable status.
+flat_run = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_OUT=build/checks/flat \
+           FLAT_LIBERTY="$(FLAT_LIBERTY_$(1))" FLAT_NETLISTS="$(FLAT_NETLISTS)" \
+           FLAT_SDC=constraints/ledger_top.$(2).sdc FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) \
+           $(foreach level,$(CHECK_LEVELS),FLAT_SPEF_$(level)=$(FLAT_SPEF_$(level)_$(1))) \
+           timeout 1800 $(FLAT_TIMING_TOOL) -no_splash -exit -threads 4 scripts/flat_timing.tcl \
+           > build/checks/flat/$(1).$(2).log 2>&1 || { status=1; tail -5 build/checks/flat/$(1).$(2).log; };
+
+.PHONY: flat-timing
+flat-timing: build/checks/flat/pass
+
+build/checks/flat/pass: scripts/flat_timing.tcl $(FLAT_NETLISTS) $(FLAT_SPEFS) constraints/ledger_top.func.sdc constraints/ledger_top.shift.sdc
+	rm -rf build/checks/flat
+	mkdir -p build/checks/flat
+	status=0; \
+	$(call flat_run,SS,func) \
+	$(call flat_run,SS,shift) \
+	$(call flat_run,FF,func) \
+	$(call flat_run,FF,shift) \
+	cat build/checks/flat/*.summary; \
+	exit $$status
+	touch $@
+
