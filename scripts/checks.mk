@@ -13,7 +13,7 @@ MACRO_MODELS := tb/macros/fakeram7_64x256.v tb/macros/fakeram7_256x32.v tb/macro
 
 .PHONY: checks scan-sim xcheck $(addprefix scan-sim-,$(CHECK_LEVELS))
 
-checks: scan-sim xcheck flat-timing
+checks: scan-sim xcheck flat-timing check-slvt
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -128,3 +128,16 @@ build/checks/flat/pass: scripts/flat_timing.tcl $(FLAT_NETLISTS) $(FLAT_SPEFS) c
 	exit $$status
 	touch $@
 
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+
+# At most a quarter of each level's standard cells may be SLVT. Routing
+# layers and chain counts are held by the floorplan check, the sign-off
+# routing check and the scan trace.
+SLVT_LIMIT_PERCENT := 25
+
+.PHONY: check-slvt $(addprefix check-slvt-,$(CHECK_LEVELS))
+check-slvt: $(addprefix check-slvt-,$(CHECK_LEVELS))
+
+$(foreach level,$(CHECK_LEVELS),$(eval check-slvt-$(level): ; $$(TCLSH) scripts/check_slvt.tcl $(level) $$(FINAL_NETLIST_$(level)) $(SLVT_LIMIT_PERCENT)))
