@@ -80,16 +80,22 @@ $(foreach level,$(PARTITIONS),$(eval $(call eqcheck_rules,$(level),$$(EQCHECK_NE
 # Netlists of placed and routed databases
 # ----------------------------------------------------------------------------
 
-# Only the layout tool reads its own databases, so each netlist of a
-# database is written by it.
+# Only the layout tool reads its own databases, so the netlist of each placed
+# database, and the parasitics estimated from its placement, are written by
+# it in one session.
 PLACED_DB = build/$(1)/flow/results/asap7/$(1)/base/3_place.odb
 
+PLACED_LIBERTY_book_lane        = $(LIBERTY)
+PLACED_LIBERTY_dispatch_reorder = $(LIBERTY)
+PLACED_LIBERTY_ledger_top       = $(LIBERTY) $(foreach level,$(PARTITIONS),build/$(level)/flow/results/asap7/$(level)/base/$(level)_typ.lib)
+
 define placed_netlist_rules
-build/$(1)/checks/$(1).placed.v: $(call PLACED_DB,$(1)) scripts/write_netlist.tcl
+build/$(1)/checks/$(1).placed.v build/$(1)/checks/$(1).placed.spef &: $(call PLACED_DB,$(1)) scripts/write_netlist.tcl
 	mkdir -p build/$(1)/checks
-	NETLIST_DB=$$< NETLIST_OUT=$$@ $$(OPENROAD_EXE) -no_splash -exit -threads 4 \
-	    scripts/write_netlist.tcl > build/$(1)/checks/write_netlist.log 2>&1 \
-	    || (tail -20 build/$(1)/checks/write_netlist.log; exit 1)
+	NETLIST_DB=$(call PLACED_DB,$(1)) NETLIST_OUT=build/$(1)/checks/$(1).placed.v \
+	NETLIST_SPEF=build/$(1)/checks/$(1).placed.spef NETLIST_LIBERTY="$$(PLACED_LIBERTY_$(1))" \
+	    $$(OPENROAD_EXE) -no_splash -exit -threads 4 scripts/write_netlist.tcl \
+	    > build/$(1)/checks/write_netlist.log 2>&1 || (tail -20 build/$(1)/checks/write_netlist.log; exit 1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call placed_netlist_rules,$(level))))
 
