@@ -1,0 +1,19 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
+20261223-book_lane-place-1,book_lane,place,-9.9,-104.9,,,,17480,bce93f1
+20261223-dispatch_reorder-place-1,dispatch_reorder,place,-52.3,-270.4,,,,8282,bce93f1
+20261223-ledger_top-place-1,ledger_top,place,-129.5,-950.4,,,,144160,9490170
+20261223-dispatch_reorder-place-2,dispatch_reorder,place,-54.2,-232.2,,,,8059,7824994
+20261223-dispatch_reorder-place-3,dispatch_reorder,place,58.4,0.0,1.1,,,8015,9555207
+20261223-book_lane-place-2,book_lane,place,6.4,0.0,20.3,,,17474,9555207
+20261223-ledger_top-place-2,ledger_top,place,45.3,0.0,2.4,,,144146,2080960
+20261223-dispatch_reorder-groute-1,dispatch_reorder,global_route,,,,0,,8015,4f060f4
+20261223-book_lane-groute-1,book_lane,global_route,,,,15,,17474,4f060f4
+20261223-ledger_top-groute-1,ledger_top,global_route,,,,43983,,144146,4f060f4
+20261223-ledger_top-groute-2,ledger_top,global_route,,,,2145,,144146,4f060f4
+20261223-dispatch_reorder-place-4,dispatch_reorder,place,-114.6,-402.7,1.0,,,8011,e28b135
+20261223-dispatch_reorder-place-5,dispatch_reorder,place,58.0,0.0,1.0,,,8042,9b339ed
+20261223-book_lane-place-3,book_lane,place,25.1,0.0,20.2,,,17460,9b339ed
+20261223-ledger_top-place-3,ledger_top,place,142.9,0.0,2.2,,,144112,9b339ed
+20261223-dispatch_reorder-groute-2,dispatch_reorder,global_route,,,,0,,8042,9b339ed
+20261223-book_lane-groute-2,book_lane,global_route,,,,17,,17460,9b339ed
+20261223-ledger_top-groute-3,ledger_top,global_route,,,,42860,,144112,9b339ed
