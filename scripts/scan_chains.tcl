@@ -58,8 +58,9 @@ proc expression_bits {text widths} {
   return [list $text]
 }
 
-# Per module: port bits with direction, instances of scan flops, buffers,
-# inverters and submodules, and the loads and drivers of each net.
+# Per module: port bits with direction, bus widths, assignments, the number
+# of flops, and the pins of scan flops, buffers, inverters and submodules. A
+# statement of any other form stops the trace.
 proc read_netlist {text} {
   global modules defined
   set start 0
@@ -69,12 +70,11 @@ proc read_netlist {text} {
     if {$end < 0} {
       error "module $name has no endmodule"
     }
-    set body  [string range $text [lindex $whole 1] $end]
+    set body  [string range $text [lindex $whole 1] [expr {$end - 1}]]
     set start [expr {$end + 9}]
     set widths {}
     set ports  {}
     set cells  {}
-    set loads  {}
     set assigns {}
     set flops 0
     set statements [split [string range $body [expr {[string first ";" $body] + 1}] end] ";"]
@@ -103,8 +103,11 @@ proc read_netlist {text} {
         }
         continue
       }
-      if {![regexp {^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$} $statement -> type inst connections]} {
+      if {$statement eq ""} {
         continue
+      }
+      if {![regexp {^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$} $statement -> type inst connections]} {
+        error "unparsed statement in module $name: [string range $statement 0 80]"
       }
       set inst [string trimleft $inst "\\"]
       if {[string match DFF* $type]} {
@@ -295,6 +298,7 @@ set table [open $out_dir/scan_chains.txt w]
 set arguments [list "+chain_count=$width"]
 puts $table [format "%-6s %8s %10s  %s" chain flops inversions ends]
 set on_chain [dict create]
+set traced 0
 for {set index 0} {$index < $width} {incr index} {
   set found [trace "scan_in\[$index\]"]
   if {$found eq {}} {
@@ -304,6 +308,7 @@ for {set index 0} {$index < $width} {incr index} {
     continue
   }
   lassign $found out_index length inversions flops
+  incr traced
   if {$out_index != $index || $length == 0} {
     puts "SCAN FAIL: scan_in\[$index\] reaches scan_out\[$out_index\] through $length flops"
     incr failures
@@ -347,5 +352,5 @@ set channel [open $out_dir/scan_chains.args w]
 puts $channel [join $arguments \n]
 close $channel
 
-puts "scan chains: $width traced, $chained of $total flops on them, table in $out_dir/scan_chains.txt"
+puts "scan chains: $traced of $width traced, $chained of $total flops on them, table in $out_dir/scan_chains.txt"
 exit [expr {$failures > 0}]
