@@ -69,3 +69,5 @@ export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 export PRE_FINAL_REPORT_TCL  = $(LEDGER_ROOT)/flow/common/layer_rc.tcl
+
+include $(LEDGER_ROOT)/flow/ledger_top/route.mk
