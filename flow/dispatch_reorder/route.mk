@@ -22,7 +22,10 @@ export POST_CTS_TCL           = $(LEDGER_ROOT)/flow/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEDGER_SDC_FILE        = $(LEDGER_ROOT)/constraints/dispatch_reorder.func.sdc
 export SETUP_SLACK_MARGIN     = 10
-export HOLD_SLACK_MARGIN      = 10
+# The decoder ports reach the DR's inputs straight from the top's ports, on
+# nets that take no hold buffers, where the derates on the top's longer clock
+# path cost about 20 ps of hold. The DR keeps that margin inside.
+export HOLD_SLACK_MARGIN      = 30
 
 # ----------------------------------------------------------------------------
 # Routing
