@@ -60,6 +60,66 @@ foreach iterm $::macro_clock_pins {
 }
 
 # ----------------------------------------------------------------------------
+# Partition clock pins against their insertion
+# ----------------------------------------------------------------------------
+
+# Midway between early and late at the slow corner
+proc slow_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene WC -digits 3 $pin}
+  regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+  expr {($early + $late) / 2.0}
+}
+
+# A partition's registers must arrive with the top's, so its pin is due one
+# partition insertion (from that partition's own clock report) before the
+# top's mean. A pin that is more than half a stage early gets a buffer of
+# its own, and one that is late moves up to its driver's input.
+if {$::env(DESIGN_NAME) eq "ledger_top"} {
+  set partitions {}
+  set total      0.0
+  set count      0
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set master [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] getName]
+    if {$master in {book_lane dispatch_reorder}} {
+      lappend partitions $pin
+    } else {
+      set total [expr {$total + [slow_arrival $pin]}]
+      incr count
+    }
+  }
+  set mean  [expr {$total / $count}]
+  set stage 15.0
+  set index 0
+  foreach pin $partitions {
+    set inst   [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set master [[$inst getMaster] getName]
+    set report [open [file join [file dirname [file dirname $::env(WORK_HOME)]] $master clock func_slow.tsv]]
+    set fields [split [lindex [split [string trim [read $report]] \n] end] \t]
+    close $report
+    set insertion [lindex $fields 5]
+    set early     [expr {$mean - [slow_arrival $pin] - $insertion}]
+    set iterm     [$inst findITerm clk]
+    if {$early > $stage / 2} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] clkpartition_buf_$index]
+      set net    [odb::dbNet_create $block clkpartition_net_$index]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [$iterm getNet]
+      [$buffer findITerm Y] connect $net
+      $iterm connect $net
+      lassign [$iterm getAvgXY] found x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr index
+    } elseif {$early < -$stage / 2} {
+      set driver [[$iterm getNet] getFirstOutput]
+      $iterm connect [[[$driver getInst] findITerm A] getNet]
+    }
+    puts [format "Clock tree: %s %.1f ps early against the top's mean of %.1f ps" [$inst getName] $early $mean]
+  }
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Port budgets from the built tree
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,43 @@
+# ============================================================================
+# route.mk
+# Top clock tree, routing and sign-off settings on the partition views
+# ============================================================================
+
+LEDGER_VIEWS = $(foreach partition,book_lane dispatch_reorder,$(LEDGER_ROOT)/build/$(partition)/views/$(partition))
+
+# ----------------------------------------------------------------------------
+# Partition views and corners
+# ----------------------------------------------------------------------------
+
+# Each corner times the partitions by their own view of that corner.
+export ADDITIONAL_LEFS = $(addsuffix .lef,$(LEDGER_VIEWS))
+export ADDITIONAL_GDS  = $(foreach partition,book_lane dispatch_reorder,$(LEDGER_ROOT)/build/$(partition)/final/$(partition).gds)
+export CORNERS         = WC BC
+export WC_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(addsuffix _slow.lib,$(LEDGER_VIEWS))
+export BC_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(addsuffix _fast.lib,$(LEDGER_VIEWS))
+export TC_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(addsuffix _typical.lib,$(LEDGER_VIEWS))
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+export PRE_CTS_TCL            = $(LEDGER_ROOT)/flow/common/cts.tcl
+export POST_CTS_TCL           = $(LEDGER_ROOT)/flow/common/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEDGER_SDC_FILE        = $(LEDGER_ROOT)/constraints/ledger_top.func.sdc
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL         = $(LEDGER_ROOT)/flow/common/route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ----------------------------------------------------------------------------
+# Final layout
+# ----------------------------------------------------------------------------
+
+export GDS_ALLOW_EMPTY = fake.*
