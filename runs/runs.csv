@@ -17,3 +17,11 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 20261223-dispatch_reorder-groute-2,dispatch_reorder,global_route,,,,0,,8042,9b339ed
 20261223-book_lane-groute-2,book_lane,global_route,,,,17,,17460,9b339ed
 20261223-ledger_top-groute-3,ledger_top,global_route,,,,42860,,144112,9b339ed
+20261223-book_lane-route-1,book_lane,final,8.8,0.0,,1001,0,17611,6e4cf50
+20261223-book_lane-route-2,book_lane,final,8.1,0.0,,34,0,17675,72a42ed
+20261223-book_lane-route-3,book_lane,final,27.2,0.0,7.2,40,0,17639,72a42ed
+20261223-dispatch_reorder-route-1,dispatch_reorder,final,42.9,0.0,,2,0,8207,28bcd94
+20261223-dispatch_reorder-route-2,dispatch_reorder,final,59.0,0.0,,2,0,8655,f23e59e
+20261223-ledger_top-cts-1,ledger_top,cts,45.4,0.0,-14.5,,,144124,21bce2d
+20261223-ledger_top-cts-2,ledger_top,cts,45.7,0.0,-14.6,,,144124,21bce2d
+20261223-ledger_top-cts-4,ledger_top,global_route,34.5,0.0,1.7,44099,,144124,21bce2d
