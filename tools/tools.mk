@@ -83,7 +83,7 @@ $(foreach level,$(PARTITIONS),$(eval $(call eqcheck_rules,$(level),$$(EQCHECK_NE
 # Only the layout tool reads its own databases, so the netlist of each placed
 # database, and the parasitics estimated from its placement, are written by
 # it in one session.
-PLACED_DB = build/$(1)/flow/results/asap7/$(1)/base/3_place.odb
+PLACED_DB = $(LEDGER_ROOT)/build/$(1)/flow/results/asap7/$(1)/base/3_place.odb
 
 PLACED_LIBERTY_book_lane        = $(LIBERTY)
 PLACED_LIBERTY_dispatch_reorder = $(LIBERTY)
