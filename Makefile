@@ -3,6 +3,7 @@
 # Build, check and hand-off targets for every level
 # ============================================================================
 
+LEDGER_ROOT  := $(CURDIR)
 SHELL        := /bin/bash
 .SHELLFLAGS  := -eo pipefail -c
 LEVELS       := book_lane dispatch_reorder ledger_top
@@ -26,6 +27,7 @@ help:
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off function groups
@@ -59,8 +61,11 @@ early-%:
 # ----------------------------------------------------------------------------
 
 # CI places only the lane, so the floorplan check holds the lane alone.
-ci: bench place-ci eqcheck-ci early
+# CI places only the lane, so the floorplan check and the scan shift
+# simulation take the lane's placed design.
+ci: bench place-ci eqcheck-ci early xcheck
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_LEVELS=book_lane
+	$(MAKE) --no-print-directory scan-sim-book_lane FINAL_NETLIST_book_lane=build/book_lane/checks/book_lane.placed.v
 
 clean:
 	rm -rf $(BUILD)/*
