@@ -9,12 +9,17 @@ ifndef OPENROAD_EXE
 include $(LEDGER_ROOT)/tools/flow.mk
 endif
 
-FLOW_HOME  ?= /opt/orfs/flow
-FLOW_CORES ?= 8
-FLOW_LEVELS = book_lane dispatch_reorder ledger_top
+FLOW_HOME       ?= /opt/orfs/flow
+FLOW_CORES      ?= 8
+FLOW_LEVELS      = book_lane dispatch_reorder ledger_top
+FLOW_PARTITIONS  = book_lane dispatch_reorder
+FLOW_CORNERS     = slow fast typical
+FLOW_MODES       = func shift
 
 flow_work    = $(LEDGER_ROOT)/build/$(1)/flow
 flow_results = $(call flow_work,$(1))/results/asap7/$(1)/base
+flow_route   = $(call flow_work,$(1))/results/asap7/$(1)/route
+flow_stamp   = $(LEDGER_ROOT)/build/$(1)/stamps/$(2)
 flow_make    = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(LEDGER_ROOT)/flow/$(1)/config.mk \
                WORK_HOME=$(call flow_work,$(1)) \
@@ -22,16 +27,51 @@ flow_make    = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(F
                OPENROAD_EXE=$(OPENROAD_EXE) \
                -o $(call flow_results,$(1))/1_2_yosys.v \
                -o $(call flow_results,$(1))/1_2_yosys.sdc
+flow_run     = $(call flow_make,$(1)) FLOW_VARIANT=route run
 
 # Netlist of each level from synthesis, unless FLOW_NETLIST_<level> names
-# another, and the hooks that placement runs
+# another
 flow_netlist = $(or $(FLOW_NETLIST_$(1)),$(LEDGER_ROOT)/build/$(1)/synth/$(1).v)
-flow_hooks   = $(addprefix $(LEDGER_ROOT)/flow/common/,floorplan.tcl pin_placement.tcl macro_placement.tcl tapcell.tcl pdn.tcl place_repair.tcl) \
-               $(wildcard $(LEDGER_ROOT)/flow/scan/*.tcl) $(LEDGER_ROOT)/flow/$(1)/config.mk
 
-.PHONY: flow-place flow-pictures place-ci check-floorplan $(addprefix place-,$(FLOW_LEVELS))
+# Tcl hooks that the settings files $(1) name, and the files that they
+# source from beside them
+flow_named = $(sort $(foreach hook,$(addprefix $(LEDGER_ROOT)/,$(shell grep -ho 'flow/[a-z_]*/[a-z_]*\.tcl' $(1))),$(hook) \
+               $(addprefix $(dir $(hook)),$(shell sed -n 's/.*source \[file join \[file dirname \[info script\]\] \([a-z_]*\.tcl\)\].*/\1/p' $(hook)))))
+
+# Placement reruns on its own hooks only, so that a change to the clock tree
+# or route scripts never places a level again.
+flow_hooks       = $(LEDGER_ROOT)/flow/$(1)/config.mk $(call flow_named,$(LEDGER_ROOT)/flow/$(1)/config.mk)
+flow_route_hooks = $(LEDGER_ROOT)/flow/$(1)/config.mk $(LEDGER_ROOT)/flow/$(1)/route.mk \
+                   $(call flow_named,$(LEDGER_ROOT)/flow/$(1)/config.mk $(LEDGER_ROOT)/flow/$(1)/route.mk) \
+                   $(LEDGER_ROOT)/constraints/$(1).func.sdc
+
+# Partition views, GDS and clock reports of the top
+flow_partition_views = $(foreach partition,$(FLOW_PARTITIONS), \
+                         $(LEDGER_ROOT)/build/$(partition)/views/$(partition).lef \
+                         $(foreach corner,$(FLOW_CORNERS),$(LEDGER_ROOT)/build/$(partition)/views/$(partition)_$(corner).lib))
+flow_partition_gds   = $(foreach partition,$(FLOW_PARTITIONS),$(LEDGER_ROOT)/build/$(partition)/final/$(partition).gds)
+flow_partition_clock = $(foreach partition,$(FLOW_PARTITIONS),$(LEDGER_ROOT)/build/$(partition)/clock/func_slow.tsv)
+
+.PHONY: flow-place flow-build flow-pictures place-ci check-floorplan clock-report views handoff FORCE
+FORCE:
 
 flow-place: $(addprefix place-,$(FLOW_LEVELS))
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# Each stage keeps a checksum of its inputs in build/<level>/stamps/STAGE.sum,
+# rewritten only when it changes, and copies it to STAGE.done when the stage
+# ends, so that make redoes a stage on new content and never on a new date
+# alone. The layout tool's binary counts as an input, the flow's own scripts
+# in FLOW_HOME do not. A missing output also redoes the stage.
+define flow_checksum
+mkdir -p $(@D)
+sha256sum $(1) $$(command -v $(OPENROAD_EXE)) > $@.new
+if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+for output in $(2); do test -e $$output || rm -f $(@:.sum=.done); done
+endef
 
 # ----------------------------------------------------------------------------
 # Placement through detailed placement, with a DEF and an abstract
@@ -40,36 +80,39 @@ flow-place: $(addprefix place-,$(FLOW_LEVELS))
 # The netlist and SDC are copied in as the flow's own synthesis results, and
 # make is told that they are up to date, so that no stage runs again for
 # nothing. Told so, it would also keep a database read from an older
-# netlist, so 1_synth.odb is removed before every placement.
-define flow_level_rules
-place-$(1): $(call flow_work,$(1))/placed.def
+# netlist, so 1_synth.odb is removed before every placement. Each partition
+# also gets an abstract of its placement, whose Liberty the top's flow lists.
+flow_place_outputs = $(call flow_results,$(1))/3_place.odb $(call flow_results,$(1))/3_place.sdc $(call flow_work,$(1))/placed.def \
+                     $(if $(filter $(1),$(FLOW_PARTITIONS)),$(call flow_results,$(1))/$(1).lef $(call flow_results,$(1))/$(1)_typ.lib)
 
-$(call flow_results,$(1))/1_2_yosys.v: $(call flow_netlist,$(1))
-	mkdir -p $$(dir $$@)
-	cp -p $$< $$@
+define flow_place_rules
+place-$(1): $(call flow_stamp,$(1),place.done)
 
-$(call flow_results,$(1))/1_2_yosys.sdc: $(LEDGER_ROOT)/constraints/$(1).func.sdc
-	mkdir -p $$(dir $$@)
-	cp -p $$< $$@
+$(call flow_stamp,$(1),place.sum): $(call flow_netlist,$(1)) $(LEDGER_ROOT)/constraints/$(1).func.sdc $(call flow_hooks,$(1)) $(2) FORCE
+	$$(call flow_checksum,$$(filter-out FORCE,$$^),$(call flow_place_outputs,$(1)))
 
-$(call flow_results,$(1))/3_place.odb: $(call flow_results,$(1))/1_2_yosys.v $(call flow_results,$(1))/1_2_yosys.sdc $(call flow_hooks,$(1)) $(2)
+$(call flow_stamp,$(1),place.done): $(call flow_stamp,$(1),place.sum)
+	mkdir -p $(call flow_results,$(1))
+	cp -p $(call flow_netlist,$(1)) $(call flow_results,$(1))/1_2_yosys.v
+	cp -p $(LEDGER_ROOT)/constraints/$(1).func.sdc $(call flow_results,$(1))/1_2_yosys.sdc
 	rm -f $(call flow_results,$(1))/1_synth.odb $(call flow_results,$(1))/1_synth.sdc
 	$(call flow_make,$(1)) clean_floorplan clean_place
 	$(call flow_make,$(1)) place
-
-$(call flow_work,$(1))/placed.def: $(call flow_results,$(1))/3_place.odb
 	$(call flow_make,$(1)) 3_place.odb.def
-	cp $(call flow_results,$(1))/3_place.odb.def $$@
+	cp $(call flow_results,$(1))/3_place.odb.def $(call flow_work,$(1))/placed.def
+	$(if $(filter $(1),$(FLOW_PARTITIONS)),$(call flow_make,$(1)) ABSTRACT_SOURCE=3_place CORNERS= do-generate_abstract)
+	cp $$< $$@
 
-# The top reads one slow view of each partition, which the flow writes as
-# its _typ view when no corner list is given.
-$(call flow_results,$(1))/$(1).lef: $(call flow_results,$(1))/3_place.odb
-	$(call flow_make,$(1)) ABSTRACT_SOURCE=3_place CORNERS= do-generate_abstract
+$(call flow_place_outputs,$(1)): $(call flow_stamp,$(1),place.done) ;
+
+# Synthesis names its netlist relative to the project root.
+$(LEDGER_ROOT)/build/$(1)/synth/$(1).v: build/$(1)/synth/$(1).v ;
 endef
 
-$(eval $(call flow_level_rules,book_lane,))
-$(eval $(call flow_level_rules,dispatch_reorder,))
-$(eval $(call flow_level_rules,ledger_top,$(call flow_results,book_lane)/book_lane.lef $(call flow_results,dispatch_reorder)/dispatch_reorder.lef))
+$(eval $(call flow_place_rules,book_lane,))
+$(eval $(call flow_place_rules,dispatch_reorder,))
+$(eval $(call flow_place_rules,ledger_top,$(flow_partition_views) \
+  $(foreach partition,$(FLOW_PARTITIONS),$(call flow_results,$(partition))/$(partition).lef $(call flow_results,$(partition))/$(partition)_typ.lib)))
 
 # ----------------------------------------------------------------------------
 # Global route of the placed levels
@@ -86,6 +129,134 @@ $(foreach level,$(FLOW_LEVELS),$(eval congestion-$(level): $(call flow_results,$
 
 # CI places the lane, the main partition, on every landing.
 place-ci: place-book_lane
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing, final layout, views and clock reports
+# ----------------------------------------------------------------------------
+
+# Every level is routed in the flow variant route, from a copy of its placed
+# base database. Each view, written SDC and clock report is made in a
+# session of its own, so that no corner or mode leaks into another.
+flow_route_outputs = $(addprefix $(call flow_route,$(1))/,6_final.odb 6_final.gds 6_final.spef)
+flow_final_outputs = $(addprefix $(LEDGER_ROOT)/build/$(1)/final/$(1),.def .gds .v $(foreach mode,$(FLOW_MODES),.$(mode).sdc))
+flow_view_outputs  = $(LEDGER_ROOT)/build/$(1)/views/$(1).lef $(foreach corner,$(FLOW_CORNERS),$(LEDGER_ROOT)/build/$(1)/views/$(1)_$(corner).lib)
+flow_clock_outputs = $(foreach mode,$(FLOW_MODES),$(foreach corner,$(FLOW_CORNERS),$(LEDGER_ROOT)/build/$(1)/clock/$(mode)_$(corner).tsv)) \
+                     $(LEDGER_ROOT)/build/$(1)/clock/verdicts.txt
+flow_logs          = $(call flow_work,$(1))/logs/asap7/$(1)/route
+
+define flow_route_rules
+.PHONY: route-$(1) final-$(1) views-$(1) clock-report-$(1)
+route-$(1): $(call flow_stamp,$(1),route.done)
+final-$(1): $(call flow_stamp,$(1),final.done)
+views-$(1): $(call flow_stamp,$(1),views.done)
+
+# Route
+$(call flow_stamp,$(1),route.sum): $(call flow_results,$(1))/3_place.odb $(call flow_results,$(1))/3_place.sdc $(call flow_route_hooks,$(1)) $(2) FORCE
+	$$(call flow_checksum,$$(filter-out FORCE,$$^),$(call flow_route_outputs,$(1)))
+
+$(call flow_stamp,$(1),route.done): $(call flow_stamp,$(1),route.sum)
+	rm -rf $(foreach folder,results logs reports objects,$(call flow_work,$(1))/$(folder)/asap7/$(1)/route)
+	mkdir -p $(call flow_route,$(1))
+	cp $(call flow_results,$(1))/3_place.odb $(call flow_results,$(1))/3_place.sdc $(call flow_route,$(1))
+	$(call flow_make,$(1)) FLOW_VARIANT=route do-cts do-route do-finish do-gds
+	cp $$< $$@
+
+$(call flow_route_outputs,$(1)): $(call flow_stamp,$(1),route.done) ;
+
+# Final layout, netlist and constraints
+$(call flow_stamp,$(1),final.sum): $(call flow_route_outputs,$(1)) $(LEDGER_ROOT)/flow/common/final.tcl $(LEDGER_ROOT)/flow/common/mode_sdc.tcl \
+                                   $(foreach mode,$(FLOW_MODES),$(LEDGER_ROOT)/constraints/$(1).$(mode).sdc) FORCE
+	$$(call flow_checksum,$$(filter-out FORCE,$$^),$(call flow_final_outputs,$(1)))
+
+$(call flow_stamp,$(1),final.done): $(call flow_stamp,$(1),final.sum)
+	rm -rf $(LEDGER_ROOT)/build/$(1)/final
+	$(call flow_run,$(1)) RUN_SCRIPT=$(LEDGER_ROOT)/flow/common/final.tcl RUN_LOG_NAME_STEM=final
+	$(foreach mode,$(FLOW_MODES),$(call flow_run,$(1)) RUN_SCRIPT=$(LEDGER_ROOT)/flow/common/mode_sdc.tcl LEDGER_SDC_MODE=$(mode) RUN_LOG_NAME_STEM=sdc_$(mode) &&) true
+	cp $$< $$@
+
+$(call flow_final_outputs,$(1)) build/$(1)/final/$(1).v: $(call flow_stamp,$(1),final.done) ;
+
+# Views
+$(call flow_stamp,$(1),views.sum): $(call flow_route_outputs,$(1)) $(LEDGER_ROOT)/flow/common/views.tcl $(call flow_route_hooks,$(1)) $(2) FORCE
+	$$(call flow_checksum,$$(filter-out FORCE,$$^),$(call flow_view_outputs,$(1)))
+
+$(call flow_stamp,$(1),views.done): $(call flow_stamp,$(1),views.sum)
+	rm -rf $(LEDGER_ROOT)/build/$(1)/views
+	$(foreach corner,$(FLOW_CORNERS),$(call flow_run,$(1)) RUN_SCRIPT=$(LEDGER_ROOT)/flow/common/views.tcl LEDGER_VIEW_CORNER=$(corner) RUN_LOG_NAME_STEM=views_$(corner) &&) true
+	cp $$< $$@
+
+$(call flow_view_outputs,$(1)): $(call flow_stamp,$(1),views.done) ;
+
+# Clock reports
+$(call flow_stamp,$(1),clock.sum): $(call flow_route_outputs,$(1)) $(LEDGER_ROOT)/scripts/clock_report.tcl $(call flow_route_hooks,$(1)) \
+                                   $(LEDGER_ROOT)/constraints/$(1).shift.sdc $(2) FORCE
+	$$(call flow_checksum,$$(filter-out FORCE,$$^),$(call flow_clock_outputs,$(1)))
+
+# A report that finds a miss still completes the stage, so that the top can
+# be built on a partition with an open clock item. Only a session that ends
+# without a verdict stops it. clock-report-<level> judges the verdicts.
+$(call flow_stamp,$(1),clock.done): $(call flow_stamp,$(1),clock.sum)
+	rm -rf $(LEDGER_ROOT)/build/$(1)/clock
+	mkdir -p $(LEDGER_ROOT)/build/$(1)/clock
+	for mode in $(FLOW_MODES); do for corner in $(FLOW_CORNERS); do \
+	  $(call flow_run,$(1)) RUN_SCRIPT=$(LEDGER_ROOT)/scripts/clock_report.tcl LEDGER_CLOCK_MODE=$$$$mode \
+	    LEDGER_CLOCK_CORNER=$$$$corner RUN_LOG_NAME_STEM=clock_$$$${mode}_$$$$corner || true; \
+	  grep -h '^CLOCK \(PASS\|FAIL\)' $(call flow_logs,$(1))/clock_$$$${mode}_$$$$corner.log \
+	    >> $(LEDGER_ROOT)/build/$(1)/clock/verdicts.txt || exit 1; \
+	done; done
+	cp $$< $$@
+
+$(call flow_clock_outputs,$(1)): $(call flow_stamp,$(1),clock.done) ;
+
+clock-report-$(1): $(call flow_stamp,$(1),clock.done)
+	cat $(LEDGER_ROOT)/build/$(1)/clock/verdicts.txt
+	test $$$$(grep -c '^CLOCK PASS' $(LEDGER_ROOT)/build/$(1)/clock/verdicts.txt) -eq $(words $(foreach mode,$(FLOW_MODES),$(FLOW_CORNERS)))
+endef
+
+# The top's tree balances each partition's clock pin by that partition's
+# slow clock report, and its GDS step merges the partitions' GDS with KLayout.
+$(eval $(call flow_route_rules,book_lane,))
+$(eval $(call flow_route_rules,dispatch_reorder,))
+$(eval $(call flow_route_rules,ledger_top,$(flow_partition_views) $(flow_partition_gds) $(flow_partition_clock)))
+
+clock-report: $(addprefix clock-report-,$(FLOW_LEVELS))
+views: $(addprefix views-,$(FLOW_LEVELS))
+
+# Own checks of the layout
+checks: check-floorplan clock-report
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Abstract, Liberty by corner, netlist, the flow's extracted parasitics and
+# SDC by mode of every level, and the top's merged GDS
+flow_handoff_inputs = $(foreach level,$(FLOW_LEVELS),$(call flow_view_outputs,$(level)) \
+                        $(LEDGER_ROOT)/build/$(level)/final/$(level).v \
+                        $(foreach mode,$(FLOW_MODES),$(LEDGER_ROOT)/build/$(level)/final/$(level).$(mode).sdc) \
+                        $(call flow_route,$(level))/6_final.spef) \
+                      $(LEDGER_ROOT)/build/ledger_top/final/ledger_top.gds
+flow_handoff        = $(LEDGER_ROOT)/build/handoff
+
+handoff: $(call flow_stamp,ledger_top,handoff.done)
+
+$(call flow_stamp,ledger_top,handoff.sum): $(flow_handoff_inputs) FORCE
+	$(call flow_checksum,$(filter-out FORCE,$^),$(flow_handoff)/SHA256SUMS)
+
+$(call flow_stamp,ledger_top,handoff.done): $(call flow_stamp,ledger_top,handoff.sum)
+	rm -rf $(flow_handoff)
+	mkdir -p $(flow_handoff)
+	cp $(filter %.lef %.lib %.v %.sdc %.gds,$(flow_handoff_inputs)) $(flow_handoff)
+	$(foreach level,$(FLOW_LEVELS),cp $(call flow_route,$(level))/6_final.spef $(flow_handoff)/$(level).spef &&) true
+	cd $(flow_handoff) && sha256sum * > SHA256SUMS
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Every level
+# ----------------------------------------------------------------------------
+
+# Synthesis to hand-off views, partitions first
+flow-build: handoff $(foreach level,$(FLOW_LEVELS),$(call flow_stamp,$(level),clock.done))
 
 # ----------------------------------------------------------------------------
 # Early sign-off inputs
