@@ -38,6 +38,7 @@ export ADDITIONAL_LIBS = $(LEDGER_LANE)/book_lane_typ.lib \
 # of 400 um.
 export DIE_AREA             = 0 0 400 400
 export CORE_AREA            = 1.08 1.08 398.92 398.92
+export PRE_FLOORPLAN_TCL    = $(LEDGER_ROOT)/flow/common/spine_netlist.tcl
 export FOOTPRINT_TCL        = $(LEDGER_ROOT)/flow/common/floorplan.tcl
 export POST_FLOORPLAN_TCL   = $(LEDGER_ROOT)/flow/scan/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(LEDGER_ROOT)/flow/common/macro_placement.tcl
@@ -59,6 +60,8 @@ export PLACE_DENSITY          = 0.45
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(LEDGER_ROOT)/flow/scan/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL   = $(LEDGER_ROOT)/flow/common/spine_place.tcl
+export PRE_RESIZE_TCL         = $(LEDGER_ROOT)/flow/common/spine_release.tcl
 export POST_RESIZE_TCL        = $(LEDGER_ROOT)/flow/common/place_repair.tcl
 
 # ----------------------------------------------------------------------------
