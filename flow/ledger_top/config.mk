@@ -46,6 +46,7 @@ export POST_MACRO_PLACE_TCL = $(LEDGER_ROOT)/flow/common/pin_placement.tcl
 export MACRO_PLACE_HALO     = 1.0 1.0
 export MACRO_ROWS_HALO_X    = 1.0
 export MACRO_ROWS_HALO_Y    = 1.0
+export PRE_TAPCELL_TCL      = $(LEDGER_ROOT)/flow/common/band_rows.tcl
 export TAPCELL_TCL          = $(LEDGER_ROOT)/flow/common/tapcell.tcl
 export PDN_TCL              = $(LEDGER_ROOT)/flow/common/pdn.tcl
 

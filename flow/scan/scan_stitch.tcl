@@ -84,10 +84,8 @@ proc axes {x y} {
 # the other half, so that both of its ends lie near its ports. Its first
 # flop is the one nearest its scan_in pin and its last the one nearest its
 # scan_out pin, because scan_out leaves by a single buffer and the
-# functional-mode port budget counts that wire. The top's registers lie in
-# the 12 um spine band and the channels, so there one strip takes the
-# whole band and a chain runs along it only once each way.
-set ::scan_strip [ord::microns_to_dbu [expr {$::env(DESIGN_NAME) eq "ledger_top" ? 16 : 5}]]
+# functional-mode port budget counts that wire.
+set ::scan_strip [ord::microns_to_dbu 5]
 
 proc snake {members outward} {
     set keyed {}
