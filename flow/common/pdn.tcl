@@ -40,27 +40,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins [expr {$top ? "M9" : "M6"
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 4.320 -offset 1.080
-
-# The top's M6 pairs cross the spine band, where every horizontal track
-# counts, so they stand twice as far apart and one pair runs along the
-# middle of the band over the rows that remain there.
-if {$top} {
-  set lane_y {}
-  foreach inst [$block getInsts] {
-    if {[regexp {u_lane[02]$} [$inst getName]]} {
-      lappend lane_y [[$inst getBBox] yMin] [[$inst getBBox] yMax]
-    }
-  }
-  lassign [lsort -integer $lane_y] lane2_y0 band_y0 band_y1 lane0_y1
-  set band_middle [ord::dbu_to_microns [expr {($band_y0 + $band_y1) / 2}]]
-  set core_y0     [ord::dbu_to_microns [[$block getCoreArea] yMin]]
-  set m6_pitch    12.800
-  set m6_offset   [expr {fmod($band_middle - 0.192 - $core_y0, $m6_pitch)}]
-  set m6_offset   [expr {round($m6_offset / 0.064) * 0.064}]
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
-} else {
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 6.400 -offset 1.600
-}
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 6.400 -offset 1.600
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
