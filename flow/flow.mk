@@ -282,6 +282,8 @@ flow-pictures:
 	  magick $(LEDGER_ROOT)/build/$$level/$${level}_placed.png -resize 640x640 -colors 32 \
 	    $(LEDGER_ROOT)/build/$$level/$${level}_placed_small.png || exit 1; \
 	done
+	magick $(LEDGER_ROOT)/build/ledger_top/ledger_top_band.png -colors 32 \
+	  $(LEDGER_ROOT)/build/ledger_top/ledger_top_band_small.png
 
 # The check reads the placed DEF and settings of every level in
 # FLOORPLAN_LEVELS, and fails on a level that was not placed.

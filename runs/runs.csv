@@ -25,3 +25,13 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 20261223-ledger_top-cts-1,ledger_top,cts,45.4,0.0,-14.5,,,144124,21bce2d
 20261223-ledger_top-cts-2,ledger_top,cts,45.7,0.0,-14.6,,,144124,21bce2d
 20261223-ledger_top-cts-4,ledger_top,global_route,34.5,0.0,1.7,44099,,144124,21bce2d
+20261223-ledger_top-groute-4,ledger_top,global_route,6.1,0.0,,50908,,,none
+20261223-ledger_top-groute-5,ledger_top,global_route,78.1,0.0,,49892,,,none
+20261223-ledger_top-groute-6,ledger_top,global_route,106.8,0.0,,15409,,,none
+20261223-ledger_top-groute-7,ledger_top,global_route,104.3,0.0,,735,,,none
+20261223-ledger_top-groute-8,ledger_top,global_route,76.7,0.0,,19,,,none
+20261223-ledger_top-groute-9,ledger_top,global_route,123.6,0.0,,3,,,none
+20261223-ledger_top-groute-10,ledger_top,global_route,115.4,0.0,,0,,,none
+20261223-ledger_top-groute-11,ledger_top,global_route,63.1,0.0,,3,,,3e6730a
+20261223-ledger_top-groute-12,ledger_top,global_route,63.6,0.0,,1,,144152,cb30483
+20261223-ledger_top-groute-13,ledger_top,global_route,53.3,0.0,-12.5,2,,,none

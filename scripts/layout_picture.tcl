@@ -28,6 +28,26 @@ read_def $root/build/$level/flow/placed.def
 # the picture is drawn at 0.25 um a pixel and reduced afterwards.
 set resolution 0.25
 
+# The top also gets the spine band alone, between the north and south
+# lanes, at 0.125 um a pixel.
+set band {}
+if {$level eq "ledger_top"} {
+  set band_y0 0
+  set band_y1 [[[ord::get_db_block] getDieArea] yMax]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {u_lane([0-3])$} [$inst getName] -> index]} {
+      if {$index < 2} {
+        set band_y1 [expr {min($band_y1, [[$inst getBBox] yMin])}]
+      } else {
+        set band_y0 [expr {max($band_y0, [[$inst getBBox] yMax])}]
+      }
+    }
+  }
+  set die_x1 [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]]
+  set area   [list 0 [expr {[ord::dbu_to_microns $band_y0] - 6}] $die_x1 [expr {[ord::dbu_to_microns $band_y1] + 6}]]
+  set band   "save_image -resolution 0.125 -area {$area} $root/build/$level/${level}_band.png"
+}
+
 # The picture is drawn in a GUI session of its own, which then closes.
 set picture $root/build/$level/${level}_placed.png
 gui::show "
@@ -35,4 +55,5 @@ gui::show "
   gui::set_display_controls {Nets/*}               visible false
   gui::set_display_controls {Misc/Instances/names} visible false
   save_image -resolution $resolution $picture
+  $band
 " false
