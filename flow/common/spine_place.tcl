@@ -181,17 +181,18 @@ foreach flop [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # The agent's results join the first merge gates, so it stands east of
-# them, beyond the ports of lanes 1 and 3, where no spine wire runs. Its
-# registers are spread over the band rows there.
-set agent_x0 [expr {[lindex [pin_span [dict get $lanes 1] {r*\[*}] 1] + [ord::microns_to_dbu 4.0]}]
-set agent_x1 [expr {$agent_x0 + [ord::microns_to_dbu 78.0]}]
+# them, from the result pins of lanes 1 and 3 to 82 um past their last
+# port. Its registers are spread over the band rows there, which reach
+# across the band only where no spine wire runs.
+set agent_x0 [expr {[lindex [pin_span [dict get $lanes 1] {rsp*\[*}] 1] + [ord::microns_to_dbu 4.0]}]
+set agent_x1 [expr {[lindex [pin_span [dict get $lanes 1] {r*\[*}] 1] + [ord::microns_to_dbu 82.0]}]
 set agent_flops {}
 foreach flop [$block getInsts] {
   if {[string match u_agent.* [$flop getName]]} {
     lappend agent_flops $flop
   }
 }
-set columns  24
+set columns  32
 set lines    [expr {([llength $agent_flops] + $columns - 1) / $columns}]
 set x_step   [expr {($agent_x1 - $agent_x0) / $columns}]
 set y_step   [expr {$row_height * 40 / max($lines, 1)}]
