@@ -7,9 +7,9 @@ ledger_top spine band and global route, 23 December 2026
 The placed top of run 3 (see the top's placement record of this day)
 overflowed global routing by 42,860 tracks, almost all horizontal, in the
 spine band. Each run below places the top anew and routes it globally with
-the congestion step. Runs 4 to 8, 11 and 12 read the partitions' routed
-views at SS and FF, and runs 9 and 10 the typical abstracts of their placed
-databases. Slack is the flow's placed worst slack at SS with an ideal
+the congestion step. Runs 4 to 8, 11, 12 and 14 read the partitions'
+routed views at SS and FF, and runs 9 and 10 the typical abstracts of their
+placed databases. Slack is the flow's placed worst slack at SS with an ideal
 clock. Runs without a commit used scripts that were changed again before
 they were committed.
 
@@ -26,9 +26,11 @@ Run    WNS (ps)  Overflow   Commit    Change
 10     +115.4    0          none      10 rows in the band's middle, agent over 78 um
 11     +63.1     3          3e6730a   committed hooks, one M6 pair in the band
 12     +63.6     1          cb30483   two M6 pairs in the band, as in the partitions
+14     +93.4     0          c90afa6   agent over the request pins of lanes 1 and 3 too (110 um)
 =====  ========  =========  ========  ==============================================================
 
-Run 12 is the current layout, made by the committed flow in
+Runs 13 and 15 are global routes of the route step after the clock tree
+(section 4). Run 14 is the current layout, made by the committed flow in
 build/ledger_top/flow. Its netlist gains 146 inverters, and its design
 area is 144,152 um2.
 
@@ -40,14 +42,14 @@ The spine itself needs about 460 at every cut: 2 x 87 forward wires, 2 x
 139 results, 8 lane credits and the lanes' resets.
 
 ==========  ===========  ===========  ======================================
-x (um)      Run 3 nets   Run 12 nets  Band section
+x (um)      Run 3 nets   Run 14 nets  Band section
 ==========  ===========  ===========  ======================================
-60          469          466          spine only
+60          469          465          spine only
 130         480          472          spine only, return registers
-170         594          511          request pins of lanes 0 and 2
-216         655          481          result pins of lanes 0 and 2
-240         629          492          result pins of lanes 1 and 3
-300         146          347          request pins of lanes 1 and 3, agent
+170         594          504          request pins of lanes 0 and 2
+216         655          479          result pins of lanes 0 and 2
+240         629          488          result pins of lanes 1 and 3
+300         146          405          request pins of lanes 1 and 3, agent
 ==========  ===========  ===========  ======================================
 
 Four causes added about 190 wires beside the ports in run 3.
@@ -63,9 +65,9 @@ Four causes added about 190 wires beside the ports in run 3.
   result pin of lane 1 or 3. spine_place.tcl holds each first gate at its
   lane 1 and 3 pins, each second gate at its lane 0 and 2 pins, the return
   registers in bit order west of them, the forward flops in the west
-  channel above the band and the agent's registers east of the lanes'
-  ports, FIRM during global placement, and spine_release.tcl frees them
-  for repair and legalisation.
+  channel above the band and the agent's registers east of the merges,
+  FIRM during global placement, and spine_release.tcl frees them for
+  repair and legalisation.
 - The forward flops drove the lanes through an inverter and the agent from
   their inverted output, so 146 bits ran two wires each to the east half.
   The agent's loads now hang on a second inverter on the lanes' net.
@@ -78,15 +80,23 @@ Four causes added about 190 wires beside the ports in run 3.
 
 With these, a clean gcell of the band offers about 32 horizontal tracks
 (670 across the band) against 22 to 24 nets, and a gcell over rows about
-20. The last overflow of run 12 is one M2 track among the agent's own
-nets:
+20. Run 12 kept one M2 track of overflow among the agent's own nets, where
+its registers filled 78 um of rows east of the lanes' ports:
 
 ::
 
     violation type: Horizontal congestion
     comment: capacity:22 usage:23 congestion:1
     bbox = (321.4800, 201.7800) - (322.0500, 202.3500) on Layer -
-    [INFO GRT-9011] Tightest area (254.2, 201.8) (256.5, 204.1) um: 114% of
+
+Run 14 spreads the agent from the result pins of lanes 1 and 3 over 110 um
+of rows and routes with none. The fullest gcells lie beside the lanes'
+ports, just outside the rows:
+
+::
+
+    Total          5801346        322941            5.57%             0 /  0 /  0
+    [INFO GRT-9011] Tightest area (168.7, 201.8) (171.0, 204.1) um: 113% of
     what detailed routing can fill; 0.5% of the die is above 100%.
 
 3 Tried and not kept
@@ -118,20 +128,23 @@ asks for:
     across it, so the route can't finish.
 
 With SKIP_INCREMENTAL_REPAIR = 1 the step's global route ended with 6 tracks
-of overflow on that placement, and with 2 tracks and no antenna violation
-on a second one (run 13 of runs/runs.csv), at +53.3 ps setup and -12.5 ps
-hold after the tree. The
-top's route step therefore needs band_layers.tcl sourced after route.tcl
-and SKIP_INCREMENTAL_REPAIR = 1 in its settings.
+of overflow on that placement, with 2 on a second one (run 13 of
+runs/runs.csv), and on run 14's placement with none and no antenna
+violation, at +54.1 ps setup and -5.8 ps hold after the tree (run 15).
+The top's route step therefore needs band_layers.tcl sourced after
+route.tcl and SKIP_INCREMENTAL_REPAIR = 1 in its settings.
 
 5 Not run
 ---------
 
-No detailed route was run, so whether the gcells at 110 to 114% route
-clean is open. The regrouped merges and the added inverters were not
+No detailed route was run, so whether the gcells at 110 to 116% route
+clean is open, and the top's hold after the tree (-5.8 ps) is left to the
+route step's repair. The regrouped merges and the added inverters were not
 proven against the RTL here; each keeps an OR of the same AND terms or a
 double inversion by construction, and sign-off's equivalence check must
-still pass on the routed netlist. The route-step figures of section 4 come
-from a work copy with copies of the partitions' views of 00:02 to 00:05.
+still pass on the routed netlist. The route-step figures of section 4 and
+runs 9 to 11 come from a work copy of the flow with copies of the
+partitions' views of 00:02 to 00:05 (runs 9 and 10 with their placed
+abstracts).
 The band picture is runs/pictures/20261223-ledger_top-band.png, drawn by
 make flow-pictures.
