@@ -8,11 +8,11 @@
 # ----------------------------------------------------------------------------
 
 # Synthesis builds each return register input as two AND-OR gates in a
-# chain, but pairs lane 0 with lane 1 and lane 2 with lane 3, so every
-# result bit crossed the centre channel twice. The product terms are moved
-# between the two gates, which keeps the function: the first gate takes the
-# terms of lanes 1 and 3 and the agent, and sits at their ports; the second
-# takes lanes 0 and 2 and its chain input, and sits at theirs.
+# chain, and for some bits puts lanes 0 and 2 in the first gate, so that
+# the result runs east to the second gate and back. The product terms are
+# moved between the two gates, which keeps their OR: the first gate takes
+# the terms of lanes 1 and 3 and the agent, and sits at their ports; the
+# second takes lanes 0 and 2 and its chain input, and sits at theirs.
 set block [ord::get_db_block]
 
 # Product terms of each gate master, as input pin groups
