@@ -12,3 +12,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # is held back.
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) 0.15
+
+# The top's band rows and reserves replace the figures above.
+source [file join [file dirname [info script]] band_layers.tcl]

@@ -28,6 +28,10 @@ export LEDGER_SDC_FILE        = $(LEDGER_ROOT)/constraints/ledger_top.func.sdc
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 10
 
+# Repair after global route buffers for routing margin that no limit asks
+# for, and its buffers overflow the spine band, so it is left out.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
