@@ -201,6 +201,11 @@ Bits       Field       Notes
 0          changed
 =========  ==========  ====================================================
 
+Results with status 5, 6 or 7 carry changed 0. A configuration result carries
+zero in its bid field, and zero in its ask field on a write or an error. The
+changed bit of an event with the new-book flag compares level 0 after the event
+with the empty book.
+
 The stored book is 512 bits. Level L of side S lies at bits 256 S + 64 L + 63 down
 to 256 S + 64 L as {price, quantity}. Read-out beat k carries book bits 128 k + 127
 down to 128 k, and write-in beat k carries book bits 64 k + 63 down to 64 k. Levels
@@ -264,7 +269,7 @@ Reg      Name                  Access  Reset                   Function
 =======  ====================  ======  ======================  =====================================
 0x00     id                    RO      0x4C444C0000000001      identifies a lane
 0x01     scratch               RW      0                       64 bits
-0x02     applied               RO      0                       events applied, both streams
+0x02     applied               RO      0                       events applied (actions 0 to 4), both streams
 0x03     stalls                RO      0                       issue cycles held by a full write buffer
 =======  ====================  ======  ======================  =====================================
 

@@ -96,8 +96,8 @@ Port                    First transfer
 ======================  ====================================================
 ``ret{s}_credit``       cycle 1 (the input passes two registers, as the reset
                         does, so the credit reaches a counter that is out of reset)
-``dec{s}_credit``       after the directory sweep (section 7.1), then one
-                        credit per cycle up to 8
+``dec{s}_credit``       cycle 259, after the directory sweep (section 7.1),
+                        then one credit per cycle up to 8
 ``dec{s}_valid``        the cycle after the decoder holds its first credit
 ``ret{s}_valid``        after the first record has passed the pipeline
 ======================  ====================================================
@@ -155,9 +155,9 @@ used again.
 ========================  =================================================  ======  =======
 Buffer                    Loop                                               Cycles  Entries
 ========================  =================================================  ======  =======
-lane input queue          launch, forward register, lane input register,     6       8
+lane input queue          launch, forward register, lane input register,     7       8
                           issue and credit register, top credit register,
-                          DR counter
+                          DR credit input register, DR counter
 lane output queue         reservation at issue, pipeline to the head         6       8
                           register, grant and pop, reservation free
 decoder entry FIFO        DR pop and credit register, decoder counter,       3 + n   8
@@ -173,9 +173,11 @@ result, so the lane pipeline never stalls after the bank read. A reservation tha
 is freed by a pop at the end of cycle 11 serves an issue at the end of cycle 12.
 
 The trigger block may hold at most 16 retire credits per stream outstanding, and
-the DR's counter is sized for 16. One record per cycle per stream needs at least
-7 + n credits, where n is the trigger block's turnaround from record to credit. The
-testbench runs with 8 and with 16.
+the DR's counter is sized for 16. The counter stops at 16. One record per cycle per
+stream needs at least 7 + n credits, where n is the trigger block's turnaround from
+record to credit. With a turnaround of one cycle, 6 credits were seen to sustain
+the full rate and 5 gave 1.69 events per cycle over both streams. The testbench runs
+with 8 and with 16.
 
 5 Throughput
 ============
@@ -255,7 +257,10 @@ entry. Configuration packets never write the directory.
 7.2 Allocation
 --------------
 
-An event whose locate has no entry allocates a book. The slot allocator keeps a
+An event whose locate has no entry allocates a book. The allocation is made at
+the launch stage, also when the launch itself must then wait for a lane credit or a
+ROB slot, and the event keeps its new-book flag while it waits. A directory write
+holds every lookup of its stream for that cycle. The slot allocator keeps a
 256-bit free map and an occupancy count per lane, and chooses the least-loaded
 enabled lane, with ties to the lowest index. It makes one allocation per cycle for
 both streams. When no enabled lane has a free slot the event completes in the DR
@@ -270,6 +275,16 @@ majority candidate per lane. At the end of a window, when enabled, it migrates t
 hottest lane's candidate to the lightest lane if the counts differ by more than the
 threshold and the lightest lane has a free slot. The DR's migrate register starts a
 migration of a named instrument for test. One migration is open at a time.
+
+A migration may only start for an instrument whose allocating event has already
+launched, because the read-out would otherwise copy a slot that was never written.
+Automatic candidates come from launched events, and a migrate packet waits for an
+empty ROB, so both keep this rule. A write to the migrate register completes its record (status 5) when the
+migration starts, not when it ends. Automatic rebalancing has no hysteresis, so one
+hot instrument can move back and forth once per window. The rebalancer's own
+requests take the launch register ahead of the stream's events and are never held
+by a stream stall, because an allocation that waits for the old slot would
+otherwise hold the migration that frees it.
 
 Instrument i of stream s moves from lane A slot a to lane B slot b in these steps.
 
