@@ -37,3 +37,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 20261223-ledger_top-groute-13,ledger_top,global_route,53.3,0.0,-12.5,2,,,none
 20261223-ledger_top-groute-14,ledger_top,global_route,93.4,0.0,,0,,144152,c90afa6
 20261223-ledger_top-groute-15,ledger_top,global_route,54.1,0.0,-5.8,0,,,c90afa6
+20261224-dispatch_reorder-eco-2,dispatch_reorder,eco,67.1,0.0,18.4,,0,8683,066674a
