@@ -27,7 +27,13 @@ flow_make    = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(F
                OPENROAD_EXE=$(OPENROAD_EXE) \
                -o $(call flow_results,$(1))/1_2_yosys.v \
                -o $(call flow_results,$(1))/1_2_yosys.sdc
-flow_run     = $(call flow_make,$(1)) FLOW_VARIANT=route run
+flow_run     = $(call flow_make,$(1)) FLOW_VARIANT=$(2) run
+
+# Levels that an ECO repairs after routing. Their views, clock reports and
+# hand-off follow the ECO's database, and it rewrites their final layout.
+FLOW_ECO_LEVELS ?= $(FLOW_PARTITIONS)
+flow_variant     = $(if $(filter $(1),$(FLOW_ECO_LEVELS)),eco,route)
+flow_layout      = $(call flow_work,$(1))/results/asap7/$(1)/$(call flow_variant,$(1))
 
 # Netlist of each level from synthesis, unless FLOW_NETLIST_<level> names
 # another
@@ -51,6 +57,7 @@ flow_partition_views = $(foreach partition,$(FLOW_PARTITIONS), \
                          $(foreach corner,$(FLOW_CORNERS),$(LEDGER_ROOT)/build/$(partition)/views/$(partition)_$(corner).lib))
 flow_partition_gds   = $(foreach partition,$(FLOW_PARTITIONS),$(LEDGER_ROOT)/build/$(partition)/final/$(partition).gds)
 flow_partition_clock = $(foreach partition,$(FLOW_PARTITIONS),$(LEDGER_ROOT)/build/$(partition)/clock/func_slow.tsv)
+flow_partition_eco   = $(foreach partition,$(filter $(FLOW_ECO_LEVELS),$(FLOW_PARTITIONS)),$(call flow_stamp,$(partition),eco.done))
 
 .PHONY: flow-place flow-build flow-pictures place-ci check-floorplan clock-report views handoff FORCE
 FORCE:
@@ -137,12 +144,13 @@ place-ci: place-book_lane
 # Every level is routed in the flow variant route, from a copy of its placed
 # base database. Each view, written SDC and clock report is made in a
 # session of its own, so that no corner or mode leaks into another.
-flow_route_outputs = $(addprefix $(call flow_route,$(1))/,6_final.odb 6_final.gds 6_final.spef)
-flow_final_outputs = $(addprefix $(LEDGER_ROOT)/build/$(1)/final/$(1),.def .gds .v $(foreach mode,$(FLOW_MODES),.$(mode).sdc))
-flow_view_outputs  = $(LEDGER_ROOT)/build/$(1)/views/$(1).lef $(foreach corner,$(FLOW_CORNERS),$(LEDGER_ROOT)/build/$(1)/views/$(1)_$(corner).lib)
-flow_clock_outputs = $(foreach mode,$(FLOW_MODES),$(foreach corner,$(FLOW_CORNERS),$(LEDGER_ROOT)/build/$(1)/clock/$(mode)_$(corner).tsv)) \
-                     $(LEDGER_ROOT)/build/$(1)/clock/verdicts.txt
-flow_logs          = $(call flow_work,$(1))/logs/asap7/$(1)/route
+flow_route_outputs  = $(addprefix $(call flow_route,$(1))/,6_final.odb 6_final.gds 6_final.spef)
+flow_layout_outputs = $(addprefix $(call flow_layout,$(1))/,6_final.odb 6_final.spef)
+flow_final_outputs  = $(addprefix $(LEDGER_ROOT)/build/$(1)/final/$(1),.def .gds .v $(foreach mode,$(FLOW_MODES),.$(mode).sdc))
+flow_view_outputs   = $(LEDGER_ROOT)/build/$(1)/views/$(1).lef $(foreach corner,$(FLOW_CORNERS),$(LEDGER_ROOT)/build/$(1)/views/$(1)_$(corner).lib)
+flow_clock_outputs  = $(foreach mode,$(FLOW_MODES),$(foreach corner,$(FLOW_CORNERS),$(LEDGER_ROOT)/build/$(1)/clock/$(mode)_$(corner).tsv)) \
+                      $(LEDGER_ROOT)/build/$(1)/clock/verdicts.txt
+flow_logs           = $(call flow_work,$(1))/logs/asap7/$(1)/$(call flow_variant,$(1))
 
 define flow_route_rules
 .PHONY: route-$(1) final-$(1) views-$(1) clock-report-$(1)
@@ -170,25 +178,27 @@ $(call flow_stamp,$(1),final.sum): $(call flow_route_outputs,$(1)) $(LEDGER_ROOT
 
 $(call flow_stamp,$(1),final.done): $(call flow_stamp,$(1),final.sum)
 	rm -rf $(LEDGER_ROOT)/build/$(1)/final
-	$(call flow_run,$(1)) RUN_SCRIPT=$(LEDGER_ROOT)/flow/common/final.tcl RUN_LOG_NAME_STEM=final
-	$(foreach mode,$(FLOW_MODES),$(call flow_run,$(1)) RUN_SCRIPT=$(LEDGER_ROOT)/flow/common/mode_sdc.tcl LEDGER_SDC_MODE=$(mode) RUN_LOG_NAME_STEM=sdc_$(mode) &&) true
+	$(call flow_run,$(1),route) RUN_SCRIPT=$(LEDGER_ROOT)/flow/common/final.tcl RUN_LOG_NAME_STEM=final
+	$(foreach mode,$(FLOW_MODES),$(call flow_run,$(1),route) RUN_SCRIPT=$(LEDGER_ROOT)/flow/common/mode_sdc.tcl LEDGER_SDC_MODE=$(mode) RUN_LOG_NAME_STEM=sdc_$(mode) &&) true
 	cp $$< $$@
 
-$(call flow_final_outputs,$(1)) build/$(1)/final/$(1).v: $(call flow_stamp,$(1),final.done) ;
+$(call flow_final_outputs,$(1)) build/$(1)/final/$(1).v: $(call flow_stamp,$(1),final.done) \
+  $(if $(filter $(1),$(FLOW_ECO_LEVELS)),$(call flow_stamp,$(1),eco.done)) ;
+$(if $(filter $(1),$(FLOW_ECO_LEVELS)),$(call flow_layout_outputs,$(1)): $(call flow_stamp,$(1),eco.done) ;)
 
 # Views
-$(call flow_stamp,$(1),views.sum): $(call flow_route_outputs,$(1)) $(LEDGER_ROOT)/flow/common/views.tcl $(call flow_route_hooks,$(1)) $(2) FORCE
+$(call flow_stamp,$(1),views.sum): $(call flow_layout_outputs,$(1)) $(LEDGER_ROOT)/flow/common/views.tcl $(call flow_route_hooks,$(1)) $(2) FORCE
 	$$(call flow_checksum,$$(filter-out FORCE,$$^),$(call flow_view_outputs,$(1)))
 
 $(call flow_stamp,$(1),views.done): $(call flow_stamp,$(1),views.sum)
 	rm -rf $(LEDGER_ROOT)/build/$(1)/views
-	$(foreach corner,$(FLOW_CORNERS),$(call flow_run,$(1)) RUN_SCRIPT=$(LEDGER_ROOT)/flow/common/views.tcl LEDGER_VIEW_CORNER=$(corner) RUN_LOG_NAME_STEM=views_$(corner) &&) true
+	$(foreach corner,$(FLOW_CORNERS),$(call flow_run,$(1),$(call flow_variant,$(1))) RUN_SCRIPT=$(LEDGER_ROOT)/flow/common/views.tcl LEDGER_VIEW_CORNER=$(corner) RUN_LOG_NAME_STEM=views_$(corner) &&) true
 	cp $$< $$@
 
 $(call flow_view_outputs,$(1)): $(call flow_stamp,$(1),views.done) ;
 
 # Clock reports
-$(call flow_stamp,$(1),clock.sum): $(call flow_route_outputs,$(1)) $(LEDGER_ROOT)/scripts/clock_report.tcl $(call flow_route_hooks,$(1)) \
+$(call flow_stamp,$(1),clock.sum): $(call flow_layout_outputs,$(1)) $(LEDGER_ROOT)/scripts/clock_report.tcl $(call flow_route_hooks,$(1)) \
                                    $(LEDGER_ROOT)/constraints/$(1).shift.sdc $(2) FORCE
 	$$(call flow_checksum,$$(filter-out FORCE,$$^),$(call flow_clock_outputs,$(1)))
 
@@ -199,7 +209,7 @@ $(call flow_stamp,$(1),clock.done): $(call flow_stamp,$(1),clock.sum)
 	rm -rf $(LEDGER_ROOT)/build/$(1)/clock
 	mkdir -p $(LEDGER_ROOT)/build/$(1)/clock
 	for mode in $(FLOW_MODES); do for corner in $(FLOW_CORNERS); do \
-	  $(call flow_run,$(1)) RUN_SCRIPT=$(LEDGER_ROOT)/scripts/clock_report.tcl LEDGER_CLOCK_MODE=$$$$mode \
+	  $(call flow_run,$(1),$(call flow_variant,$(1))) RUN_SCRIPT=$(LEDGER_ROOT)/scripts/clock_report.tcl LEDGER_CLOCK_MODE=$$$$mode \
 	    LEDGER_CLOCK_CORNER=$$$$corner RUN_LOG_NAME_STEM=clock_$$$${mode}_$$$$corner || true; \
 	  grep -h '^CLOCK \(PASS\|FAIL\)' $(call flow_logs,$(1))/clock_$$$${mode}_$$$$corner.log \
 	    >> $(LEDGER_ROOT)/build/$(1)/clock/verdicts.txt || exit 1; \
@@ -217,7 +227,7 @@ endef
 # slow clock report, and its GDS step merges the partitions' GDS with KLayout.
 $(eval $(call flow_route_rules,book_lane,))
 $(eval $(call flow_route_rules,dispatch_reorder,))
-$(eval $(call flow_route_rules,ledger_top,$(flow_partition_views) $(flow_partition_gds) $(flow_partition_clock)))
+$(eval $(call flow_route_rules,ledger_top,$(flow_partition_views) $(flow_partition_gds) $(flow_partition_clock) $(flow_partition_eco)))
 
 clock-report: $(addprefix clock-report-,$(FLOW_LEVELS))
 views: $(addprefix views-,$(FLOW_LEVELS))
@@ -234,7 +244,7 @@ checks: check-floorplan clock-report
 flow_handoff_inputs = $(foreach level,$(FLOW_LEVELS),$(call flow_view_outputs,$(level)) \
                         $(LEDGER_ROOT)/build/$(level)/final/$(level).v \
                         $(foreach mode,$(FLOW_MODES),$(LEDGER_ROOT)/build/$(level)/final/$(level).$(mode).sdc) \
-                        $(call flow_route,$(level))/6_final.spef) \
+                        $(call flow_layout,$(level))/6_final.spef) \
                       $(LEDGER_ROOT)/build/ledger_top/final/ledger_top.gds
 flow_handoff        = $(LEDGER_ROOT)/build/handoff
 
@@ -247,13 +257,15 @@ $(call flow_stamp,ledger_top,handoff.done): $(call flow_stamp,ledger_top,handoff
 	rm -rf $(flow_handoff)
 	mkdir -p $(flow_handoff)
 	cp $(filter %.lef %.lib %.v %.sdc %.gds,$(flow_handoff_inputs)) $(flow_handoff)
-	$(foreach level,$(FLOW_LEVELS),cp $(call flow_route,$(level))/6_final.spef $(flow_handoff)/$(level).spef &&) true
+	$(foreach level,$(FLOW_LEVELS),cp $(call flow_layout,$(level))/6_final.spef $(flow_handoff)/$(level).spef &&) true
 	cd $(flow_handoff) && sha256sum * > SHA256SUMS
 	cp $< $@
 
 # ----------------------------------------------------------------------------
-# Every level
+# ECO and every level
 # ----------------------------------------------------------------------------
+
+include $(LEDGER_ROOT)/flow/eco.mk
 
 # Synthesis to hand-off views, partitions first
 flow-build: handoff $(foreach level,$(FLOW_LEVELS),$(call flow_stamp,$(level),clock.done))
