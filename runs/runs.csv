@@ -38,3 +38,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 20261223-ledger_top-groute-14,ledger_top,global_route,93.4,0.0,,0,,144152,c90afa6
 20261223-ledger_top-groute-15,ledger_top,global_route,54.1,0.0,-5.8,0,,,c90afa6
 20261224-dispatch_reorder-eco-2,dispatch_reorder,eco,67.1,0.0,18.4,,0,8683,066674a
+20261224-book_lane-signoff-1,book_lane,signoff,24.3,0.0,3.3,,0,17631,ba3ddcc
+20261224-dispatch_reorder-signoff-1,dispatch_reorder,signoff,67.5,0.0,18.2,,0,8682,ba3ddcc
+20261224-ledger_top-groute-16,ledger_top,global_route,,,,44677,,144119,ba3ddcc
