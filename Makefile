@@ -26,6 +26,7 @@ help:
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco.mk
 include model/model.mk
 include scripts/checks.mk
 
@@ -60,7 +61,6 @@ early-%:
 # CI
 # ----------------------------------------------------------------------------
 
-# CI places only the lane, so the floorplan check holds the lane alone.
 # CI places only the lane, so the floorplan check and the scan shift
 # simulation take the lane's placed design.
 ci: bench place-ci eqcheck-ci early xcheck
