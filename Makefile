@@ -26,7 +26,6 @@ help:
 
 include tools/tools.mk
 include flow/flow.mk
-include flow/eco.mk
 include model/model.mk
 include scripts/checks.mk
 
