@@ -8,7 +8,6 @@ load_design 3_place.odb 3_place.sdc
 
 # Layers and adjustments of the route step, with the top's band reserve
 source [file join [file dirname [info script]] route.tcl]
-source [file join [file dirname [info script]] band_layers.tcl]
 
 # The route is judged, not kept, so overflow is reported rather than fatal.
 global_route \

@@ -36,7 +36,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Routing
 # ----------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL         = $(LEDGER_ROOT)/flow/common/route.tcl
+export PRE_GLOBAL_ROUTE_TCL         = $(LEDGER_ROOT)/flow/ledger_top/route_layers.tcl
+export LEDGER_ROUTE_LAYERS_TCL      = $(LEDGER_ROOT)/flow/common/route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
