@@ -41,3 +41,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 20261224-book_lane-signoff-1,book_lane,signoff,24.3,0.0,3.3,,0,17631,ba3ddcc
 20261224-dispatch_reorder-signoff-1,dispatch_reorder,signoff,67.5,0.0,18.2,,0,8682,ba3ddcc
 20261224-ledger_top-groute-16,ledger_top,global_route,,,,44677,,144119,ba3ddcc
+20261224-ledger_top-route-1,ledger_top,final,52.0,0.0,2.7,3,0,144161,a0d0cd8
+20261224-ledger_top-eco-1,ledger_top,eco,52.0,0.0,2.9,3,0,144162,3155de0
