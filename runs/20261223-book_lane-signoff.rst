@@ -1,5 +1,5 @@
-book_lane sign-off, 23 December 2026
-====================================
+book_lane sign-off, 23 and 24 December 2026
+===========================================
 
 1 Run
 -----
@@ -58,8 +58,40 @@ The notes that the command printed are summarised below.
   line 83). Both only make an idle macro read, which no output shows. The bars
   were met with them.
 
-4 What follows
---------------
+4 Second run, with the record
+-----------------------------
 
-The lane is to be run again with ``--record`` once its layout is final, so that
-``runs/signoff.csv`` holds its figures.
+The lane was built again by ``make flow-build`` (route from commit 645429b, then
+the ECO stage at commit a0d0cd8, which found nothing to repair on the lane) and the
+whole sign-off was run with ``--record`` at 00:49 on 24 December. It took 13
+minutes on 6 cores and ended in SIGNOFF PASS, with every check passed and the
+figures written to ``runs/signoff.csv``.
+
+::
+
+    PASS  slack        36 of 36 items passed, 204 s
+    PASS  ir           2 of 2 items passed, 665 s
+    PASS  drc          3 of 3 items passed, 753 s
+    PASS  mutants      2 of 2 items passed, 773 s
+    SIGNOFF PASS book_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The main figures of the two runs are compared below.
+
+=========================  ============  ============
+Figure                     First run     Second run
+=========================  ============  ============
+setup slack, SS func       +27.2 ps      +24.3 ps
+hold slack, FF             +7.2 ps       +3.3 ps
+hold slack, SS             not read      +23.6 ps
+clock latency, SS          200 ps        185 ps
+clock skew                 26.5 ps       25.0 ps
+port skew                  7.9 ps        15.4 ps
+power                      60.1 mW       60.0 mW
+IR drop                    not read      0.33% (2.3 mV)
+utilisation                not read      56.7%
+router violations          0             0
+=========================  ============  ============
+
+The hold margin at FF is 3.3 ps. Flat timing across the hierarchy has read hold
+inside a block a few picoseconds worse than the block alone, so this margin is
+thin for the top and is to be raised with the hold margin of the lane's repair.
