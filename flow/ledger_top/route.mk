@@ -21,8 +21,10 @@ export TC_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(addsuffix _typical.lib,$(LEDGER_
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
-export PRE_CTS_TCL            = $(LEDGER_ROOT)/flow/common/cts.tcl
-export POST_CTS_TCL           = $(LEDGER_ROOT)/flow/common/post_cts.tcl
+export PRE_CTS_TCL            = $(LEDGER_ROOT)/flow/ledger_top/clock_tree.tcl
+export LEDGER_CTS_TCL         = $(LEDGER_ROOT)/flow/common/cts.tcl
+export POST_CTS_TCL           = $(LEDGER_ROOT)/flow/ledger_top/post_clock_tree.tcl
+export LEDGER_POST_CTS_TCL    = $(LEDGER_ROOT)/flow/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEDGER_SDC_FILE        = $(LEDGER_ROOT)/constraints/ledger_top.func.sdc
 export SETUP_SLACK_MARGIN     = 10
