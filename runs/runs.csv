@@ -43,3 +43,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 20261224-ledger_top-groute-16,ledger_top,global_route,,,,44677,,144119,ba3ddcc
 20261224-ledger_top-route-1,ledger_top,final,52.0,0.0,2.7,3,0,144161,a0d0cd8
 20261224-ledger_top-eco-1,ledger_top,eco,52.0,0.0,2.9,3,0,144162,3155de0
+20261224-ledger_top-eco-2,ledger_top,eco,47.2,0.0,-1.2,3,0,144162,none
+20261224-ledger_top-eco-3,ledger_top,eco,27.7,0.0,4.5,1,0,144162,30615b9
