@@ -36,7 +36,7 @@ include scripts/checks.mk
 # Mutants and coverage run at a level once its testbench passes there.
 BENCH_CHECKS                  ?= lock,design,bench
 BENCH_CHECKS_book_lane        ?= $(BENCH_CHECKS),coverage,mutants
-BENCH_CHECKS_dispatch_reorder ?= $(BENCH_CHECKS)
+BENCH_CHECKS_dispatch_reorder ?= $(BENCH_CHECKS),coverage,mutants
 BENCH_CHECKS_ledger_top       ?= $(BENCH_CHECKS)
 
 bench: $(addprefix bench-,$(LEVELS))

@@ -31,13 +31,24 @@
     "files": [
       "tb/macros/fakeram7_256x32.v",
       "tb/macros/fakeregfile_64x64.v",
+      "tb/dispatch_reorder_tb_pkg.sv",
+      "tb/dispatch_reorder_tb_lane.sv",
       "tb/dispatch_reorder_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
+      "+test=smoke",
+      "+test=depths",
+      "+test=allocation",
+      "+test=rob_order",
+      "+test=retire +credits=8",
+      "+test=retire +credits=16",
+      "+test=config",
+      "+test=reset",
+      "+test=migration",
+      "+test=errors"
     ]
   },
   "spec": "doc/spec.rst",
