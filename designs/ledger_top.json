@@ -39,19 +39,25 @@
     "sync": true
   },
   "bench": {
-    "top": "ledger_tb",
+    "top": "ledger_rate_tb",
     "files": [
       "tb/macros/fakeram7_64x256.v",
       "tb/macros/fakeram7_256x32.v",
       "tb/macros/fakeregfile_64x64.v",
       "model/ledger_ref_pkg.sv",
-      "tb/ledger_tb.sv"
+      "tb/ledger_rate_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
+      "+test=smoke",
+      "+test=smoke +retire_credits=16",
+      "+test=latency",
+      "+test=workload",
+      "+test=workload +retire_credits=16",
+      "+test=one_book",
+      "+test=one_book +retire_credits=16"
     ]
   },
   "spec": "doc/spec.rst",
