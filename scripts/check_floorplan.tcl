@@ -301,6 +301,28 @@ if {$level eq "ledger_top"} {
   }
   report [expr {$overlaps == 0 && $widest <= 12.0 + 0.001}] channels \
     [format "widest gap %.3f um, %d overlaps" $widest $overlaps]
+
+  # The die is square. The port buffers need rows between the core inset
+  # and the partitions' halo: pieces of at least 3 um on the west, which
+  # the tap step keeps, four rows on the south and one on the north.
+  set inset [um [expr {[$core xMin] - [$die xMin]}]]
+  set halo  [dict get $settings MACRO_ROWS_HALO_X]
+  set x0 $width
+  set y0 $height
+  set x1 0.0
+  set y1 0.0
+  foreach macro $macros {
+    lassign [box_um [$macro getBBox]] bx0 by0 bx1 by1
+    set x0 [expr {min($x0, $bx0)}]
+    set y0 [expr {min($y0, $by0)}]
+    set x1 [expr {max($x1, $bx1)}]
+    set y1 [expr {max($y1, $by1)}]
+  }
+  set west  [expr {$x0 - $inset - $halo}]
+  set south [expr {$y0 - $inset - $halo}]
+  set north [expr {$height - $y1 - $inset - $halo}]
+  report [expr {abs($width - $height) < 0.001 && $west >= 3.0 && $south >= 4 * 0.27 && $north >= 0.27}] die \
+    [format "%.3f x %.3f um, row room west %.2f, south %.2f, north %.2f um" $width $height $west $south $north]
 }
 
 # ----------------------------------------------------------------------------

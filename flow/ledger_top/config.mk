@@ -34,36 +34,46 @@ export ADDITIONAL_LIBS = $(LEDGER_LANE)/book_lane_typ.lib \
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The partitions, two 2 um margins and three 12 um channels make a square
-# of 400 um.
-export DIE_AREA             = 0 0 400 400
-export CORE_AREA            = 1.08 1.08 398.92 398.92
-export PRE_FLOORPLAN_TCL    = $(LEDGER_ROOT)/flow/common/spine_netlist.tcl
-export FOOTPRINT_TCL        = $(LEDGER_ROOT)/flow/common/floorplan.tcl
-export POST_FLOORPLAN_TCL   = $(LEDGER_ROOT)/flow/scan/scan_swap.tcl
-export MACRO_PLACEMENT_TCL  = $(LEDGER_ROOT)/flow/common/macro_placement.tcl
-export POST_MACRO_PLACE_TCL = $(LEDGER_ROOT)/flow/common/pin_placement.tcl
-export MACRO_PLACE_HALO     = 1.0 1.0
-export MACRO_ROWS_HALO_X    = 1.0
-export MACRO_ROWS_HALO_Y    = 1.0
-export PRE_TAPCELL_TCL      = $(LEDGER_ROOT)/flow/common/band_rows.tcl
-export TAPCELL_TCL          = $(LEDGER_ROOT)/flow/common/tapcell.tcl
-export PDN_TCL              = $(LEDGER_ROOT)/flow/common/pdn.tcl
+# The partitions and three 12 um channels take 396 um each way. The margins
+# hold one buffer a port. West, 324 decoder buffers share the 48 um of the
+# DR's decoder pins (178 rows, two BUFx2 of 0.324 um a row), but the tap
+# step drops row pieces under 3 um, so the margin is 6.34 um: 1.08 um of
+# core inset, 4.26 um of row and the 1 um halo. South, 388 retire buffers
+# share 38 um (four rows), and the margin of 6.4 um follows from the M6
+# strap spacing in partition_placement.tcl. North holds the 24 scan buffers
+# of the DR and the north lanes. The square die is 406.48 um.
+export DIE_AREA                   = 0 0 406.48 406.48
+export CORE_AREA                  = 1.08 1.08 405.40 405.40
+export PRE_FLOORPLAN_TCL          = $(LEDGER_ROOT)/flow/common/spine_netlist.tcl
+export FOOTPRINT_TCL              = $(LEDGER_ROOT)/flow/common/floorplan.tcl
+export POST_FLOORPLAN_TCL         = $(LEDGER_ROOT)/flow/scan/scan_swap.tcl
+export MACRO_PLACEMENT_TCL        = $(LEDGER_ROOT)/flow/ledger_top/partition_placement.tcl
+export POST_MACRO_PLACE_TCL       = $(LEDGER_ROOT)/flow/ledger_top/port_placement.tcl
+export LEDGER_MACRO_PLACEMENT_TCL = $(LEDGER_ROOT)/flow/common/macro_placement.tcl
+export LEDGER_PIN_PLACEMENT_TCL   = $(LEDGER_ROOT)/flow/common/pin_placement.tcl
+export MACRO_PLACE_HALO           = 1.0 1.0
+export MACRO_ROWS_HALO_X          = 1.0
+export MACRO_ROWS_HALO_Y          = 1.0
+export PRE_TAPCELL_TCL            = $(LEDGER_ROOT)/flow/common/band_rows.tcl
+export TAPCELL_TCL                = $(LEDGER_ROOT)/flow/common/tapcell.tcl
+export PDN_TCL                    = $(LEDGER_ROOT)/flow/common/pdn.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
-# Every port but the clock, reset and scan enable joins a partition pin a
-# few um away, and the partitions buffer their own ports.
-export DONT_BUFFER_PORTS      = 1
-export PLACE_DENSITY          = 0.45
-export GPL_TIMING_DRIVEN      = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(LEDGER_ROOT)/flow/scan/scan_stitch.tcl
-export PRE_GLOBAL_PLACE_TCL   = $(LEDGER_ROOT)/flow/common/spine_place.tcl
-export PRE_RESIZE_TCL         = $(LEDGER_ROOT)/flow/common/spine_release.tcl
-export POST_RESIZE_TCL        = $(LEDGER_ROOT)/flow/common/place_repair.tcl
+# Every port but the clock gets a BUFx2 in the margin beside its partition
+# pin.
+export DONT_BUFFER_PORTS        = 0
+export BUFFER_PORTS_ARGS        = -buffer_cell BUFx2_ASAP7_75t_R
+export PLACE_DENSITY            = 0.45
+export GPL_TIMING_DRIVEN        = 1
+export GPL_ROUTABILITY_DRIVEN   = 1
+export POST_GLOBAL_PLACE_TCL    = $(LEDGER_ROOT)/flow/scan/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL     = $(LEDGER_ROOT)/flow/common/spine_place.tcl
+export PRE_RESIZE_TCL           = $(LEDGER_ROOT)/flow/ledger_top/port_buffers.tcl
+export LEDGER_SPINE_RELEASE_TCL = $(LEDGER_ROOT)/flow/common/spine_release.tcl
+export POST_RESIZE_TCL          = $(LEDGER_ROOT)/flow/common/place_repair.tcl
 
 # ----------------------------------------------------------------------------
 # Routing and reports
