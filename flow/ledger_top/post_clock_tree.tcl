@@ -1,6 +1,6 @@
 # ============================================================================
 # post_clock_tree.tcl
-# Top repair after the tree, with the DR's clock pin unbuffered
+# Top repair after the tree and on input port paths
 # ============================================================================
 
 source $::env(LEDGER_POST_CTS_TCL)
@@ -25,6 +25,37 @@ if {[string match clkpartition_buf_* [$buffer getName]]} {
   puts "Clock tree: u_dispatch on [[$iterm getNet] getName], its pin buffer removed"
 }
 
+# ----------------------------------------------------------------------------
+# Hold on the top's input registers
+# ----------------------------------------------------------------------------
+
+# Flat timing counts the port budgets from the mean arrival over every
+# register, and the partitions' registers pull that mean about 100 ps ahead
+# of the top's registers at SS and 65 ps at FF. The paths from rst_n and
+# the top's scan inputs into the top's own registers therefore read up to
+# 100 ps worse flat than by the views, which count from the top's mean.
+# Those paths are repaired again to a 110 ps hold margin, with every other
+# start point held out by a temporary exception, so that the band's paths
+# and the decoder inputs keep the flow's 10 ps. Both inputs have 512 ps of
+# setup budget, and a setup margin of 25 ps guards the rest.
+set top_inputs {rst_n scan_in[20] scan_in[21] scan_in[22] scan_in[23]}
+set registers  [all_registers -clock_pins]
+set others     {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni [list clk {*}$top_inputs]} {
+    lappend others $port
+  }
+}
+set_false_path -hold -from $registers
+set_false_path -hold -from $others
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 110 -setup_margin 25 -verbose
+unset_path_exceptions -hold -from $others
+unset_path_exceptions -hold -from $registers
+detailed_placement
+check_placement -verbose
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+report_tns

@@ -27,7 +27,11 @@ export POST_CTS_TCL           = $(LEDGER_ROOT)/flow/ledger_top/post_clock_tree.t
 export LEDGER_POST_CTS_TCL    = $(LEDGER_ROOT)/flow/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEDGER_SDC_FILE        = $(LEDGER_ROOT)/constraints/ledger_top.func.sdc
-export SETUP_SLACK_MARGIN     = 10
+
+# Band paths lost up to 45 ps from the tree's estimate to the routed and
+# repaired layout (agent to return register), so setup is repaired with
+# 40 ps in hand.
+export SETUP_SLACK_MARGIN     = 40
 export HOLD_SLACK_MARGIN      = 10
 
 # Repair after global route buffers for routing margin that no limit asks
