@@ -31,7 +31,7 @@ flow_run     = $(call flow_make,$(1)) FLOW_VARIANT=$(2) run
 
 # Levels that an ECO repairs after routing. Their views, clock reports and
 # hand-off follow the ECO's database, and it rewrites their final layout.
-FLOW_ECO_LEVELS ?= $(FLOW_PARTITIONS)
+FLOW_ECO_LEVELS ?= $(FLOW_PARTITIONS) ledger_top
 flow_variant     = $(if $(filter $(1),$(FLOW_ECO_LEVELS)),eco,route)
 flow_layout      = $(call flow_work,$(1))/results/asap7/$(1)/$(call flow_variant,$(1))
 
