@@ -45,3 +45,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 20261224-ledger_top-eco-1,ledger_top,eco,52.0,0.0,2.9,3,0,144162,3155de0
 20261224-ledger_top-eco-2,ledger_top,eco,47.2,0.0,-1.2,3,0,144162,none
 20261224-ledger_top-eco-3,ledger_top,eco,27.7,0.0,4.5,1,0,144162,30615b9
+20261224-ledger_top-close-1,ledger_top,route,,,,9,125,,none
+20261224-ledger_top-close-2,ledger_top,eco,-27.2,-2915.0,-3.2,3,0,,none
+20261224-ledger_top-close-3,ledger_top,eco,2.2,0.0,12.3,1,0,144309,3109fe2
