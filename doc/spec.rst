@@ -346,7 +346,12 @@ DR         4 x 8.36 x 42 +        5,300            14,900      40 x 396
 The lane's width holds two columns of macros with two 15 um pin channels between
 them, which leave room for taps and the hold buffers on the macro pins. At 28 um
 the DR would have been near 80% utilisation. The die follows from the partitions,
-two 2 um margins and three 12 um channels, and is 400 x 400 um.
+the margins and three 12 um channels. Every top port has its own buffer beside its
+partition pin, so the west margin is 6.34 um (two rows of decoder buffers, with
+row pieces of at least 3 um for taps), the south and north margins about 6.4 and
+4.1 um, and the east margin 2 um. The die is 406.48 x 406.48 um. The table below
+gives the regions before the margins were widened; the partitions, the band and
+the channels move together by 4.32 um in x and y.
 
 The regions of the top are listed below. Every gap between partitions is 12 um,
 the specification's limit.
