@@ -43,3 +43,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# The full top testbench reaches migration, configuration, reset and errors,
+# which the compact rate testbench leaves out.
+[[extra_bench]]
+top      = "ledger_tb"
+files    = ["tb/macros/fakeram7_64x256.v", "tb/macros/fakeram7_256x32.v", "tb/macros/fakeregfile_64x64.v",
+            "model/ledger_ref_pkg.sv", "tb/ledger_tb_pkg.sv", "tb/ledger_tb.sv"]
+plusargs = ["+test=smoke", "+test=latency", "+test=workload", "+test=forwarding", "+test=one_book",
+            "+test=migration", "+test=config", "+test=reset", "+test=backpressure", "+test=errors"]
