@@ -46,9 +46,23 @@ clocks, constrained, exceptions, sdc, power, macros, gatesim and routing.
 * LVS compares the lane as drawn in the top's GDS with the lane's library view.
   Why they differ has not been traced.
 
-4 Not run or not judged
------------------------
+4 End of the run
+----------------
 
-The levels check, DRC and mutants were still running when this record was
-written. The decks' DRC of the top and the mutants of the top are judged in the
-next run.
+The run ended after 76 minutes, most of it in DRC, with SIGNOFF FAIL. The goals
+passed (round trip 9 cycles, event to record 15, 2.0 events per cycle). The
+remaining lines are listed below.
+
+::
+
+    FAIL  drc          2 of 4 items passed, 4542 s
+            fail gds/cells: 1 cells differ between the GDS and the database: book_lane is not drawn as in its library
+            fail rule/M6.AUX.3: 38 of 'M6 may not bend' at (285.98, 54.42) in ledger_top, ... stock blocks have none
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail dispatch_reorder: build/signoff/dispatch_reorder/report.json says FAIL
+    OPEN  mutants      19 of 30 and 10 of 20 caught (rate testbench alone)
+    SIGNOFF FAIL ledger_top (not signed off): 23 passed; failed: coverage, ir, drc, lvs, levels, record; open: mutants
+
+Since this run the full top testbench counts for the top's coverage and mutants,
+and the top's coverage check passes with it (run with ``--only coverage``).
+The M6 bends and the lane's GDS in the top have not been diagnosed.
