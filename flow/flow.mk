@@ -55,7 +55,7 @@ flow_route_hooks = $(LEDGER_ROOT)/flow/$(1)/config.mk $(LEDGER_ROOT)/flow/$(1)/r
 flow_partition_views = $(foreach partition,$(FLOW_PARTITIONS), \
                          $(LEDGER_ROOT)/build/$(partition)/views/$(partition).lef \
                          $(foreach corner,$(FLOW_CORNERS),$(LEDGER_ROOT)/build/$(partition)/views/$(partition)_$(corner).lib))
-flow_partition_gds   = $(foreach partition,$(FLOW_PARTITIONS),$(LEDGER_ROOT)/build/$(partition)/final/$(partition).gds)
+flow_partition_gds   = $(foreach partition,$(FLOW_PARTITIONS),$(LEDGER_ROOT)/build/$(partition)/gds/$(partition).gds)
 flow_partition_clock = $(foreach partition,$(FLOW_PARTITIONS),$(LEDGER_ROOT)/build/$(partition)/clock/func_slow.tsv)
 flow_partition_eco   = $(foreach partition,$(filter $(FLOW_ECO_LEVELS),$(FLOW_PARTITIONS)),$(call flow_stamp,$(partition),eco.done))
 
@@ -229,6 +229,34 @@ $(eval $(call flow_route_rules,book_lane,))
 $(eval $(call flow_route_rules,dispatch_reorder,))
 $(eval $(call flow_route_rules,ledger_top,$(flow_partition_views) $(flow_partition_gds) $(flow_partition_clock) $(flow_partition_eco)))
 
+# ----------------------------------------------------------------------------
+# Partition GDS for the top
+# ----------------------------------------------------------------------------
+
+# Each partition's GDS is written again with its via cells under names of
+# its own, so that the top's merge cannot join them with another level's
+# vias of the same name. Sign-off and the top read this copy.
+FLOW_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+define flow_gds_rules
+.PHONY: gds-$(1)
+gds-$(1): $(call flow_stamp,$(1),gds.done)
+
+$(call flow_stamp,$(1),gds.sum): $(LEDGER_ROOT)/build/$(1)/final/$(1).gds $(LEDGER_ROOT)/flow/common/gds_names.py FORCE
+	$$(call flow_checksum,$$(filter-out FORCE,$$^),$(LEDGER_ROOT)/build/$(1)/gds/$(1).gds)
+
+$(call flow_stamp,$(1),gds.done): $(call flow_stamp,$(1),gds.sum)
+	rm -rf $(LEDGER_ROOT)/build/$(1)/gds
+	mkdir -p $(LEDGER_ROOT)/build/$(1)/gds
+	$(FLOW_PYTHON) $(LEDGER_ROOT)/flow/common/gds_names.py $(LEDGER_ROOT)/build/$(1)/final/$(1).gds \
+	  $(LEDGER_ROOT)/build/$(1)/gds/$(1).gds $(1)
+	cp $$< $$@
+
+$(LEDGER_ROOT)/build/$(1)/gds/$(1).gds: $(call flow_stamp,$(1),gds.done) ;
+endef
+
+$(foreach partition,$(FLOW_PARTITIONS),$(eval $(call flow_gds_rules,$(partition))))
+
 clock-report: $(addprefix clock-report-,$(FLOW_LEVELS))
 views: $(addprefix views-,$(FLOW_LEVELS))
 
@@ -240,12 +268,12 @@ checks: check-floorplan clock-report
 # ----------------------------------------------------------------------------
 
 # Abstract, Liberty by corner, netlist, the flow's extracted parasitics and
-# SDC by mode of every level, and the top's merged GDS
+# SDC by mode of every level, the partitions' GDS and the top's merged GDS
 flow_handoff_inputs = $(foreach level,$(FLOW_LEVELS),$(call flow_view_outputs,$(level)) \
                         $(LEDGER_ROOT)/build/$(level)/final/$(level).v \
                         $(foreach mode,$(FLOW_MODES),$(LEDGER_ROOT)/build/$(level)/final/$(level).$(mode).sdc) \
                         $(call flow_layout,$(level))/6_final.spef) \
-                      $(LEDGER_ROOT)/build/ledger_top/final/ledger_top.gds
+                      $(flow_partition_gds) $(LEDGER_ROOT)/build/ledger_top/final/ledger_top.gds
 flow_handoff        = $(LEDGER_ROOT)/build/handoff
 
 handoff: $(call flow_stamp,ledger_top,handoff.done)

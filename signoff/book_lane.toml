@@ -4,7 +4,7 @@ design  = "designs/book_lane.json"
 [files]
 synth = "build/book_lane/synth/book_lane.v"
 def   = "build/book_lane/final/book_lane.def"
-gds   = "build/book_lane/final/book_lane.gds"
+gds   = "build/book_lane/gds/book_lane.gds"
 
 [[macro]]
 name  = "fakeram7_64x256"

@@ -4,7 +4,7 @@ design  = "designs/dispatch_reorder.json"
 [files]
 synth = "build/dispatch_reorder/synth/dispatch_reorder.v"
 def   = "build/dispatch_reorder/final/dispatch_reorder.def"
-gds   = "build/dispatch_reorder/final/dispatch_reorder.gds"
+gds   = "build/dispatch_reorder/gds/dispatch_reorder.gds"
 
 [[macro]]
 name  = "fakeram7_256x32"

@@ -9,13 +9,13 @@ gds   = "build/ledger_top/final/ledger_top.gds"
 [[macro]]
 name = "book_lane"
 lef  = "build/book_lane/views/book_lane.lef"
-gds  = "build/book_lane/final/book_lane.gds"
+gds  = "build/book_lane/gds/book_lane.gds"
 lib  = { slow = "build/book_lane/views/book_lane_slow.lib", fast = "build/book_lane/views/book_lane_fast.lib", typical = "build/book_lane/views/book_lane_typical.lib" }
 
 [[macro]]
 name = "dispatch_reorder"
 lef  = "build/dispatch_reorder/views/dispatch_reorder.lef"
-gds  = "build/dispatch_reorder/final/dispatch_reorder.gds"
+gds  = "build/dispatch_reorder/gds/dispatch_reorder.gds"
 lib  = { slow = "build/dispatch_reorder/views/dispatch_reorder_slow.lib", fast = "build/dispatch_reorder/views/dispatch_reorder_fast.lib", typical = "build/dispatch_reorder/views/dispatch_reorder_typical.lib" }
 
 [[macro]]
