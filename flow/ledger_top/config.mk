@@ -56,7 +56,8 @@ export MACRO_ROWS_HALO_X          = 1.0
 export MACRO_ROWS_HALO_Y          = 1.0
 export PRE_TAPCELL_TCL            = $(LEDGER_ROOT)/flow/common/band_rows.tcl
 export TAPCELL_TCL                = $(LEDGER_ROOT)/flow/common/tapcell.tcl
-export PDN_TCL                    = $(LEDGER_ROOT)/flow/common/pdn.tcl
+export PDN_TCL                    = $(LEDGER_ROOT)/flow/ledger_top/pdn.tcl
+export LEDGER_PDN_TCL             = $(LEDGER_ROOT)/flow/common/pdn.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
