@@ -81,12 +81,18 @@ sees the reset two cycles after the top's port. Sixteen cycles cover these two
 registers, the two retire credit registers and the one-entry stages of every queue,
 with margin for the neighbours' own reset registers.
 
-While the reset is applied, no credit is issued, no record is valid, and every
-queue, counter and pointer returns to its reset value. Datapath registers have no
-reset, and their valid bits do. A reset in mid-traffic drops every event, request,
-result and record in flight. Both neighbours reset their ends of the decoder and
+The reset reaches a partition's logic one cycle after the partition's own port,
+and its registered outputs take their reset values at the next edge. At the top's
+ports, the block therefore runs on as usual for the first three cycles with
+``rst_n`` low, and may still issue a credit, present a record or accept an event
+in them. From the fourth cycle with ``rst_n`` low (the third at a partition's own
+port) until ``rst_n`` rises, no credit is issued, no record is valid, no port
+accepts a transfer, and every queue, counter and pointer holds its reset value.
+Datapath registers have no reset, and their valid bits do. A reset in
+mid-traffic drops every event, request, result and record in flight. Both neighbours reset their ends of the decoder and
 retire interfaces with the same ``rst_n``, so their credit counters restart from
-zero with it.
+zero with it, and a credit or record of the first three cycles is discarded with
+the neighbour's own state.
 
 The first cycle in which each port may transfer after ``rst_n`` rises is listed
 below. Cycle 1 is the first cycle with ``rst_n`` high at the top's port.
