@@ -55,6 +55,32 @@ unset_path_exceptions -hold -from $registers
 detailed_placement
 check_placement -verbose
 
+# ----------------------------------------------------------------------------
+# Hold from the DR to the forward registers
+# ----------------------------------------------------------------------------
+
+# With the DR's clock pin ahead of the mean, the forward request paths out
+# of the DR end on the forward registers beside its pins with no wire to
+# speak of. Sign-off read them 0.2 ps short of hold at FF where the flow's
+# estimate left 5.7 ps, so they are repaired again to a 15 ps hold margin.
+# Every other start point and the output ports are held out as above.
+set top_registers  {}
+foreach pin [get_pins -quiet [all_registers -clock_pins]] {
+  if {[get_full_name $pin] ne "u_dispatch/clk"} {
+    lappend top_registers $pin
+  }
+}
+set_false_path -hold -from $top_registers
+set_false_path -hold -from [all_inputs]
+set_false_path -hold -to [all_outputs]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 15 -setup_margin 25 -verbose
+unset_path_exceptions -hold -to [all_outputs]
+unset_path_exceptions -hold -from [all_inputs]
+unset_path_exceptions -hold -from $top_registers
+detailed_placement
+check_placement -verbose
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
