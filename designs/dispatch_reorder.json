@@ -48,7 +48,8 @@
       "+test=config",
       "+test=reset",
       "+test=migration",
-      "+test=errors"
+      "+test=errors",
+      "+test=fill"
     ]
   },
   "spec": "doc/spec.rst",
