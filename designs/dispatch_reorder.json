@@ -49,7 +49,8 @@
       "+test=reset",
       "+test=migration",
       "+test=errors",
-      "+test=fill"
+      "+test=fill",
+      "+test=rebalance"
     ]
   },
   "spec": "doc/spec.rst",
