@@ -1,0 +1,95 @@
+# ============================================================================
+# eco.tcl
+# Top ECO with a hold round after slew repair
+# ============================================================================
+
+source $::env(LEDGER_ECO_TCL)
+
+# ----------------------------------------------------------------------------
+# Hold on extracted parasitics
+# ----------------------------------------------------------------------------
+
+# The tree's repair works on placement estimates, and routing took up to
+# 10 ps of hold from the forward request paths out of the DR. Sign-off then
+# reads these paths about 6 ps worse than this extraction, so they are
+# repaired again on the routed database to a 12 ps margin. Every other start
+# point and the outputs are held out. Let loose on every register path, the
+# repair put 637 buffers on 38 endpoints and broke the slew limit.
+set top_registers {}
+foreach pin [get_pins -quiet [all_registers -clock_pins]] {
+  if {[get_full_name $pin] ne "u_dispatch/clk"} {
+    lappend top_registers $pin
+  }
+}
+set_false_path -hold -from $top_registers
+set_false_path -hold -from [all_inputs]
+set_false_path -hold -to [all_outputs]
+set places_before [instance_places $block]
+set pins_before   [net_pins $block]
+
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin 12 -setup_margin 25 -verbose
+unset_path_exceptions -hold -to [all_outputs]
+unset_path_exceptions -hold -from [all_inputs]
+unset_path_exceptions -hold -from $top_registers
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places_before $name] && [lindex [dict get $places_before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Incremental route of the hold buffers
+# ----------------------------------------------------------------------------
+
+set places_after [instance_places $block]
+set pins_after   [net_pins $block]
+set touched      {}
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    lappend touched $name
+  }
+}
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+foreach name [lsort [dict keys $places_after]] {
+  if {![dict exists $places_before $name]} {
+    puts "eco: added $name [dict get $places_after $name]"
+  }
+}
+puts "eco: hold round, [llength $touched] nets changed"
+
+global_route -end_incremental
+set route_report $::env(REPORTS_DIR)/5_eco_hold_drc.rpt
+detailed_route -output_drc $route_report -droute_end_iter 64 -verbose 1
+if {[file size $route_report] > 0} {
+  error "eco: detailed routing of the hold round left violations, see $route_report"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+report_electrical "after the hold round"
+set remaining [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$remaining > 0} {
+  error "eco: $remaining slew and capacitance violations remain after the hold round"
+}
+report_slack "after the hold round"
