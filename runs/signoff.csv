@@ -12,3 +12,22 @@ book_lane,setup_slack_ns,0.024263
 book_lane,synth_cells,28190
 book_lane,timed_endpoints,30704
 book_lane,wire_length_um,503459
+dispatch_reorder,bench_dr_first_credit_cycles,259
+dispatch_reorder,bench_dr_in_path_cycles,4
+dispatch_reorder,bench_dr_retire_cycles,3
+dispatch_reorder,bench_dr_retire_rate_credits_16_stream0,1
+dispatch_reorder,bench_dr_retire_rate_credits_16_stream1,1
+dispatch_reorder,bench_dr_retire_rate_credits_8_stream0,1
+dispatch_reorder,bench_dr_retire_rate_credits_8_stream1,1
+dispatch_reorder,cell_area_um2,5767.53
+dispatch_reorder,core_area_um2,14880.3
+dispatch_reorder,die_area_um2,15840
+dispatch_reorder,excepted_endpoints,0
+dispatch_reorder,exceptions,2
+dispatch_reorder,hold_slack_ns,0.018404
+dispatch_reorder,period_ns,1.024
+dispatch_reorder,power_mw,76.8741
+dispatch_reorder,setup_slack_ns,0.067088
+dispatch_reorder,synth_cells,30873
+dispatch_reorder,timed_endpoints,29440
+dispatch_reorder,wire_length_um,304145
