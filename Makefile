@@ -37,7 +37,7 @@ include scripts/checks.mk
 BENCH_CHECKS                  ?= lock,design,bench
 BENCH_CHECKS_book_lane        ?= $(BENCH_CHECKS),coverage,mutants
 BENCH_CHECKS_dispatch_reorder ?= $(BENCH_CHECKS),coverage,mutants
-BENCH_CHECKS_ledger_top       ?= $(BENCH_CHECKS),mutants
+BENCH_CHECKS_ledger_top       ?= $(BENCH_CHECKS),coverage,mutants
 
 bench: $(addprefix bench-,$(LEVELS))
 

@@ -453,6 +453,12 @@ The static IR-drop limit of 3% is shared between the levels, because the drop in
 top's grid and the drop in a partition's grid add along every path from a bump to a
 cell. The top takes 2% and each partition 1%.
 
+A partition's grid has M5 straps every 4.32 um and M6 straps every 6.4 um for each
+supply. The top's grid adds M7 straps every 5.44 um, which cross every M6 pin strap of
+the partitions, and M8 and M9 straps every 10 and 20 um. The drop analysis feeds each
+partition's current in at the middle of its M6 pin straps, so the top's M7 and M8
+straps are laid in two sets, half a pitch apart, to shorten that path.
+
 12 Scan
 =======
 
@@ -461,3 +467,27 @@ chains and the top has four of its own, 24 in all at the top's ports. Chains 4k 
 4k+3 run through ``u_lane{k}``, chains 16 to 19 through ``u_dispatch`` and chains 20
 to 23 through the top's own registers. The chains are stitched by location after a
 first global placement, and ``scan_en`` is distributed by a buffer tree.
+
+13 RTL freeze
+=============
+
+The RTL of every level is frozen. The frozen RTL is the content of ``rtl/`` at
+commit b28da13, which no later commit has changed. From the freeze on, an RTL change
+needs a reason from a report, a review or a failing test, named in its commit message.
+
+Utilisation of 54% on the frozen netlist gives the outlines listed below. They are
+derived from the cell, tap and macro area of each partition's routed layout (lane
+17,631 um2, DR 8,683 um2), with the core scaled at its present aspect and the top's
+margins and 12 um channels kept.
+
+======================  ==========================  ====================
+Level                   Die                         Core
+======================  ==========================  ====================
+``book_lane``           170.0 x 196.6 um            167.8 x 194.5 um
+``dispatch_reorder``    42.1 x 405.2 um             39.9 x 403.0 um
+``ledger_top``          416.7 x 416.7 um (square)   414.5 x 414.5 um
+======================  ==========================  ====================
+
+The layouts in ``runs/`` are built on the outlines of section 9 (lane 166 x 192 um,
+DR 40 x 396 um, die 406.48 um), at which the routed lane holds 56.7% and the DR
+58.4% of its core.
