@@ -34,6 +34,29 @@ unset_path_exceptions -hold -to [all_outputs]
 unset_path_exceptions -hold -from [all_inputs]
 unset_path_exceptions -hold -from $top_registers
 
+# Flat timing counts the scan inputs' budget from the mean arrival over
+# every register, which lies about 48 ps ahead of a lane's registers at FF.
+# The lanes' scan inputs met hold by about 20 ps through the views and
+# missed it flat by 1.1 ps, so the paths from the top's ports into the
+# partitions' chains are repaired to a 40 ps margin. They have 512 ps of
+# setup budget in the functional mode.
+set chain_inputs {}
+set other_inputs {}
+foreach port [all_inputs] {
+  if {[regexp {^scan_in\[([0-9]+)\]$} [get_full_name $port] -> chain] && $chain < 20} {
+    lappend chain_inputs $port
+  } else {
+    lappend other_inputs $port
+  }
+}
+set_false_path -hold -from [get_pins -quiet [all_registers -clock_pins]]
+set_false_path -hold -from $other_inputs
+set_false_path -hold -to [all_outputs]
+repair_timing -hold -hold_margin 40 -setup_margin 25 -verbose
+unset_path_exceptions -hold -to [all_outputs]
+unset_path_exceptions -hold -from $other_inputs
+unset_path_exceptions -hold -from [get_pins -quiet [all_registers -clock_pins]]
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
