@@ -39,25 +39,32 @@
     "sync": true
   },
   "bench": {
-    "top": "ledger_rate_tb",
+    "top": "ledger_tb",
     "files": [
       "tb/macros/fakeram7_64x256.v",
       "tb/macros/fakeram7_256x32.v",
       "tb/macros/fakeregfile_64x64.v",
       "model/ledger_ref_pkg.sv",
-      "tb/ledger_rate_tb.sv"
+      "tb/ledger_tb_pkg.sv",
+      "tb/ledger_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=smoke",
-      "+test=smoke +retire_credits=16",
       "+test=latency",
       "+test=workload",
       "+test=workload +retire_credits=16",
+      "+test=forwarding",
       "+test=one_book",
-      "+test=one_book +retire_credits=16"
+      "+test=migration",
+      "+test=config",
+      "+test=reset",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=rebalance"
     ]
   },
   "spec": "doc/spec.rst",

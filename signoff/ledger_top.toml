@@ -44,11 +44,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after the first global placement"
 
-# The full top testbench reaches migration, configuration, reset and errors,
-# which the compact rate testbench leaves out.
+# The compact rate testbench measures latency and rate on both retire credit
+# limits, beside the full top testbench that the design's bench runs.
 [[extra_bench]]
-top      = "ledger_tb"
+top      = "ledger_rate_tb"
 files    = ["tb/macros/fakeram7_64x256.v", "tb/macros/fakeram7_256x32.v", "tb/macros/fakeregfile_64x64.v",
-            "model/ledger_ref_pkg.sv", "tb/ledger_tb_pkg.sv", "tb/ledger_tb.sv"]
-plusargs = ["+test=smoke", "+test=latency", "+test=workload", "+test=forwarding", "+test=one_book",
-            "+test=migration", "+test=config", "+test=reset", "+test=backpressure", "+test=errors"]
+            "model/ledger_ref_pkg.sv", "tb/ledger_rate_tb.sv"]
+plusargs = ["+test=smoke", "+test=smoke +retire_credits=16", "+test=latency", "+test=workload",
+            "+test=workload +retire_credits=16", "+test=one_book", "+test=one_book +retire_credits=16"]
