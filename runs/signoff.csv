@@ -31,3 +31,19 @@ dispatch_reorder,setup_slack_ns,0.067088
 dispatch_reorder,synth_cells,30873
 dispatch_reorder,timed_endpoints,29440
 dispatch_reorder,wire_length_um,304145
+ledger_top,bench_event_to_record_cycles,15
+ledger_top,bench_events_per_cycle,2
+ledger_top,bench_one_book_events_per_cycle,1
+ledger_top,bench_round_trip_cycles,9
+ledger_top,cell_area_um2,744.586
+ledger_top,core_area_um2,163413
+ledger_top,die_area_um2,165226
+ledger_top,excepted_endpoints,0
+ledger_top,exceptions,2
+ledger_top,hold_slack_ns,0.008554
+ledger_top,period_ns,1.024
+ledger_top,power_mw,319.644
+ledger_top,setup_slack_ns,0.001842
+ledger_top,synth_cells,2985
+ledger_top,timed_endpoints,6558
+ledger_top,wire_length_um,191982
