@@ -48,3 +48,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 20261224-ledger_top-close-1,ledger_top,route,,,,9,125,,none
 20261224-ledger_top-close-2,ledger_top,eco,-27.2,-2915.0,-3.2,3,0,,none
 20261224-ledger_top-close-3,ledger_top,eco,2.2,0.0,12.3,1,0,144309,3109fe2
+20261224-book_lane-signoff-3,book_lane,signoff,24.3,0.0,3.3,,0,17631,1628bfb
+20261224-dispatch_reorder-signoff-3,dispatch_reorder,signoff,67.1,0.0,18.4,,0,8683,0bd9169
+20261224-ledger_top-grid-1,ledger_top,eco,5.6,0.0,-0.2,3,0,,1628bfb
+20261224-ledger_top-grid-2,ledger_top,eco,1.8,0.0,-1.1,3,0,,6ae061c
+20261224-ledger_top-signoff-2,ledger_top,signoff,1.8,0.0,8.6,3,0,144335,d1e42eb
