@@ -282,11 +282,18 @@ hottest lane's candidate to the lightest lane if the counts differ by more than 
 threshold and the lightest lane has a free slot. The DR's migrate register starts a
 migration of a named instrument for test. One migration is open at a time.
 
+The window is counted in cycles from the end of reset, whether rebalancing is
+enabled or not, and ends in the cycle in which the count reaches the window
+register's value. A write of a shorter window therefore ends the current window at
+once if its count has passed the new value. Among lanes of equal count, the hottest
+and the lightest are each the lowest lane index, and only enabled lanes can be the
+lightest.
+
 A migration may only start for an instrument whose allocating event has already
 launched, because the read-out would otherwise copy a slot that was never written.
 Automatic candidates come from launched events, and a migrate packet waits for an
-empty ROB, so both keep this rule. A write to the migrate register completes its record (status 5) when the
-migration starts, not when it ends. Automatic rebalancing has no hysteresis, so one
+empty ROB, so both keep this rule. A write to the migrate register completes its
+record (status 5) when the migration starts, not when it ends. Automatic rebalancing has no hysteresis, so one
 hot instrument can move back and forth once per window. The rebalancer's own
 requests take the launch register ahead of the stream's events and are never held
 by a stream stall, because an allocation that waits for the old slot would
