@@ -139,7 +139,7 @@ ledger_top-signoff-2   d1e42eb    +1.8 ps   +8.6 ps   hold round in the top's EC
 * The top's coverage and mutants passed with the full top testbench as an
   extra bench. At a release only the design's own bench counts, which was the
   compact rate testbench (84.6% of branches, 19 of 30 mutants). The full top
-  testbench has since become the design's bench (section 6).
+  testbench has since become the design's bench (section 7).
 
 6 Report lines
 --------------
@@ -153,3 +153,23 @@ The top's last lines, as printed:
     figures: bench_round_trip_cycles=9 bench_event_to_record_cycles=15 bench_events_per_cycle=2
       ... setup_slack_ns=0.001842 hold_slack_ns=0.008554 timed_endpoints=6558 exceptions=2
     SIGNOFF PASS ledger_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+7 Top sign-off with the full top testbench
+------------------------------------------
+
+At a release only the design's own bench counts for coverage and mutants, so
+the full top testbench (twelve runs, with workload on 16 retire credits
+added) became the top's design bench on 6d6d415, and the rate testbench its
+extra bench. The whole run was made again with ``--record`` on c3059f7, on
+the same layouts. It passed in 36 minutes on 8 cores, with the same slack,
+IR drop and goals, and 320.7 mW from the new workload:
+
+::
+
+    PASS  coverage     3 of 3 items passed, 335 s
+            note: lines: 100.0% by the design's own bench alone, which is what binds at a release
+            note: branches: 99.8% by the design's own bench alone, which is what binds at a release
+    PASS  mutants      2 of 2 items passed, 701 s
+    PASS  drc          3 of 3 items passed, 2162 s
+    SIGNOFF PASS ledger_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+

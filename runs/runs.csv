@@ -53,3 +53,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 20261224-ledger_top-grid-1,ledger_top,eco,5.6,0.0,-0.2,3,0,,1628bfb
 20261224-ledger_top-grid-2,ledger_top,eco,1.8,0.0,-1.1,3,0,,6ae061c
 20261224-ledger_top-signoff-2,ledger_top,signoff,1.8,0.0,8.6,3,0,144335,d1e42eb
+20261224-ledger_top-signoff-3,ledger_top,signoff,1.8,0.0,8.6,3,0,144335,c3059f7

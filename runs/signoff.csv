@@ -42,7 +42,7 @@ ledger_top,excepted_endpoints,0
 ledger_top,exceptions,2
 ledger_top,hold_slack_ns,0.008554
 ledger_top,period_ns,1.024
-ledger_top,power_mw,319.644
+ledger_top,power_mw,320.737
 ledger_top,setup_slack_ns,0.001842
 ledger_top,synth_cells,2985
 ledger_top,timed_endpoints,6558
