@@ -107,8 +107,8 @@ $(foreach level,$(LEVELS),$(eval $(call placed_netlist_rules,$(level))))
 # repair, with scan_en held at 0.
 EQCHECK_CI_NETLIST ?= build/book_lane/checks/book_lane.placed.v
 
-.PHONY: eqcheck-ci
-eqcheck-ci: build/book_lane/checks/eqcheck/pass
+.PHONY: equivalence-ci
+equivalence-ci: build/book_lane/checks/eqcheck/pass
 $(eval $(call eqcheck_rules,book_lane,$(EQCHECK_CI_NETLIST),build/book_lane/checks/eqcheck))
 
 # ----------------------------------------------------------------------------
