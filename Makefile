@@ -62,10 +62,9 @@ early-%:
 
 # CI places only the lane, so the floorplan check and the scan shift
 # simulation take the lane's placed design.
-ci: bench place-ci eqcheck-ci early xcheck
+ci: bench place-ci equivalence-ci early xcheck
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_LEVELS=book_lane
 	$(MAKE) --no-print-directory scan-sim-book_lane FINAL_NETLIST_book_lane=build/book_lane/checks/book_lane.placed.v
-	@echo "ci: 11 passed, 0 failed"
 
 # Every level from a clean checkout to its hand-off views, each level's sign-off in turn, then the own checks
 signoff:
