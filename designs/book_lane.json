@@ -2,6 +2,7 @@
   "top": "book_lane",
   "files": [
     "rtl/ledger_pkg.sv",
+    "rtl/common/clock_gate.sv",
     "rtl/mem/book_ram.sv",
     "rtl/lane/book_update.sv",
     "rtl/lane/book_store.sv",

@@ -2,6 +2,7 @@
   "top": "dispatch_reorder",
   "files": [
     "rtl/ledger_pkg.sv",
+    "rtl/common/clock_gate.sv",
     "rtl/mem/dir_ram.sv",
     "rtl/mem/rob_ram.sv",
     "rtl/dr/entry_fifo.sv",

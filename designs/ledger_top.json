@@ -2,6 +2,7 @@
   "top": "ledger_top",
   "files": [
     "rtl/ledger_pkg.sv",
+    "rtl/common/clock_gate.sv",
     "rtl/mem/book_ram.sv",
     "rtl/mem/dir_ram.sv",
     "rtl/mem/rob_ram.sv",

@@ -108,6 +108,43 @@ Port                    First transfer
 ``ret{s}_valid``        after the first record has passed the pipeline
 ======================  ====================================================
 
+2.3 Clock gates
+---------------
+
+Register groups that load together and are wide enough to pay for a gate are
+clocked through an integrated clock gate. Every gate sits behind the wrapper
+``clock_gate``, which holds the kit's latch-based gate ``ICGx2_ASAP7_75t_L``. Its
+test enable is the partition's ``scan_en``, so every gate is open in the shift mode
+and every register shifts. The gated groups are listed below.
+
+=========================  =========  ==========  ===============================================
+Group                      Gates      Bits each   Enable
+=========================  =========  ==========  ===============================================
+lane input queue entries   2 x 8      83          input register valid and write pointer = k
+lane output queue entries  2 x 7      138         result for the stream and write pointer = k
+lane write buffers         2          519         the bank's buffer load (slot and book)
+DR entry FIFO entries      2 x 8      116         entry register valid and write pointer = k
+=========================  =========  ==========  ===============================================
+
+Each enable comes from registers through a pointer decode and at most two gates, so
+it settles within about 150 ps at SS. The gate's latch is open while ``clk`` is low,
+so the enable must arrive before the rising edge at the gate's clock pin, which is
+earlier than the edge at its registers by the branch below the gate. The enable paths
+are timed as setup and hold checks on the gate in both modes.
+
+The head registers of the lane's output queues are not gated. Their enable includes
+``rsp{s}_grant``, which arrives 754 ps into the cycle (section 10.2), and the gate
+would leave it less time than the load mux does. Pipeline registers load in every
+cycle and are not gated.
+
+Each partition's tree is built through its gates and balances the gated branches
+against the free ones. A partition's clock insertion delay changes with its gates,
+and the top's tree balances the partitions' clock pins against the insertion delay
+that their timing views give (section 2.1), so it follows the change. Before reset,
+an enable can be unknown and so can the gated clock. The gated registers hold data
+only, and every enable is known from the first cycle after reset has acted, because
+the valid bits and pointers that drive it have a reset.
+
 3 Pipeline
 ==========
 

@@ -77,10 +77,10 @@ XCHECK_SOURCES ?= $(SOURCES_ledger_top)
 
 xcheck: build/checks/xcheck/pass
 
-build/checks/xcheck/pass: tb/xcheck_tb.sv $(MACRO_MODELS) $(XCHECK_SOURCES)
+build/checks/xcheck/pass: tb/xcheck_tb.sv $(CELL_MODELS) $(MACRO_MODELS) $(XCHECK_SOURCES)
 	rm -rf build/checks/xcheck
 	mkdir -p build/checks/xcheck
-	$(call simulate,xcheck_tb,,$(MACRO_MODELS) $(XCHECK_SOURCES) tb/xcheck_tb.sv,,build/checks/xcheck/sim.log) \
+	$(call simulate,xcheck_tb,,$(CELL_MODELS) $(MACRO_MODELS) $(XCHECK_SOURCES) tb/xcheck_tb.sv,,build/checks/xcheck/sim.log) \
 	    || (tail -30 build/checks/xcheck/sim.log; exit 1)
 	tail -2 build/checks/xcheck/sim.log
 	grep -q '^XCHECK PASS' build/checks/xcheck/sim.log

@@ -6,8 +6,8 @@
 module dispatch_reorder (
   input  logic         clk,
   input  logic         rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]   scan_out,
@@ -192,6 +192,7 @@ module dispatch_reorder (
     entry_fifo u_entry (
       .clk           (clk),
       .rst_n         (rst_n_q),
+      .scan_en       (scan_en),
       .dec_valid     (dec_valid[s]),
       .dec_event     (dec_event[s]),
       .dec_credit    (dec_credit[s]),

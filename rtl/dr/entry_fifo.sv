@@ -6,6 +6,7 @@
 module entry_fifo (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         dec_valid,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -62,9 +63,18 @@ module entry_fifo (
   assign push      = entry_valid & ~(empty & pop);
   assign store_pop = pop & ~empty;
 
-  always_ff @(posedge clk) begin
-    if (entry_valid) begin
-      store[write_pointer] <= entry_data;
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic entry_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_valid && write_pointer == 3'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      store[k] <= entry_data;
     end
   end
 

@@ -9,9 +9,9 @@ module book_lane
   input  logic                   clk,
   input  logic                   rst_n,
 
-  // Scan chains are stitched after placement, so scan_en and scan_in have no reader here
-  /* verilator lint_off UNUSEDSIGNAL */
+  // Scan chains are stitched after placement, so scan_in has no reader here
   input  logic                   scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]             scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]             scan_out,
@@ -57,6 +57,7 @@ module book_lane
   lane_issue u_issue (
     .clk            (clk),
     .rst_n          (rst_n_q),
+    .scan_en        (scan_en),
     .request_valid  ({req1_valid, req0_valid}),
     .request_data   ({request_t'(req1_data), request_t'(req0_data)}),
     .request_credit (request_credit),
@@ -93,6 +94,7 @@ module book_lane
   book_store u_store (
     .clk          (clk),
     .rst_n        (rst_n_q),
+    .scan_en      (scan_en),
     .issue_read   (issue_read),
     .issue_slot   (issue_request.slot),
     .issue_side   (issue_side),
@@ -156,6 +158,7 @@ module book_lane
   lane_output u_output (
     .clk             (clk),
     .rst_n           (rst_n_q),
+    .scan_en         (scan_en),
     .reserve         (reserve),
     .result_space    (result_space),
     .write_valid     (write_valid),

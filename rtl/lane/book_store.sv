@@ -8,6 +8,7 @@ module book_store
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // Issue register
   input  logic                   issue_read,
@@ -96,12 +97,19 @@ module book_store
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (buffer_load[b]) begin
-        buffer_slot[b] <= write_slot[7:1];
-        buffer_book[b] <= write_book;
-      end
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    logic buffer_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (buffer_load[b]),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clock)
+    );
+
+    always_ff @(posedge buffer_clock) begin
+      buffer_slot[b] <= write_slot[7:1];
+      buffer_book[b] <= write_book;
     end
   end
 

@@ -8,6 +8,7 @@ module lane_issue
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // Request ports
   input  logic [1:0]             request_valid,
@@ -87,10 +88,19 @@ module lane_issue
 
   // The input register is always written at the write pointer, which the
   // credits keep free, so that the issue decision only moves the pointer.
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      if (input_valid[s]) begin
-        queue[s][queue_write[s]] <= input_request[s];
+  for (genvar s = 0; s < 2; s++) begin : g_queue
+    for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_entry
+      logic entry_clock;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (input_valid[s] && queue_write[s] == 3'(k)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        queue[s][k] <= input_request[s];
       end
     end
   end

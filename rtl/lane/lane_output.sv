@@ -8,6 +8,7 @@ module lane_output
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // Reservation at issue
   input  logic [1:0]             reserve,
@@ -145,13 +146,26 @@ module lane_output
     end
   end
 
+  for (genvar s = 0; s < 2; s++) begin : g_store
+    for (genvar k = 0; k < STORE_DEPTH; k++) begin : g_entry
+      logic entry_clock;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (arrive[s] && store_write[s] == 3'(k)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        store[s][k] <= result;
+      end
+    end
+  end
+
+  // Head registers, loaded through a mux because the grant is late
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      for (int k = 0; k < STORE_DEPTH; k++) begin
-        if (arrive[s] && store_write[s] == 3'(k)) begin
-          store[s][k] <= result;
-        end
-      end
       if (head_free[s]) begin
         response_data[s] <= head_next[s];
       end
