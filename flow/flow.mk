@@ -267,26 +267,53 @@ checks: check-floorplan clock-report
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Abstract, Liberty by corner, netlist, the flow's extracted parasitics and
-# SDC by mode of every level, the partitions' GDS and the top's merged GDS
-flow_handoff_inputs = $(foreach level,$(FLOW_LEVELS),$(call flow_view_outputs,$(level)) \
-                        $(LEDGER_ROOT)/build/$(level)/final/$(level).v \
-                        $(foreach mode,$(FLOW_MODES),$(LEDGER_ROOT)/build/$(level)/final/$(level).$(mode).sdc) \
-                        $(call flow_layout,$(level))/6_final.spef) \
-                      $(flow_partition_gds) $(LEDGER_ROOT)/build/ledger_top/final/ledger_top.gds
-flow_handoff        = $(LEDGER_ROOT)/build/handoff
+# Every level hands off its abstract, its Liberty at each corner (timed in
+# the func mode), its final netlist, its parasitics and its SDC of each
+# mode, in a folder of its own. The partitions add the GDS copy that the top
+# merges, and the top its merged GDS. The pin orders for both neighbours and
+# the top floorplan are read from the top's final database. A SHA256SUMS
+# list covers every file.
+#
+# The platform has one set of extraction rules, without corners, so each
+# level has one SPEF, the flow's extraction of its final layout, and it
+# stands for every corner.
+#
+# HANDOFF_BUILD names another build folder whose finished layouts are then
+# handed off as they are, without being built again.
+HANDOFF_BUILD ?= $(LEDGER_ROOT)/build
+
+handoff_input   = $(patsubst $(LEDGER_ROOT)/build/%,$(HANDOFF_BUILD)/%,$(1))
+handoff_gds     = $(if $(filter $(1),$(FLOW_PARTITIONS)),$(LEDGER_ROOT)/build/$(1)/gds/$(1).gds,$(LEDGER_ROOT)/build/$(1)/final/$(1).gds)
+handoff_copies  = $(call handoff_input,$(call flow_view_outputs,$(1)) $(call handoff_gds,$(1)) \
+                    $(addprefix $(LEDGER_ROOT)/build/$(1)/final/$(1),.v $(foreach mode,$(FLOW_MODES),.$(mode).sdc)))
+handoff_spef    = $(call handoff_input,$(call flow_layout,$(1))/6_final.spef)
+handoff_db      = $(call handoff_input,$(call flow_layout,ledger_top)/6_final.odb)
+handoff_scripts = $(LEDGER_ROOT)/scripts/pin_orders.tcl $(LEDGER_ROOT)/scripts/top_floorplan.tcl
+handoff_logs    = $(LEDGER_ROOT)/build/ledger_top/logs
+flow_handoff    = $(LEDGER_ROOT)/build/handoff
 
 handoff: $(call flow_stamp,ledger_top,handoff.done)
 
-$(call flow_stamp,ledger_top,handoff.sum): $(flow_handoff_inputs) FORCE
+$(call flow_stamp,ledger_top,handoff.sum): $(foreach level,$(FLOW_LEVELS),$(call handoff_copies,$(level)) $(call handoff_spef,$(level))) \
+                                           $(handoff_db) $(handoff_scripts) FORCE
 	$(call flow_checksum,$(filter-out FORCE,$^),$(flow_handoff)/SHA256SUMS)
 
+# Each level's files first, then the pin orders and floorplan that the
+# scripts read from the top's database, then the sums.
 $(call flow_stamp,ledger_top,handoff.done): $(call flow_stamp,ledger_top,handoff.sum)
 	rm -rf $(flow_handoff)
-	mkdir -p $(flow_handoff)
-	cp $(filter %.lef %.lib %.v %.sdc %.gds,$(flow_handoff_inputs)) $(flow_handoff)
-	$(foreach level,$(FLOW_LEVELS),cp $(call flow_layout,$(level))/6_final.spef $(flow_handoff)/$(level).spef &&) true
-	cd $(flow_handoff) && sha256sum * > SHA256SUMS
+	$(foreach level,$(FLOW_LEVELS),mkdir -p $(flow_handoff)/$(level) && \
+	  cp $(call handoff_copies,$(level)) $(flow_handoff)/$(level) && \
+	  cp $(call handoff_spef,$(level)) $(flow_handoff)/$(level)/$(level).spef &&) true
+	mkdir -p $(flow_handoff)/floorplan $(handoff_logs)
+	for script in $(handoff_scripts); do \
+	  log=$(handoff_logs)/handoff_$$(basename $$script .tcl).log; \
+	  HANDOFF_DB=$(handoff_db) HANDOFF_DB_SHA256=$$(sha256sum $(handoff_db) | cut -d ' ' -f 1) \
+	  HANDOFF_OUT=$(flow_handoff)/floorplan \
+	    $(OPENROAD_EXE) -no_splash -exit -threads 4 $$script > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep -h '^\(pin_orders\|top_floorplan\|#\)' $$log; \
+	done
+	cd $(flow_handoff) && find . -type f ! -name SHA256SUMS -printf '%P\n' | LC_ALL=C sort | xargs sha256sum > SHA256SUMS
 	cp $< $@
 
 # ----------------------------------------------------------------------------
