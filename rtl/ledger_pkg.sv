@@ -18,9 +18,15 @@ package ledger_pkg;
   localparam int REQ_BITS     = 83;
   localparam int RESULT_BITS  = 138;
   localparam int RECORD_BITS  = 192;
-  localparam int BOOK_BITS    = 512;
-  localparam int SIDE_BITS    = 256;
   localparam int LEVEL_BITS   = 64;
+  localparam int SIDE_BITS    = LEVELS * LEVEL_BITS;
+  localparam int BOOK_BITS    = 2 * SIDE_BITS;
+  localparam int WORD_BITS    = 256;
+
+  // Migration beats
+  localparam int BEAT_BITS     = 128;
+  localparam int READOUT_BEATS = BOOK_BITS / BEAT_BITS;
+  localparam int WRITEIN_BEATS = BOOK_BITS / LEVEL_BITS;
 
   // Actions
   localparam logic [2:0] ACT_ADD      = 3'd0;

@@ -83,7 +83,7 @@ module rebalancer (
   logic            check_ok;
   logic [3:0]      sent;
   logic [2:0]      received;
-  logic [3:0][127:0] book;
+  logic [READOUT_BEATS-1:0][BEAT_BITS-1:0] book;
   logic            beat;
   logic            accepted;
   request_t        lane_request;
@@ -300,12 +300,12 @@ module rebalancer (
           state <= accepted ? READOUT : IDLE;
         end
         READOUT: begin
-          if (received == 3'd4) begin
+          if (received == 3'(READOUT_BEATS)) begin
             state <= WRITEIN;
           end
         end
         WRITEIN: begin
-          if (sent == 4'd8 && inject_accept[stream]) begin
+          if (sent == 4'(WRITEIN_BEATS) && inject_accept[stream]) begin
             state <= ACKNOWLEDGE;
           end
         end
@@ -408,7 +408,7 @@ module rebalancer (
 
   // Requests to the lanes
   always_ff @(posedge clk) begin
-    if (state == CHECK || (state == READOUT && received == 3'd4)) begin
+    if (state == CHECK || (state == READOUT && received == 3'(READOUT_BEATS))) begin
       sent <= 4'd0;
     end
     else if (inject_accept[stream]) begin
@@ -425,7 +425,7 @@ module rebalancer (
       lane_request.slot     = source_slot;
       lane_request.rob_slot = {4'd0, sent[1:0]};
     end
-    else if (sent == 4'd8) begin
+    else if (sent == 4'(WRITEIN_BEATS)) begin
       lane_request.action = ACT_WRITEIN;
       lane_request.side   = 1'b1;
       lane_request.slot   = target_slot;
@@ -443,6 +443,6 @@ module rebalancer (
   assign inject_request = lane_request;
 
   assign inject = {stream, ~stream} &
-                  {2{((state == READOUT) & (sent < 4'd4)) | (state == WRITEIN)}};
+                  {2{((state == READOUT) & (sent < 4'(READOUT_BEATS))) | (state == WRITEIN)}};
 
 endmodule

@@ -109,8 +109,8 @@ module book_store
   logic                  macro_enable  [8];
   logic                  macro_write   [8];
   logic [5:0]            macro_address [8];
-  logic [SIDE_BITS-1:0]  macro_data    [8];
-  logic [SIDE_BITS-1:0]  macro_read    [8];
+  logic [WORD_BITS-1:0]  macro_data    [8];
+  logic [WORD_BITS-1:0]  macro_read    [8];
 
   always_comb begin
     for (int m = 0; m < 8; m++) begin
@@ -127,7 +127,7 @@ module book_store
         macro_enable[m]  = bank_write[m/4] && write_slot[7] == m[1];
         macro_address[m] = write_slot[6:1];
       end
-      macro_data[m] = bank_drain[m/4] ? buffer_book[m/4][SIDE_BITS*(m%2) +: SIDE_BITS] : write_book[SIDE_BITS*(m%2) +: SIDE_BITS];
+      macro_data[m] = WORD_BITS'(bank_drain[m/4] ? buffer_book[m/4][SIDE_BITS*(m%2) +: SIDE_BITS] : write_book[SIDE_BITS*(m%2) +: SIDE_BITS]);
     end
   end
 
@@ -180,8 +180,8 @@ module book_store
     load_this  = '0;
     load_other = '0;
     for (int m = 0; m < 8; m++) begin
-      load_this  = load_this  | ({SIDE_BITS{pick_macro_this[m]}} & macro_read[m]);
-      load_other = load_other | ({SIDE_BITS{pick_macro_other[m]}} & macro_read[m]);
+      load_this  = load_this  | ({SIDE_BITS{pick_macro_this[m]}} & macro_read[m][SIDE_BITS-1:0]);
+      load_other = load_other | ({SIDE_BITS{pick_macro_other[m]}} & macro_read[m][SIDE_BITS-1:0]);
     end
     for (int s = 0; s < 2; s++) begin
       load_this  = load_this  | ({SIDE_BITS{pick_write_this[s]}} & write_book[SIDE_BITS*s +: SIDE_BITS]);

@@ -212,7 +212,7 @@ module book_update
       shift_down[i] = insert && open_above[i];
       place[i]      = insert && open[i] && !open_above[i]
                     || update_set && match[i]
-                    || update_load && update_request.rob_slot[1:0] == 2'(i);
+                    || update_load && (update_request.rob_slot[2:0] == 3'(i) || update_request.rob_slot[2:0] == 3'(i + LEVELS));
       accumulate[i] = update_add && match[i];
       reduce[i]     = update_execute && match[i] && !exhausted[i];
       keep[i]       = !(update_clear || shift_up[i] || shift_down[i] || place[i] || accumulate[i] || reduce[i]);

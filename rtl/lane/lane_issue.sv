@@ -146,7 +146,7 @@ module lane_issue
   always_ff @(posedge clk) begin
     issue_stream  <= pick;
     issue_request <= head[pick];
-    issue_side    <= head[pick].action == ACT_WRITEIN ? head[pick].rob_slot[2] : head[pick].side;
+    issue_side    <= head[pick].action == ACT_WRITEIN ? head[pick].rob_slot[2:0] >= 3'(LEVELS) : head[pick].side;
   end
 
   // Credits, with the eight after reset sent one per cycle

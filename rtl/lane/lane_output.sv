@@ -47,8 +47,8 @@ module lane_output
     result       = '0;
     case (write_action)
       ACT_READOUT: begin
-        result.bid      = write_book[128*beat + 64 +: 64];
-        result.ask      = write_book[128*beat +: 64];
+        result.bid      = write_book[BEAT_BITS*beat + 64 +: 64];
+        result.ask      = write_book[BEAT_BITS*beat +: 64];
         result.rob_slot = {4'b0, beat};
         result.status   = ST_MIGRATION;
       end
