@@ -148,7 +148,7 @@ Code    Meaning                     Record bits 127:0
 4.1 Book semantics
 ------------------
 
-A book holds LEVELS levels per side (4, or 3 in the accepted variant), sorted best
+A book holds LEVELS levels per side (3 as built, 4 in the accepted variant), sorted best
 first: the bid side by descending price, the ask side by ascending price. Non-empty
 levels come before empty ones. A level is empty when its quantity is 0, and every
 price, including 0, is valid. The actions are as follows.
@@ -181,7 +181,7 @@ Bits       Field       Notes
 78:47      price       configuration and write-in: data bits 63:32
 46:15      quantity    configuration and write-in: data bits 31:0
 14:7       slot        book slot; configuration: register number
-6:1        rob_slot    ROB slot; read-out: beat 0 to 3; write-in: beat 0 to 7
+6:1        rob_slot    ROB slot; read-out: beat 0 to LEVELS-1; write-in: beat 0 to 2 LEVELS-1
 0          new_book    start from an empty book; configuration: write
 =========  ==========  ====================================================
 
@@ -206,10 +206,15 @@ zero in its bid field, and zero in its ask field on a write or an error. The
 changed bit of an event with the new-book flag compares level 0 after the event
 with the empty book.
 
-The stored book is 512 bits. Level L of side S lies at bits 256 S + 64 L + 63 down
-to 256 S + 64 L as {price, quantity}. Read-out beat k carries book bits 128 k + 127
-down to 128 k, and write-in beat k carries book bits 64 k + 63 down to 64 k. Levels
-at and above LEVELS are stored as zero.
+The stored book is 128 x LEVELS bits (384 as built). Level L of side S lies at bits
+64 (LEVELS S + L) + 63 down to 64 (LEVELS S + L) as {price, quantity}. Read-out beat
+k carries book bits 128 k + 127 down to 128 k, so that with three levels beat 1
+holds bid level 2 in its low half and ask level 0 in its high half. Write-in beat k
+carries book bits 64 k + 63 down to 64 k, and goes to the ask side when k is LEVELS
+or more. Read-out beats of LEVELS or more and write-in beats of 2 x LEVELS or more
+are never sent, and a lane gives them no meaning. One migration puts 3 x LEVELS + 1
+requests forward on its stream (10) and brings LEVELS + 1 results back (4). The
+upper 64 bits of every macro word are written as zero.
 
 7 Configuration registers
 =========================

@@ -34,8 +34,8 @@ Clock                                    976.5625 MHz (1.024 ns)
 Streams                                  2, one event per cycle each
 Instruments                              512 per stream
 Lanes                                    4, 256 books each
-Price levels per side (LEVELS)           4 (3 accepted)
-Book record                              512 bits
+Price levels per side (LEVELS)           3 (3 to 4 accepted, section 14)
+Book record                              384 bits (128 x LEVELS)
 Reorder buffer                           64 entries per stream
 Round trip, dispatch to ROB write        9 cycles (limit 12)
 Event to record                          15 cycles (limit 18)
@@ -247,10 +247,12 @@ then runs at one event per cycle, and the top holds no return queues.
 6.1 Book store
 --------------
 
-Each lane holds 256 books of 512 bits in eight ``fakeram7_64x256`` macros. The bank
+Each lane holds 256 books of 384 bits in eight ``fakeram7_64x256`` macros. The bank
 is slot bit 0 and the half is slot bit 7. Each macro holds one side of one half of
 one bank, so a book is one word of the bid macro and the same word of the ask macro
-(address slot bits 6 to 1). A bank does one access per cycle, read or write. A read
+(address slot bits 6 to 1). A side takes the low 192 bits of its 256-bit word, and
+the upper 64 bits are written as zero and never read, so the macros keep their full
+size whatever LEVELS is. A bank does one access per cycle, read or write. A read
 and a write in different banks proceed together.
 
 6.2 Forwarding
@@ -340,9 +342,9 @@ Instrument i of stream s moves from lane A slot a to lane B slot b in these step
 
 1. Slot b is allocated in lane B.
 2. Stream s's dispatch stops at its first event for i.
-3. Four read-out requests follow i's earlier events in lane A's stream-s queue, and
-   lane A returns the book as four 128-bit beats to the rebalancer.
-4. Eight 64-bit write-in requests and a commit go to lane B on stream s.
+3. LEVELS read-out requests (3) follow i's earlier events in lane A's stream-s
+   queue, and lane A returns the book as LEVELS 128-bit beats to the rebalancer.
+4. 2 x LEVELS 64-bit write-in requests (6) and a commit go to lane B on stream s.
 5. The commit's acknowledgement writes the directory entry of i (with the bypass of
    section 7.1), frees slot a and releases stream s. The held event then goes to
    lane B slot b.
@@ -535,3 +537,36 @@ Level                   Die                         Core
 The layouts in ``runs/`` are built on the outlines of section 9 (lane 166 x 192 um,
 DR 40 x 396 um, die 406.48 um), at which the routed lane holds 56.7% and the DR
 58.4% of its core.
+
+14 Size
+=======
+
+The requirements estimate about 117,000 placed cells: about 21,000 per lane, 20,000
+for the DR and 13,000 for the top's own crossbars, stations and configuration logic.
+Price levels per side move the size most, and 3 or 4 are accepted. The clock gates
+of section 2.3 were built first, and each level was then synthesized and placed at
+both values on the outlines of section 9. Standard cells were counted on each
+level's placement after repair, without taps, fillers, decaps, macros or
+partitions. The counts are listed below.
+
+=====================  =========  ==========  ==========  =====================
+Level                  Copies     LEVELS = 4  LEVELS = 3  Estimate
+=====================  =========  ==========  ==========  =====================
+``book_lane``          4          24,439      21,253      21,000
+``dispatch_reorder``   1          31,091      30,454      20,000
+``ledger_top``         1          5,477       5,505       13,000
+Total                             134,324     120,971     117,000
+=====================  =========  ==========  ==========  =====================
+
+LEVELS is 3, whose total comes nearest the estimate. The lane meets its estimate.
+The DR holds 6,690 registers. The estimate did not count the allocator's four
+256-bit free maps (1,073 registers with their find-first and least-loaded logic) or
+the ROB's per-slot state and the directory bypass compares, which are held in
+registers, so its planned size is corrected to 30,500 cells. The top's crossbar is
+one registered station per lane pair and stream with a two-way merge, and the
+configuration agent is small, so the top holds 820 registers and about 2,200 logic
+cells. Its port buffers (one for each of 762 ports) and the spine and repair
+buffers make up the rest, and its planned size is corrected to 5,500 cells. The
+planned total is then about 121,000 cells. The counts come from the placement runs
+size-1 (LEVELS = 4) and size-2 (LEVELS = 3) of ``runs/``, made by
+``scripts/cell_count.tcl``.

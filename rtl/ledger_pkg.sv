@@ -6,7 +6,7 @@
 package ledger_pkg;
 
   // Sizes
-  localparam int LEVELS       = 4;
+  localparam int LEVELS       = 3;
   localparam int LANES        = 4;
   localparam int STREAMS      = 2;
   localparam int SLOTS        = 256;
