@@ -145,3 +145,66 @@ The findings are listed below.
      - The trigger block holds at most 16 retire credits per stream, and the DR's
        counter is sized for 16. Full rate needs at least 7 + n (section 4).
      - ``ledger_tb +test=backpressure`` with 8 and 16 credits
+
+2 Clock gates
+=============
+
+The clock gating plan (specification, section 2.3) was read against the
+specification, the RTL of the gated modules, the constraints and the clock tree,
+scan and check scripts, by a pass that had no part in it. It worked each case on
+the gated lane netlist and on small netlists in static timing and simulation. Each
+fault is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The shift mode holds ``scan_en`` at 1, so the kit's gate passes no edge in
+       static timing. The clock report then finds no arrival at the 4,298 gated
+       lane registers and stops with a domain error, and the top's build stops
+       behind it.
+     - high
+     - The clock report sets the gates' test enables to 0 after reading the
+       constraints, and a register that no edge reaches fails it by name.
+     - ``make clock-report`` in both modes at every level
+   * - G2
+     - Flat timing in the shift mode leaves the same registers and the chain links
+       through them untimed, and takes the worst slack over what is left.
+     - medium
+     - Flat timing sets the gates' test enables to 0 and fails on any
+       unconstrained register endpoint.
+     - ``make flat-timing``
+   * - G3
+     - The SRAM clock hook took as a leaf any buffer that drives a pin named CLK,
+       which includes the buffers below a gate. An SRAM hung there is clocked only
+       in the cycles of that gate's enable, and a read in any other cycle returns
+       stale data while static timing sees nothing wrong.
+     - high
+     - Leaves are found by a walk from the clock port through buffers that stops
+       at the gates, and the hook stops if any SRAM copy does not trace back to the
+       port through buffers alone.
+     - the hook's check at every partition build; the gate simulation of
+       sign-off on the final netlists
+   * - G4
+     - With ``scan_en`` unknown every gated clock is unknown, yet the four-state
+       simulation passed, because a register loads on every edge to X and its
+       data can stay known.
+     - medium
+     - The four-state simulation checks the enable of every gate of all five
+       partition instances from the cycle after reset has acted.
+     - ``make xcheck``, seen to fail with ``scan_en`` unknown
+   * - G5
+     - The plan said that the gated registers hold data only and that enables
+       settle within 150 ps. The queue entries and write buffers feed issue
+       control and the book macros' address, and the write buffer's enable is six
+       cells deep.
+     - low
+     - Section 2.3 gives the fill counts and valid bits that mask each entry
+       until it is written, and the depth of the enable logic.
+     - specification, section 2.3

@@ -126,11 +126,14 @@ lane write buffers         2          519         the bank's buffer load (slot a
 DR entry FIFO entries      2 x 8      116         entry register valid and write pointer = k
 =========================  =========  ==========  ===============================================
 
-Each enable comes from registers through a pointer decode and at most two gates, so
-it settles within about 150 ps at SS. The gate's latch is open while ``clk`` is low,
-so the enable must arrive before the rising edge at the gate's clock pin, which is
-earlier than the edge at its registers by the branch below the gate. The enable paths
-are timed as setup and hold checks on the gate in both modes.
+Each enable comes from registers through a pointer decode or the bank schedule, at
+most six cells deep. The gate's latch is open while ``clk`` is low, so the enable
+must arrive before the rising edge at the gate's clock pin, which is earlier than
+the edge at its registers by the branch below the gate. The enable paths are timed
+as setup and hold checks on the gate in both modes. In the shift mode the test
+enable holds every gate open. Static timing then passes no edge through the kit's
+gate, so the project's clock reports and flat timing set the gates' test enables to
+0 for the analysis, which leaves the gate's delay unchanged.
 
 The head registers of the lane's output queues are not gated. Their enable includes
 ``rsp{s}_grant``, which arrives 754 ps into the cycle (section 10.2), and the gate
@@ -141,9 +144,16 @@ Each partition's tree is built through its gates and balances the gated branches
 against the free ones. A partition's clock insertion delay changes with its gates,
 and the top's tree balances the partitions' clock pins against the insertion delay
 that their timing views give (section 2.1), so it follows the change. Before reset,
-an enable can be unknown and so can the gated clock. The gated registers hold data
-only, and every enable is known from the first cycle after reset has acted, because
-the valid bits and pointers that drive it have a reset.
+an enable can be unknown and so can the gated clock. Every enable is known from the
+first cycle after reset has acted, because the valid bits and pointers that drive it
+have a reset, and the four-state simulation checks every gate's enable from then on.
+The gated registers have no reset. Some of them feed control (the queue entries'
+action, side and slot fields, and the write buffers' slot), and each is masked by a
+fill count or valid bit that resets to zero until the entry is written after reset.
+
+An SRAM's clock pin is fed from a copy of the nearest leaf buffer of the free tree,
+found by a walk from the clock port through buffers that stops at the gates, so
+that no SRAM is clocked only in the cycles of a gate's enable.
 
 3 Pipeline
 ==========

@@ -34,6 +34,16 @@ read_sdc  $sdc_file
 
 set block [ord::get_db_block]
 
+# With its test enable held at 1, the kit's clock gate passes no edge in
+# static timing, so the shift mode would leave every gated register without
+# a clock. The gates' test enables are set to 0 instead: the enable is then
+# free, and the gate's delay is the same.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set_case_analysis 0 [get_pins [$inst getName]/SE]
+  }
+}
+
 # Clock-path slew limit, if the mode's SDC sets one
 set slew_limit {}
 set source [open $sdc_file]
@@ -48,9 +58,17 @@ close $source
 # Arrivals at register and block clock pins
 # ----------------------------------------------------------------------------
 
-# Midway between early and late, as port budgets take it
+# Midway between early and late, as port budgets take it. A clock pin that
+# no edge reaches fails the report.
 proc arrival {pin} {
-  expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
+  global level mode corner
+  set late  [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early] || [catch {expr {($late + $early) / 2.0}} value] || ![expr {abs($value) < 1e6}]} {
+    puts "CLOCK FAIL $level $mode $corner: no clock edge reaches [get_full_name $pin] (arrivals $early, $late)"
+    exit 1
+  }
+  return $value
 }
 
 set registers {}

@@ -49,6 +49,14 @@ set ::clock_tree_built $::env(FLAT_CLOCK_TREE)
 read_sdc $::env(FLAT_SDC)
 read_parasitics
 
+# With its test enable held at 1, the kit's clock gate passes no edge in
+# static timing, so the shift mode would leave every gated register and the
+# chain links through it untimed. The gates' test enables are set to 0: the
+# enable is then free, and the gate's delay is the same.
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+  set_case_analysis 0 [get_pins [get_full_name $gate]/SE]
+}
+
 # A loaded net without parasitics would time as an ideal wire, so a file
 # that does not fit its netlist stops the run. Nets without loads (left by
 # repair) and constant nets from tie cells carry no timing, and pass.
@@ -82,6 +90,22 @@ if {$unannotated > 0} {
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+
+# Every register must be timed, so an unconstrained endpoint fails the run.
+set unconstrained $out_dir/$corner.$mode.unconstrained
+with_output_to_variable text {check_setup -unconstrained_endpoints}
+set channel [open $unconstrained w]
+puts $channel $text
+close $channel
+set endpoints 0
+foreach line [split $text \n] {
+  if {[regexp {/(D|SI|SE|ENA)$} [string trim $line]]} {
+    incr endpoints
+  }
+}
+if {$endpoints > 0} {
+  error "flat timing: $endpoints register endpoints unconstrained, listed in $unconstrained"
+}
 
 # Setup at SS only, hold at SS and FF.
 set report $out_dir/$corner.$mode.rpt

@@ -161,12 +161,87 @@ module xcheck_tb;
   endtask
 
   // ==========================================================================
+  // Clock gate enables
+  // ==========================================================================
+
+  // A gated clock that is unknown loads its registers on every edge, and
+  // their values can stay known, so every gate's latch input (enable or test
+  // enable) is checked.
+  localparam int INPUT_GATES  = ledger_pkg::QUEUE_DEPTH;
+  localparam int OUTPUT_GATES = ledger_pkg::QUEUE_DEPTH - 1;
+  localparam int LANE_GATES   = 2 * INPUT_GATES + 2 * OUTPUT_GATES + 2;
+  localparam int GATES        = 4 * LANE_GATES + 2 * ledger_pkg::QUEUE_DEPTH;
+
+  logic [GATES-1:0] gate_enable;
+
+  for (genvar s = 0; s < 2; s++) begin : g_lane0_gates
+    for (genvar k = 0; k < INPUT_GATES; k++) begin : g_input
+      assign gate_enable[LANE_GATES * 0 + INPUT_GATES * s + k] = dut.u_lane0.u_issue.g_queue[s].g_entry[k].u_gate.enable | dut.u_lane0.u_issue.g_queue[s].g_entry[k].u_gate.test_enable;
+    end
+    for (genvar k = 0; k < OUTPUT_GATES; k++) begin : g_output
+      assign gate_enable[LANE_GATES * 0 + 2 * INPUT_GATES + OUTPUT_GATES * s + k] = dut.u_lane0.u_output.g_store[s].g_entry[k].u_gate.enable | dut.u_lane0.u_output.g_store[s].g_entry[k].u_gate.test_enable;
+    end
+    assign gate_enable[LANE_GATES * 0 + 2 * INPUT_GATES + 2 * OUTPUT_GATES + s] = dut.u_lane0.u_store.g_buffer[s].u_gate.enable | dut.u_lane0.u_store.g_buffer[s].u_gate.test_enable;
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_lane1_gates
+    for (genvar k = 0; k < INPUT_GATES; k++) begin : g_input
+      assign gate_enable[LANE_GATES * 1 + INPUT_GATES * s + k] = dut.u_lane1.u_issue.g_queue[s].g_entry[k].u_gate.enable | dut.u_lane1.u_issue.g_queue[s].g_entry[k].u_gate.test_enable;
+    end
+    for (genvar k = 0; k < OUTPUT_GATES; k++) begin : g_output
+      assign gate_enable[LANE_GATES * 1 + 2 * INPUT_GATES + OUTPUT_GATES * s + k] = dut.u_lane1.u_output.g_store[s].g_entry[k].u_gate.enable | dut.u_lane1.u_output.g_store[s].g_entry[k].u_gate.test_enable;
+    end
+    assign gate_enable[LANE_GATES * 1 + 2 * INPUT_GATES + 2 * OUTPUT_GATES + s] = dut.u_lane1.u_store.g_buffer[s].u_gate.enable | dut.u_lane1.u_store.g_buffer[s].u_gate.test_enable;
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_lane2_gates
+    for (genvar k = 0; k < INPUT_GATES; k++) begin : g_input
+      assign gate_enable[LANE_GATES * 2 + INPUT_GATES * s + k] = dut.u_lane2.u_issue.g_queue[s].g_entry[k].u_gate.enable | dut.u_lane2.u_issue.g_queue[s].g_entry[k].u_gate.test_enable;
+    end
+    for (genvar k = 0; k < OUTPUT_GATES; k++) begin : g_output
+      assign gate_enable[LANE_GATES * 2 + 2 * INPUT_GATES + OUTPUT_GATES * s + k] = dut.u_lane2.u_output.g_store[s].g_entry[k].u_gate.enable | dut.u_lane2.u_output.g_store[s].g_entry[k].u_gate.test_enable;
+    end
+    assign gate_enable[LANE_GATES * 2 + 2 * INPUT_GATES + 2 * OUTPUT_GATES + s] = dut.u_lane2.u_store.g_buffer[s].u_gate.enable | dut.u_lane2.u_store.g_buffer[s].u_gate.test_enable;
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_lane3_gates
+    for (genvar k = 0; k < INPUT_GATES; k++) begin : g_input
+      assign gate_enable[LANE_GATES * 3 + INPUT_GATES * s + k] = dut.u_lane3.u_issue.g_queue[s].g_entry[k].u_gate.enable | dut.u_lane3.u_issue.g_queue[s].g_entry[k].u_gate.test_enable;
+    end
+    for (genvar k = 0; k < OUTPUT_GATES; k++) begin : g_output
+      assign gate_enable[LANE_GATES * 3 + 2 * INPUT_GATES + OUTPUT_GATES * s + k] = dut.u_lane3.u_output.g_store[s].g_entry[k].u_gate.enable | dut.u_lane3.u_output.g_store[s].g_entry[k].u_gate.test_enable;
+    end
+    assign gate_enable[LANE_GATES * 3 + 2 * INPUT_GATES + 2 * OUTPUT_GATES + s] = dut.u_lane3.u_store.g_buffer[s].u_gate.enable | dut.u_lane3.u_store.g_buffer[s].u_gate.test_enable;
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_entry_gates
+    for (genvar k = 0; k < ledger_pkg::QUEUE_DEPTH; k++) begin : g_entry
+      assign gate_enable[4 * LANE_GATES + ledger_pkg::QUEUE_DEPTH * s + k] = dut.u_dispatch.g_stream[s].u_entry.g_entry[k].u_gate.enable | dut.u_dispatch.g_stream[s].u_entry.g_entry[k].u_gate.test_enable;
+    end
+  end
+
+  // ==========================================================================
   // Check
   // ==========================================================================
 
   bit checking;
   int cycle;
   int unknowns;
+
+  int gate_unknowns;
+
+  always @(negedge clk) begin
+    if (checking && $isunknown(gate_enable)) begin
+      for (int i = 0; i < GATES; i++) begin
+        if ($isunknown(gate_enable[i])) begin
+          gate_unknowns++;
+          if (gate_unknowns <= PRINT_LIMIT) begin
+            $display("cycle %0d: clock gate enable %0d is %b", cycle, i, gate_enable[i]);
+          end
+        end
+      end
+    end
+  end
 
   always @(negedge clk) begin
     cycle++;
@@ -210,10 +285,12 @@ module xcheck_tb;
              sent[0], sent[1], retired[0], retired[1]);
     if (unknowns != 0) begin
       $error("XCHECK FAIL: %0d unknown control values", unknowns);
+    end else if (gate_unknowns != 0) begin
+      $error("XCHECK FAIL: %0d unknown clock gate enables", gate_unknowns);
     end else if (sent[0] == 0 || sent[1] == 0 || retired[0] == 0 || retired[1] == 0) begin
       $error("XCHECK FAIL: no traffic passed");
     end else begin
-      $display("XCHECK PASS: %0d control signals known for %0d cycles", SIGNALS, cycle);
+      $display("XCHECK PASS: %0d control signals and %0d clock gate enables known for %0d cycles", SIGNALS, GATES, cycle);
     end
     $finish;
   end

@@ -9,20 +9,40 @@ set block [ord::get_db_block]
 # SRAM clock pins onto the register tree
 # ----------------------------------------------------------------------------
 
-# Leaf buffers drive register clock pins
-set leaves {}
-foreach inst [$block getInsts] {
-  set output [$inst findITerm Y]
-  if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
-    continue
-  }
-  foreach load [[$output getNet] getITerms] {
-    if {[[$load getMTerm] getName] eq "CLK"} {
-      lappend leaves $inst
-      break
+# Leaf buffers drive flip-flop clock pins and are reached from the clock
+# port through buffers alone. The walk stops at clock gates, so that an SRAM
+# is never hung on a gated branch, which would clock it only in the cycles
+# of that gate's enable.
+proc free_leaves {root_net} {
+  set leaves  {}
+  set pending [list $root_net]
+  while {[llength $pending]} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set is_leaf 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set master [[[$load getInst] getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$load getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[regexp {^(DFF|SDF)} $master] && [[$load getMTerm] getName] eq "CLK"} {
+        set is_leaf 1
+      }
+    }
+    if {$is_leaf && [$net getFirstOutput] ne "NULL"} {
+      lappend leaves [[$net getFirstOutput] getInst]
     }
   }
+  return $leaves
 }
+
+set clock_port [$block findBTerm clk]
+set leaves     [free_leaves [$clock_port getNet]]
 if {[llength $::macro_clock_pins] && ![llength $leaves]} {
   error "post_cts: no leaf buffer of the register tree found"
 }
@@ -57,6 +77,18 @@ foreach iterm $::macro_clock_pins {
   $buffer setPlacementStatus PLACED
   puts "Clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName], beside [$nearest getName]"
   incr index
+}
+
+# Every SRAM copy must trace back to the clock port through buffers only
+foreach iterm $::macro_clock_pins {
+  set net [$iterm getNet]
+  while {$net ne [$clock_port getNet]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "post_cts: [[$iterm getInst] getName] is clocked through [expr {$driver eq "NULL" ? "no driver" : [[$driver getInst] getName]}]"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
 }
 
 # ----------------------------------------------------------------------------
