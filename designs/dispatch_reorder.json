@@ -43,14 +43,14 @@
       "+test=depths",
       "+test=allocation",
       "+test=rob_order",
-      "+test=retire +credits=8",
-      "+test=retire +credits=16",
+      "+test=retire",
       "+test=config",
       "+test=reset",
       "+test=migration",
       "+test=errors",
       "+test=fill",
-      "+test=rebalance"
+      "+test=rebalance",
+      "+test=window_end"
     ]
   },
   "spec": "doc/spec.rst",
