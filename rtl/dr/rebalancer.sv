@@ -94,6 +94,10 @@ module rebalancer (
   logic [3:0]      candidate_stream;
   logic [3:0][8:0] candidate_locate;
   logic [3:0][16:0] candidate_count;
+  logic [3:0][16:0] count_next;
+  logic [3:0]      vote_stream;
+  logic [3:0][8:0] vote_locate;
+  logic [3:0]      vote_present;
 
   logic            snapshot_valid;
   logic [3:0][16:0] snapshot_count;
@@ -184,13 +188,19 @@ module rebalancer (
       end
     end
 
+    // The window's last cycle counts in the snapshot, not in the next window
+    assign count_next[k]   = count[k] + {16'd0, here[0]} + {16'd0, here[1]};
+    assign vote_stream[k]  = next_stream;
+    assign vote_locate[k]  = next_locate;
+    assign vote_present[k] = (next_count != 17'd0);
+
     always_ff @(posedge clk) begin
       if (!rst_n || window_end) begin
         count[k]           <= 17'd0;
         candidate_count[k] <= 17'd0;
       end
       else begin
-        count[k]           <= count[k] + {16'd0, here[0]} + {16'd0, here[1]};
+        count[k]           <= count_next[k];
         candidate_count[k] <= next_count;
       end
     end
@@ -213,12 +223,10 @@ module rebalancer (
 
   always_ff @(posedge clk) begin
     if (window_end) begin
-      snapshot_count  <= count;
-      snapshot_stream <= candidate_stream;
-      snapshot_locate <= candidate_locate;
-      for (int k = 0; k < 4; k++) begin
-        snapshot_present[k] <= (candidate_count[k] != 17'd0);
-      end
+      snapshot_count   <= count_next;
+      snapshot_stream  <= vote_stream;
+      snapshot_locate  <= vote_locate;
+      snapshot_present <= vote_present;
     end
   end
 
