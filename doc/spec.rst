@@ -524,29 +524,37 @@ chains and the top has four of its own, 24 in all at the top's ports. Chains 4k 
 to 23 through the top's own registers. The chains are stitched by location after a
 first global placement, and ``scan_en`` is distributed by a buffer tree.
 
-13 RTL freeze
-=============
+13 RTL freeze and outlines
+==========================
 
-The RTL of every level is frozen. The frozen RTL is the content of ``rtl/`` at
-commit b28da13, which no later commit has changed. From the freeze on, an RTL change
-needs a reason from a report, a review or a failing test, named in its commit message.
+The RTL of every level is frozen at the content of ``rtl/`` in commit 4abc4a5, which
+holds the clock gates of section 2.3, LEVELS of 3 (section 14) and the rebalancer's
+count of a window's last cycle (section 7.3). From the freeze on, an RTL change needs
+a reason from a report, a review or a failing test, named in its commit message.
 
-Utilisation of 54% on the frozen netlist gives the outlines listed below. They are
-derived from the cell, tap and macro area of each partition's routed layout (lane
-17,631 um2, DR 8,683 um2), with the core scaled at its present aspect and the top's
-margins and 12 um channels kept.
+Utilisation is the area of the standard cells, taps and macros over the core area,
+as sign-off counts it on a layout, measured on the placement after repair and
+before the clock tree (fillers and decaps are not counted). The outlines were derived
+on that basis from a placement of the netlist of f16371d (the frozen RTL less the
+rebalancer's change, which adds a few cells to the DR), in which the lane held
+3,758 um2 of cells and the DR 4,710 um2, with taps at 0.30% and 0.71% of the core.
+Each partition's core is that area over 54%, on whole rows. The lane keeps the width
+of its macro columns and pin channels (section 9), and the DR spans two lanes and the
+spine channel. The outlines are listed below.
 
-======================  ==========================  ====================
-Level                   Die                         Core
-======================  ==========================  ====================
-``book_lane``           170.0 x 196.6 um            167.8 x 194.5 um
-``dispatch_reorder``    42.1 x 405.2 um             39.9 x 403.0 um
-``ledger_top``          416.7 x 416.7 um (square)   414.5 x 414.5 um
-======================  ==========================  ====================
+======================  ==================  ====================  ===================
+Level                   Die (um)            Core (um)             At placement
+======================  ==================  ====================  ===================
+``book_lane``           166.0 x 186.6       163.84 x 184.41       53.9% of 30,213 um2
+``dispatch_reorder``    39.0 x 385.2        36.84 x 382.73        53.9% of 14,100 um2
+``ledger_top``          405.48 x 405.48     403.32 x 403.32       square
+======================  ==================  ====================  ===================
 
-The layouts in ``runs/`` are built on the outlines of section 9 (lane 166 x 192 um,
-DR 40 x 396 um, die 406.48 um), at which the routed lane holds 56.7% and the DR
-58.4% of its core.
+The top's width (the DR, two lanes, two 12 um channels and the margins) sets the
+square die, and the north margin takes the 10.3 um left over in height. The clock
+tree, hold buffers and repair after placement add about 2 points of utilisation,
+so the routed partitions hold about 56% of their cores. The floorplan check holds
+each partition's placement to 54% within 1 point.
 
 14 Size
 =======

@@ -90,10 +90,9 @@ foreach inst [$block getInsts] {
 # Utilisation
 # ----------------------------------------------------------------------------
 
-# Cells, taps and macros over the core, as sign-off counts it. A partition
-# is held to 54% within 3 points: the outline is set on whole rows from a
-# netlist that still grows by its clock tree and repair buffers, which add
-# 2 to 3 points of the core after placement.
+# Cells, taps and macros over the core after placement repair, as sign-off
+# counts it on a layout. A partition is held to 54% within 1 point, the
+# outline being set on whole rows.
 if {$level ne "ledger_top"} {
   set used 0.0
   foreach inst [$block getInsts] {
@@ -105,8 +104,8 @@ if {$level ne "ledger_top"} {
   }
   set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
   set utilisation [expr {100.0 * $used / $core_area}]
-  report [expr {abs($utilisation - 54.0) <= 3.0}] utilisation \
-    [format "%.1f%% of %.0f um2 (target 54%% within 3 points)" $utilisation $core_area]
+  report [expr {abs($utilisation - 54.0) <= 1.0}] utilisation \
+    [format "%.1f%% of %.0f um2 (target 54%% within 1 point)" $utilisation $core_area]
 }
 
 # ----------------------------------------------------------------------------

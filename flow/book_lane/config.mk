@@ -28,11 +28,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core for 54% with 12,449 um2 of macros and about 4,600 um2 of placed
-# cells and taps. Its width holds four macros and two pin channels of
-# 15 um, and its height makes the top square.
-export DIE_AREA            = 0 0 166 192
-export CORE_AREA           = 1.08 1.08 164.92 190.92
+# Core for 54% with 12,449 um2 of macros, 3,758 um2 of placed cells and
+# taps at 0.30% of the core (specification, section 13). Its width holds
+# four macros and two pin channels of 15 um, and its height follows.
+export DIE_AREA            = 0 0 166 186.6
+export CORE_AREA           = 1.08 1.08 164.92 185.52
 export FOOTPRINT_TCL       = $(LEDGER_ROOT)/flow/common/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(LEDGER_ROOT)/flow/scan/scan_swap.tcl
 export IO_CONSTRAINTS      = $(LEDGER_ROOT)/flow/common/pin_placement.tcl

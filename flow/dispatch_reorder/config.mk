@@ -30,10 +30,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core for 54% with 2,809 um2 of macros and about 5,300 um2 of placed cells
-# and taps, over the full height of the top less its margins.
-export DIE_AREA            = 0 0 40 396
-export CORE_AREA           = 1.08 1.08 38.92 394.92
+# Core for 54% with 2,809 um2 of macros, 4,710 um2 of placed cells and taps
+# at 0.71% of the core (specification, section 13), over the height of two
+# lanes and the spine channel.
+export DIE_AREA            = 0 0 39 385.2
+export CORE_AREA           = 1.08 1.08 37.92 384.12
 export FOOTPRINT_TCL       = $(LEDGER_ROOT)/flow/common/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(LEDGER_ROOT)/flow/scan/scan_swap.tcl
 export IO_CONSTRAINTS      = $(LEDGER_ROOT)/flow/common/pin_placement.tcl

@@ -34,16 +34,18 @@ export ADDITIONAL_LIBS = $(LEDGER_LANE)/book_lane_typ.lib \
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The partitions and three 12 um channels take 396 um each way. The margins
+# The partitions and the 12 um channels take 395.2 um across and 385.2 um
+# up. The margins
 # hold one buffer a port. West, 324 decoder buffers share the 48 um of the
 # DR's decoder pins (178 rows, two BUFx2 of 0.324 um a row), but the tap
 # step drops row pieces under 3 um, so the margin is 6.34 um: 1.08 um of
 # core inset, 4.26 um of row and the 1 um halo. South, 388 retire buffers
 # share 38 um (four rows), and the margin of 6.4 um follows from the M6
 # strap spacing in partition_placement.tcl. North holds the 24 scan buffers
-# of the DR and the north lanes. The square die is 406.48 um.
-export DIE_AREA                   = 0 0 406.48 406.48
-export CORE_AREA                  = 1.08 1.08 405.40 405.40
+# of the DR and the north lanes. The width sets the square die of 405.48 um,
+# and the north margin takes the 10.3 um left over in height.
+export DIE_AREA                   = 0 0 405.48 405.48
+export CORE_AREA                  = 1.08 1.08 404.40 404.40
 export PRE_FLOORPLAN_TCL          = $(LEDGER_ROOT)/flow/common/spine_netlist.tcl
 export FOOTPRINT_TCL              = $(LEDGER_ROOT)/flow/common/floorplan.tcl
 export POST_FLOORPLAN_TCL         = $(LEDGER_ROOT)/flow/scan/scan_swap.tcl
