@@ -66,11 +66,14 @@ ci: bench place-ci equivalence-ci early xcheck
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_LEVELS=book_lane
 	$(MAKE) --no-print-directory scan-sim-book_lane FINAL_NETLIST_book_lane=build/book_lane/checks/book_lane.placed.v
 
-# Every level from a clean checkout to its hand-off views, each level's sign-off in turn, then the own checks
+# Every level from a clean checkout to its hand-off views, each level's sign-off in turn, then the own checks.
+# SIGNOFF_ARGS can add --record, which renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff:
 	rm -f $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory -k flow-build || echo flow-build >> $(BUILD)/signoff.failed
-	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(JOBS) || echo $$level >> $(BUILD)/signoff.failed; done
+	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(JOBS) $(SIGNOFF_ARGS) || echo $$level >> $(BUILD)/signoff.failed; done
 	$(MAKE) --no-print-directory -k checks || echo checks >> $(BUILD)/signoff.failed
 	if test -s $(BUILD)/signoff.failed; then echo "failed: $$(tr '\n' ' ' < $(BUILD)/signoff.failed)"; exit 1; fi
 
