@@ -391,52 +391,50 @@ toward the trigger block. The clock and reset enter on the north edge at the cha
 east of the DR, because the top has no horizontal signal layer over a partition.
 
 The plan's first outlines (lane 160 x 180 um, DR 28 x 372 um, die 376 x 376 um) rested
-on an estimate of 3,100 um2 of cells per lane and 2,800 um2 in the DR. The first
-synthesis gave 3,820 um2 for the lane and 4,440 um2 for the DR. With the scan swap
-and 5% for placement repair, the outlines at 54% utilisation (standard cells and
-macros over the core) are as listed below.
+on an estimate of 3,100 um2 of cells per lane and 2,800 um2 in the DR. The outlines
+as built come from a placement of the frozen netlist at 54% utilisation (section
+13), and are listed below.
 
-=========  =====================  ===============  ==========  ==========
-Level      Macro area (um2)       Cells (um2)      Needed      Outline
-=========  =====================  ===============  ==========  ==========
-lane       8 x 33.25 x 46.8       4,600            31,100      166 x 192
+=========  =====================  ===============  ==============  ===============
+Level      Macro area (um2)       Cells (um2)      Core (um2)      Outline (um)
+=========  =====================  ===============  ==============  ===============
+lane       8 x 33.25 x 46.8       3,758            30,213          166.0 x 186.6
            = 12,449
-DR         4 x 8.36 x 42 +        5,300            14,900      40 x 396
+DR         4 x 8.36 x 42 +        4,710            14,100          39.0 x 385.2
            6 x 8.36 x 28 = 2,809
-=========  =====================  ===============  ==========  ==========
+=========  =====================  ===============  ==============  ===============
 
 The lane's width holds two columns of macros with two 15 um pin channels between
-them, which leave room for taps and the hold buffers on the macro pins. At 28 um
-the DR would have been near 80% utilisation. The die follows from the partitions,
-the margins and three 12 um channels. Every top port has its own buffer beside its
-partition pin, so the west margin is 6.34 um (two rows of decoder buffers, with
-row pieces of at least 3 um for taps), the south and north margins about 6.4 and
-4.1 um, and the east margin 2 um. The die is 406.48 x 406.48 um. The table below
-gives the regions before the margins were widened; the partitions, the band and
-the channels move together by 4.32 um in x and y.
+them, which leave room for taps and the hold buffers on the macro pins, and its
+height follows from 54%. The DR spans two lanes and the spine channel. The die
+follows from the partitions, the margins and the 12 um channels. Every top port has
+its own buffer beside its partition pin, so the west margin is 6.34 um (two rows of
+decoder buffers, with row pieces of at least 3 um for taps), the south margin
+6.43 um and the east margin 4.22 um. The width sets the square die of
+405.48 x 405.48 um, and the north margin takes the 13.75 um that is left in height.
 
-The regions of the top are listed below. Every gap between partitions is 12 um,
-the specification's limit.
+The regions of the top are listed below, as placed. Every gap between partitions is
+12 um, the specification's limit, less up to 0.06 um of snapping.
 
-===============  ============  ============  ====================================
-Region           x (um)        y (um)        Notes
-===============  ============  ============  ====================================
-``u_dispatch``   2 to 42       2 to 398      directory macros north, ROB macros south
-west channel     42 to 54      2 to 398      clock and reset enter at x 47 to 49
-``u_lane0``      54 to 220     206 to 398    R0, ports on its south edge
-``u_lane1``      232 to 398    206 to 398    MY, ports on its south edge
-``u_lane2``      54 to 220     2 to 194      MX, ports on its north edge
-``u_lane3``      232 to 398    2 to 194      R180, ports on its north edge
-spine band       54 to 398     194 to 206    forward and return registers, grant logic
-centre channel   220 to 232    outside band
-===============  ============  ============  ====================================
+===============  ================  ================  ================================
+Region           x (um)            y (um)            Notes
+===============  ================  ================  ================================
+``u_dispatch``   6.34 to 45.34     6.53 to 391.73    directory north, ROB macros south
+west channel     45.34 to 57.31    6.53 to 391.73    clock and reset enter at its north end
+``u_lane0``      57.31 to 223.31   204.98 to 391.58  R0, ports on its south edge
+``u_lane1``      235.26 to 401.26  204.98 to 391.58  MY, ports on its south edge
+``u_lane2``      57.31 to 223.31   6.43 to 193.03    MX, ports on its north edge
+``u_lane3``      235.26 to 401.26  6.43 to 193.03    R180, ports on its north edge
+spine band       57.31 to 401.26   193.03 to 204.98  forward and return registers, grants
+centre channel   223.31 to 235.26  outside the band
+===============  ================  ================  ================================
 
 In the lane the eight macros stand as two columns of three at the outer side (bid
 west, ask east) with a facing pair back to back at the far end between them, their
 pins toward the logic. The update datapath, queues and ports lie on the band side.
 In the DR the macros form one column on its east edge, with the directory at the
 north end and the reorder buffer at the south end. The decoder ports lie within
-24 um of the spine centre line (y = 200 um), the spine ports within 16.4 um of it,
+24 um of the spine centre line (y = 199 um), the spine ports within 16.4 um of it,
 and the retire ports on the DR's south face.
 
 The top has no horizontal signal layer above a partition (M7 is vertical, M8 and M9
