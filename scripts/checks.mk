@@ -129,6 +129,55 @@ build/checks/flat/pass: scripts/flat_timing.tcl $(FLAT_NETLISTS) $(FLAT_SPEFS) c
 	touch $@
 
 # ----------------------------------------------------------------------------
+# Partition views against flat timing
+# ----------------------------------------------------------------------------
+
+# The worst slack of each path group of the top, at SS and FF in the func
+# mode, on the partitions' Liberty views and flat, in one table. The views
+# are timed in OpenROAD and the flat model in flat timing's timer. Every
+# input is read from ABSTRACT_FROM, so that a finished build can be judged
+# from another folder, and the table is written to build/checks/abstract.
+ABSTRACT_FROM        ?= build
+ABSTRACT_VIEWS_TOOL  ?= openroad
+ABSTRACT_FLAT_TOOL   ?= $(FLAT_TIMING_TOOL)
+ABSTRACT_PARTITIONS   = book_lane dispatch_reorder
+ABSTRACT_NETLISTS     = $(foreach level,ledger_top $(ABSTRACT_PARTITIONS),$(ABSTRACT_FROM)/$(level)/final/$(level).v)
+ABSTRACT_VIEW_SS      = slow
+ABSTRACT_VIEW_FF      = fast
+ABSTRACT_LEF          = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+                          asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef) \
+                        $(foreach partition,$(ABSTRACT_PARTITIONS),$(ABSTRACT_FROM)/$(partition)/views/$(partition).lef)
+abstract_views        = $(foreach partition,$(ABSTRACT_PARTITIONS),$(ABSTRACT_FROM)/$(partition)/views/$(partition)_$(ABSTRACT_VIEW_$(1)).lib)
+abstract_spefs        = $(foreach level,ledger_top $(ABSTRACT_PARTITIONS),$(ABSTRACT_FROM)/signoff/$(level)/parasitics/$(1).spef)
+
+# $(call abstract_run,CORNER,MODEL) times one corner on one model, and marks
+# a failure in the shell variable status.
+abstract_run = ABSTRACT_CORNER=$(1) ABSTRACT_MODEL=$(2) ABSTRACT_OUT=build/checks/abstract/$(1).$(2).csv \
+               ABSTRACT_LIBERTY="$(FLAT_LIBERTY_$(1)) $(if $(filter views,$(2)),$(call abstract_views,$(1)))" \
+               ABSTRACT_LEF="$(ABSTRACT_LEF)" ABSTRACT_SDC=constraints/ledger_top.func.sdc \
+               ABSTRACT_NETLISTS="$(if $(filter views,$(2)),$(firstword $(ABSTRACT_NETLISTS)),$(ABSTRACT_NETLISTS))" \
+               $(foreach level,ledger_top $(ABSTRACT_PARTITIONS),ABSTRACT_SPEF_$(level)=$(ABSTRACT_FROM)/signoff/$(level)/parasitics/$(1).spef) \
+               timeout 1800 $(if $(filter views,$(2)),$(ABSTRACT_VIEWS_TOOL),$(ABSTRACT_FLAT_TOOL)) -no_splash -exit -threads 4 \
+               scripts/abstract_timing.tcl > build/checks/abstract/$(1).$(2).log 2>&1 \
+               || { status=1; tail -5 build/checks/abstract/$(1).$(2).log; };
+
+.PHONY: abstract-timing
+abstract-timing: build/checks/abstract/abstract_timing.rst
+
+build/checks/abstract/abstract_timing.rst: scripts/abstract_timing.tcl scripts/abstract_table.tcl constraints/ledger_top.func.sdc \
+                                           $(ABSTRACT_NETLISTS) $(ABSTRACT_LEF) $(foreach corner,SS FF,$(call abstract_views,$(corner)) $(call abstract_spefs,$(corner)))
+	rm -rf build/checks/abstract
+	mkdir -p build/checks/abstract
+	@status=0; \
+	$(call abstract_run,SS,views) \
+	$(call abstract_run,FF,views) \
+	$(call abstract_run,SS,flat) \
+	$(call abstract_run,FF,flat) \
+	exit $$status
+	$(TCLSH) scripts/abstract_table.tcl build/checks/abstract
+	cat $@
+
+# ----------------------------------------------------------------------------
 # SLVT share
 # ----------------------------------------------------------------------------
 

@@ -72,8 +72,11 @@ proc slow_arrival {pin} {
 
 # A partition's registers must arrive with the top's, so its pin is due one
 # partition insertion (from that partition's own clock report) before the
-# top's mean. A pin that is more than half a stage early gets a buffer of
-# its own, and one that is late moves up to its driver's input.
+# top's mean. A pin that is early gets a chain of buffers, one for each
+# stage rounded, and one that is late moves up to its driver's input. With
+# one buffer at most the lanes stayed 25 to 40 ps early, and flat timing of
+# a rebuilt top read hold at FF 5.4 ps short on the decoder inputs and
+# 2.7 ps short on scan_in[20], where the views met it by more than 30 ps.
 if {$::env(DESIGN_NAME) eq "ledger_top"} {
   set partitions {}
   set total      0.0
@@ -100,16 +103,18 @@ if {$::env(DESIGN_NAME) eq "ledger_top"} {
     set early     [expr {$mean - [slow_arrival $pin] - $insertion}]
     set iterm     [$inst findITerm clk]
     if {$early > $stage / 2} {
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] clkpartition_buf_$index]
-      set net    [odb::dbNet_create $block clkpartition_net_$index]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect [$iterm getNet]
-      [$buffer findITerm Y] connect $net
-      $iterm connect $net
       lassign [$iterm getAvgXY] found x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      incr index
+      for {set stages [expr {round($early / $stage)}]} {$stages > 0} {incr stages -1} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] clkpartition_buf_$index]
+        set net    [odb::dbNet_create $block clkpartition_net_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$iterm getNet]
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr index
+      }
     } elseif {$early < -$stage / 2} {
       set driver [[$iterm getNet] getFirstOutput]
       $iterm connect [[[$driver getInst] findITerm A] getNet]

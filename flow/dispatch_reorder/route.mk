@@ -18,14 +18,19 @@ export TC_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # ----------------------------------------------------------------------------
 
 export PRE_CTS_TCL            = $(LEDGER_ROOT)/flow/common/cts.tcl
-export POST_CTS_TCL           = $(LEDGER_ROOT)/flow/common/post_cts.tcl
+export POST_CTS_TCL           = $(LEDGER_ROOT)/flow/dispatch_reorder/post_clock_tree.tcl
+export LEDGER_POST_CTS_TCL    = $(LEDGER_ROOT)/flow/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEDGER_SDC_FILE        = $(LEDGER_ROOT)/constraints/dispatch_reorder.func.sdc
 export SETUP_SLACK_MARGIN     = 10
-# The decoder ports reach the DR's inputs straight from the top's ports, on
-# nets that take no hold buffers, where the derates on the top's longer clock
-# path cost about 20 ps of hold. The DR keeps that margin inside.
 export HOLD_SLACK_MARGIN      = 30
+
+# The decoder inputs are repaired alone to 15 ps. A hold buffer on them
+# costs about 2.5 ps of setup at SS for each picosecond of hold that it buys
+# at FF, and at the top they have about 95 ps less setup slack than the DR's
+# own timing shows. Sign-off read them up to 9 ps under the repair's
+# estimate.
+export LEDGER_DECODER_HOLD_MARGIN = 15
 
 # ----------------------------------------------------------------------------
 # Routing
