@@ -54,3 +54,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 20261224-ledger_top-grid-2,ledger_top,eco,1.8,0.0,-1.1,3,0,,6ae061c
 20261224-ledger_top-signoff-2,ledger_top,signoff,1.8,0.0,8.6,3,0,144335,d1e42eb
 20261224-ledger_top-signoff-3,ledger_top,signoff,1.8,0.0,8.6,3,0,144335,c3059f7
+20261224-dispatch_reorder-decoder-hold-1,dispatch_reorder,eco,72.4,0.0,7.8,1,0,8665,c43b5f5
+20261224-ledger_top-decoder-hold-1,ledger_top,eco,26.5,0.0,-0.5,1,0,144343,none
+20261224-ledger_top-decoder-hold-2,ledger_top,eco,24.4,0.0,9.1,1,0,144341,c43b5f5
