@@ -57,3 +57,15 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 20261224-dispatch_reorder-decoder-hold-1,dispatch_reorder,eco,72.4,0.0,7.8,1,0,8665,c43b5f5
 20261224-ledger_top-decoder-hold-1,ledger_top,eco,26.5,0.0,-0.5,1,0,144343,none
 20261224-ledger_top-decoder-hold-2,ledger_top,eco,24.4,0.0,9.1,1,0,144341,c43b5f5
+20261224-size-1,book_lane,place,,,,,,,e67577b
+20261224-size-1,dispatch_reorder,place,,,,,,,e67577b
+20261224-size-1,ledger_top,place,,,,,,,e67577b
+20261224-size-2,book_lane,place,,,,,,16296,229faa7
+20261224-size-2,dispatch_reorder,place,,,,,,7619,229faa7
+20261224-size-2,ledger_top,place,,,,,,,229faa7
+20261224-outline-1,book_lane,final,4.7,0.0,10.2,,0,,f16371d
+20261224-outline-1,dispatch_reorder,final,30.5,0.0,14.7,,0,,f16371d
+20261224-outline-1,ledger_top,route,,,,,37,,f16371d
+20261224-outline-2,ledger_top,route,,,,,46,,f16371d
+20261224-outline-3,dispatch_reorder,final,42.9,0.0,9.5,,0,,241d826
+20261224-outline-3,ledger_top,final,3.7,0.0,10.5,,0,,241d826

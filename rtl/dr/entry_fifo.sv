@@ -31,7 +31,7 @@ module entry_fifo (
 
   logic             entry_valid;
   logic [WIDTH-1:0] entry_data;
-  logic [WIDTH-1:0] store [DEPTH];
+  wire [DEPTH-1:0][WIDTH-1:0] store;
   logic [2:0]       write_pointer;
   logic [2:0]       read_pointer;
   logic [3:0]       count;
@@ -64,7 +64,8 @@ module entry_fifo (
   assign store_pop = pop & ~empty;
 
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
-    logic entry_clock;
+    logic             entry_clock;
+    logic [WIDTH-1:0] entry;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -74,8 +75,10 @@ module entry_fifo (
     );
 
     always_ff @(posedge entry_clock) begin
-      store[k] <= entry_data;
+      entry <= entry_data;
     end
+
+    assign store[k] = entry;
   end
 
   always_ff @(posedge clk) begin

@@ -35,8 +35,8 @@ module book_store
 
   // Write buffers, one per bank, holding slot[7:1]
   logic                  buffer_valid [2];
-  logic [6:0]            buffer_slot  [2];
-  logic [BOOK_BITS-1:0]  buffer_book  [2];
+  wire [1:0][6:0]           buffer_slot;
+  wire [1:0][BOOK_BITS-1:0] buffer_book;
 
   // Slot compares for the next cycle, registered off the bank schedule path
   logic [1:0]            buffer_same;
@@ -98,7 +98,9 @@ module book_store
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
-    logic buffer_clock;
+    logic                 buffer_clock;
+    logic [6:0]           slot;
+    logic [BOOK_BITS-1:0] book;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -108,9 +110,12 @@ module book_store
     );
 
     always_ff @(posedge buffer_clock) begin
-      buffer_slot[b] <= write_slot[7:1];
-      buffer_book[b] <= write_book;
+      slot <= write_slot[7:1];
+      book <= write_book;
     end
+
+    assign buffer_slot[b] = slot;
+    assign buffer_book[b] = book;
   end
 
   // Macros, indexed by bank, half and side

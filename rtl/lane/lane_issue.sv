@@ -49,7 +49,7 @@ module lane_issue
   end
 
   // Input queues, bypassed when empty
-  request_t              queue       [2][QUEUE_DEPTH];
+  wire request_t [1:0][QUEUE_DEPTH-1:0] queue;
   logic [2:0]            queue_write [2];
   logic [2:0]            queue_read  [2];
   logic [3:0]            queue_fill  [2];
@@ -90,7 +90,8 @@ module lane_issue
   // credits keep free, so that the issue decision only moves the pointer.
   for (genvar s = 0; s < 2; s++) begin : g_queue
     for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_entry
-      logic entry_clock;
+      logic     entry_clock;
+      request_t entry;
 
       clock_gate u_gate (
         .clk         (clk),
@@ -100,8 +101,10 @@ module lane_issue
       );
 
       always_ff @(posedge entry_clock) begin
-        queue[s][k] <= input_request[s];
+        entry <= input_request[s];
       end
+
+      assign queue[s][k] = entry;
     end
   end
 

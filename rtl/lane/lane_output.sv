@@ -74,7 +74,7 @@ module lane_output
   // Output queues. An arriving result is always written at the store's
   // write pointer, which is free by the reservation. Every next state is
   // prepared for a kept and for a freed head, so the late grant only selects.
-  result_t               store           [2][STORE_DEPTH];
+  wire result_t [1:0][STORE_DEPTH-1:0] store;
   logic [2:0]            store_write     [2];
   logic [2:0]            store_read      [2];
   logic [2:0]            store_fill      [2];
@@ -148,7 +148,8 @@ module lane_output
 
   for (genvar s = 0; s < 2; s++) begin : g_store
     for (genvar k = 0; k < STORE_DEPTH; k++) begin : g_entry
-      logic entry_clock;
+      logic    entry_clock;
+      result_t entry;
 
       clock_gate u_gate (
         .clk         (clk),
@@ -158,8 +159,10 @@ module lane_output
       );
 
       always_ff @(posedge entry_clock) begin
-        store[s][k] <= result;
+        entry <= result;
       end
+
+      assign store[s][k] = entry;
     end
   end
 
