@@ -57,6 +57,12 @@ unset_path_exceptions -hold -to [all_outputs]
 unset_path_exceptions -hold -from $other_inputs
 unset_path_exceptions -hold -from [get_pins -quiet [all_registers -clock_pins]]
 
+# The configuration agent decodes the forward stations' requests of both
+# streams over wires of the spine band's length. The flow's estimate after
+# routing read those paths 10 ps short, so the routed database gets a setup
+# round to a 20 ps margin, with hold kept.
+repair_timing -setup -setup_margin 20 -hold_margin 0 -verbose
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
