@@ -211,8 +211,8 @@ The stored book is 128 x LEVELS bits (384 as built). Level L of side S lies at b
 k carries book bits 128 k + 127 down to 128 k, so that with three levels beat 1
 holds bid level 2 in its low half and ask level 0 in its high half. Write-in beat k
 carries book bits 64 k + 63 down to 64 k, and goes to the ask side when k is LEVELS
-or more. Read-out beats of LEVELS or more and write-in beats of 2 x LEVELS or more
-are never sent, and a lane gives them no meaning. One migration puts 3 x LEVELS + 1
+or more. The DR never sends read-out beats of LEVELS or more or write-in beats of
+2 x LEVELS or more. A lane answers such a read-out beat with zero. One migration puts 3 x LEVELS + 1
 requests forward on its stream (10) and brings LEVELS + 1 results back (4). The
 upper 64 bits of every macro word are written as zero.
 

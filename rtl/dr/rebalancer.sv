@@ -424,6 +424,12 @@ module rebalancer (
     end
   end
 
+  // Write-in beats read the book through a copy of four beats, in which a
+  // beat past the book's last one is zero
+  logic [3:0][BEAT_BITS-1:0] writein_book;
+
+  assign writein_book = (4*BEAT_BITS)'(book);
+
   always_comb begin
     lane_request   = '0;
     inject_lane    = target_lane;
@@ -440,8 +446,8 @@ module rebalancer (
     end
     else begin
       lane_request.action   = ACT_WRITEIN;
-      lane_request.price    = book[sent[2:1]][64*sent[0] + 32 +: 32];
-      lane_request.quantity = book[sent[2:1]][64*sent[0] +: 32];
+      lane_request.price    = writein_book[sent[2:1]][64*sent[0] + 32 +: 32];
+      lane_request.quantity = writein_book[sent[2:1]][64*sent[0] +: 32];
       lane_request.slot     = target_slot;
       lane_request.rob_slot = {3'd0, sent[2:0]};
       lane_request.new_book = (sent == 4'd0);

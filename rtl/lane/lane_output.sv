@@ -40,16 +40,19 @@ module lane_output
   result_t               result;
   logic                  result_valid;
   logic [1:0]            beat;
+  logic [4*BEAT_BITS-1:0] readout_book;
 
-  assign beat = write_rob_slot[1:0];
+  // A read-out beat past the book's last one returns zero
+  assign beat         = write_rob_slot[1:0];
+  assign readout_book = (4*BEAT_BITS)'(write_book);
 
   always_comb begin
     result_valid = write_valid && !(write_action == ACT_WRITEIN && !write_side);
     result       = '0;
     case (write_action)
       ACT_READOUT: begin
-        result.bid      = write_book[BEAT_BITS*beat + 64 +: 64];
-        result.ask      = write_book[BEAT_BITS*beat +: 64];
+        result.bid      = readout_book[BEAT_BITS*beat + 64 +: 64];
+        result.ask      = readout_book[BEAT_BITS*beat +: 64];
         result.rob_slot = {4'b0, beat};
         result.status   = ST_MIGRATION;
       end
