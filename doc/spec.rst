@@ -525,7 +525,7 @@ first global placement, and ``scan_en`` is distributed by a buffer tree.
 13 RTL freeze and outlines
 ==========================
 
-The RTL of every level is frozen at the content of ``rtl/`` in commit 98b31aa, which
+The RTL of every level is frozen at the content of ``rtl/`` in commit 0b5c23e, which
 holds the clock gates of section 2.3, LEVELS of 3 (section 14) and the rebalancer's
 count of a window's last cycle (section 7.3). From the freeze on, an RTL change needs
 a reason from a report, a review or a failing test, named in its commit message.
