@@ -3,18 +3,18 @@ Ledger-BLD integration notes
 =====================================
 
 Ledger-BLD is delivered to the chip as one hard block, ``ledger_top``, of
-406.48 x 406.48 um in ASAP7. It takes one decoded event per cycle from each of
+405.48 x 405.48 um in ASAP7. It takes one decoded event per cycle from each of
 two decoder pipes on its west edge and returns one best bid and offer record
 per event to the trigger block on its south edge, at 976.5625 MHz. Inside it
 lie the dispatch-and-reorder partition (``u_dispatch``), four book lane
-partitions (``u_lane0`` to ``u_lane3``) and 42 SRAM macros. The ports and
-fields are given in the interface specification, and the pipeline and budgets
-are derived in the specification.
+partitions (``u_lane0`` to ``u_lane3``) and 42 SRAM macros. Each lane holds
+256 books of three price levels per side, stored as 384-bit records. The ports
+and fields are given in the interface specification, and the pipeline and
+budgets are derived in the specification.
 
-The layouts handed off are those of the last sign-off at each level
-(20261224-book_lane-signoff-3, 20261224-dispatch_reorder-signoff-3 and
-20261224-ledger_top-signoff-3, all SIGNOFF PASS), and each figure below names
-the run that made it.
+The layouts handed off are those that ``make signoff`` built and signed off
+from a clean checkout of commit f8259e9, in the run called clean-2 below. Each
+figure names the run that made it.
 
 1 Block
 =======
@@ -47,7 +47,41 @@ from the ASAP7 kit and are not part of the hand-off. The kit has no layout of
 these macros, so their cells in the GDS files of the hand-off are empty and
 must be replaced by the chip's SRAM layouts.
 
-1.2 Hand-off files
+1.2 Outline and placements
+--------------------------
+
+The die of ``ledger_top`` is 405.48 x 405.48 um, and its core runs from
+(1.080, 1.080) to (404.352, 404.190) um. The partitions are placed as listed
+below, in the die coordinates of ``ledger_top`` with the origin at its lower
+left corner, as the top floorplan file of clean-2 (f8259e9) reads them from the
+final database. Each lane is 166.0 x 186.6 um and the DR 39.0 x 385.2 um.
+
+============  ====================  ===================  ===================  ===========
+Instance      Master                x (um)               y (um)               Orientation
+============  ====================  ===================  ===================  ===========
+u_dispatch    ``dispatch_reorder``  6.336 to 45.336      6.528 to 391.728     R0
+u_lane0       ``book_lane``         57.312 to 223.312    204.982 to 391.582   R0
+u_lane1       ``book_lane``         235.256 to 401.256   204.982 to 391.582   MY
+u_lane2       ``book_lane``         57.312 to 223.312    6.432 to 193.032     MX
+u_lane3       ``book_lane``         235.256 to 401.256   6.432 to 193.032     R180
+============  ====================  ===================  ===================  ===========
+
+The channels between the partitions, from the same file, are listed below.
+The spine band is the horizontal channel between the lane rows, and its centre
+line lies at y = 199.007 um.
+
+=====================  ==========  ===================  ===================  ==========
+Between                Runs        x (um)               y (um)               Width (um)
+=====================  ==========  ===================  ===================  ==========
+u_dispatch, u_lane0    vertical    45.336 to 57.312     204.982 to 391.582   11.976
+u_dispatch, u_lane2    vertical    45.336 to 57.312     6.528 to 193.032     11.976
+u_lane0, u_lane1       vertical    223.312 to 235.256   204.982 to 391.582   11.944
+u_lane2, u_lane3       vertical    223.312 to 235.256   6.432 to 193.032     11.944
+u_lane2, u_lane0       horizontal  57.312 to 223.312    193.032 to 204.982   11.950
+u_lane3, u_lane1       horizontal  235.256 to 401.256   193.032 to 204.982   11.950
+=====================  ==========  ===================  ===================  ==========
+
+1.3 Hand-off files
 ------------------
 
 ``make handoff`` writes the files listed below into ``build/handoff``, with a
@@ -86,7 +120,7 @@ layouts of another build folder without building them again.
    * - ``floorplan/ledger_top.retire.pins.{tcl,csv}``
      - pin order for the trigger block (section 7)
    * - ``floorplan/ledger_top.clock_reset_scan.pins.{tcl,csv}``
-     - clock, reset and scan pins (sections 2, 3 and 8)
+     - clock, reset and scan pins (section 7)
    * - ``floorplan/ledger_top.floorplan.txt``
      - die and core, partition placements and orientations, channels, power
        grid, supply pins, clock entry and every port
@@ -103,19 +137,43 @@ database that wrote them.
 The ASAP7 platform has one set of extraction rules and no extraction corners,
 so each level has one SPEF, which serves every corner. Sign-off's own
 extraction has one set for ASAP7 as well, and reads the same wire capacitance at
-SS, TT and FF (37.1 pF at the top in 20261224-ledger_top-signoff-3).
+SS, TT and FF (37.1 pF at the top, 68.4 pF in each lane and 50.9 pF in the DR, in
+clean-2 on f8259e9).
+
+1.4 Sign-off
+------------
+
+The whole sign-off of every level in clean-2 (f8259e9) gave the verdicts and
+worst slacks listed below. Setup is the worst at SS and hold the worst over
+every corner, both in the func mode.
+
+====================  ==================================  ===========  ===========
+Level                 Verdict                             Setup (ps)   Hold (ps)
+====================  ==================================  ===========  ===========
+``book_lane``         SIGNOFF PASS, 27 checks             +20.0        +10.2 (FF)
+``dispatch_reorder``  SIGNOFF PASS, 27 checks             +54.3        +8.4 (FF)
+``ledger_top``        SIGNOFF PASS, 28 checks             +15.3        +9.8 (FF)
+====================  ==================================  ===========  ===========
+
+The top's sign-off times the partitions through their Liberty views, and
+passed its levels check on both partitions' reports of the same run. Its worst
+setup path is the decoder input ``dec0_event[147]`` into ``u_dispatch``
+(section 6). The ``make checks`` that followed in clean-2 passed the flat
+timing across all three levels (setup +25.6 ps at SS, hold +9.8 ps at FF), the
+scan shift simulation of every chain (section 8), the four-state simulation
+after reset, the SLVT share and the floorplan check.
 
 2 Clock
 =======
 
 There is one clock, ``clk``, synchronous with both neighbours. It enters on the
-north edge at x = 51.324 um on M5, in the channel between ``u_dispatch`` and the
+north edge at x = 50.316 um on M5, in the channel between ``u_dispatch`` and the
 west lanes, and drives the first repeater of the clock trunk
 (``clk_trunk_1``, BUFx16f_ASAP7_75t_L) with no buffer in between. The trunk runs
 down that channel to the spine band, where the band tree drives the top's 820
 registers and the five partition clock pins. Each partition builds its own
-tree, and the top's tree balances each partition pin against that partition's
-own insertion delay.
+tree through its clock gates, and the top's tree balances each partition pin
+against that partition's own insertion delay.
 
 The block was closed at the constraints listed below.
 
@@ -126,43 +184,60 @@ func    1.024 ns    30 ps          8 ps          5% early and late, cells and ne
 shift   10 ns       30 ps          8 ps          as func
 ======  ==========  =============  ============  ================================
 
-The clock figures of the final layout, as the clock report of the top reads
-them (``make clock-report`` on the layout of 20261224-ledger_top-signoff-3),
-are listed below. Insertion delay is counted from the ``clk`` port, and skew
-is latest less earliest over the top's own registers.
+The clock figures of the top's final layout, as its clock report reads them
+(the ``clock-report`` target of ``make signoff`` in clean-2, f8259e9), are
+listed below. Insertion delay
+is counted from the ``clk`` port, and skew is latest less earliest over the
+top's own registers. The shift mode reads the same figures.
 
 =========================================  =================  =================  =================
 Figure                                     SS                 TT                 FF
 =========================================  =================  =================  =================
-Insertion to the top's registers, mean     481.3 ps           366.2 ps           300.8 ps
-Insertion, earliest                        469.6 ps           356.1 ps           291.6 ps
-Insertion, latest                          495.3 ps           378.8 ps           312.6 ps
-Skew over the top's 820 registers          25.7 ps            22.7 ps            21.1 ps
-Port registers from the mean (14)          10.5 ps            9.1 ps             10.4 ps
-Arrival at ``u_dispatch/clk``              253.7 ps           196.8 ps           164.4 ps
-Arrival at ``u_lane0/clk`` to ``u_lane3``  271.8 to 272.3 ps  211.7 to 212.0 ps  177.5 to 177.8 ps
+Insertion to the top's registers, mean     445.9 ps           334.8 ps           272.0 ps
+Insertion, earliest                        441.2 ps           330.4 ps           267.2 ps
+Insertion, latest                          451.9 ps           340.7 ps           277.7 ps
+Skew over the top's 820 registers          10.7 ps            10.3 ps            10.4 ps
+Port registers from the mean (14)          4.5 ps             3.9 ps             3.6 ps
+Arrival at ``u_dispatch/clk``              223.6 ps           177.9 ps           152.4 ps
+Arrival at ``u_lane0/clk`` to ``u_lane3``  255.2 to 264.0 ps  196.9 to 206.9 ps  163.6 to 174.2 ps
+Clock slew, worst (``u_dispatch/clk``)     89.4 ps            81.0 ps            78.1 ps
 =========================================  =================  =================  =================
 
-The partitions' own trees add the mean insertion delays listed below, from
-the clock reports of the partitions' final layouts (runs
-20261224-book_lane-signoff-3 and 20261224-dispatch_reorder-signoff-3).
+The partitions' own trees, from the clock reports of their final layouts in
+the same run, are listed below. Insertion is counted from the partition's
+``clk`` pin.
 
-====================  ========  ========  ========
-Partition             SS        TT        FF
-====================  ========  ========  ========
-``book_lane``         186.0 ps  138.3 ps  112.0 ps
-``dispatch_reorder``  202.0 ps  152.2 ps  124.1 ps
-====================  ========  ========  ========
+====================  =========================  ========  ========  ========
+Partition             Figure                     SS        TT        FF
+====================  =========================  ========  ========  ========
+``book_lane``         insertion, mean            192.9 ps  145.3 ps  119.0 ps
+``book_lane``         skew over 5,966 registers  27.1 ps   20.2 ps   15.9 ps
+``book_lane``         port registers from mean   9.0 ps    7.0 ps    7.1 ps
+``dispatch_reorder``  insertion, mean            202.6 ps  148.5 ps  118.4 ps
+``dispatch_reorder``  skew over 6,690 registers  20.1 ps   18.7 ps   19.2 ps
+``dispatch_reorder``  port registers from mean   8.0 ps    7.2 ps    8.2 ps
+====================  =========================  ========  ========  ========
 
-Sign-off's clock check (20261224-ledger_top-signoff-3) reads 495 ps of
-latency and 28.0 ps of skew at SS, port registers within 12.5 ps of the mean,
-and a clock slew of 27.7 ps at TT. The block meets setup at SS by 1.8 ps and
-hold at FF by 8.6 ps in the same run.
+Sign-off's clock check reads the figures listed below in clean-2 (f8259e9).
+Latency is the mean arrival at the level's registers at SS, skew the spread of
+arrivals over the level's clock pins, port skew the farthest port register from
+the mean at any corner, and slew the worst at a register clock pin at TT. The
+check times the tree on sign-off's own extraction, so its figures differ from
+those of the clock reports above.
+
+====================  ============  ============  ============  ============
+Level                 Latency       Skew          Port skew     Slew (TT)
+====================  ============  ============  ============  ============
+``book_lane``         192.2 ps      27.1 ps       8.7 ps        32.8 ps
+``dispatch_reorder``  201.8 ps      21.4 ps       10.7 ps       31.1 ps
+``ledger_top``        460.1 ps      14.1 ps       4.4 ps        26.9 ps
+====================  ============  ============  ============  ============
 
 The port budgets of section 6 count from the mean clock arrival at the
 block's registers. The chip's tree should therefore treat ``clk`` as a sink
-with the mean insertion delay above (481.3 ps at SS), so that the block's
-registers and the neighbours' registers see the same edge.
+with the mean insertion delay of the top's registers (445.9 ps at SS by the
+clock report, 460.1 ps by sign-off's check), so that the block's registers and
+the neighbours' registers see the same edge.
 
 3 Reset
 =======
@@ -171,7 +246,7 @@ registers and the neighbours' registers see the same edge.
 cycles. Its input budget is 512 ps (section 6). The top registers it once for
 each partition instance and once for its own logic, and each partition
 registers it once more, so the logic of a partition sees the reset two cycles
-after the top's port.
+after the top's port. Cycles in this section are counted at the top's ports.
 
 The behaviour at the ports while ``rst_n`` is low is listed below, counted in
 cycles with ``rst_n`` low at the top's port.
@@ -198,8 +273,8 @@ leaves the block.
 
 The first cycle in which each port transfers after ``rst_n`` rises is listed
 below, with the testbench run that shows it. Cycle 1 is the first cycle with
-``rst_n`` high at the top's port. Both runs passed in the design bench of
-20261224-ledger_top-signoff-3.
+``rst_n`` high at the top's port, as in the specification (section 2.2). The
+runs passed in the design bench of the top's sign-off in clean-2 (f8259e9).
 
 ====================  =================  =====================================================
 Port                  First transfer     Shown by
@@ -215,10 +290,13 @@ Port                  First transfer     Shown by
                                          cycles on every lane and stream
 ====================  =================  =====================================================
 
-The specification (section 2.2) gives cycle 259 for the first decoder credit,
-which is two cycles earlier than the testbench measures at the top's ports.
-The DR issues it once its directory sweep is done, so a decoder must wait for
-the credit and never count cycles from the reset.
+The DR's own testbench reads 259 for the same credit (figure
+``dr_first_credit_cycles`` of ``dispatch_reorder_tb +test=reset``, in the design
+bench of the DR's sign-off in clean-2), because it counts the cycles after the
+first cycle with ``rst_n`` high at the DR's port. That credit is in cycle 260 at the DR's port by the rule above, and
+the top's reset register puts it in cycle 261 at the top's port. The DR issues
+it once its directory sweep is done, so a decoder must wait for the credit and
+never count cycles from the reset.
 
 4 Power
 =======
@@ -228,29 +306,29 @@ the credit and never count cycles from the reset.
 
 The block takes ``VDD`` and ``VSS`` on M9 straps, which the chip's bump array
 or grid must reach. M8 and M9 carry power only. The supply pins, as the top
-floorplan file lists them, are given below.
+floorplan file of clean-2 (f8259e9) lists them, are given below.
 
-====================  =====  =====  ======  ==================  ======================
-Owner                 Net    Layer  Straps  Size (um)           Centres (um)
-====================  =====  =====  ======  ==================  ======================
-``ledger_top``        VDD    M9     20      1.600 x 404.208     x = 9.28, pitch 20.0
-``ledger_top``        VSS    M9     20      1.600 x 404.208     x = 6.08, pitch 20.0
-``book_lane``         both   M6     30      163.836 x 0.288     pitch 6.4
-``dispatch_reorder``  both   M6     62      37.800 x 0.288      pitch 6.4
-====================  =====  =====  ======  ==================  ======================
+====================  =====  =====  =======  ==================  ======================
+Owner                 Net    Layer  Straps   Size (um)           Centres (um)
+====================  =====  =====  =======  ==================  ======================
+``ledger_top``        VDD    M9     20       1.600 x 403.128     x = 9.28, pitch 20.0
+``ledger_top``        VSS    M9     20       1.600 x 403.128     x = 6.08, pitch 20.0
+``book_lane``         both   M6     29 each  163.836 x 0.288     pitch 6.4
+``dispatch_reorder``  both   M6     60 each  36.828 x 0.288      pitch 6.4
+====================  =====  =====  =======  ==================  ======================
 
-The top's grid, as the floorplan file reads it from the final database, is
-listed below. The offset is the centre of the first strap of each supply from
-the die origin. The M7 and M8 straps are laid in two sets half a pitch apart,
-which gives the pitches shown.
+The top's grid, as the same file reads it from the final database, is listed
+below. The offset is the centre of the first strap of each supply from the die
+origin. The M7 and M8 straps are laid in two sets half a pitch apart, which
+gives the pitches shown.
 
 =====  ==========  ==========  ==========  ==========  ==========
 Layer  Direction   Width (um)  Pitch (um)  VDD offset  VSS offset
 =====  ==========  ==========  ==========  ==========  ==========
 M1     horizontal  0.018       0.540       1.350       1.080
 M2     horizontal  0.018       0.540       1.350       1.080
-M5     vertical    0.120       4.320       2.352       2.160
-M6     horizontal  0.288       6.400       3.064       2.680
+M5     vertical    0.120       4.320       1.352       1.160
+M6     horizontal  0.288       6.400       4.176       3.792
 M7     vertical    0.544       5.440       4.824       3.800
 M8     horizontal  1.600       10.000      9.280       6.080
 M9     vertical    1.600       20.000      9.280       6.080
@@ -268,15 +346,20 @@ in the top's grid and in a partition's grid add along every path from a supply
 pin to a cell. The top takes 2% and each partition 1%. The drop was measured
 with ideal supplies at each level's own pins (M9 at the top, M6 at a
 partition), so the chip's grid up to the block's M9 straps needs a budget of its
-own. The shares and the measured drops are listed below.
+own. The shares and the drops that sign-off's IR check measured in clean-2
+(f8259e9) are listed below.
 
-====================  ======  ==================  ==================  ===============================
-Level                 Share   VDD                 VSS                 Run
-====================  ======  ==================  ==================  ===============================
-``ledger_top``        2%      1.28% (8.96 mV)     1.23% (8.62 mV)     20261224-ledger_top-signoff-3
-``book_lane``         1%      0.30% (2.07 mV)     0.33% (2.33 mV)     20261224-book_lane-signoff-3
-``dispatch_reorder``  1%      0.73% (5.11 mV)     0.76% (5.32 mV)     20261224-dispatch_reorder-signoff-3
-====================  ======  ==================  ==================  ===============================
+====================  ======  ==================  ==================
+Level                 Share   VDD                 VSS
+====================  ======  ==================  ==================
+``ledger_top``        2%      1.27% (8.90 mV)     1.13% (7.92 mV)
+``book_lane``         1%      0.35% (2.46 mV)     0.73% (5.14 mV)
+``dispatch_reorder``  1%      0.73% (5.11 mV)     0.71% (4.97 mV)
+====================  ======  ==================  ==================
+
+The drops of the top and of a partition add along a path, so no cell sees
+more than their sums, 2.00% on VDD (top and DR) and 1.86% on VSS (top and
+lane), against the 3% limit.
 
 The top's analysis feeds each partition's current in at the centres of its M6
 pin straps, with each partition's power from its own run, so the top's figure
@@ -285,19 +368,19 @@ rests on that model.
 4.3 Power by level
 ------------------
 
-The power of each level at TT, from sign-off's power check on its workload,
-is listed below. The partitions' workloads are the smoke runs of their own
-testbenches, and the top's is the workload run of the top testbench, in which
-each partition counts with the figure of its own run.
+The power of each level at TT, from sign-off's power check on its workload in
+clean-2 (f8259e9), is listed below. The partitions' workloads are the smoke
+runs of their own testbenches, and the top's is the workload run of the top
+testbench, in which each partition counts with the figure of its own run.
 
-=================================  ==========  ===================================  ==============================
-Level                              Power       Workload                             Run
-=================================  ==========  ===================================  ==============================
-``book_lane``, each of four        59.97 mW    ``book_lane_tb +test=smoke``         20261224-book_lane-signoff-3
-``dispatch_reorder``               76.87 mW    ``dispatch_reorder_tb +test=smoke``  20261224-dispatch_reorder-signoff-3
-``ledger_top``, own cells          4.0 mW      ``ledger_tb +test=workload``         20261224-ledger_top-signoff-3
-``ledger_top``, whole block        320.7 mW    ``ledger_tb +test=workload``         20261224-ledger_top-signoff-3
-=================================  ==========  ===================================  ==============================
+=================================  ==========  ===================================
+Level                              Power       Workload
+=================================  ==========  ===================================
+``book_lane``, each of four        52.56 mW    ``book_lane_tb +test=smoke``
+``dispatch_reorder``               73.75 mW    ``dispatch_reorder_tb +test=smoke``
+``ledger_top``, own cells          3.9 mW      ``ledger_tb +test=workload``
+``ledger_top``, whole block        287.9 mW    ``ledger_tb +test=workload``
+=================================  ==========  ===================================
 
 The activity comes from simulation without cell delays, so glitch power is
 left out. The macros' power rests on their typical views (section 9).
@@ -347,10 +430,22 @@ Case                        Result                  Run
 16 retire credits withheld  90 events per stream    ``ledger_tb +test=backpressure``
 ==========================  ======================  ==================================================
 
-All four runs belong to the design bench of 20261224-ledger_top-signoff-3.
-The specification (section 4) also records 6 credits sustaining the full rate
-with a turnaround of one cycle and 5 credits giving 1.69 events per cycle. No
-sign-off run covers fewer than 8 credits.
+All four runs belong to the design bench of the top's sign-off in clean-2
+(f8259e9). The specification (section 4) also records 6 credits sustaining the
+full rate with a turnaround of one cycle and 5 credits giving 1.69 events per
+cycle. No sign-off run covers fewer than 8 credits.
+
+A migration of a book between lanes also pauses a decoder. While it is open,
+its stream's dispatch stops at the instrument's first event, so no event
+leaves that stream's entry FIFO and its decoder credits stop until the
+migration ends. With three levels per side the book moves as 3 read-out beats,
+6 write-in beats and a commit, so one migration puts 10 requests forward on its
+stream and brings 4 results back (interface specification, section 6). The
+other stream is not held. Automatic rebalancing is off after reset (DR register
+``rebalance_control``). The migration run of the top testbench
+(``ledger_tb +test=migration``) completed 8 migrations, 2 of them started by
+the DR's ``migrate`` register, with every record checked, in the design bench of
+the top's sign-off in clean-2 (f8259e9).
 
 6 Port budgets
 ==============
@@ -543,20 +638,19 @@ sign-off.
      - none
      - partition 512
 
-The decoder path is the tightest of the block. The top's sign-off
-(20261224-ledger_top-signoff-3) meets setup at SS by 1.8 ps on
-``dec0_event[123]`` into ``u_dispatch``, so the decoder must keep within its
-665 ps.
+The decoder path is the tightest of the block. The top's sign-off in clean-2
+(f8259e9) meets setup at SS by 15.3 ps on ``dec0_event[147]`` into
+``u_dispatch``, so the decoder must keep within its 665 ps.
 
 7 Pin orders
 ============
 
 The pin orders below are taken from the pin files that ``make handoff`` wrote
-from the top's final database (the layout of 20261224-ledger_top-signoff-3).
-Positions are pin centres in the die coordinates of ``ledger_top``, and pins
-run from south to north on the west edge and from west to east on the south
-and north edges. Every pin is 0.240 um deep from the die edge, and as wide as
-its layer's wire (M3 0.018, M5 0.024, M6 0.032 um).
+from the top's final database in clean-2 (f8259e9). Positions are pin centres
+in the die coordinates of ``ledger_top``, and pins run from south to north on
+the west edge and from west to east on the south and north edges. Every pin is
+0.240 um deep from the die edge, and as wide as its layer's wire (M3 0.018,
+M5 0.024, M6 0.032 um).
 
 .. list-table::
    :header-rows: 1
@@ -573,111 +667,124 @@ its layer's wire (M3 0.018, M5 0.024, M6 0.032 um).
      - M6
      - ``dec1_valid``, ``dec1_event[0]`` to ``[159]``, ``dec1_credit``
      - 0.064
-     - y 192.272 to 202.576 (10.304)
+     - y 187.600 to 197.904 (10.304)
    * - Decoder, stream 0
      - west
      - M6
      - ``dec0_valid``, ``dec0_event[0]`` to ``[159]``, ``dec0_credit``
      - 0.064
-     - y 218.192 to 228.496 (10.304)
+     - y 212.816 to 223.120 (10.304)
    * - Retire, both streams
      - south
      - M3, M5
-     - the order of the DR's retire pins, which interleave both streams and
-       are not in bit order (first ``ret1_credit``, last ``ret1_record[130]``)
-     - M3 0.036, M5 0.048
-     - x 11.964 to 43.533 (31.569)
+     - 388 pins of both streams interleaved, in the order of
+       ``ledger_top.retire.pins.csv`` (first ``ret1_record[128]``, last
+       ``ret1_record[130]``)
+     - M3 0.036, M5 0.048 at the tightest
+     - x 12.177 to 42.396 (30.219)
    * - Clock
      - north
      - M5
      - ``clk``
      - one pin
-     - x 51.324
+     - x 50.316
    * - Reset
      - north
      - M5
      - ``rst_n``
      - one pin
-     - x 53.340
+     - x 52.332
    * - Scan enable
      - north
      - M5
      - ``scan_en``
      - one pin
-     - x 230.316
+     - x 229.308
    * - Scan chains 16 to 19 (``u_dispatch``)
      - north
      - M5
      - ``scan_in[16]`` to ``[19]``, ``scan_out[16]`` to ``[19]``
      - 0.048
-     - x 26.748 to 27.084
+     - x 26.124 to 26.460
    * - Scan chains 0 to 3 (``u_lane0``)
      - north
      - M5
      - ``scan_in[0]`` to ``[3]``, ``scan_out[0]`` to ``[3]``
      - 0.096
-     - x 138.540 to 139.212
+     - x 139.356 to 140.028
    * - Scan chains 4 to 7 (``u_lane1``)
      - north
      - M5
      - ``scan_out[7]`` to ``[4]``, ``scan_in[7]`` to ``[4]``
      - 0.096
-     - x 321.372 to 322.044
+     - x 318.540 to 319.212
    * - Scan chains 8 to 11 (``u_lane2``)
      - south
      - M5
      - ``scan_in[8]`` to ``[11]``, ``scan_out[8]`` to ``[11]``
      - 0.096
-     - x 138.540 to 139.212
+     - x 139.356 to 140.028
    * - Scan chains 20 to 23 (top)
      - south
      - M5
      - ``scan_in[20]`` to ``[23]``, ``scan_out[20]`` to ``[23]``
      - 0.480
-     - x 228.636 to 231.996
+     - x 227.628 to 230.988
    * - Scan chains 12 to 15 (``u_lane3``)
      - south
      - M5
      - ``scan_out[15]`` to ``[12]``, ``scan_in[15]`` to ``[12]``
      - 0.096
-     - x 321.372 to 322.044
+     - x 318.540 to 319.212
 
 The decoder ports of each stream lie opposite the DR's decoder pins, stream 1
-below and stream 0 above the centre line of the spine band (y = 204.407 um),
-15.616 um apart. The retire ports lie opposite the DR's retire pins at its
-south end. Because those pins were placed by range and not by order, the
-trigger block must take its order from ``ledger_top.retire.pins.csv``. The scan
-ports of each chain lie at the outer edge of the partition that the chain runs
-through, so chains 8 to 15 and 20 to 23 leave by the south edge. The interface
-specification (section 1) gives the plan's edges, with every ``scan_in`` on the
-north edge and every ``scan_out`` on the south edge.
+below and stream 0 above the centre line of the spine band (y = 199.007 um),
+with a gap of 14.912 um between ``dec1_credit`` and ``dec0_valid``. They span
+from 11.407 um below to 24.113 um above the centre line.
+
+The retire pins are not in bit order. The 388 ports of both streams
+(``ret{s}_valid``, ``ret{s}_record[191:0]`` and ``ret{s}_credit``) lie opposite
+the DR's retire pins at its south end, which were placed by range, and the two
+streams interleave along the edge on both layers, 236 pins on M3 and 152 on M5.
+The trigger block must therefore take its pin order, layer and position for
+every port from ``ledger_top.retire.pins.csv`` (or the matching ``.tcl``), and
+not from the bit order.
+
+Both ends of a partition's scan chain lie on the die edge nearest that
+partition's scan pins, and the top's own chains end at the south mouth of the
+centre channel. Chains 0 to 7 and 16 to 19 therefore enter and leave by the
+north edge, and chains 8 to 15 and 20 to 23 by the south edge, as the interface
+specification (section 1) gives them.
 
 8 Scan
 ======
 
 The block has 24 scan chains, each from ``scan_in[k]`` to ``scan_out[k]``.
 They are stitched by location in the layout, so the top's own chains 20 to 23
-exist only in the final netlist (the RTL ties ``scan_out[23:20]`` low). The
-chains, as the scan trace of the final netlists reads them, are listed below. A chain with odd parity shifts out
-the inverse of what was shifted in.
+exist only in the final netlist (the RTL ties ``scan_out[23:20]`` low). Every
+clock gate of the partitions takes ``scan_en`` as its test enable, so every
+gate is open in the shift mode and every register shifts. The chains, as the
+scan trace of the final netlists reads them in ``make checks`` of clean-2
+(f8259e9), are listed below. A chain with odd parity shifts out the inverse of
+what was shifted in.
 
-==========  =====================  ============  ======
-Chains      Instance               Flops         Parity
-==========  =====================  ============  ======
-0 to 3      ``u_lane0``            1619, 1620,   odd, even, odd, even
-                                   1619, 1620
-4 to 7      ``u_lane1``            as 0 to 3     as 0 to 3
-8 to 11     ``u_lane2``            as 0 to 3     as 0 to 3
-12 to 15    ``u_lane3``            as 0 to 3     as 0 to 3
-16 to 19    ``u_dispatch``         1704, 1705,   even, odd, even, odd
-                                   1704, 1705
-20 to 23    top registers          205 each      odd
-==========  =====================  ============  ======
+==========  ===============  ====================  ============================
+Chains      Instance         Flops                 Parity
+==========  ===============  ====================  ============================
+0 to 3      ``u_lane0``      1491, 1492, 1491,     odd, even, odd, even
+                             1492
+4 to 7      ``u_lane1``      as 0 to 3             as 0 to 3
+8 to 11     ``u_lane2``      as 0 to 3             as 0 to 3
+12 to 15    ``u_lane3``      as 0 to 3             as 0 to 3
+16 to 19    ``u_dispatch``   1672, 1673, 1672,     even, odd, even, odd
+                             1673
+20 to 23    top registers    205 each              odd
+==========  ===============  ====================  ============================
 
-The longest chain holds 1,705 flops, so a full load takes 17.05 us at 100 MHz.
+The longest chain holds 1,673 flops, so a full load takes 16.73 us at 100 MHz.
 The scan shift simulation flushed every chain with random bits at the shift
-period on the final netlists, and found no wrong bit (``make checks``, recorded
-with 20261224-ledger_top-signoff-2 on the same layouts).
+period on the final netlists, and found no wrong bit (``make checks`` in
+clean-2, f8259e9).
 
 The shift mode is constrained as listed below.
 

@@ -9,23 +9,32 @@ transfers are sampled on the rising edge of ``clk``.
 1 Top ports
 ===========
 
-The ports of ``ledger_top`` are listed below (s = 0, 1).
+The ports of ``ledger_top`` are listed below (s = 0, 1), with the die edge on
+which each lies as built.
 
-==========================  =====  ==========================================  ==============
-Port                        Dir    Function                                    Edge
-==========================  =====  ==========================================  ==============
-``clk``                     in     clock                                       north
-``rst_n``                   in     synchronous reset, active low               north
-``dec{s}_valid``            in     event transfer                              west
-``dec{s}_event[159:0]``     in     decoded event (section 3)                   west
-``dec{s}_credit``           out    one-cycle pulse, one entry freed            west
-``ret{s}_valid``            out    record transfer                             south, x < 60
-``ret{s}_record[191:0]``    out    retired record (section 4)                  south, x < 60
-``ret{s}_credit``           in     one-cycle pulse, one record may be sent     south, x < 60
-``scan_en``                 in     scan shift enable                           north
-``scan_in[23:0]``           in     scan chain inputs                           north
-``scan_out[23:0]``          out    scan chain outputs                          south, x > 100
-==========================  =====  ==========================================  ==============
+=============================================  =====  ==========================================  ==============
+Port                                           Dir    Function                                    Edge
+=============================================  =====  ==========================================  ==============
+``clk``                                        in     clock                                       north
+``rst_n``                                      in     synchronous reset, active low               north
+``dec{s}_valid``                               in     event transfer                              west
+``dec{s}_event[159:0]``                        in     decoded event (section 3)                   west
+``dec{s}_credit``                              out    one-cycle pulse, one entry freed            west
+``ret{s}_valid``                               out    record transfer                             south, x < 60
+``ret{s}_record[191:0]``                       out    retired record (section 4)                  south, x < 60
+``ret{s}_credit``                              in     one-cycle pulse, one record may be sent     south, x < 60
+``scan_en``                                    in     scan shift enable                           north
+``scan_in[7:0]``, ``scan_in[19:16]``           in     scan chain inputs                           north
+``scan_in[15:8]``, ``scan_in[23:20]``          in     scan chain inputs                           south, x > 100
+``scan_out[7:0]``, ``scan_out[19:16]``         out    scan chain outputs                          north
+``scan_out[15:8]``, ``scan_out[23:20]``        out    scan chain outputs                          south, x > 100
+=============================================  =====  ==========================================  ==============
+
+Both ends of a partition's chain lie on the die edge nearest that partition's scan
+pins, and the top's own chains end at the south mouth of the centre channel. Chains 0
+to 7 (``u_lane0`` and ``u_lane1``) and 16 to 19 (``u_dispatch``) therefore enter and
+leave on the north edge, and chains 8 to 15 (``u_lane2`` and ``u_lane3``) and 20 to
+23 on the south edge.
 
 1.1 Credit protocol
 -------------------
@@ -34,10 +43,14 @@ A credit is a one-cycle pulse that returns one buffer entry. A sender may transf
 any cycle in which it holds a credit, and its credit counter is zero after reset. A
 transfer without a credit is a protocol error and its outcome is undefined.
 
-The DR returns 8 credits on each decoder stream, one per cycle, after the directory
-sweep that follows reset, and then one for each event that leaves its entry FIFO.
-The trigger block may hold at most 16 retire credits per stream outstanding. It may
-return the first one in the first cycle after ``rst_n`` rises.
+Cycles after reset are counted at each port with the ``rst_n`` of its own level, and
+cycle 1 is the first cycle with that ``rst_n`` high. The DR returns 8 credits on each
+decoder stream, one per cycle, after the directory sweep that follows reset, and then
+one for each event that leaves its entry FIFO. The first is in cycle 261 at the top's
+``dec{s}_credit`` and in cycle 260 at the DR's own port, whose ``rst_n`` passes the
+top's reset register. The trigger block may hold at most 16 retire credits per stream
+outstanding. It may return the first one in cycle 1 at the top's ports, which is the
+last cycle with ``rst_n`` low at the DR's port.
 
 2 Partition ports
 =================

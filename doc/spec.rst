@@ -95,18 +95,33 @@ zero with it, and a credit or record of the first three cycles is discarded with
 the neighbour's own state.
 
 The first cycle in which each port may transfer after ``rst_n`` rises is listed
-below. Cycle 1 is the first cycle with ``rst_n`` high at the top's port.
+below, at the top's ports and at the DR's own ports. Every port counts with the
+``rst_n`` at its own level, and cycle 1 is the first cycle with that ``rst_n`` high.
+The DR's ``rst_n`` comes from the top's reset register, so a count at the DR's ports
+is one less than the count of the same cycle at the top's ports, and cycle 0 there is
+the last cycle with the DR's ``rst_n`` low.
 
-======================  ====================================================
-Port                    First transfer
-======================  ====================================================
-``ret{s}_credit``       cycle 1 (the input passes two registers, as the reset
-                        does, so the credit reaches a counter that is out of reset)
-``dec{s}_credit``       cycle 259, after the directory sweep (section 7.1),
-                        then one credit per cycle up to 8
-``dec{s}_valid``        the cycle after the decoder holds its first credit
-``ret{s}_valid``        after the first record has passed the pipeline
-======================  ====================================================
+======================  =========  =========  ==============================================
+Port                    Top        DR         Condition
+======================  =========  =========  ==============================================
+``ret{s}_credit``       cycle 1    cycle 0    the input passes two registers, as the reset
+                                              does, so the credit reaches a counter that is
+                                              out of reset
+``dec{s}_credit``       cycle 261  cycle 260  the directory sweep is done (section 7.1),
+                                              then one credit per cycle up to 8
+``dec{s}_valid``        cycle 262  cycle 261  at the earliest, the cycle after the first
+                                              credit
+``ret{s}_valid``        cycle 277  cycle 276  at the earliest, the first record has passed
+                                              the pipeline, 15 cycles after its event
+======================  =========  =========  ==============================================
+
+The first decoder credit follows from the registers on its path, counted here at the
+top's port. The top's reset register and the DR's own reset register release the DR's
+logic in cycle 3. The sweep clears one address of every directory macro per cycle,
+addresses 0 to 255 in cycles 3 to 258, and the directory reports ready in cycle 259. The entry FIFO loads its 8 owed credits in cycle 260, and its
+credit register drives the first pulse on ``dec{s}_credit`` in cycle 261, on both
+streams. The DR's port is wired straight to the top's port, so the pulse is in cycle
+260 by the DR's count.
 
 2.3 Clock gates
 ---------------
