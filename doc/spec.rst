@@ -564,7 +564,7 @@ Level                   Die (um)            Core (um)             At placement
 ======================  ==================  ====================  ===================
 
 The top's width (the DR, two lanes, two 12 um channels and the margins) sets the
-square die, and the north margin takes the 10.3 um left over in height. The clock
+square die, and the north margin takes the 13.75 um left over in height. The clock
 tree, hold buffers and repair after placement add about 2 points of utilisation,
 so the routed partitions hold about 56% of their cores. The floorplan check holds
 each partition's placement to 54% within 1 point.

@@ -69,3 +69,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 20261224-outline-2,ledger_top,route,,,,,46,,f16371d
 20261224-outline-3,dispatch_reorder,final,42.9,0.0,9.5,,0,,241d826
 20261224-outline-3,ledger_top,final,3.7,0.0,10.5,,0,,241d826
+20261224-clean-1,book_lane,signoff,13.0,0.0,9.0,,0,30976,0f63b6f
+20261224-clean-1,dispatch_reorder,signoff,52.0,0.0,14.0,,0,15023,0f63b6f
+20261224-clean-1,ledger_top,signoff,19.0,0.0,10.0,,0,164414,0f63b6f
+20261224-clean-2,book_lane,signoff,20.0,0.0,10.2,,0,30976,f8259e9
+20261224-clean-2,dispatch_reorder,signoff,54.3,0.0,8.4,,0,15023,f8259e9
+20261224-clean-2,ledger_top,signoff,15.3,0.0,9.8,,0,164414,f8259e9
