@@ -43,7 +43,7 @@ export ADDITIONAL_LIBS = $(LEDGER_LANE)/book_lane_typ.lib \
 # share 38 um (four rows), and the margin of 6.4 um follows from the M6
 # strap spacing in partition_placement.tcl. North holds the 24 scan buffers
 # of the DR and the north lanes. The width sets the square die of 405.48 um,
-# and the north margin takes the 10.3 um left over in height.
+# and the north margin takes the 13.75 um left over in height.
 export DIE_AREA                   = 0 0 405.48 405.48
 export CORE_AREA                  = 1.08 1.08 404.40 404.40
 export PRE_FLOORPLAN_TCL          = $(LEDGER_ROOT)/flow/common/spine_netlist.tcl
