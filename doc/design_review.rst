@@ -42,8 +42,8 @@ The findings are listed below.
      - high
      - No read is skipped. RR takes the youngest match among W and the bank's write
        buffer as it loads, and only the W path is a one-cycle loop (section 6.2).
-     - lane pipeline model; ``ledger_tb +test=forwarding``; ``book_lane_tb``
-       forwarding runs
+     - lane pipeline model; ``ledger_tb +test=forwarding``;
+       ``book_lane_tb +test=forward``
    * - R3
      - With a three-entry return buffer behind a five-cycle credit loop, one lane
        returns 0.6 results per cycle per stream, so one busy book holds its stream

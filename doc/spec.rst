@@ -449,7 +449,7 @@ west, ask east) with a facing pair back to back at the far end between them, the
 pins toward the logic. The update datapath, queues and ports lie on the band side.
 In the DR the macros form one column on its east edge, with the directory at the
 north end and the reorder buffer at the south end. The decoder ports lie within
-24 um of the spine centre line (y = 199 um), the spine ports within 16.4 um of it,
+24.2 um of the spine centre line (y = 199 um), the spine ports within 16.4 um of it,
 and the retire ports on the DR's south face.
 
 The top has no horizontal signal layer above a partition (M7 is vertical, M8 and M9
@@ -559,7 +559,7 @@ spine channel. The outlines are listed below.
 Level                   Die (um)            Core (um)             At placement
 ======================  ==================  ====================  ===================
 ``book_lane``           166.0 x 186.6       163.84 x 184.41       53.9% of 30,213 um2
-``dispatch_reorder``    39.0 x 385.2        36.84 x 382.73        53.9% of 14,100 um2
+``dispatch_reorder``    39.0 x 385.2        36.83 x 382.86        53.9% of 14,100 um2
 ``ledger_top``          405.48 x 405.48     403.32 x 403.32       square
 ======================  ==================  ====================  ===================
 
