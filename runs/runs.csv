@@ -75,3 +75,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 20261224-clean-2,book_lane,signoff,20.0,0.0,10.2,,0,30976,f8259e9
 20261224-clean-2,dispatch_reorder,signoff,54.3,0.0,8.4,,0,15023,f8259e9
 20261224-clean-2,ledger_top,signoff,15.3,0.0,9.8,,0,164414,f8259e9
+20261224-clean-3,book_lane,signoff,29.0,0.0,4.9,,0,30976,da6e15b
+20261224-clean-3,dispatch_reorder,signoff,38.7,0.0,3.9,,0,15023,da6e15b
+20261224-clean-3,ledger_top,signoff,24.8,0.0,8.2,,0,164414,da6e15b
