@@ -89,7 +89,8 @@ The findings are listed below.
      - high
      - Clock and reset enter on the north edge at the west channel and run down
        it to the spine (section 9).
-     - floorplan check script; top clock tree run
+     - floorplan check (clock pins); run record of the top's clock tree,
+       23 December
    * - R9
      - With about 420 ps of clock latency at the decoder credit register, the
        665 ps output delay seemed to leave negative slack.
@@ -105,14 +106,15 @@ The findings are listed below.
      - The band is 12 um, the die is re-derived from the outlines (400 x 400 um
        after the first synthesis), and the DR's macros sit at its ends so that its
        east edge beside the band takes the spine pins (section 9).
-     - floorplan check script; top global route overflow
+     - floorplan check (channels); run record of the top's route, 23 December
+       (global route overflow)
    * - R11
      - A central return mux brings every lane's result to x = 208 um, about 1,016
        wires across one cut of the band.
      - high
      - The grant logic is central and one-hot, and each lane pair's results are
        merged at that pair's ports, so every cut carries about 460 wires.
-     - top global route congestion map
+     - run record of the top's route, 23 December (congestion of the band)
    * - S1
      - One book with an event every cycle fills its bank's write buffer at the
        first lost write and then stalls every other read, four events in eight

@@ -183,8 +183,8 @@ Flat timing gave setup +25.6 ps at SS and hold +32.6 ps at SS and +9.8 ps at
 FF in both modes. Coverage by the design benches was 100% of lines at every
 level, and 100%, 99.6% and 99.8% of branches.
 
-7 Not run, and open
--------------------
+7 The beat selects after clean-2
+--------------------------------
 
 CI on f8259e9 then failed: the equivalence of the lane's placed netlist with
 its RTL was inconclusive, because with three levels a read-out beat select
@@ -192,6 +192,72 @@ and a write-in beat select could pass the end of their vectors, which gives
 an unknown in the RTL. Commit 0b5c23e pads both to four beats; synthesis no
 longer warns, both partitions' netlists are proved equal to their RTL, and
 the benches and the four-state simulation pass. That change alters the lane
-and the DR after clean-2, and the layouts of 0b5c23e have not been through a
-sign-off run. The DRC runs with further seeds, the release runs and the
-comparison of views against flat timing on these layouts were not run.
+and the DR after clean-2, so the closing run was repeated on it (section 8).
+
+8 Third make signoff, on the frozen RTL
+---------------------------------------
+
+Commit da6e15b (RTL as frozen at 0b5c23e; after it only a comment in the
+top's flow configuration and documents changed) was cloned into an empty
+folder and ``make signoff JOBS=8 FLOW_CORES=8 SIGNOFF_ARGS=--record`` was
+run there (run clean-3, 73 minutes: 5 for the layouts, 58 for the three
+sign-off runs, 10 for ``make checks``). It ended with SIGNOFF PASS at every
+level, and ``make checks`` passed:
+
+::
+
+    SIGNOFF PASS book_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dispatch_reorder: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ledger_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    FF    func   hold         6.3        0.0  PASS
+    SS    func   setup       26.6        0.0  PASS
+
+The main figures are below, beside those of clean-2.
+
+====================  ===================  ===================  =======  =======  ========  ===========
+Level                 Setup SS (clean-2)   Hold FF (clean-2)    IR drop  Util.    Power     Mutants
+====================  ===================  ===================  =======  =======  ========  ===========
+``book_lane``         +29.0 ps (+20.0)     +4.9 ps (+10.2)      0.74%    55.1%    52.4 mW   30/30 18/20
+``dispatch_reorder``  +38.7 ps (+54.3)     +3.9 ps (+8.4)       0.73%    59.7%    73.8 mW   29/30 18/20
+``ledger_top``        +24.8 ps (+15.3)     +8.2 ps (+9.8)       1.27%    86.1%    287.6 mW  30/30 18/20
+====================  ===================  ===================  =======  =======  ========  ===========
+
+The worst path of each class is listed below.
+
+====================  ===================================================================  ==========
+Level, class          Path                                                                 Slack
+====================  ===================================================================  ==========
+lane, setup SS        ``u_output.response_data[140]`` to ``rsp1_data[2]`` (output budget)  +29.0 ps
+lane, setup SS        ``rsp1_grant`` to ``u_output.store_read[1][1]`` (input budget)       +37.0 ps
+lane, hold FF         ``scan_in[1]`` to ``u_store.g_buffer[1].book[162]``/SI              +4.9 ps
+DR, setup SS          ``u_rebalancer.hot_lane[1]`` to ``u_rebalancer.state[0]``             +38.7 ps
+DR, hold FF           ``dec1_event[61]`` to ``g_stream[1].u_entry.entry_data[17]``         +3.9 ps
+top, setup SS         ``dec0_event[70]`` to ``u_dispatch/dec0_event[70]``                   +24.8 ps
+top, hold FF          ``u_dispatch/fwd0_req[16]`` to ``u_forward0.request[16]``            +8.2 ps
+flat, setup SS        func mode, across the levels                                         +26.6 ps
+flat, hold FF         DR ``fwd_req[16]`` to the top's ``u_forward0.request[16]``           +6.3 ps
+====================  ===================================================================  ==========
+
+Setup gained at the lane and the top and lost 15.6 ps at the DR, whose
+worst path is now the rebalancer's vote, not a port. Hold at FF fell at
+both partitions, and in each the worst paths are input ports timed against
+their budgets. In the DR they are the decoder inputs, which the tree stage
+repairs alone to 15 ps on placement estimates
+(``LEDGER_DECODER_HOLD_MARGIN``): the flow's own timing on the routed
+database read 4.8 ps and sign-off 3.9 ps, so routing takes about 10 ps from
+them. In the lane they are ``scan_in[1]`` and request data bits (4.9 to
+8.2 ps), whose registers lie on gated branches with clock 18 ps behind the
+mean arrival that the budgets count from; the flow repairs them to 10 ps on
+placement estimates and read 6.2 ps after routing. Every margin is met, with
+the 8 ps hold uncertainty on top. A hold round on the routed database of each
+partition, as the top's ECO has, would restore about 10 ps. At the decoder
+inputs each picosecond of hold costs about 2.5 ps of the top's setup on the
+same bits (run record of the decoder input margin), which the top's 24.8 ps can carry for
+about 5 ps more hold. That round was not built, and the margins are listed
+as open in the README.
+
+The DR's placement utilisation by the floorplan check is 54.8% (53.9% in
+clean-2) and the lane's 53.9%, both within a point of 54%. Coverage by the
+design benches was 100% of lines at every level and 100%, 99.6% and 99.8% of
+branches, and the sign-off workload gave 52.4 mW per lane, 73.8 mW in the DR
+and 287.6 mW at the top.
