@@ -13,7 +13,7 @@ and fields are given in the interface specification, and the pipeline and
 budgets are derived in the specification.
 
 The layouts handed off are those that ``make signoff`` built and signed off
-from a clean checkout of commit f8259e9, in the run called clean-2 below. Each
+from a clean checkout of commit da6e15b, in the run called clean-3 below. Each
 figure names the run that made it.
 
 1 Block
@@ -53,7 +53,7 @@ must be replaced by the chip's SRAM layouts.
 The die of ``ledger_top`` is 405.48 x 405.48 um, and its core runs from
 (1.080, 1.080) to (404.352, 404.190) um. The partitions are placed as listed
 below, in the die coordinates of ``ledger_top`` with the origin at its lower
-left corner, as the top floorplan file of clean-2 (f8259e9) reads them from the
+left corner, as the top floorplan file of clean-3 (da6e15b) reads them from the
 final database. Each lane is 166.0 x 186.6 um and the DR 39.0 x 385.2 um.
 
 ============  ====================  ===================  ===================  ===========
@@ -137,31 +137,31 @@ database that wrote them.
 The ASAP7 platform has one set of extraction rules and no extraction corners,
 so each level has one SPEF, which serves every corner. Sign-off's own
 extraction has one set for ASAP7 as well, and reads the same wire capacitance at
-SS, TT and FF (37.1 pF at the top, 68.4 pF in each lane and 50.9 pF in the DR, in
-clean-2 on f8259e9).
+SS, TT and FF (36.7 pF at the top, 68.3 pF in each lane and 53.5 pF in the DR, in
+clean-3 on da6e15b).
 
 1.4 Sign-off
 ------------
 
-The whole sign-off of every level in clean-2 (f8259e9) gave the verdicts and
+The whole sign-off of every level in clean-3 (da6e15b) gave the verdicts and
 worst slacks listed below. Setup is the worst at SS and hold the worst over
 every corner, both in the func mode.
 
 ====================  ==================================  ===========  ===========
 Level                 Verdict                             Setup (ps)   Hold (ps)
 ====================  ==================================  ===========  ===========
-``book_lane``         SIGNOFF PASS, 27 checks             +20.0        +10.2 (FF)
-``dispatch_reorder``  SIGNOFF PASS, 27 checks             +54.3        +8.4 (FF)
-``ledger_top``        SIGNOFF PASS, 28 checks             +15.3        +9.8 (FF)
+``book_lane``         SIGNOFF PASS, 27 checks             +29.0        +4.9 (FF)
+``dispatch_reorder``  SIGNOFF PASS, 27 checks             +38.7        +3.9 (FF)
+``ledger_top``        SIGNOFF PASS, 28 checks             +24.8        +8.2 (FF)
 ====================  ==================================  ===========  ===========
 
 The top's sign-off times the partitions through their Liberty views, and
 passed its levels check on both partitions' reports of the same run. Its worst
-setup path is the decoder input ``dec0_event[147]`` into ``u_dispatch``
-(section 6). The ``make checks`` that followed in clean-2 passed the flat
-timing across all three levels (setup +25.6 ps at SS, hold +9.8 ps at FF), the
-scan shift simulation of every chain (section 8), the four-state simulation
-after reset, the SLVT share and the floorplan check.
+setup path is the decoder input ``dec0_event[70]`` into ``u_dispatch``
+(section 6). The ``make checks`` that followed in clean-3 passed the flat
+timing across all three levels (setup +26.6 ps at SS, hold +20.8 ps at SS
+and +6.3 ps at FF), the scan shift simulation of every chain (section 8), the
+four-state simulation after reset, the SLVT share and the floorplan check.
 
 2 Clock
 =======
@@ -185,22 +185,23 @@ shift   10 ns       30 ps          8 ps          as func
 ======  ==========  =============  ============  ================================
 
 The clock figures of the top's final layout, as its clock report reads them
-(the ``clock-report`` target of ``make signoff`` in clean-2, f8259e9), are
-listed below. Insertion delay
-is counted from the ``clk`` port, and skew is latest less earliest over the
-top's own registers. The shift mode reads the same figures.
+(the ``clock-report`` target of ``make signoff`` in clean-3, da6e15b), are
+listed below. Insertion delay is counted from the ``clk`` port, and skew is
+latest less earliest over the top's own registers. The worst clock slew is at
+the input of a band tree buffer (``clkbuf_3_1_0_clk_band/A``) at every corner.
+The shift mode reads the same figures.
 
 =========================================  =================  =================  =================
 Figure                                     SS                 TT                 FF
 =========================================  =================  =================  =================
-Insertion to the top's registers, mean     445.9 ps           334.8 ps           272.0 ps
-Insertion, earliest                        441.2 ps           330.4 ps           267.2 ps
-Insertion, latest                          451.9 ps           340.7 ps           277.7 ps
-Skew over the top's 820 registers          10.7 ps            10.3 ps            10.4 ps
-Port registers from the mean (14)          4.5 ps             3.9 ps             3.6 ps
-Arrival at ``u_dispatch/clk``              223.6 ps           177.9 ps           152.4 ps
-Arrival at ``u_lane0/clk`` to ``u_lane3``  255.2 to 264.0 ps  196.9 to 206.9 ps  163.6 to 174.2 ps
-Clock slew, worst (``u_dispatch/clk``)     89.4 ps            81.0 ps            78.1 ps
+Insertion to the top's registers, mean     466.2 ps           352.0 ps           286.7 ps
+Insertion, earliest                        459.4 ps           346.7 ps           282.4 ps
+Insertion, latest                          476.4 ps           361.1 ps           295.0 ps
+Skew over the top's 820 registers          17.0 ps            14.4 ps            12.6 ps
+Port registers from the mean (14)          9.9 ps             8.8 ps             8.0 ps
+Arrival at ``u_dispatch/clk``              246.7 ps           190.8 ps           158.8 ps
+Arrival at ``u_lane0/clk`` to ``u_lane3``  263.6 to 279.8 ps  204.8 to 216.6 ps  171.4 to 180.6 ps
+Clock slew, worst                          76.5 ps            63.0 ps            57.1 ps
 =========================================  =================  =================  =================
 
 The partitions' own trees, from the clock reports of their final layouts in
@@ -210,15 +211,15 @@ the same run, are listed below. Insertion is counted from the partition's
 ====================  =========================  ========  ========  ========
 Partition             Figure                     SS        TT        FF
 ====================  =========================  ========  ========  ========
-``book_lane``         insertion, mean            192.9 ps  145.3 ps  119.0 ps
-``book_lane``         skew over 5,966 registers  27.1 ps   20.2 ps   15.9 ps
-``book_lane``         port registers from mean   9.0 ps    7.0 ps    7.1 ps
-``dispatch_reorder``  insertion, mean            202.6 ps  148.5 ps  118.4 ps
-``dispatch_reorder``  skew over 6,690 registers  20.1 ps   18.7 ps   19.2 ps
-``dispatch_reorder``  port registers from mean   8.0 ps    7.2 ps    8.2 ps
+``book_lane``         insertion, mean            192.5 ps  144.3 ps  117.8 ps
+``book_lane``         skew over 5,966 registers  26.6 ps   24.1 ps   22.8 ps
+``book_lane``         port registers from mean   7.3 ps    9.9 ps    11.5 ps
+``dispatch_reorder``  insertion, mean            212.0 ps  155.2 ps  123.6 ps
+``dispatch_reorder``  skew over 6,690 registers  22.7 ps   21.0 ps   21.1 ps
+``dispatch_reorder``  port registers from mean   9.4 ps    9.4 ps    9.6 ps
 ====================  =========================  ========  ========  ========
 
-Sign-off's clock check reads the figures listed below in clean-2 (f8259e9).
+Sign-off's clock check reads the figures listed below in clean-3 (da6e15b).
 Latency is the mean arrival at the level's registers at SS, skew the spread of
 arrivals over the level's clock pins, port skew the farthest port register from
 the mean at any corner, and slew the worst at a register clock pin at TT. The
@@ -228,15 +229,15 @@ those of the clock reports above.
 ====================  ============  ============  ============  ============
 Level                 Latency       Skew          Port skew     Slew (TT)
 ====================  ============  ============  ============  ============
-``book_lane``         192.2 ps      27.1 ps       8.7 ps        32.8 ps
-``dispatch_reorder``  201.8 ps      21.4 ps       10.7 ps       31.1 ps
-``ledger_top``        460.1 ps      14.1 ps       4.4 ps        26.9 ps
+``book_lane``         191.1 ps      27.9 ps       12.6 ps       30.3 ps
+``dispatch_reorder``  212.2 ps      23.2 ps       9.6 ps        32.7 ps
+``ledger_top``        479.3 ps      16.4 ps       11.0 ps       25.1 ps
 ====================  ============  ============  ============  ============
 
 The port budgets of section 6 count from the mean clock arrival at the
 block's registers. The chip's tree should therefore treat ``clk`` as a sink
-with the mean insertion delay of the top's registers (445.9 ps at SS by the
-clock report, 460.1 ps by sign-off's check), so that the block's registers and
+with the mean insertion delay of the top's registers (466.2 ps at SS by the
+clock report, 479.3 ps by sign-off's check), so that the block's registers and
 the neighbours' registers see the same edge.
 
 3 Reset
@@ -274,7 +275,7 @@ leaves the block.
 The first cycle in which each port transfers after ``rst_n`` rises is listed
 below, with the testbench run that shows it. Cycle 1 is the first cycle with
 ``rst_n`` high at the top's port, as in the specification (section 2.2). The
-runs passed in the design bench of the top's sign-off in clean-2 (f8259e9).
+runs passed in the design bench of the top's sign-off in clean-3 (da6e15b).
 
 ====================  =================  =====================================================
 Port                  First transfer     Shown by
@@ -292,7 +293,7 @@ Port                  First transfer     Shown by
 
 The DR's own testbench reads 259 for the same credit (figure
 ``dr_first_credit_cycles`` of ``dispatch_reorder_tb +test=reset``, in the design
-bench of the DR's sign-off in clean-2), because it counts the cycles after the
+bench of the DR's sign-off in clean-3), because it counts the cycles after the
 first cycle with ``rst_n`` high at the DR's port. That credit is in cycle 260 at the DR's port by the rule above, and
 the top's reset register puts it in cycle 261 at the top's port. The DR issues
 it once its directory sweep is done, so a decoder must wait for the credit and
@@ -306,7 +307,7 @@ never count cycles from the reset.
 
 The block takes ``VDD`` and ``VSS`` on M9 straps, which the chip's bump array
 or grid must reach. M8 and M9 carry power only. The supply pins, as the top
-floorplan file of clean-2 (f8259e9) lists them, are given below.
+floorplan file of clean-3 (da6e15b) lists them, are given below.
 
 ====================  =====  =====  =======  ==================  ======================
 Owner                 Net    Layer  Straps   Size (um)           Centres (um)
@@ -346,19 +347,19 @@ in the top's grid and in a partition's grid add along every path from a supply
 pin to a cell. The top takes 2% and each partition 1%. The drop was measured
 with ideal supplies at each level's own pins (M9 at the top, M6 at a
 partition), so the chip's grid up to the block's M9 straps needs a budget of its
-own. The shares and the drops that sign-off's IR check measured in clean-2
-(f8259e9) are listed below.
+own. The shares and the drops that sign-off's IR check measured in clean-3
+(da6e15b) are listed below.
 
 ====================  ======  ==================  ==================
 Level                 Share   VDD                 VSS
 ====================  ======  ==================  ==================
-``ledger_top``        2%      1.27% (8.90 mV)     1.13% (7.92 mV)
-``book_lane``         1%      0.35% (2.46 mV)     0.73% (5.14 mV)
+``ledger_top``        2%      1.27% (8.88 mV)     1.13% (7.90 mV)
+``book_lane``         1%      0.36% (2.55 mV)     0.74% (5.21 mV)
 ``dispatch_reorder``  1%      0.73% (5.11 mV)     0.71% (4.97 mV)
 ====================  ======  ==================  ==================
 
 The drops of the top and of a partition add along a path, so no cell sees
-more than their sums, 2.00% on VDD (top and DR) and 1.86% on VSS (top and
+more than their sums, 2.00% on VDD (top and DR) and 1.87% on VSS (top and
 lane), against the 3% limit.
 
 The top's analysis feeds each partition's current in at the centres of its M6
@@ -369,17 +370,17 @@ rests on that model.
 ------------------
 
 The power of each level at TT, from sign-off's power check on its workload in
-clean-2 (f8259e9), is listed below. The partitions' workloads are the smoke
+clean-3 (da6e15b), is listed below. The partitions' workloads are the smoke
 runs of their own testbenches, and the top's is the workload run of the top
 testbench, in which each partition counts with the figure of its own run.
 
 =================================  ==========  ===================================
 Level                              Power       Workload
 =================================  ==========  ===================================
-``book_lane``, each of four        52.56 mW    ``book_lane_tb +test=smoke``
-``dispatch_reorder``               73.75 mW    ``dispatch_reorder_tb +test=smoke``
-``ledger_top``, own cells          3.9 mW      ``ledger_tb +test=workload``
-``ledger_top``, whole block        287.9 mW    ``ledger_tb +test=workload``
+``book_lane``, each of four        52.45 mW    ``book_lane_tb +test=smoke``
+``dispatch_reorder``               73.80 mW    ``dispatch_reorder_tb +test=smoke``
+``ledger_top``, own cells          4.0 mW      ``ledger_tb +test=workload``
+``ledger_top``, whole block        287.6 mW    ``ledger_tb +test=workload``
 =================================  ==========  ===================================
 
 The activity comes from simulation without cell delays, so glitch power is
@@ -430,8 +431,8 @@ Case                        Result                  Run
 16 retire credits withheld  90 events per stream    ``ledger_tb +test=backpressure``
 ==========================  ======================  ==================================================
 
-All four runs belong to the design bench of the top's sign-off in clean-2
-(f8259e9). The specification (section 4) also records 6 credits sustaining the
+All four runs belong to the design bench of the top's sign-off in clean-3
+(da6e15b). The specification (section 4) also records 6 credits sustaining the
 full rate with a turnaround of one cycle and 5 credits giving 1.69 events per
 cycle. No sign-off run covers fewer than 8 credits.
 
@@ -445,7 +446,7 @@ other stream is not held. Automatic rebalancing is off after reset (DR register
 ``rebalance_control``). The migration run of the top testbench
 (``ledger_tb +test=migration``) completed 8 migrations, 2 of them started by
 the DR's ``migrate`` register, with every record checked, in the design bench of
-the top's sign-off in clean-2 (f8259e9).
+the top's sign-off in clean-3 (da6e15b).
 
 6 Port budgets
 ==============
@@ -638,15 +639,15 @@ sign-off.
      - none
      - partition 512
 
-The decoder path is the tightest of the block. The top's sign-off in clean-2
-(f8259e9) meets setup at SS by 15.3 ps on ``dec0_event[147]`` into
+The decoder path is the tightest of the block. The top's sign-off in clean-3
+(da6e15b) meets setup at SS by 24.8 ps on ``dec0_event[70]`` into
 ``u_dispatch``, so the decoder must keep within its 665 ps.
 
 7 Pin orders
 ============
 
 The pin orders below are taken from the pin files that ``make handoff`` wrote
-from the top's final database in clean-2 (f8259e9). Positions are pin centres
+from the top's final database in clean-3 (da6e15b). Positions are pin centres
 in the die coordinates of ``ledger_top``, and pins run from south to north on
 the west edge and from west to east on the south and north edges. Every pin is
 0.240 um deep from the die edge, and as wide as its layer's wire (M3 0.018,
@@ -667,7 +668,7 @@ M5 0.024, M6 0.032 um).
      - M6
      - ``dec1_valid``, ``dec1_event[0]`` to ``[159]``, ``dec1_credit``
      - 0.064
-     - y 187.600 to 197.904 (10.304)
+     - y 186.448 to 196.752 (10.304)
    * - Decoder, stream 0
      - west
      - M6
@@ -678,10 +679,10 @@ M5 0.024, M6 0.032 um).
      - south
      - M3, M5
      - 388 pins of both streams interleaved, in the order of
-       ``ledger_top.retire.pins.csv`` (first ``ret1_record[128]``, last
-       ``ret1_record[130]``)
+       ``ledger_top.retire.pins.csv`` (first ``ret0_record[132]``, last
+       ``ret0_record[135]``)
      - M3 0.036, M5 0.048 at the tightest
-     - x 12.177 to 42.396 (30.219)
+     - x 11.133 to 42.237 (31.104)
    * - Clock
      - north
      - M5
@@ -702,10 +703,10 @@ M5 0.024, M6 0.032 um).
      - x 229.308
    * - Scan chains 16 to 19 (``u_dispatch``)
      - north
-     - M5
+     - M3
      - ``scan_in[16]`` to ``[19]``, ``scan_out[16]`` to ``[19]``
-     - 0.048
-     - x 26.124 to 26.460
+     - 0.036
+     - x 26.253 to 26.505
    * - Scan chains 0 to 3 (``u_lane0``)
      - north
      - M5
@@ -739,13 +740,13 @@ M5 0.024, M6 0.032 um).
 
 The decoder ports of each stream lie opposite the DR's decoder pins, stream 1
 below and stream 0 above the centre line of the spine band (y = 199.007 um),
-with a gap of 14.912 um between ``dec1_credit`` and ``dec0_valid``. They span
-from 11.407 um below to 24.113 um above the centre line.
+with a gap of 16.064 um between ``dec1_credit`` and ``dec0_valid``. They span
+from 12.559 um below to 24.113 um above the centre line.
 
 The retire pins are not in bit order. The 388 ports of both streams
 (``ret{s}_valid``, ``ret{s}_record[191:0]`` and ``ret{s}_credit``) lie opposite
 the DR's retire pins at its south end, which were placed by range, and the two
-streams interleave along the edge on both layers, 236 pins on M3 and 152 on M5.
+streams interleave along the edge on both layers, 233 pins on M3 and 155 on M5.
 The trigger block must therefore take its pin order, layer and position for
 every port from ``ledger_top.retire.pins.csv`` (or the matching ``.tcl``), and
 not from the bit order.
@@ -764,8 +765,8 @@ They are stitched by location in the layout, so the top's own chains 20 to 23
 exist only in the final netlist (the RTL ties ``scan_out[23:20]`` low). Every
 clock gate of the partitions takes ``scan_en`` as its test enable, so every
 gate is open in the shift mode and every register shifts. The chains, as the
-scan trace of the final netlists reads them in ``make checks`` of clean-2
-(f8259e9), are listed below. A chain with odd parity shifts out the inverse of
+scan trace of the final netlists reads them in ``make checks`` of clean-3
+(da6e15b), are listed below. A chain with odd parity shifts out the inverse of
 what was shifted in.
 
 ==========  ===============  ====================  ============================
@@ -784,7 +785,7 @@ Chains      Instance         Flops                 Parity
 The longest chain holds 1,673 flops, so a full load takes 16.73 us at 100 MHz.
 The scan shift simulation flushed every chain with random bits at the shift
 period on the final netlists, and found no wrong bit (``make checks`` in
-clean-2, f8259e9).
+clean-3, da6e15b).
 
 The shift mode is constrained as listed below.
 
