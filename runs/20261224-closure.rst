@@ -1,5 +1,5 @@
 Closure on clock gates, three levels and the 54% outlines, 24 December 2026
-==========================================================================
+===========================================================================
 
 1 Clock gates
 -------------
@@ -224,19 +224,19 @@ Level                 Setup SS (clean-2)   Hold FF (clean-2)    IR drop  Util.  
 
 The worst path of each class is listed below.
 
-====================  ===================================================================  ==========
-Level, class          Path                                                                 Slack
-====================  ===================================================================  ==========
-lane, setup SS        ``u_output.response_data[140]`` to ``rsp1_data[2]`` (output budget)  +29.0 ps
-lane, setup SS        ``rsp1_grant`` to ``u_output.store_read[1][1]`` (input budget)       +37.0 ps
-lane, hold FF         ``scan_in[1]`` to ``u_store.g_buffer[1].book[162]``/SI              +4.9 ps
-DR, setup SS          ``u_rebalancer.hot_lane[1]`` to ``u_rebalancer.state[0]``             +38.7 ps
-DR, hold FF           ``dec1_event[61]`` to ``g_stream[1].u_entry.entry_data[17]``         +3.9 ps
-top, setup SS         ``dec0_event[70]`` to ``u_dispatch/dec0_event[70]``                   +24.8 ps
-top, hold FF          ``u_dispatch/fwd0_req[16]`` to ``u_forward0.request[16]``            +8.2 ps
-flat, setup SS        func mode, across the levels                                         +26.6 ps
-flat, hold FF         DR ``fwd_req[16]`` to the top's ``u_forward0.request[16]``           +6.3 ps
-====================  ===================================================================  ==========
+==============  ===================================================================  ========
+Level, class    Path                                                                 Slack
+==============  ===================================================================  ========
+lane, setup SS  ``u_output.response_data[140]`` to ``rsp1_data[2]`` (output budget)  +29.0 ps
+lane, setup SS  ``rsp1_grant`` to ``u_output.store_read[1][1]`` (input budget)       +37.0 ps
+lane, hold FF   ``scan_in[1]`` to ``u_store.g_buffer[1].book[162]``/SI               +4.9 ps
+DR, setup SS    ``u_rebalancer.hot_lane[1]`` to ``u_rebalancer.state[0]``            +38.7 ps
+DR, hold FF     ``dec1_event[61]`` to ``g_stream[1].u_entry.entry_data[17]``         +3.9 ps
+top, setup SS   ``dec0_event[70]`` to ``u_dispatch/dec0_event[70]``                  +24.8 ps
+top, hold FF    ``u_dispatch/fwd0_req[16]`` to ``u_forward0.request[16]``            +8.2 ps
+flat, setup SS  func mode, across the levels                                         +26.6 ps
+flat, hold FF   DR ``fwd_req[16]`` to the top's ``u_forward0.request[16]``           +6.3 ps
+==============  ===================================================================  ========
 
 Setup gained at the lane and the top and lost 15.6 ps at the DR, whose
 worst path is now the rebalancer's vote, not a port. Hold at FF fell at

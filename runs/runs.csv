@@ -78,3 +78,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 20261224-clean-3,book_lane,signoff,29.0,0.0,4.9,,0,30976,da6e15b
 20261224-clean-3,dispatch_reorder,signoff,38.7,0.0,3.9,,0,15023,da6e15b
 20261224-clean-3,ledger_top,signoff,24.8,0.0,8.2,,0,164414,da6e15b
+20261224-release-1.0,book_lane,signoff,29.0,0.0,4.9,,0,30976,06afcde
+20261224-release-1.0,dispatch_reorder,signoff,38.7,0.0,3.9,,0,15023,06afcde
+20261224-release-1.0,ledger_top,signoff,24.8,0.0,8.2,,0,164414,06afcde
+20261224-drc-seed2,ledger_top,drc,,,,,0,164414,da6e15b
+20261224-drc-seed3,ledger_top,drc,,,,,0,164414,da6e15b
+20261224-drc-seed2,book_lane,drc,,,,,0,30976,da6e15b
+20261224-drc-seed2,dispatch_reorder,drc,,,,,0,15023,da6e15b
