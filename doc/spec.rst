@@ -343,8 +343,10 @@ migration frees its old slot.
 The rebalancer counts the events dispatched to each lane over a window and keeps one
 majority candidate per lane. At the end of a window, when enabled, it migrates the
 hottest lane's candidate to the lightest lane if the counts differ by more than the
-threshold and the lightest lane has a free slot. The DR's migrate register starts a
-migration of a named instrument for test. One migration is open at a time.
+threshold and the lightest lane has a free slot. When the votes in the hottest lane
+have cancelled out, that lane holds no candidate and no migration starts at the end
+of the window. The DR's migrate register starts a migration of a named instrument
+for test. One migration is open at a time.
 
 The window is counted in cycles from the end of reset, whether rebalancing is
 enabled or not, and ends in the cycle in which the count reaches the window
