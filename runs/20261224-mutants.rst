@@ -54,14 +54,14 @@ DR      8     entry FIFO gate on an inverted clock                        not pr
                                                                           register that holds the same data all cycle
 DR      16    stream 1 ROB result flag not reset                          needs a result in the last cycle of reset, when the
                                                                           lanes and crossbar hold nothing
-DR      29    allocator slot 195 of lane 1 always looks used              not worked
+DR      29    allocator slot 195 of lane 1 always looks used              caught since, by the ``fill`` run (section 4)
 DR      99    stream 1 launch flag not reset                              its effect ends inside the minimum reset
-top     2     automatic rebalance with no majority candidate (line 225)   section 7.3 does not say what a lane without a candidate
-                                                                          does, so no test can be written from it
-top     106   the same case (line 279)                                    as above
-top     100   automatic migration taken as started by a register write    not worked
+top     2     automatic rebalance with no majority candidate (line 225)   caught since, by the ``rebalance`` run (section 4)
+top     106   the same case (line 279)                                    caught since, by the ``rebalance`` run (section 4)
+top     100   automatic migration taken as started by a register write    caught since, by the ``rebalance`` run (section 4)
 top     17    clock into one DR entry FIFO gate inverted                  not worked
-top     27    stream 0 ROB entry 56 set by a stale header flag            not worked
+top     27    stream 0 ROB entry 56 set by a stale header flag            shows only after a reset of one cycle, which the
+                                                                          specification does not allow
 ======  ====  ==========================================================  ========================================================
 
 3 Result
@@ -85,3 +85,30 @@ survivors left in the default draw are lane 92 and DR 100 of section 1. The
 bench runs simulate in under one second at every level, and the bench check's
 time is mostly the build of the bench. These tests came after release 1.0 and
 are not in its sign-off runs.
+
+4 Second round on the draw of seed 2
+------------------------------------
+
+Section 7.3 of the specification did not say what the rebalancer does when
+the hottest lane holds no candidate. The frozen RTL starts no migration then,
+because the hottest lane is chosen by count alone and its snapshot has no
+candidate, and the specification now says so. The benches then gained these
+checks (e2235c9): windows in which lane 2 is the hottest lane and its votes
+cancel, from one stream and from both, and two windows of one cycle, must
+start no migration (DR and top ``rebalance`` runs); a migrate write for a
+book that was never allocated, sent 1 to 4 cycles after a window's end into
+the probe, lookup, check and first read-out of an automatic migration, must
+be refused with status 6 while the automatic migration completes (top
+``rebalance`` run); and with lane 1 full, the book of slot 195 migrates out
+and the next new book must take slot 195 (DR ``fill`` run).
+
+After a last edit that dropped an unused task argument from the top bench,
+the checks were run again on the merged benches (bench, coverage and mutants,
+``-j 4``). The DR gives 100% of lines and branches and catches 30 of 30 and
+19 of 20 in the default draw (DR 100 of section 1 is left). The top gives
+100% of lines and 99.8% of branches and catches 30 of 30 and 20 of 20 in the
+default draw, and 28 of 30 and 20 of 20 with seed 2 (90% and 90% before this
+round). The two left at the top with seed 2 are 27 above and 17, a clock
+inverted at the pin of a DR entry FIFO gate, which was not worked. The lane's
+bench was not changed in this round, and the DR's draw of seed 2 was run by
+the same checks before the last edit, leaving DR 8, 16 and 99 of section 2.
