@@ -85,3 +85,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 20261224-drc-seed3,ledger_top,drc,,,,,0,164414,da6e15b
 20261224-drc-seed2,book_lane,drc,,,,,0,30976,da6e15b
 20261224-drc-seed2,dispatch_reorder,drc,,,,,0,15023,da6e15b
+20261224-abstract-timing,ledger_top,views,24.8,,8.2,,,164414,06afcde
+20261224-mutants-1,book_lane,bench,,,,,,,0b662d6
+20261224-mutants-1,dispatch_reorder,bench,,,,,,,0b662d6
+20261224-mutants-1,ledger_top,bench,,,,,,,0b662d6
+20261224-mutants-2,dispatch_reorder,bench,,,,,,,de17291
+20261224-mutants-2,ledger_top,bench,,,,,,,de17291
