@@ -190,3 +190,42 @@ SLVT_LIMIT_PERCENT := 25
 check-slvt: $(addprefix check-slvt-,$(CHECK_LEVELS))
 
 $(foreach level,$(CHECK_LEVELS),$(eval check-slvt-$(level): ; $$(TCLSH) scripts/check_slvt.tcl $(level) $$(FINAL_NETLIST_$(level)) $(SLVT_LIMIT_PERCENT)))
+
+# ----------------------------------------------------------------------------
+# Workload rates
+# ----------------------------------------------------------------------------
+
+# The power run of each level is one run of its design bench, with a window
+# from the [power] section of signoff/NAME.toml. A probe bound to the bench
+# counts the events on both streams' inputs in each 8 cycles, and the
+# figure is their rate within the window. It runs the RTL, outside sign-off.
+RATE_INPUTS_book_lane        := req_valid
+RATE_INPUTS_dispatch_reorder := dec_valid
+RATE_INPUTS_ledger_top       := dec_valid
+
+power_setting = $(shell sed -n '/^\[power\]/,/^\[/s/^$(2) *= *"\?\([^"]*\)"\?/\1/p' signoff/$(1).toml)
+bench_top     = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' designs/$(1).json)
+bench_files   = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' designs/$(1).json)
+
+.PHONY: workload-rate $(addprefix workload-rate-,$(CHECK_LEVELS))
+workload-rate: $(addprefix workload-rate-,$(CHECK_LEVELS))
+
+define rate_rules
+workload-rate-$(1): $(CELL_MODELS) scripts/rate_probe.sv
+	rm -rf build/$(1)/checks/rate
+	mkdir -p build/$(1)/checks/rate
+	echo 'bind $$(call bench_top,$(1)) rate_probe #(.WINDOW(8)) u_rate (.clk(clk), .valid({$(RATE_INPUTS_$(1))[1], $(RATE_INPUTS_$(1))[0]}));' \
+	    > build/$(1)/checks/rate/bind.sv
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $$(call bench_top,$(1)) \
+	    --Mdir build/$(1)/checks/rate/obj $(CELL_MODELS) $$(call bench_files,$(1)) scripts/rate_probe.sv \
+	    build/$(1)/checks/rate/bind.sv > build/$(1)/checks/rate/build.log 2>&1 || (tail -20 build/$(1)/checks/rate/build.log; exit 1)
+	build/$(1)/checks/rate/obj/V$$(call bench_top,$(1)) $$(addprefix +,$$(call power_setting,$(1),workload)) +period_ns=1.024 \
+	    > build/$(1)/checks/rate/run.log 2>&1
+	grep -q '^BENCH PASS' build/$(1)/checks/rate/run.log
+	awk -v from=$$(call power_setting,$(1),from_ns) -v to=$$(call power_setting,$(1),to_ns) \
+	    '$$$$1 == "RATE" && $$$$2 >= from - 1 && $$$$3 <= to + 1 { events += $$$$4; cycles += 8 } \
+	     END { if (cycles == 0) { print "RATE FAIL $(1): no window between " from " and " to " ns"; exit 1 } \
+	           printf "RATE $(1): %d events in %d cycles from %s to %s ns, %.3f per cycle\n", events, cycles, from, to, events / cycles }' \
+	    build/$(1)/checks/rate/run.log | tee build/$(1)/checks/rate/rate.txt
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call rate_rules,$(level))))

@@ -97,3 +97,8 @@ input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
+
+[power]
+workload = "test=retire"
+from_ns  = 991
+to_ns    = 1232

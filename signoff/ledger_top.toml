@@ -52,3 +52,8 @@ files    = ["tb/macros/fakeram7_64x256.v", "tb/macros/fakeram7_256x32.v", "tb/ma
             "model/ledger_ref_pkg.sv", "tb/ledger_rate_tb.sv"]
 plusargs = ["+test=smoke", "+test=smoke +retire_credits=16", "+test=latency", "+test=workload",
             "+test=workload +retire_credits=16", "+test=one_book", "+test=one_book +retire_credits=16"]
+
+[power]
+workload = "test=workload"
+from_ns  = 655
+to_ns    = 2031
