@@ -166,9 +166,63 @@ The gated registers have no reset. Some of them feed control (the queue entries'
 action, side and slot fields, and the write buffers' slot), and each is masked by a
 fill count or valid bit that resets to zero until the entry is written after reset.
 
-An SRAM's clock pin is fed from a copy of the nearest leaf buffer of the free tree,
-found by a walk from the clock port through buffers that stops at the gates, so
-that no SRAM is clocked only in the cycles of a gate's enable.
+2.4 SRAM clock gates
+--------------------
+
+Every SRAM clock pin is fed through a gate of its own, which opens in the cycles
+in which that macro is accessed. The kit's views charge a macro's clock pin on every
+edge, whatever its enables are, and that energy was most of each partition's power
+in release 1.0. The gates are listed below.
+
+=======================  =====  ==========  ==============================================
+Macro pin                Gates  Level       Enable (the macro's own enable pin)
+=======================  =====  ==========  ==============================================
+``book_ram`` ``clk``     8      lane        ``ce_in``: the bank's read from the issue
+                                            register, else its buffer drain, else the
+                                            write register's write, for that half
+``dir_ram`` ``clk``      2 x 2  DR          ``ce_in``: the reset sweep, or a write or read
+                                            of that half (locate bit 8)
+``rob_ram`` ``wclk``     3 x 2  DR          ``wen_in``: the launch register's header write
+                                            (header), or ``rtn{s}_valid`` and not a
+                                            migration beat (bid, ask)
+``rob_ram`` ``rclk``     3 x 2  DR          ``ren_in``: retire, from the head valid and
+                                            credit registers
+=======================  =====  ==========  ==============================================
+
+Each gate is a ``clock_gate`` inside the macro's wrapper, and its enable is the same
+signal that drives the macro's enable pin, which stays connected. The kit's macro
+and its model ignore an edge with that pin low, and the read data then holds, so
+the gate removes only edges that change nothing. Each enable is decoded from
+registers in the cycle of the access, at most six cells deep. The one enable that
+starts at a port is the bid and ask write, from ``rtn{s}_valid``, which has 400 ps of
+its budget outside the DR (section 10.2) and one gate inside it. A read or write in
+the first cycle after reset, after an issue stall or after a migration beat gets its
+edge, because the enable of that cycle is the one that the gate's latch passes.
+
+The gate sits beside its macro's clock pin. Its clock pin leaves the clock net
+before the tree is built, and after the tree it is hung on the input net of the
+nearest leaf buffer of the free tree, so that the gate takes the place of a leaf
+buffer. The macro's edge then arrives with the registers round it, later by the
+gate's delay less the leaf buffer's, which is 5 to 15 ps at SS. The walk that finds
+the leaf buffers goes from the clock port through buffers and stops at gates, so
+that no macro gate is hung on another gate's branch. The macro's address, data and
+enables are timed for setup and hold at the gated clock pin, and its read data is
+launched from it, with the 10% derate of section 2.1. The gate's enable is timed at
+the gate's clock pin, one leaf buffer's delay ahead of the registers' edge.
+
+The test enable of every SRAM gate is the partition's ``scan_en``, as for the
+register gates, so every macro is clocked in each cycle of the shift mode, as it was
+in release 1.0. The macros hold no scan state, and the capture registers select
+their scan inputs throughout the shift, so the macros' contents and read data are
+not used there. Keeping the clocks running leaves the shift mode's macro paths as
+they were signed off.
+
+Before reset an SRAM gate's enable can be unknown. The enables' sources (the issue
+and write registers' valid bits, the buffer valid bits, the sweep's ready flag, the
+launch and head registers) have a reset, so every SRAM gate's enable is known from
+the first cycle after reset has acted, and the four-state simulation checks each
+of them from then on. A macro's contents are not read before they are written after
+reset, so an unknown edge during reset leaves nothing behind.
 
 3 Pipeline
 ==========
@@ -529,6 +583,30 @@ supply. The top's grid adds M7 straps every 5.44 um, which cross every M6 pin st
 the partitions, and M8 and M9 straps every 10 and 20 um. The drop analysis feeds each
 partition's current in at the middle of its M6 pin straps, so the top's M7 and M8
 straps are laid in two sets, half a pitch apart, to shorten that path.
+
+Power is measured on the traffic that the block is built for, at two events per
+cycle. Each partition carries its share of that rate, so a lane takes 0.5 events per
+cycle over both streams and the DR one event per cycle on each stream. The run and
+window of each level are listed below. The rate is counted by ``make
+workload-rate`` from the events on both streams' inputs within the window.
+
+=====  ====================  =============  ===========  ================================
+Level  Run                   Window (ns)    Events per   Reason
+                                            cycle
+=====  ====================  =============  ===========  ================================
+lane   ``test=full_rate``    131 to 2948    0.816        no run holds 0.5 in a window of
+                                                         random books, and this run is
+                                                         the nearest above it
+DR     ``test=retire``       991 to 1232    2.000        the sustained retire section,
+                                                         one event per cycle per stream
+top    ``test=workload``     655 to 2031    2.000        the sustained workload of both
+                                                         decoder streams
+=====  ====================  =============  ===========  ================================
+
+The top's figure is its own logic on its run, with each partition instance counted at
+its own level's figure. The lane's window carries 1.6 times its share, so the lane's
+figure and the four lanes' part of the top's figure are above what the block's full
+rate gives.
 
 12 Scan
 =======

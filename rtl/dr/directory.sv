@@ -6,6 +6,7 @@
 module directory (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   output logic       ready,
 
   input  logic       read,
@@ -64,12 +65,13 @@ module directory (
                                           read_locate[7:0];
 
     dir_ram u_ram (
-      .clk        (clk),
-      .enable     (enable[h]),
-      .write      (write_enable[h]),
-      .address    (address[h]),
-      .write_data (write_word),
-      .read_data  (read_word[h])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable      (enable[h]),
+      .write       (write_enable[h]),
+      .address     (address[h]),
+      .write_data  (write_word),
+      .read_data   (read_word[h])
     );
   end
 

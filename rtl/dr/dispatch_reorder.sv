@@ -210,6 +210,7 @@ module dispatch_reorder (
     directory u_directory (
       .clk          (clk),
       .rst_n        (rst_n_q),
+      .scan_en      (scan_en),
       .ready        (ready[s]),
       .read         (dir_read[s]),
       .read_locate  (dir_read_locate[s]),
@@ -288,6 +289,7 @@ module dispatch_reorder (
     reorder_buffer u_reorder (
       .clk           (clk),
       .rst_n         (rst_n_q),
+      .scan_en       (scan_en),
       .allocate      (rob_allocate[s]),
       .tail          (rob_tail[s]),
       .not_full      (rob_not_full[s]),

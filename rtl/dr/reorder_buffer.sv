@@ -6,6 +6,7 @@
 module reorder_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         allocate,
   output logic [5:0]   tail,
@@ -102,6 +103,7 @@ module reorder_buffer (
   // A record completed in the DR keeps its status in the header word.
   rob_ram u_header (
     .clk           (clk),
+    .test_enable   (scan_en),
     .write         (header_write),
     .write_address (header_slot),
     .write_data    ({8'd0, header_done, header_status, header_data}),
@@ -112,6 +114,7 @@ module reorder_buffer (
 
   rob_ram u_bid (
     .clk           (clk),
+    .test_enable   (scan_en),
     .write         (result_valid),
     .write_address (result_fields.rob_slot),
     .write_data    (result_fields.bid),
@@ -122,6 +125,7 @@ module reorder_buffer (
 
   rob_ram u_ask (
     .clk           (clk),
+    .test_enable   (scan_en),
     .write         (result_valid),
     .write_address (result_fields.rob_slot),
     .write_data    (result_fields.ask),

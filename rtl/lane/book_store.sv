@@ -146,12 +146,13 @@ module book_store
 
   for (genvar m = 0; m < 8; m++) begin : g_macro
     book_ram u_book_ram (
-      .clk        (clk),
-      .enable     (macro_enable[m]),
-      .write      (macro_write[m]),
-      .address    (macro_address[m]),
-      .write_data (macro_data[m]),
-      .read_data  (macro_read[m])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable      (macro_enable[m]),
+      .write       (macro_write[m]),
+      .address     (macro_address[m]),
+      .write_data  (macro_data[m]),
+      .read_data   (macro_read[m])
     );
   end
 

@@ -5,6 +5,7 @@
 
 module book_ram (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [5:0]   address,
@@ -12,8 +13,18 @@ module book_ram (
   output logic [255:0] read_data
 );
 
+  logic macro_clock;
+
+  // The macro is clocked only in the cycles of its accesses
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clock)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -5,6 +5,7 @@
 
 module dir_ram (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -12,8 +13,18 @@ module dir_ram (
   output logic [31:0] read_data
 );
 
+  logic macro_clock;
+
+  // The macro is clocked only in the cycles of its accesses
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clock)
+  );
+
   fakeram7_256x32 u_macro (
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
