@@ -210,3 +210,75 @@ fault is listed below.
      - Section 2.3 gives the fill counts and valid bits that mask each entry
        until it is written, and the depth of the enable logic.
      - specification, section 2.3
+
+3 SRAM clock gates
+==================
+
+The SRAM clock gating plan (specification, section 2.4) was read against the
+specification, the interface, the changed RTL, the macro models, the clock tree
+hooks, the constraints and the kit's Liberty, by a pass that had no part in it.
+It timed the release 1.0 databases of both partitions in static timing with each
+SRAM copy buffer replaced by the planned gate, and worked the functional cases
+through the RTL. It ran no simulation, equivalence check, top-level or flat
+timing. Each fault is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The standard gate ``ICGx2_ASAP7_75t_L`` drives the macro's clock pin of
+       25 fF in 82 to 102 ps at SS with a slew of 157 to 202 ps, so the macro edge
+       lands 40 to 65 ps after the registers instead of the planned 5 to 15 ps.
+       Hold at FF on the ROB write data (``rtn0_result[39]`` to ``u_ask``) fell
+       from +6.8 to -7.8 ps, and the lane's macro address and data from 24.7 and
+       26.2 to 7.9 and 9.0 ps.
+     - medium
+     - SRAM gates take the strong cell ``ICGx8DC_ASAP7_75t_L`` (about 35 ps at
+       28 fF), the gate stands beside the macro's pin, and the figure in section
+       2.4 is taken from timing. Hold is repaired after the gates are hung.
+     - sign-off's slack and clocks checks at both partitions; the run record of
+       release 1.1
+   * - S2
+     - The bid and ask write enable starts at ``rtn{s}_valid`` and the migration
+       beat decode of ``rtn{s}_result``, and shares its net with the three hold
+       buffers (212 ps) that ``wen_in`` needs. Timed at the gate's clock pin, one
+       leaf ahead of the macro, its setup at SS fell from +65.1 to +4.7 ps.
+     - high
+     - The gate is kept, since the ROB's write clocks are idle whenever no result
+       returns. The enable path is timed by sign-off at every corner and is listed
+       with its slack in the run record. Section 2.4 states the shared net.
+     - sign-off's slack check at the DR; the run record of release 1.1
+   * - S3
+     - At one event per cycle per stream the header, bid and ask writes and all
+       three reads are enabled in every cycle, so 12 of the DR's 16 gates never
+       close in the power run.
+     - low
+     - Kept for the idle and partly loaded traffic, in which each ROB port is
+       clocked only for its accesses. The power record gives the DR's figure
+       with and without traffic.
+     - the run record of release 1.1
+   * - S4
+     - With ``scan_en`` at 1 static timing passes no edge through the kit's gate,
+       so the shift mode leaves the macro pins and 232 retire record inputs fed by
+       ROB read data untimed, against the plan's claim that the shift paths stay as
+       signed off.
+     - low
+     - Section 2.4 states that the flow's own analyses leave these paths untimed
+       in the shift mode, where no macro data is used, and that sign-off times
+       them.
+     - specification, section 2.4
+   * - S5
+     - The tree hook detached only SRAM pins on the clock net. With the gates in
+       the RTL those pins sit on gated nets, so the list is empty, the gates become
+       ordinary tree sinks a whole gate delay ahead of their macros, and the
+       trace check passes on an empty list.
+     - low
+     - The hook detaches the gates' clock pins, and stops unless it finds exactly
+       one gate for each SRAM clock pin (8 in a lane, 16 in the DR).
+     - the hook's check at every partition build

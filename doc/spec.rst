@@ -189,21 +189,25 @@ Macro pin                Gates  Level       Enable (the macro's own enable pin)
                                             credit registers
 =======================  =====  ==========  ==============================================
 
-Each gate is a ``clock_gate`` inside the macro's wrapper, and its enable is the same
+Each gate is a ``clock_gate`` inside the macro's wrapper, built on the kit's strong
+gate ``ICGx8DC_ASAP7_75t_L``, since it drives the macro's 25 fF clock pin alone and the
+standard gate takes about 90 ps to do so at SS. Its enable is the same
 signal that drives the macro's enable pin, which stays connected. The kit's macro
 and its model ignore an edge with that pin low, and the read data then holds, so
 the gate removes only edges that change nothing. Each enable is decoded from
 registers in the cycle of the access, at most six cells deep. The one enable that
-starts at a port is the bid and ask write, from ``rtn{s}_valid``, which has 400 ps of
-its budget outside the DR (section 10.2) and one gate inside it. A read or write in
+starts at a port is the bid and ask write, from ``rtn{s}_valid`` and the migration beat
+decode of ``rtn{s}_result``, which have 400 ps of their budget outside the DR (section
+10.2). The gate's enable is timed one leaf buffer ahead of the macro's own pins, and it
+shares its net with the hold buffers that the macro's write enable needs. A read or write in
 the first cycle after reset, after an issue stall or after a migration beat gets its
 edge, because the enable of that cycle is the one that the gate's latch passes.
 
 The gate sits beside its macro's clock pin. Its clock pin leaves the clock net
 before the tree is built, and after the tree it is hung on the input net of the
 nearest leaf buffer of the free tree, so that the gate takes the place of a leaf
-buffer. The macro's edge then arrives with the registers round it, later by the
-gate's delay less the leaf buffer's, which is 5 to 15 ps at SS. The walk that finds
+buffer. The macro's edge then arrives with the registers round it, apart by the
+difference between the gate's delay and the leaf buffer's. The walk that finds
 the leaf buffers goes from the clock port through buffers and stops at gates, so
 that no macro gate is hung on another gate's branch. The macro's address, data and
 enables are timed for setup and hold at the gated clock pin, and its read data is
@@ -214,8 +218,10 @@ The test enable of every SRAM gate is the partition's ``scan_en``, as for the
 register gates, so every macro is clocked in each cycle of the shift mode, as it was
 in release 1.0. The macros hold no scan state, and the capture registers select
 their scan inputs throughout the shift, so the macros' contents and read data are
-not used there. Keeping the clocks running leaves the shift mode's macro paths as
-they were signed off.
+not used there. With the test enable held at 1, static timing passes no edge
+through the kit's gate, so the macro pins and the paths from their read data are
+left untimed in the shift mode by the flow's own analyses, as the register gates'
+branches are (section 2.3). Sign-off times them.
 
 Before reset an SRAM gate's enable can be unknown. The enables' sources (the issue
 and write registers' valid bits, the buffer valid bits, the sweep's ready flag, the

@@ -221,6 +221,48 @@ module xcheck_tb;
   end
 
   // ==========================================================================
+  // SRAM clock gate enables
+  // ==========================================================================
+
+  // Book macros per lane, then per stream the directory halves and the
+  // reorder macros' write and read ports (header, bid, ask)
+  localparam int BOOK_GATES      = 8;
+  localparam int DIRECTORY_GATES = 2;
+  localparam int REORDER_GATES   = 6;
+  localparam int STREAM_GATES    = DIRECTORY_GATES + REORDER_GATES;
+  localparam int SRAM_GATES      = 4 * BOOK_GATES + 2 * STREAM_GATES;
+
+  logic [SRAM_GATES-1:0] sram_gate_enable;
+
+  for (genvar m = 0; m < BOOK_GATES; m++) begin : g_lane0_sram_gates
+    assign sram_gate_enable[BOOK_GATES * 0 + m] = dut.u_lane0.u_store.g_macro[m].u_book_ram.u_gate.enable | dut.u_lane0.u_store.g_macro[m].u_book_ram.u_gate.test_enable;
+  end
+
+  for (genvar m = 0; m < BOOK_GATES; m++) begin : g_lane1_sram_gates
+    assign sram_gate_enable[BOOK_GATES * 1 + m] = dut.u_lane1.u_store.g_macro[m].u_book_ram.u_gate.enable | dut.u_lane1.u_store.g_macro[m].u_book_ram.u_gate.test_enable;
+  end
+
+  for (genvar m = 0; m < BOOK_GATES; m++) begin : g_lane2_sram_gates
+    assign sram_gate_enable[BOOK_GATES * 2 + m] = dut.u_lane2.u_store.g_macro[m].u_book_ram.u_gate.enable | dut.u_lane2.u_store.g_macro[m].u_book_ram.u_gate.test_enable;
+  end
+
+  for (genvar m = 0; m < BOOK_GATES; m++) begin : g_lane3_sram_gates
+    assign sram_gate_enable[BOOK_GATES * 3 + m] = dut.u_lane3.u_store.g_macro[m].u_book_ram.u_gate.enable | dut.u_lane3.u_store.g_macro[m].u_book_ram.u_gate.test_enable;
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_stream_sram_gates
+    for (genvar h = 0; h < DIRECTORY_GATES; h++) begin : g_directory
+      assign sram_gate_enable[4 * BOOK_GATES + STREAM_GATES * s + h] = dut.u_dispatch.g_stream[s].u_directory.g_half[h].u_ram.u_gate.enable | dut.u_dispatch.g_stream[s].u_directory.g_half[h].u_ram.u_gate.test_enable;
+    end
+    assign sram_gate_enable[4 * BOOK_GATES + STREAM_GATES * s + DIRECTORY_GATES + 0] = dut.u_dispatch.g_stream[s].u_reorder.u_header.u_write_gate.enable | dut.u_dispatch.g_stream[s].u_reorder.u_header.u_write_gate.test_enable;
+    assign sram_gate_enable[4 * BOOK_GATES + STREAM_GATES * s + DIRECTORY_GATES + 1] = dut.u_dispatch.g_stream[s].u_reorder.u_header.u_read_gate.enable | dut.u_dispatch.g_stream[s].u_reorder.u_header.u_read_gate.test_enable;
+    assign sram_gate_enable[4 * BOOK_GATES + STREAM_GATES * s + DIRECTORY_GATES + 2] = dut.u_dispatch.g_stream[s].u_reorder.u_bid.u_write_gate.enable | dut.u_dispatch.g_stream[s].u_reorder.u_bid.u_write_gate.test_enable;
+    assign sram_gate_enable[4 * BOOK_GATES + STREAM_GATES * s + DIRECTORY_GATES + 3] = dut.u_dispatch.g_stream[s].u_reorder.u_bid.u_read_gate.enable | dut.u_dispatch.g_stream[s].u_reorder.u_bid.u_read_gate.test_enable;
+    assign sram_gate_enable[4 * BOOK_GATES + STREAM_GATES * s + DIRECTORY_GATES + 4] = dut.u_dispatch.g_stream[s].u_reorder.u_ask.u_write_gate.enable | dut.u_dispatch.g_stream[s].u_reorder.u_ask.u_write_gate.test_enable;
+    assign sram_gate_enable[4 * BOOK_GATES + STREAM_GATES * s + DIRECTORY_GATES + 5] = dut.u_dispatch.g_stream[s].u_reorder.u_ask.u_read_gate.enable | dut.u_dispatch.g_stream[s].u_reorder.u_ask.u_read_gate.test_enable;
+  end
+
+  // ==========================================================================
   // Check
   // ==========================================================================
 
@@ -229,6 +271,7 @@ module xcheck_tb;
   int unknowns;
 
   int gate_unknowns;
+  int sram_gate_unknowns;
 
   always @(negedge clk) begin
     if (checking && $isunknown(gate_enable)) begin
@@ -237,6 +280,19 @@ module xcheck_tb;
           gate_unknowns++;
           if (gate_unknowns <= PRINT_LIMIT) begin
             $display("cycle %0d: clock gate enable %0d is %b", cycle, i, gate_enable[i]);
+          end
+        end
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (checking && $isunknown(sram_gate_enable)) begin
+      for (int i = 0; i < SRAM_GATES; i++) begin
+        if ($isunknown(sram_gate_enable[i])) begin
+          sram_gate_unknowns++;
+          if (sram_gate_unknowns <= PRINT_LIMIT) begin
+            $display("cycle %0d: SRAM clock gate enable %0d is %b", cycle, i, sram_gate_enable[i]);
           end
         end
       end
@@ -287,10 +343,13 @@ module xcheck_tb;
       $error("XCHECK FAIL: %0d unknown control values", unknowns);
     end else if (gate_unknowns != 0) begin
       $error("XCHECK FAIL: %0d unknown clock gate enables", gate_unknowns);
+    end else if (sram_gate_unknowns != 0) begin
+      $error("XCHECK FAIL: %0d unknown SRAM clock gate enables", sram_gate_unknowns);
     end else if (sent[0] == 0 || sent[1] == 0 || retired[0] == 0 || retired[1] == 0) begin
       $error("XCHECK FAIL: no traffic passed");
     end else begin
-      $display("XCHECK PASS: %0d control signals and %0d clock gate enables known for %0d cycles", SIGNALS, GATES, cycle);
+      $display("XCHECK PASS: %0d control signals, %0d clock gate enables and %0d SRAM clock gate enables known for %0d cycles",
+               SIGNALS, GATES, SRAM_GATES, cycle);
     end
     $finish;
   end

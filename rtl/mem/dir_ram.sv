@@ -16,7 +16,7 @@ module dir_ram (
   logic macro_clock;
 
   // The macro is clocked only in the cycles of its accesses
-  clock_gate u_gate (
+  clock_gate #(.STRONG(1'b1)) u_gate (
     .clk         (clk),
     .enable      (enable),
     .test_enable (test_enable),

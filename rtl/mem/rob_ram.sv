@@ -18,14 +18,14 @@ module rob_ram (
   logic read_clock;
 
   // Each port is clocked only in the cycles of its accesses
-  clock_gate u_write_gate (
+  clock_gate #(.STRONG(1'b1)) u_write_gate (
     .clk         (clk),
     .enable      (write),
     .test_enable (test_enable),
     .gated_clk   (write_clock)
   );
 
-  clock_gate u_read_gate (
+  clock_gate #(.STRONG(1'b1)) u_read_gate (
     .clk         (clk),
     .enable      (read),
     .test_enable (test_enable),
