@@ -14,22 +14,68 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------
-# Macro clock pins
+# SRAM clock gates
 # ----------------------------------------------------------------------------
 
-# Left on the clock net, the SRAMs would get a tree of their own, clocked
-# well ahead of the registers. Their clock pins leave the net here, and
-# post_cts.tcl hangs each one on the register tree beside it.
+# Every SRAM is clocked through a gate of its own. Left on the clock net,
+# the gates would be balanced as sinks, and each SRAM would then be clocked
+# a gate's delay after the registers round it. Their clock pins leave the
+# net here, and post_cts.tcl hangs each one a level higher, on the input
+# net of a leaf buffer. Each gate is moved beside its SRAM's clock pin
+# first, and the tree step legalises it.
 set clock_net [[$block findBTerm clk] getNet]
-set ::macro_clock_pins {}
+set ::macro_gates {}
 foreach iterm [$clock_net getITerms] {
-  set master [[$iterm getInst] getMaster]
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set macro_pin {}
+  foreach load [$gated getITerms] {
+    set master [[$load getInst] getMaster]
+    if {[$master isBlock] && [string match fake* [$master getName]]} {
+      lappend macro_pin $load
+    }
+  }
+  if {![llength $macro_pin]} {
+    continue
+  }
+  if {[llength $macro_pin] != 1 || [llength [$gated getITerms]] != 2} {
+    error "cts: [$gate getName] drives [llength [$gated getITerms]] pins, an SRAM gate drives one SRAM clock pin alone"
+  }
+  $iterm disconnect
+
+  # Beside the pin, outside the SRAM's halo
+  lassign [$macro_pin getAvgXY] found pin_x pin_y
+  set macro_box [[$macro_pin getInst] getBBox]
+  set step      [ord::microns_to_dbu 2.0]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set x [expr {[$macro_box xMin] - $step - [[$gate getMaster] getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $step}]
+  }
+  $gate setLocation $x $pin_y
+  $gate setPlacementStatus PLACED
+  lappend ::macro_gates $gate
+}
+
+# Every SRAM clock pin must have a gate of its own
+set macro_pins 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
   if {[$master isBlock] && [string match fake* [$master getName]]} {
-    lappend ::macro_clock_pins $iterm
-    $iterm disconnect
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+        incr macro_pins
+      }
+    }
   }
 }
-puts "Clock tree: [llength $::macro_clock_pins] SRAM clock pins off [$clock_net getName]"
+if {[llength $::macro_gates] != $macro_pins} {
+  error "cts: [llength $::macro_gates] SRAM gates found for $macro_pins SRAM clock pins"
+}
+puts "Clock tree: [llength $::macro_gates] SRAM gates off [$clock_net getName]"
 
 if {$::env(DESIGN_NAME) ne "ledger_top"} {
   # --------------------------------------------------------------------------

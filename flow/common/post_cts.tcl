@@ -6,13 +6,12 @@
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins onto the register tree
+# SRAM gates onto the register tree
 # ----------------------------------------------------------------------------
 
 # Leaf buffers drive flip-flop clock pins and are reached from the clock
 # port through buffers alone. The walk stops at clock gates, so that an SRAM
-# is never hung on a gated branch, which would clock it only in the cycles
-# of that gate's enable.
+# gate is never hung on another gate's branch.
 proc free_leaves {root_net} {
   set leaves  {}
   set pending [list $root_net]
@@ -43,49 +42,38 @@ proc free_leaves {root_net} {
 
 set clock_port [$block findBTerm clk]
 set leaves     [free_leaves [$clock_port getNet]]
-if {[llength $::macro_clock_pins] && ![llength $leaves]} {
+if {[llength $::macro_gates] && ![llength $leaves]} {
   error "post_cts: no leaf buffer of the register tree found"
 }
 
-# Each SRAM gets a copy of the leaf buffer nearest its clock pin, fed from
-# the same net, so that it is clocked with the registers round it. The copy
-# stands midway between that leaf and the pin, which splits the wire's delay
-# and keeps the slew sharp at both ends.
-set index 0
-foreach iterm $::macro_clock_pins {
-  lassign [$iterm getAvgXY] found pin_x pin_y
+# Each SRAM gate takes the clock from the input net of the leaf buffer
+# nearest it, in place of a leaf buffer of its own, so that its SRAM is
+# clocked with the registers round it, later only by the gate's delay less
+# the leaf buffer's.
+foreach gate $::macro_gates {
+  lassign [$gate getLocation] gate_x gate_y
   set nearest {}
   set best    {}
   foreach leaf $leaves {
     lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
     if {$best eq {} || $distance < $best} {
       set best    $distance
       set nearest $leaf
     }
   }
-
-  set buffer [odb::dbInst_create $block [$nearest getMaster] clkmacro_buf_$index]
-  set net    [odb::dbNet_create $block clkmacro_net_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-
-  lassign [$nearest getLocation] leaf_x leaf_y
-  $buffer setLocation [expr {($leaf_x + $pin_x) / 2}] [expr {($leaf_y + $pin_y) / 2}]
-  $buffer setPlacementStatus PLACED
-  puts "Clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName], beside [$nearest getName]"
-  incr index
+  set feed [[$nearest findITerm A] getNet]
+  [$gate findITerm CLK] connect $feed
+  puts [format "Clock tree: %s on %s, %.1f um from %s" [$gate getName] [$feed getName] [ord::dbu_to_microns $best] [$nearest getName]]
 }
 
-# Every SRAM copy must trace back to the clock port through buffers only
-foreach iterm $::macro_clock_pins {
-  set net [$iterm getNet]
+# Every SRAM gate must trace back to the clock port through buffers only
+foreach gate $::macro_gates {
+  set net [[$gate findITerm CLK] getNet]
   while {$net ne [$clock_port getNet]} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      error "post_cts: [[$iterm getInst] getName] is clocked through [expr {$driver eq "NULL" ? "no driver" : [[$driver getInst] getName]}]"
+      error "post_cts: [$gate getName] is clocked through [expr {$driver eq "NULL" ? "no driver" : [[$driver getInst] getName]}]"
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
