@@ -69,13 +69,16 @@ set_output_delay {*}$outside -min   0 $request_credits
 # The grant loop runs from the head register through the central arbiter
 # and back to the head register in one cycle. The lane keeps 450 ps of it:
 # 180 ps from the head register to its port, and 270 ps from the grant port
-# through the pop to the next head. The top keeps 574 ps.
+# through the pop to the next head. The top keeps 574 ps. Each grant is
+# launched by a register of the top's return station, and reached the
+# lanes' pins at least 64 ps after the top's mean arrival at FF, of which
+# the grant's minimum counts 20.
 set result_outputs [get_ports {rsp*_valid rsp*_data[*]}]
 set grant_inputs   [get_ports {rsp*_grant}]
 set_output_delay {*}$outside -max 844 $result_outputs
 set_output_delay {*}$outside -min   0 $result_outputs
 set_input_delay  {*}$outside -max 754 $grant_inputs
-set_input_delay  {*}$outside -min   0 $grant_inputs
+set_input_delay  {*}$outside -min  20 $grant_inputs
 
 # ----------------------------------------------------------------------------
 # Reset and scan ports

@@ -39,7 +39,8 @@ define eco_rules
 eco-$(1): $(call flow_stamp,$(1),eco.done)
 
 $(call flow_stamp,$(1),eco.sum): $(call flow_route_outputs,$(1)) $(call flow_stamp,$(1),final.done) \
-                                 $(eco_common) $(call eco_own,$(1)) $(LEDGER_ROOT)/flow/common/final.tcl \
+                                 $(eco_common) $(call eco_own,$(1)) $(LEDGER_ROOT)/flow/common/routed_repair.tcl \
+                                 $(LEDGER_ROOT)/flow/common/final.tcl \
                                  $(LEDGER_ROOT)/flow/common/mode_sdc.tcl \
                                  $(foreach mode,$(FLOW_MODES),$(LEDGER_ROOT)/constraints/$(1).$(mode).sdc) FORCE
 	$$(call flow_checksum,$$(filter-out FORCE,$$^),$(call eco_outputs,$(1)))

@@ -37,7 +37,7 @@ load_ff   = 4.0
 [[timing.port]]
 name      = ["rsp*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.754]
+input_ns  = [0.020, 0.754]
 output_ns = [0.0, 0.844]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
