@@ -111,8 +111,8 @@ module entry_fifo (
   // Decoder credits
   // Eight credits are owed once the directory is ready. A pop that meets an owed credit
   // sends one pulse and leaves the debt unchanged, so one pulse per cycle is never exceeded.
-  // The first pulse is on dec_credit in cycle 258, counting the first cycle with this
-  // partition's rst_n high as cycle 0, and so in cycle 259 after the chip's rst_n rises.
+  // The first pulse is on dec_credit in the 260th cycle with this partition's rst_n
+  // high, and so in the 261st after the chip's rst_n rises.
   assign credit_due = (owed != 4'd0) | pop;
 
   always_ff @(posedge clk) begin
