@@ -145,6 +145,33 @@ if {$::env(DESIGN_NAME) eq "ledger_top"} {
 }
 
 # ----------------------------------------------------------------------------
+# Input port buffers
+# ----------------------------------------------------------------------------
+
+# Placement's repair can remap the buffer of an input port into the logic
+# behind it, and sign-off wants a buffer between every switching port and
+# its logic. A port that drives anything but one buffer, hold buffer or
+# inverter gets a buffer of its own again, beside the port.
+set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {![llength $loads]} {
+    continue
+  }
+  if {[llength $loads] == 1 && [regexp {^(BUF|HB|INV)} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -buffer_cell [$port_master getName] -net [$net getName] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  puts "Port buffers: [$bterm getName] buffered again in front of [llength $loads] cells"
+}
+
+# ----------------------------------------------------------------------------
 # Port budgets from the built tree
 # ----------------------------------------------------------------------------
 
