@@ -61,3 +61,7 @@ set_input_delay  {*}$outside -max 2000 $inputs
 set_input_delay  {*}$outside -min    0 $inputs
 set_output_delay {*}$outside -max 2000 $outputs
 set_output_delay {*}$outside -min    0 $outputs
+
+# The decoder inputs keep the minimum of the func mode, which the top's
+# input buffer and wire give in every mode.
+set_input_delay  {*}$outside -min   12 [get_ports {dec*_valid dec*_event[*]}]

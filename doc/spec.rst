@@ -631,10 +631,12 @@ first global placement, and ``scan_en`` is distributed by a buffer tree.
 13 RTL freeze and outlines
 ==========================
 
-The RTL of every level is frozen at the content of ``rtl/`` in commit 0b5c23e, which
-holds the clock gates of section 2.3, LEVELS of 3 (section 14) and the rebalancer's
-count of a window's last cycle (section 7.3). From the freeze on, an RTL change needs
-a reason from a report, a review or a failing test, named in its commit message.
+The RTL of every level is frozen at the content of ``rtl/`` in commit 05434d0, which
+holds the clock gates of sections 2.3 and 2.4, LEVELS of 3 (section 14) and the
+rebalancer's count of a window's last cycle (section 7.3). Release 1.0 was built from
+the content of commit 0b5c23e, which differs in the SRAM gates of section 2.4 and one
+comment. From the freeze on, an RTL change needs a reason from a report, a review or
+a failing test, named in its commit message.
 
 Utilisation is the area of the standard cells, taps and macros over the core area,
 as sign-off counts it on a layout, measured on the placement after repair and

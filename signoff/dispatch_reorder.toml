@@ -91,6 +91,14 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
 [[timing.port]]
+name      = ["dec*"]
+modes     = ["shift"]
+input_ns  = [0.012, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
