@@ -91,3 +91,13 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 20261224-mutants-1,ledger_top,bench,,,,,,,0b662d6
 20261224-mutants-2,dispatch_reorder,bench,,,,,,,de17291
 20261224-mutants-2,ledger_top,bench,,,,,,,de17291
+20261224-baseline-full-rate,book_lane,signoff,,,,,,,06afcde
+20261224-baseline-full-rate,dispatch_reorder,signoff,,,,,,,06afcde
+20261224-baseline-full-rate,ledger_top,signoff,,,,,,,06afcde
+20261224-gates-trial-1,book_lane,final,23.8,0.0,9.4,,0,,none
+20261224-gates-trial-1,dispatch_reorder,final,32.8,0.0,19.0,,0,,none
+20261224-gates-trial-2,book_lane,final,35.4,0.0,16.0,,0,,none
+20261224-gates-trial-2,dispatch_reorder,final,76.2,0.0,15.8,,0,,none
+20261224-gates-trial-3,book_lane,final,38.7,0.0,11.9,,0,,none
+20261224-gates-trial-3,dispatch_reorder,final,72.3,0.0,9.3,,0,,none
+20261224-gates-trial-3,ledger_top,final,42.3,0.0,12.3,,0,,none

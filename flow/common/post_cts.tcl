@@ -162,7 +162,7 @@ foreach bterm [$block getBTerms] {
   if {![llength $loads]} {
     continue
   }
-  if {[llength $loads] == 1 && [regexp {^(BUF|HB|INV)} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {[llength $loads] == 1 && [regexp {^(BUF|HB|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     continue
   }
   lassign [$bterm getFirstPinLocation] found x y
