@@ -55,11 +55,12 @@ set outside [at_mean_arrival clk]
 
 # These ports are wired straight to the chip's decoder ports, so they carry
 # the chip's budgets. The top's input buffer and wire before the DR's pins
-# take at least 19 ps at FF, of which the inputs' minimum counts 12.
+# took at least 10.6 ps at FF in release 1.0, of which the inputs' minimum
+# counts 8.
 set decoder_inputs  [get_ports {dec*_valid dec*_event[*]}]
 set decoder_credits [get_ports {dec*_credit}]
 set_input_delay  {*}$outside -max 665 $decoder_inputs
-set_input_delay  {*}$outside -min  12 $decoder_inputs
+set_input_delay  {*}$outside -min   8 $decoder_inputs
 set_output_delay {*}$outside -max 665 $decoder_credits
 set_output_delay {*}$outside -min   0 $decoder_credits
 

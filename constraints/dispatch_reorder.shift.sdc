@@ -64,4 +64,4 @@ set_output_delay {*}$outside -min    0 $outputs
 
 # The decoder inputs keep the minimum of the func mode, which the top's
 # input buffer and wire give in every mode.
-set_input_delay  {*}$outside -min   12 [get_ports {dec*_valid dec*_event[*]}]
+set_input_delay  {*}$outside -min    8 [get_ports {dec*_valid dec*_event[*]}]

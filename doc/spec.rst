@@ -552,8 +552,8 @@ The partition port budgets split each top-level path between the two partitions
 and the top's wire, as listed below for the func mode. Every port has 2,000 ps in
 the shift mode. The driver is ``BUFx2_ASAP7_75t_R`` and the load 4 fF. Minimum
 delays are 0 except at two groups of inputs, whose minimum is part of the top's
-side of the path. The DR's decoder inputs take 12 ps, since the top's input buffer
-and wire before the DR's pins took 19 to 21 ps at FF in clean-3. The lane's grants
+side of the path. The DR's decoder inputs take 8 ps in both modes, since the top's
+input buffer and wire before the DR's pins took at least 10.6 ps at FF in clean-3. The lane's grants
 take 20 ps, since each grant is launched by a register of the top's return station
 and reached the lanes' pins at least 64 ps after the top's mean arrival at FF in
 clean-3. Flat timing judges both paths whole.

@@ -63,7 +63,12 @@ electrical at the top)::
 The top's decoder paths read +47.9 ps of setup at SS, against +24.8 ps in
 release 1.0. The DR's shift mode gave its inputs a minimum of 0, so the decoder
 inputs met hold there by 9.3 ps. The top's input buffer and wire are there in every
-mode, so the shift constraints now give the decoder inputs the same 12 ps (commit
-ea8bcc3). That commit went to the clean build of release 1.1 without a fourth
-trial, and the DR's power and the top's whole sign-off were not run on these
-trees.
+mode, so the shift constraints now give the decoder inputs the same minimum (commit
+ea8bcc3). Static timing of the release 1.0 top at FF over every decoder input then
+showed the top's input buffer and wire as short as 10.6 ps, where an SLVT
+``BUFx6f`` serves as the input buffer, against the 19 ps that the first trial had
+assumed from one path. The decoder inputs' minimum was therefore lowered to 8 ps in
+both modes, and their repair margin at the tree stage to 23 ps, so that they keep
+the buffers of release 1.0. The DR's hold at these inputs is about 4 ps lower for
+it. That change went to the clean build of release 1.1 without a fourth trial, and
+the DR's power and the top's whole sign-off were not run on these trees.

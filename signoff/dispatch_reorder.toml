@@ -54,7 +54,7 @@ reason = "scan chains are stitched after the first global placement"
 [[timing.port]]
 name      = ["dec*"]
 modes     = ["func"]
-input_ns  = [0.012, 0.665]
+input_ns  = [0.008, 0.665]
 output_ns = [0.0, 0.665]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
@@ -93,7 +93,7 @@ load_ff   = 4.0
 [[timing.port]]
 name      = ["dec*"]
 modes     = ["shift"]
-input_ns  = [0.012, 2.0]
+input_ns  = [0.008, 2.0]
 output_ns = [0.0, 2.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0

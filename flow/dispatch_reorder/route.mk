@@ -25,13 +25,13 @@ export LEDGER_SDC_FILE        = $(LEDGER_ROOT)/constraints/dispatch_reorder.func
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 30
 
-# The decoder inputs are repaired alone to 27 ps, which is the 15 ps of
-# release 1.0 above their minimum delay of 12 ps, so that they get the same
+# The decoder inputs are repaired alone to 23 ps, which is the 15 ps of
+# release 1.0 above their minimum delay of 8 ps, so that they get the same
 # buffers. A hold buffer on them costs about 2.5 ps of setup at SS for each
 # picosecond of hold that it buys at FF, and at the top they have about
 # 95 ps less setup slack than the DR's own timing shows. Sign-off read them
 # up to 9 ps under the repair's estimate.
-export LEDGER_DECODER_HOLD_MARGIN = 27
+export LEDGER_DECODER_HOLD_MARGIN = 23
 
 # ----------------------------------------------------------------------------
 # Routing
