@@ -57,6 +57,27 @@ unset_path_exceptions -hold -to [all_outputs]
 unset_path_exceptions -hold -from $other_inputs
 unset_path_exceptions -hold -from [get_pins -quiet [all_registers -clock_pins]]
 
+# The configuration agent's result words shift between registers over short
+# wires, and the tree stage's repair left one such path at 6.7 ps of hold at
+# FF in clean-4. Paths between the top's own registers are repaired to a
+# 12 ps margin, with the partitions, the inputs and the outputs held out.
+set partition_pins {}
+foreach pin [get_pins -quiet {u_dispatch/* u_lane*/*}] {
+  if {[get_property $pin direction] eq "input"} {
+    lappend partition_pins $pin
+  }
+}
+set partition_clocks [get_pins -quiet {u_dispatch/clk u_lane*/clk}]
+set_false_path -hold -from [all_inputs]
+set_false_path -hold -from $partition_clocks
+set_false_path -hold -to [all_outputs]
+set_false_path -hold -to $partition_pins
+repair_timing -hold -hold_margin 12 -setup_margin 25 -verbose
+unset_path_exceptions -hold -to $partition_pins
+unset_path_exceptions -hold -to [all_outputs]
+unset_path_exceptions -hold -from $partition_clocks
+unset_path_exceptions -hold -from [all_inputs]
+
 # The configuration agent decodes the forward stations' requests of both
 # streams over wires of the spine band's length. The flow's estimate after
 # routing read those paths 10 ps short, so the routed database gets a setup
