@@ -207,7 +207,10 @@ The gate sits beside its macro's clock pin. Its clock pin leaves the clock net
 before the tree is built, and after the tree it is hung on the input net of the
 nearest leaf buffer of the free tree, so that the gate takes the place of a leaf
 buffer. The macro's edge then arrives with the registers round it, apart by the
-difference between the gate's delay and the leaf buffer's. The walk that finds
+difference between the gate's delay and the leaf buffer's and by the wire from the
+leaf net to the gate. In clean-4 the lane's SRAM clock pins were clocked 23 to 55 ps
+after the mean of its registers at SS, since the gates of the far macros hang on
+leaf nets up to 94 um away, and the DR's within 6 ps of its mean. The walk that finds
 the leaf buffers goes from the clock port through buffers and stops at gates, so
 that no macro gate is hung on another gate's branch. The macro's address, data and
 enables are timed for setup and hold at the gated clock pin, and its read data is
