@@ -101,3 +101,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 20261224-gates-trial-3,book_lane,final,38.7,0.0,11.9,,0,,none
 20261224-gates-trial-3,dispatch_reorder,final,72.3,0.0,9.3,,0,,none
 20261224-gates-trial-3,ledger_top,final,42.3,0.0,12.3,,0,,none
+20261225-clean-4,book_lane,signoff,35.0,0.0,11.2,,0,30976,6792639
+20261225-clean-4,dispatch_reorder,signoff,59.2,0.0,14.9,,0,15023,6792639
+20261225-clean-4,ledger_top,signoff,33.3,0.0,6.7,,0,164414,6792639
+20261225-clean-4-top-eco,ledger_top,signoff,33.3,0.0,8.8,,0,164414,0481de6
