@@ -13,8 +13,11 @@ and fields are given in the interface specification, and the pipeline and
 budgets are derived in the specification.
 
 The layouts handed off are those that ``make signoff`` built and signed off
-from a clean checkout of commit da6e15b, in the run called clean-3 below. Each
-figure names the run that made it.
+from a clean checkout of commit 6792639, in the run called clean-4 below, with
+the top rebuilt from its ECO stage at commit 0481de6 in the same build folder
+and signed off again (clean-4, top rebuild). The partitions are those of
+clean-4 as built. Each figure names the run that made it, and the top's timing
+figures are those of the rebuild.
 
 1 Block
 =======
@@ -53,7 +56,7 @@ must be replaced by the chip's SRAM layouts.
 The die of ``ledger_top`` is 405.48 x 405.48 um, and its core runs from
 (1.080, 1.080) to (404.352, 404.190) um. The partitions are placed as listed
 below, in the die coordinates of ``ledger_top`` with the origin at its lower
-left corner, as the top floorplan file of clean-3 (da6e15b) reads them from the
+left corner, as the top floorplan file of clean-4 (6792639) reads them from the
 final database. Each lane is 166.0 x 186.6 um and the DR 39.0 x 385.2 um.
 
 ============  ====================  ===================  ===================  ===========
@@ -137,31 +140,37 @@ database that wrote them.
 The ASAP7 platform has one set of extraction rules and no extraction corners,
 so each level has one SPEF, which serves every corner. Sign-off's own
 extraction has one set for ASAP7 as well, and reads the same wire capacitance at
-SS, TT and FF (36.7 pF at the top, 68.3 pF in each lane and 53.5 pF in the DR, in
-clean-3 on da6e15b).
+SS, TT and FF (36.6 pF at the top, 67.5 pF in each lane and 49.8 pF in the DR, in
+clean-4 on 6792639).
 
 1.4 Sign-off
 ------------
 
-The whole sign-off of every level in clean-3 (da6e15b) gave the verdicts and
+The whole sign-off of every level in clean-4 (6792639) gave the verdicts and
 worst slacks listed below. Setup is the worst at SS and hold the worst over
 every corner, both in the func mode.
 
 ====================  ==================================  ===========  ===========
 Level                 Verdict                             Setup (ps)   Hold (ps)
 ====================  ==================================  ===========  ===========
-``book_lane``         SIGNOFF PASS, 27 checks             +29.0        +4.9 (FF)
-``dispatch_reorder``  SIGNOFF PASS, 27 checks             +38.7        +3.9 (FF)
-``ledger_top``        SIGNOFF PASS, 28 checks             +24.8        +8.2 (FF)
+``book_lane``         SIGNOFF PASS, 28 checks             +35.0        +15.8 (FF)
+``dispatch_reorder``  SIGNOFF PASS, 28 checks             +59.2        +14.9 (FF)
+``ledger_top``        SIGNOFF PASS, 29 checks             +33.3        +8.8 (FF)
 ====================  ==================================  ===========  ===========
 
 The top's sign-off times the partitions through their Liberty views, and
-passed its levels check on both partitions' reports of the same run. Its worst
-setup path is the decoder input ``dec0_event[70]`` into ``u_dispatch``
-(section 6). The ``make checks`` that followed in clean-3 passed the flat
-timing across all three levels (setup +26.6 ps at SS, hold +20.8 ps at SS
-and +6.3 ps at FF), the scan shift simulation of every chain (section 8), the
-four-state simulation after reset, the SLVT share and the floorplan check.
+passed its levels check on both partitions' reports of the same run. The
+figures of the top in the table are those of its rebuild; in clean-4 itself the
+top met hold at FF by +6.7 ps, between two registers of its configuration
+agent. The rebuild's hold round repaired the paths between the top's own
+registers, and the worst is now +8.8 ps, on a path into ``u_dispatch``. Its worst
+setup path runs from the top's return register (``u_return0.return_valid``) to
+the DR's ``rtn0_valid`` pin, and its worst decoder input is ``dec0_event[122]``
+into ``u_dispatch`` at +42.8 ps (section 6). The ``make checks`` that followed
+the top's rebuild passed the flat timing across all three levels (setup
++43.9 ps at SS, hold +21.2 ps at SS and +8.3 ps at FF), the scan shift simulation of every
+chain (section 8), the four-state simulation after reset, the SLVT share and
+the floorplan check.
 
 2 Clock
 =======
@@ -173,7 +182,10 @@ west lanes, and drives the first repeater of the clock trunk
 down that channel to the spine band, where the band tree drives the top's 820
 registers and the five partition clock pins. Each partition builds its own
 tree through its clock gates, and the top's tree balances each partition pin
-against that partition's own insertion delay.
+against that partition's own insertion delay. Every SRAM clock pin of the
+partitions has a gate of its own, which opens only in the cycles in which that
+macro is accessed (specification, section 2.4). The gate takes the place of a
+leaf buffer of the partition's tree.
 
 The block was closed at the constraints listed below.
 
@@ -185,23 +197,23 @@ shift   10 ns       30 ps          8 ps          as func
 ======  ==========  =============  ============  ================================
 
 The clock figures of the top's final layout, as its clock report reads them
-(the ``clock-report`` target of ``make signoff`` in clean-3, da6e15b), are
+(the ``clock-report`` target of ``make signoff`` in clean-4, 6792639), are
 listed below. Insertion delay is counted from the ``clk`` port, and skew is
 latest less earliest over the top's own registers. The worst clock slew is at
-the input of a band tree buffer (``clkbuf_3_1_0_clk_band/A``) at every corner.
+the input of a band tree buffer (``clkbuf_0_clk_band/A``) at every corner.
 The shift mode reads the same figures.
 
 =========================================  =================  =================  =================
 Figure                                     SS                 TT                 FF
 =========================================  =================  =================  =================
-Insertion to the top's registers, mean     466.2 ps           352.0 ps           286.7 ps
-Insertion, earliest                        459.4 ps           346.7 ps           282.4 ps
-Insertion, latest                          476.4 ps           361.1 ps           295.0 ps
-Skew over the top's 820 registers          17.0 ps            14.4 ps            12.6 ps
-Port registers from the mean (14)          9.9 ps             8.8 ps             8.0 ps
-Arrival at ``u_dispatch/clk``              246.7 ps           190.8 ps           158.8 ps
-Arrival at ``u_lane0/clk`` to ``u_lane3``  263.6 to 279.8 ps  204.8 to 216.6 ps  171.4 to 180.6 ps
-Clock slew, worst                          76.5 ps            63.0 ps            57.1 ps
+Insertion to the top's registers, mean     489.7 ps           368.4 ps           299.2 ps
+Insertion, earliest                        485.8 ps           364.9 ps           295.3 ps
+Insertion, latest                          501.4 ps           377.2 ps           306.5 ps
+Skew over the top's 820 registers          15.7 ps            12.3 ps            11.2 ps
+Port registers from the mean (14)          10.6 ps            7.8 ps             6.4 ps
+Arrival at ``u_dispatch/clk``              272.2 ps           207.5 ps           170.7 ps
+Arrival at ``u_lane0/clk`` to ``u_lane3``  292.6 to 293.7 ps  222.6 to 227.8 ps  182.2 to 189.8 ps
+Clock slew, worst                          51.5 ps            48.1 ps            47.0 ps
 =========================================  =================  =================  =================
 
 The partitions' own trees, from the clock reports of their final layouts in
@@ -211,15 +223,15 @@ the same run, are listed below. Insertion is counted from the partition's
 ====================  =========================  ========  ========  ========
 Partition             Figure                     SS        TT        FF
 ====================  =========================  ========  ========  ========
-``book_lane``         insertion, mean            192.5 ps  144.3 ps  117.8 ps
-``book_lane``         skew over 5,966 registers  26.6 ps   24.1 ps   22.8 ps
-``book_lane``         port registers from mean   7.3 ps    9.9 ps    11.5 ps
-``dispatch_reorder``  insertion, mean            212.0 ps  155.2 ps  123.6 ps
-``dispatch_reorder``  skew over 6,690 registers  22.7 ps   21.0 ps   21.1 ps
-``dispatch_reorder``  port registers from mean   9.4 ps    9.4 ps    9.6 ps
+``book_lane``         insertion, mean            200.3 ps  148.0 ps  118.8 ps
+``book_lane``         skew over 5,966 registers  42.8 ps   31.9 ps   26.1 ps
+``book_lane``         port registers from mean   14.4 ps   10.3 ps   8.0 ps
+``dispatch_reorder``  insertion, mean            215.4 ps  157.6 ps  125.8 ps
+``dispatch_reorder``  skew over 6,690 registers  25.0 ps   22.8 ps   21.8 ps
+``dispatch_reorder``  port registers from mean   13.0 ps   11.9 ps   11.1 ps
 ====================  =========================  ========  ========  ========
 
-Sign-off's clock check reads the figures listed below in clean-3 (da6e15b).
+Sign-off's clock check reads the figures listed below in clean-4 (6792639).
 Latency is the mean arrival at the level's registers at SS, skew the spread of
 arrivals over the level's clock pins, port skew the farthest port register from
 the mean at any corner, and slew the worst at a register clock pin at TT. The
@@ -229,16 +241,16 @@ those of the clock reports above.
 ====================  ============  ============  ============  ============
 Level                 Latency       Skew          Port skew     Slew (TT)
 ====================  ============  ============  ============  ============
-``book_lane``         191.1 ps      27.9 ps       12.6 ps       30.3 ps
-``dispatch_reorder``  212.2 ps      23.2 ps       9.6 ps        32.7 ps
-``ledger_top``        479.3 ps      16.4 ps       11.0 ps       25.1 ps
+``book_lane``         199.2 ps      44.7 ps       15.1 ps       26.4 ps
+``dispatch_reorder``  214.5 ps      24.4 ps       13.3 ps       29.6 ps
+``ledger_top``        502.1 ps      15.8 ps       10.4 ps       24.2 ps
 ====================  ============  ============  ============  ============
 
 The port budgets of section 6 count from the mean clock arrival at the
 block's registers. The chip's tree should therefore treat ``clk`` as a sink
-with the mean insertion delay of the top's registers (466.2 ps at SS by the
-clock report, 479.3 ps by sign-off's check), so that the block's registers and
-the neighbours' registers see the same edge.
+with the mean insertion delay of the top's registers (489.7 ps at SS by the
+clock report, 502.1 ps by sign-off's check, both in clean-4), so that the
+block's registers and the neighbours' registers see the same edge.
 
 3 Reset
 =======
@@ -275,7 +287,7 @@ leaves the block.
 The first cycle in which each port transfers after ``rst_n`` rises is listed
 below, with the testbench run that shows it. Cycle 1 is the first cycle with
 ``rst_n`` high at the top's port, as in the specification (section 2.2). The
-runs passed in the design bench of the top's sign-off in clean-3 (da6e15b).
+runs passed in the design bench of the top's sign-off in clean-4 (6792639).
 
 ====================  =================  =====================================================
 Port                  First transfer     Shown by
@@ -293,11 +305,12 @@ Port                  First transfer     Shown by
 
 The DR's own testbench reads 259 for the same credit (figure
 ``dr_first_credit_cycles`` of ``dispatch_reorder_tb +test=reset``, in the design
-bench of the DR's sign-off in clean-3), because it counts the cycles after the
-first cycle with ``rst_n`` high at the DR's port. That credit is in cycle 260 at the DR's port by the rule above, and
-the top's reset register puts it in cycle 261 at the top's port. The DR issues
-it once its directory sweep is done, so a decoder must wait for the credit and
-never count cycles from the reset.
+bench of the DR's sign-off in clean-4, 6792639), because it counts the cycles
+after the first cycle with ``rst_n`` high at the DR's port. That credit is in
+cycle 260 at the DR's port by the rule above, and the top's reset register puts
+it in cycle 261 at the top's port. The DR issues it once its directory sweep is
+done, so a decoder must wait for the credit and never count cycles from the
+reset.
 
 4 Power
 =======
@@ -307,7 +320,7 @@ never count cycles from the reset.
 
 The block takes ``VDD`` and ``VSS`` on M9 straps, which the chip's bump array
 or grid must reach. M8 and M9 carry power only. The supply pins, as the top
-floorplan file of clean-3 (da6e15b) lists them, are given below.
+floorplan file of clean-4 (6792639) lists them, are given below.
 
 ====================  =====  =====  =======  ==================  ======================
 Owner                 Net    Layer  Straps   Size (um)           Centres (um)
@@ -347,20 +360,20 @@ in the top's grid and in a partition's grid add along every path from a supply
 pin to a cell. The top takes 2% and each partition 1%. The drop was measured
 with ideal supplies at each level's own pins (M9 at the top, M6 at a
 partition), so the chip's grid up to the block's M9 straps needs a budget of its
-own. The shares and the drops that sign-off's IR check measured in clean-3
-(da6e15b) are listed below.
+own. The shares and the drops that sign-off's IR check measured in clean-4
+(6792639) are listed below.
 
 ====================  ======  ==================  ==================
 Level                 Share   VDD                 VSS
 ====================  ======  ==================  ==================
-``ledger_top``        2%      1.27% (8.88 mV)     1.13% (7.90 mV)
-``book_lane``         1%      0.36% (2.55 mV)     0.74% (5.21 mV)
-``dispatch_reorder``  1%      0.73% (5.11 mV)     0.71% (4.97 mV)
+``ledger_top``        2%      1.01% (7.10 mV)     0.90% (6.31 mV)
+``book_lane``         1%      0.18% (1.24 mV)     0.17% (1.19 mV)
+``dispatch_reorder``  1%      0.71% (4.99 mV)     0.70% (4.90 mV)
 ====================  ======  ==================  ==================
 
 The drops of the top and of a partition add along a path, so no cell sees
-more than their sums, 2.00% on VDD (top and DR) and 1.87% on VSS (top and
-lane), against the 3% limit.
+more than their sums, 1.73% on VDD and 1.60% on VSS (top and DR on both),
+against the 3% limit.
 
 The top's analysis feeds each partition's current in at the centres of its M6
 pin straps, with each partition's power from its own run, so the top's figure
@@ -369,19 +382,47 @@ rests on that model.
 4.3 Power by level
 ------------------
 
-The power of each level at TT, from sign-off's power check on its workload in
-clean-3 (da6e15b), is listed below. The partitions' workloads are the smoke
-runs of their own testbenches, and the top's is the workload run of the top
-testbench, in which each partition counts with the figure of its own run.
+The power of each level at TT, from sign-off's power check in clean-4 (6792639),
+is listed below. Each level is measured on the full-rate run and window that the
+specification (section 11) gives it. The top's figure is its own cells on its
+window, with each partition instance counted at its own level's figure.
+Release 1.0's figures on the same windows, from the run record "Power baseline
+of release 1.0 at full rate", are given beside them.
 
-=================================  ==========  ===================================
-Level                              Power       Workload
-=================================  ==========  ===================================
-``book_lane``, each of four        52.45 mW    ``book_lane_tb +test=smoke``
-``dispatch_reorder``               73.80 mW    ``dispatch_reorder_tb +test=smoke``
-``ledger_top``, own cells          4.0 mW      ``ledger_tb +test=workload``
-``ledger_top``, whole block        287.6 mW    ``ledger_tb +test=workload``
-=================================  ==========  ===================================
+=============================  ====================================  ============  =========  ===========
+Level                          Run                                   Window (ns)   clean-4    release 1.0
+=============================  ====================================  ============  =========  ===========
+``book_lane``, each of four    ``book_lane_tb +test=full_rate``      131 to 2948   41.92 mW   54.35 mW
+``dispatch_reorder``           ``dispatch_reorder_tb +test=retire``  991 to 1232   71.25 mW   76.58 mW
+``ledger_top``, own cells      ``ledger_tb +test=workload``          655 to 2031   4.96 mW    5.07 mW
+``ledger_top``, whole block    ``ledger_tb +test=workload``          655 to 2031   243.86 mW  299.05 mW
+=============================  ====================================  ============  =========  ===========
+
+Release 1.0's whole-block figure was summed by hand from its levels' figures
+(5.07 + 4 x 54.35 + 76.58 mW), since no sign-off run of its top took the
+partitions' full-rate figures.
+
+The breakdown of each level's figure is listed below, in mW. Leakage is
+contained in the other groups. Macro power includes the specification's fixed
+3 mW per ``fakeram7_64x256`` and 2 mW per other macro (24 mW in each lane and
+20 mW in the DR), and at the top it holds the partition instances' figures.
+The release 1.0 record gives no breakdown of the top.
+
+====================  ===========  ======  =====  ==========  =============  ======  =======
+Level                 Build        Total   Clock  Sequential  Combinational  Macro   Leakage
+====================  ===========  ======  =====  ==========  =============  ======  =======
+``book_lane``         clean-4      41.92   1.59   3.94        2.61           33.77   1.06
+``book_lane``         release 1.0  54.35   1.63   3.87        2.63           46.21   1.05
+``dispatch_reorder``  clean-4      71.25   3.07   6.95        3.84           57.39   1.30
+``dispatch_reorder``  release 1.0  76.58   2.84   6.82        3.26           63.66   1.30
+``ledger_top``        clean-4      243.86  0.71   1.27        2.98           238.91  0.01
+====================  ===========  ======  =====  ==========  =============  ======  =======
+
+The difference from release 1.0 lies mostly in the macros, because the SRAM
+clock gates (section 2) remove the clock edges of the cycles without an access.
+The lane's window carries 0.816 events per cycle, 1.6 times its share of the
+full rate (specification, section 11), so the lane's figure and the four lanes'
+part of the top's figure are above what the block's full rate gives.
 
 The activity comes from simulation without cell delays, so glitch power is
 left out. The macros' power rests on their typical views (section 9).
@@ -431,8 +472,8 @@ Case                        Result                  Run
 16 retire credits withheld  90 events per stream    ``ledger_tb +test=backpressure``
 ==========================  ======================  ==================================================
 
-All four runs belong to the design bench of the top's sign-off in clean-3
-(da6e15b). The specification (section 4) also records 6 credits sustaining the
+All four runs belong to the design bench of the top's sign-off in clean-4
+(6792639). The specification (section 4) also records 6 credits sustaining the
 full rate with a turnaround of one cycle and 5 credits giving 1.69 events per
 cycle. No sign-off run covers fewer than 8 credits.
 
@@ -446,18 +487,20 @@ other stream is not held. Automatic rebalancing is off after reset (DR register
 ``rebalance_control``). The migration run of the top testbench
 (``ledger_tb +test=migration``) completed 8 migrations, 2 of them started by
 the DR's ``migrate`` register, with every record checked, in the design bench of
-the top's sign-off in clean-3 (da6e15b).
+the top's sign-off in clean-4 (6792639).
 
 6 Port budgets
 ==============
 
 Port budgets count from the mean clock arrival at the registers of the level
-that they constrain. Before the clock tree is built they refer to the clock,
-and on the built tree to the clock pin of a register at the mean arrival, which
-the delivered SDC names with ``-reference_pin``. Every minimum delay is 0. The
-budgets of every level are listed below. They are those of the constraints and
-of the sign-off configurations (``[[timing.port]]``, named in the last column),
-and at the top they are the specification's limits.
+that they constrain. Before the clock tree is built they refer to the clock, and
+on the built tree to the clock pin of a register at the mean arrival, which the
+delivered SDC names with ``-reference_pin``. Every minimum delay is 0 but those
+of the DR's decoder inputs (8 ps in both modes) and the lane's ``rsp{s}_grant``
+inputs (20 ps in the func mode), which are part of the top's side of those
+paths. The budgets of every level are listed below. They are those of the
+constraints and of the sign-off configurations (``[[timing.port]]``, named in
+the last column), and at the top they are the specification's limits.
 
 .. list-table::
    :header-rows: 1
@@ -639,15 +682,16 @@ sign-off.
      - none
      - partition 512
 
-The decoder path is the tightest of the block. The top's sign-off in clean-3
-(da6e15b) meets setup at SS by 24.8 ps on ``dec0_event[70]`` into
-``u_dispatch``, so the decoder must keep within its 665 ps.
+The decoder budget is the tightest at the block's ports. The top's sign-off in
+clean-4 (6792639) meets setup at SS by 42.8 ps on its worst decoder input,
+``dec0_event[122]`` into ``u_dispatch``, so the decoder must keep within its
+665 ps.
 
 7 Pin orders
 ============
 
 The pin orders below are taken from the pin files that ``make handoff`` wrote
-from the top's final database in clean-3 (da6e15b). Positions are pin centres
+from the top's final database in clean-4 (6792639). Positions are pin centres
 in the die coordinates of ``ledger_top``, and pins run from south to north on
 the west edge and from west to east on the south and north edges. Every pin is
 0.240 um deep from the die edge, and as wide as its layer's wire (M3 0.018,
@@ -668,21 +712,21 @@ M5 0.024, M6 0.032 um).
      - M6
      - ``dec1_valid``, ``dec1_event[0]`` to ``[159]``, ``dec1_credit``
      - 0.064
-     - y 186.448 to 196.752 (10.304)
+     - y 175.184 to 185.488 (10.304)
    * - Decoder, stream 0
      - west
      - M6
      - ``dec0_valid``, ``dec0_event[0]`` to ``[159]``, ``dec0_credit``
      - 0.064
-     - y 212.816 to 223.120 (10.304)
+     - y 199.184 to 209.488 (10.304)
    * - Retire, both streams
      - south
      - M3, M5
      - 388 pins of both streams interleaved, in the order of
-       ``ledger_top.retire.pins.csv`` (first ``ret0_record[132]``, last
-       ``ret0_record[135]``)
+       ``ledger_top.retire.pins.csv`` (first ``ret0_record[130]``, last
+       ``ret1_record[182]``)
      - M3 0.036, M5 0.048 at the tightest
-     - x 11.133 to 42.237 (31.104)
+     - x 11.292 to 42.129 (30.837)
    * - Clock
      - north
      - M5
@@ -706,25 +750,25 @@ M5 0.024, M6 0.032 um).
      - M3
      - ``scan_in[16]`` to ``[19]``, ``scan_out[16]`` to ``[19]``
      - 0.036
-     - x 26.253 to 26.505
+     - x 25.893 to 26.145
    * - Scan chains 0 to 3 (``u_lane0``)
      - north
      - M5
      - ``scan_in[0]`` to ``[3]``, ``scan_out[0]`` to ``[3]``
      - 0.096
-     - x 139.356 to 140.028
+     - x 139.452 to 140.124
    * - Scan chains 4 to 7 (``u_lane1``)
      - north
      - M5
      - ``scan_out[7]`` to ``[4]``, ``scan_in[7]`` to ``[4]``
      - 0.096
-     - x 318.540 to 319.212
+     - x 318.444 to 319.116
    * - Scan chains 8 to 11 (``u_lane2``)
      - south
      - M5
      - ``scan_in[8]`` to ``[11]``, ``scan_out[8]`` to ``[11]``
      - 0.096
-     - x 139.356 to 140.028
+     - x 139.452 to 140.124
    * - Scan chains 20 to 23 (top)
      - south
      - M5
@@ -736,17 +780,17 @@ M5 0.024, M6 0.032 um).
      - M5
      - ``scan_out[15]`` to ``[12]``, ``scan_in[15]`` to ``[12]``
      - 0.096
-     - x 318.540 to 319.212
+     - x 318.444 to 319.116
 
 The decoder ports of each stream lie opposite the DR's decoder pins, stream 1
 below and stream 0 above the centre line of the spine band (y = 199.007 um),
-with a gap of 16.064 um between ``dec1_credit`` and ``dec0_valid``. They span
-from 12.559 um below to 24.113 um above the centre line.
+with a gap of 13.696 um between ``dec1_credit`` and ``dec0_valid``. They span
+from 23.823 um below to 10.481 um above the centre line.
 
 The retire pins are not in bit order. The 388 ports of both streams
 (``ret{s}_valid``, ``ret{s}_record[191:0]`` and ``ret{s}_credit``) lie opposite
 the DR's retire pins at its south end, which were placed by range, and the two
-streams interleave along the edge on both layers, 233 pins on M3 and 155 on M5.
+streams interleave along the edge on both layers, 219 pins on M3 and 169 on M5.
 The trigger block must therefore take its pin order, layer and position for
 every port from ``ledger_top.retire.pins.csv`` (or the matching ``.tcl``), and
 not from the bit order.
@@ -763,11 +807,11 @@ specification (section 1) gives them.
 The block has 24 scan chains, each from ``scan_in[k]`` to ``scan_out[k]``.
 They are stitched by location in the layout, so the top's own chains 20 to 23
 exist only in the final netlist (the RTL ties ``scan_out[23:20]`` low). Every
-clock gate of the partitions takes ``scan_en`` as its test enable, so every
-gate is open in the shift mode and every register shifts. The chains, as the
-scan trace of the final netlists reads them in ``make checks`` of clean-3
-(da6e15b), are listed below. A chain with odd parity shifts out the inverse of
-what was shifted in.
+clock gate of the partitions, the SRAM clock gates included, takes ``scan_en``
+as its test enable, so every gate is open in the shift mode, every register
+shifts and every macro is clocked. The chains, as the scan trace of the final
+netlists reads them in ``make checks`` of clean-4 (6792639), are listed below.
+A chain with odd parity shifts out the inverse of what was shifted in.
 
 ==========  ===============  ====================  ============================
 Chains      Instance         Flops                 Parity
@@ -785,7 +829,7 @@ Chains      Instance         Flops                 Parity
 The longest chain holds 1,673 flops, so a full load takes 16.73 us at 100 MHz.
 The scan shift simulation flushed every chain with random bits at the shift
 period on the final netlists, and found no wrong bit (``make checks`` in
-clean-3, da6e15b).
+clean-4, 6792639).
 
 The shift mode is constrained as listed below.
 
@@ -795,8 +839,9 @@ Item                            Constraint
 Clock                           ``clk`` at 10 ns (100 MHz), uncertainty 30 ps setup,
                                 8 ps hold
 ``scan_en``                     held high by case analysis (low in the func mode)
-Port budgets                    2,000 ps input and output maximum, 0 minimum, on every
-                                port but ``clk``
+Port budgets                    2,000 ps input and output maximum on every port but
+                                ``clk``, 0 minimum but at the DR's decoder inputs
+                                (section 6)
 Driver and load                 BUFx2_ASAP7_75t_R on every input, 4 fF on every output
 ==============================  ====================================================
 

@@ -16,14 +16,14 @@ is an estimate.
 
 The breakdown of each partition on both workloads is listed below.
 
-================  ========  ======  =====  ==========  =============  =====  =======  ====
-Level             Workload  Total   Clock  Sequential  Combinational  Macro  Leakage  IR %
-================  ========  ======  =====  ==========  =============  =====  =======  ====
-book_lane         smoke      52.45   1.38   3.28        1.72          46.06  1.05     0.74
-book_lane         full rate  54.35   1.63   3.87        2.63          46.21  1.05     0.74
-dispatch_reorder  smoke      73.80   2.68   6.64        1.13          63.35  1.30     0.73
-dispatch_reorder  full rate  76.58   2.84   6.82        3.26          63.66  1.30     0.73
-================  ========  ======  =====  ==========  =============  =====  =======  ====
+================  =========  =====  =====  ==========  =============  =====  =======  ====
+Level             Workload   Total  Clock  Sequential  Combinational  Macro  Leakage  IR %
+================  =========  =====  =====  ==========  =============  =====  =======  ====
+book_lane         smoke      52.45  1.38   3.28        1.72           46.06  1.05     0.74
+book_lane         full rate  54.35  1.63   3.87        2.63           46.21  1.05     0.74
+dispatch_reorder  smoke      73.80  2.68   6.64        1.13           63.35  1.30     0.73
+dispatch_reorder  full rate  76.58  2.84   6.82        3.26           63.66  1.30     0.73
+================  =========  =====  =====  ==========  =============  =====  =======  ====
 
 The lane's macro power at full rate is 24.0 mW fixed and 22.2 mW of clock pins,
 which the kit's views charge on every edge whatever the enables are, about
