@@ -105,3 +105,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 20261225-clean-4,dispatch_reorder,signoff,59.2,0.0,14.9,,0,15023,6792639
 20261225-clean-4,ledger_top,signoff,33.3,0.0,6.7,,0,164414,6792639
 20261225-clean-4-top-eco,ledger_top,signoff,33.3,0.0,8.8,,0,164414,0481de6
+20261225-release-1.1,book_lane,signoff,35.0,0.0,11.2,,0,30976,712fee4
+20261225-release-1.1,dispatch_reorder,signoff,59.2,0.0,14.9,,0,15023,712fee4
+20261225-release-1.1,ledger_top,signoff,33.3,0.0,8.8,,0,164414,712fee4
