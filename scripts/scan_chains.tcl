@@ -77,6 +77,7 @@ proc read_netlist {text} {
     set cells  {}
     set assigns {}
     set flops 0
+    set spares 0
     set statements [split [string range $body [expr {[string first ";" $body] + 1}] end] ";"]
     foreach statement $statements {
       set statement [string trim $statement]
@@ -110,6 +111,12 @@ proc read_netlist {text} {
         error "unparsed statement in module $name: [string range $statement 0 80]"
       }
       set inst [string trimleft $inst "\\"]
+
+      # Spare flip-flops have their scan pins tied and join no chain
+      if {[string match SDF* $type] && [string match spare_* $inst]} {
+        incr spares
+        continue
+      }
       if {[string match DFF* $type]} {
         incr flops
         continue
@@ -130,6 +137,7 @@ proc read_netlist {text} {
     set modules($name,cells)   $cells
     set modules($name,assigns) $assigns
     set modules($name,flops)   $flops
+    set modules($name,spares)  $spares
   }
 }
 
@@ -326,18 +334,19 @@ for {set index 0} {$index < $width} {incr index} {
 close $table
 
 # Every flop of the hierarchy must be a scan flop on a chain.
-proc flop_count {module} {
+proc flop_count {module {kind flops}} {
   global modules
-  set count $modules($module,flops)
+  set count $modules($module,$kind)
   dict for {inst cell} $modules($module,cells) {
     set type [lindex $cell 0]
     if {[info exists modules($type,ports)]} {
-      incr count [flop_count $type]
+      incr count [flop_count $type $kind]
     }
   }
   return $count
 }
-set total [flop_count $top]
+set total  [flop_count $top]
+set spares [flop_count $top spares]
 set chained [dict size $on_chain]
 if {$width != $expected} {
   puts "SCAN FAIL: $width chains, $expected expected"
@@ -352,5 +361,5 @@ set channel [open $out_dir/scan_chains.args w]
 puts $channel [join $arguments \n]
 close $channel
 
-puts "scan chains: $traced of $width traced, $chained of $total flops on them, table in $out_dir/scan_chains.txt"
+puts "scan chains: $traced of $width traced, $chained of $total flops on them, $spares spare flops apart, table in $out_dir/scan_chains.txt"
 exit [expr {$failures > 0}]

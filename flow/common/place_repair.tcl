@@ -10,3 +10,6 @@
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 report_worst_slack -max
+
+# Spares come after repair, so that it never sizes or buffers them
+source [file join [file dirname [info script]] spares.tcl]

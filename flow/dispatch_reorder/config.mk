@@ -57,6 +57,8 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(LEDGER_ROOT)/flow/scan/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(LEDGER_ROOT)/flow/common/place_repair.tcl
+export LEDGER_SPARE_FOCUS     = u_allocator.* u_rebalancer.* g_stream*u_reorder.*
+export POST_DETAIL_PLACE_TCL  = $(LEDGER_ROOT)/flow/common/spare_lock.tcl
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -77,6 +77,13 @@ export PRE_GLOBAL_PLACE_TCL     = $(LEDGER_ROOT)/flow/common/spine_place.tcl
 export PRE_RESIZE_TCL           = $(LEDGER_ROOT)/flow/ledger_top/port_buffers.tcl
 export LEDGER_SPINE_RELEASE_TCL = $(LEDGER_ROOT)/flow/common/spine_release.tcl
 export POST_RESIZE_TCL          = $(LEDGER_ROOT)/flow/common/place_repair.tcl
+export LEDGER_SPARE_FOCUS       = u_agent.* u_forward* u_return*
+export POST_DETAIL_PLACE_TCL    = $(LEDGER_ROOT)/flow/common/spare_lock.tcl
+
+# The top's own logic is small and spread over five station groups, so its
+# spares are counted to keep every register within about 40 um of a cluster
+# rather than at 1% of its area.
+export LEDGER_SPARE_SHARE       = 0.03
 
 # ----------------------------------------------------------------------------
 # Routing and reports
