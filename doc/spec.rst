@@ -204,18 +204,25 @@ the first cycle after reset, after an issue stall or after a migration beat gets
 edge, because the enable of that cycle is the one that the gate's latch passes.
 
 The gate sits beside its macro's clock pin. Its clock pin leaves the clock net
-before the tree is built, and after the tree it is hung on the input net of the
-nearest leaf buffer of the free tree, so that the gate takes the place of a leaf
-buffer. The macro's edge then arrives with the registers round it, apart by the
-difference between the gate's delay and the leaf buffer's and by the wire from the
-leaf net to the gate. In clean-4 the lane's SRAM clock pins were clocked 23 to 55 ps
-after the mean of its registers at SS, since the gates of the far macros hang on
-leaf nets up to 94 um away, and the DR's within 6 ps of its mean. The walk that finds
-the leaf buffers goes from the clock port through buffers and stops at gates, so
-that no macro gate is hung on another gate's branch. The macro's address, data and
-enables are timed for setup and hold at the gated clock pin, and its read data is
-launched from it, with the 10% derate of section 2.1. The gate's enable is timed at
-the gate's clock pin, one leaf buffer's delay ahead of the registers' edge.
+before the tree is built, so that the tree builder neither balances it as a sink nor
+puts the macros on a tree of their own. After the tree, each gate is given a clock
+buffer of its own beside it, of the tree's leaf kind, whose input joins the tree net
+one level above the leaves that is nearest the gate. That buffer stands in for a
+leaf buffer, so the gate's input net is under 20 um long, and the macro's edge
+arrives after the mean of the registers by the gate's delay less the spread of the
+leaf level. The plan expects 10 to 39 ps after the mean at SS, the range in which
+release 1.0 clocked these pins without gates, and about half that at FF. The later
+edge adds to the hold margin of the macro's inputs and takes from the setup margin
+of its read data, whose paths start at the lane's update stage with over 30 ps to
+spare in release 1.1. In release 1.1 the gates hung on the input net of the nearest
+leaf buffer, up to 94 um away in the lane, and its SRAM clock pins came 23 to 55 ps
+after the mean at SS, while the DR's came within 6 ps of its mean. The walk that
+finds the tree's nets goes from the clock port through buffers and stops at gates,
+so that no macro gate is clocked from another gate's branch. The macro's address,
+data and enables are timed for setup and hold at the gated clock pin, and its read
+data is launched from it, with the 10% derate of section 2.1. The gate's enable is
+timed at the gate's clock pin, ahead of the registers' edge by the gate's own
+buffer's delay less a leaf buffer's.
 
 The test enable of every SRAM gate is the partition's ``scan_en``, as for the
 register gates, so every macro is clocked in each cycle of the shift mode, as it was
@@ -697,3 +704,122 @@ buffers make up the rest, and its planned size is corrected to 5,500 cells. The
 planned total is then about 121,000 cells. The counts come from the placement runs
 size-1 (LEVELS = 4) and size-2 (LEVELS = 3) of ``runs/``, made by
 ``scripts/cell_count.tcl``.
+
+15 Spare cells and metal-only changes
+=====================================
+
+15.1 Spare cells
+----------------
+
+Every level holds clusters of spare cells, so that a fix in its logic found after
+tape-out can be made in the metal layers alone. A cluster holds the cells that such a
+fix needs, in the design's main threshold flavour, and one tie cell. Its make-up is
+listed below.
+
+=====================  ==============================  =====  ============
+Kind                   Cell                            Count  Area (um2)
+=====================  ==============================  =====  ============
+``inv``                ``INVx2_ASAP7_75t_R``           2      0.117
+``buf``                ``BUFx2_ASAP7_75t_R``           2      0.146
+``nand2``              ``NAND2xp5_ASAP7_75t_R``        2      0.117
+``nor2``               ``NOR2xp33_ASAP7_75t_R``        2      0.117
+``aoi21``              ``AOI21xp5_ASAP7_75t_R``        1      0.073
+``oai21``              ``OAI21xp5_ASAP7_75t_R``        1      0.073
+``aoi22``              ``AOI22xp5_ASAP7_75t_R``        1      0.087
+``oai22``              ``OAI22xp5_ASAP7_75t_R``        1      0.087
+``ao22``               ``AO22x1_ASAP7_75t_R``          1      0.131
+``xor2``               ``XOR2xp5_ASAP7_75t_R``         1      0.131
+``dff``                ``SDFHx1_ASAP7_75t_R``          2      0.729
+``tie``                ``TIELOx1_ASAP7_75t_R``         1      0.044
+Cluster                                                17     1.852
+=====================  ==============================  =====  ============
+
+The kit has no two-input multiplexer, so one ``ao22`` with an ``inv`` serves as one.
+The flip-flop is the scan flop that every register of the design uses. Instances are
+named ``spare_NN_KIND_N``, and the tie cell ``spare_NN_tie`` with its net
+``spare_NN_tie_lo``, so that every spare matches ``spare_*``.
+
+Every input of a spare is tied low by its cluster's tie cell, and every output is
+left open. The spare flip-flops' clock, scan input and scan enable are tied low as
+well, so a spare never switches, loads the clock tree or joins a scan chain, and a
+fix that uses one joins its clock pin to the nearest leaf clock net in metal. Spares
+are added after the placement stage's repair, so that repair never sizes or buffers
+them, are marked as not to be touched by later repair and the clock tree, and are
+fixed in place once detailed placement has legalised them. Fill and decap cells are
+placed around them and never replace them.
+
+The number of clusters is 1% of the level's placed standard-cell area (taps aside)
+over the cluster's area, rounded up. The top's own logic is small and spread over
+five register groups, so it takes 3% instead, to keep every register within about
+40 um of a cluster. Half the clusters follow the registers of the logic in which a
+change is likeliest, and the other half follow every register. Each half is placed by
+k-means over the register positions after global placement, started from points
+chosen farthest first, and each site is then moved onto its nearest register so that
+no cluster falls inside a macro. The groups and counts are listed below.
+
+=====================  ===============================================  ========
+Level                  Likeliest change                                 Share
+=====================  ===============================================  ========
+``book_lane``          issue and update stages (``u_issue``,            1%
+                       ``u_update``)
+``dispatch_reorder``   allocator, rebalancer and ROB control            1%
+                       (``u_allocator``, ``u_rebalancer``,
+                       ``g_stream[s].u_reorder``)
+``ledger_top``         configuration agent and stations (``u_agent``,   3%
+                       ``u_forward{s}``, ``u_return{s}``)
+=====================  ===============================================  ========
+
+The clusters of each level, as placed in the development build of the plan, are
+listed below. The distance is the largest from any register of the level to the
+centre of the nearest cluster, after legalisation.
+
+=====================  ========  =====  ==========  ======================  ========
+Level                  Clusters  Cells  Area (um2)  Share of placed cells   Farthest
+                                                                            register
+=====================  ========  =====  ==========  ======================  ========
+``book_lane``          21        357    38.9        1.04% of 3,740 um2      25.8 um
+``dispatch_reorder``   26        442    48.1        1.01% of 4,760 um2      29.3 um
+``ledger_top``         12        204    22.2        3.13% of 710 um2        32.0 um
+=====================  ========  =====  ==========  ======================  ========
+
+A cluster is placed as two rows of cells about its site, and legalisation left every
+cell within 5.8 um of its cluster's centre.
+
+15.2 Utilisation
+----------------
+
+Spares are counted in the cells and in the utilisation. The spares take 0.13 points of the lane's core (38.9 of
+30,213 um2) and 0.34 points of the DR's (48.1 of 14,100 um2). At placement the lane
+holds 54.1% and the DR 54.9%, both within the floorplan check's point of 54%, and
+the DR has 0.1 point left. The
+outlines, die, pins and pin orders of section 13 do not change.
+
+15.3 Metal-only changes
+-----------------------
+
+A metal-only change starts from a level's released routed database with its
+extraction and constraints, and from a change list. The change list names each gate
+to add by its kind, with the nets on its inputs and output, and each existing pin to
+move from one net to another. For an RTL change, the changed RTL is synthesised by
+the project's own synthesis script, and the change list implements the difference
+on the released netlist. The layout is then proved equal to the resynthesised
+netlist, so an error in the change list fails.
+
+The stage works on a copy of the released database in a build folder of its own:
+
+1. Each added gate takes the nearest free spare of its kind, by Manhattan distance
+   from the pins that it joins, and its inputs leave the tie net. A spare
+   flip-flop's clock pin joins the leaf clock net nearest it.
+2. Logic that the change leaves without a load stays in place, its output open.
+3. Every net whose pins changed loses its wires and is routed again, by an
+   incremental global route and a detailed route of the changed nets.
+4. Setup and hold are repaired with spares and wires only.
+5. The database, GDS, netlist, extraction, DEF and the constraints of each mode are
+   written beside it.
+
+No cell is added, removed, moved or resized, and fill and decap cells stay, so the
+base layers of the released layout are kept. The stage's sign-off configuration
+uses the level's limits and compares the layout with the released one, keeping its
+base layers, pins and outline, with the spares excepted because their connections
+change. The stage's own test is one such change to the lane, kept with its change
+list among the test cases.
