@@ -282,3 +282,113 @@ timing. Each fault is listed below.
      - The hook detaches the gates' clock pins, and stops unless it finds exactly
        one gate for each SRAM clock pin (8 in a lane, 16 in the DR).
      - the hook's check at every partition build
+
+4 Spare cells, metal-only changes and SRAM gate clocking
+========================================================
+
+The plan of release 1.2 (specification, sections 2.4 and 15) was read against the
+requirements, the scripts that implement it and the development build's placed,
+tree and routed databases, by a pass that had no part in it. It opened the
+databases read-only, moved no cell in them, and timed the planned SRAM gate
+buffers with placement parasitics on the tree stage's database. It ran no flow,
+sign-off or simulation, and read no RTL. Each fault is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S6
+     - A clock buffer of its own beside each SRAM gate, fed from the tree net one
+       level above the nearest leaves, still needs the long wire on its input (the
+       lane's ``g_macro[0]`` gate is 94.7 um from its nearest leaf buffer) and adds
+       its own delay. Tried on the tree stage's database, the lane's SRAM clock
+       pins went from 4 to 81 ps after the register mean at SS to 21 to 86 ps, and
+       the DR's from 1 to 12 ps to 25 to 34 ps.
+     - medium
+     - GATE_FIX_S6
+     - GATE_COVER
+   * - S7
+     - The plan says that a later macro edge adds to the hold margin of the macro's
+       inputs. It takes from it: in the trial of S6 the FF hold at the ROB's
+       ``g_stream[1].u_reorder.u_bid.u_macro/wen_in`` fell from +8 to -3.9 ps. The
+       plan also named no cell for the added buffer.
+     - medium
+     - The paragraph is rewritten with the right sign, and the macro inputs' hold is
+       repaired after the SRAM gates are hung, as before.
+     - sign-off's slack check at FF in both partitions
+   * - S8
+     - Spares and their tie nets are marked not to be touched, so the metal-only
+       stage cannot disconnect a spare's pin (ODB-0370) or connect one (ODB-0369).
+     - medium
+     - The stage clears the mark on the spares that it uses and on their tie nets,
+       and keeps it on the rest (section 15.3, step 1).
+     - the stage's own test on the lane
+   * - S9
+     - "The nearest leaf clock net" can be a gated branch: 224 of the lane's 309 leaf
+       nets sit behind a register gate of section 2.3, and for 23 of its 42 spare
+       flip-flops the nearest leaf is gated (``spare_00_dff_0`` 0.5 um from
+       ``clknet_leaf_1__08044_``, behind a queue entry's gate).
+     - medium
+     - A spare flip-flop joins the nearest leaf of the ungated tree, found by the
+       walk of section 2.4, and the stage stops unless that net traces to the clock
+       port through buffers alone (section 15.3, step 2).
+     - ECO_COVER_S9
+   * - S10
+     - The scan trace set aside every scan flop named ``spare_*``, whatever it was
+       connected to, so a spare flip-flop that a change had clocked would be on no
+       chain and the trace would still pass.
+     - medium
+     - A flop counts as a spare only while its clock pin is on its cluster's tie
+       net. A used spare then counts as a register on no chain, and the change
+       lists it as a scan miss (section 15.3, step 2).
+     - the scan trace, seen to fail on the lane's final netlist with one spare
+       flop's clock on ``clk`` (5,966 of 5,967 flops on chains)
+   * - S11
+     - At 1% the DR's placement held 54.91% of its core, 0.09 point under the
+       floorplan check's 55.0%.
+     - low
+     - The DR's spares take 0.8% of its cell area (section 15.1).
+     - the floorplan check on every full build
+   * - S12
+     - The cluster count left out the design's own tie cells (512 in the lane,
+       502 in the DR), so the placed cell area was stated as 3,740 and 4,760 um2
+       instead of 3,763 and 4,782 um2.
+     - low
+     - Ties are counted in the area. The counts did not change.
+     - the placement log
+   * - S13
+     - The two halves of the k-means were placed apart and landed on the same
+       registers: at the top three pairs of sites stood within 0.4 um of each other,
+       so 12 clusters gave 9 places.
+     - low
+     - The likely logic's half is placed first, and the rest is placed around its
+       sites, which stay fixed. Two sites closer than 5 um stop the stage.
+     - the placement log (closest sites 11.4 to 17.0 um apart)
+   * - S14
+     - One ``ao22`` per cluster: a 4-bit select fix in ``u_update`` reached the
+       fourth-nearest cluster, up to 40.9 um away, and the plan did not state the
+       size of fix that it provides for.
+     - low
+     - Two ``ao22`` per cluster, and the size of fix that one cluster serves is
+       stated (section 15.1).
+     - the placement log
+   * - S15
+     - The stage's timing repair "with spares and wires only" has no command behind
+       it: the repair commands add, size or clone cells.
+     - low
+     - ECO_FIX_S15
+     - ECO_COVER_S15
+
+The pass also noted that the requirements ask that every cell serve the function.
+Spares serve the metal-only fixes of section 15, which is their written reason, and
+they are counted in the cells and the utilisation. The cases that held were the
+ties (every input of every spare on its cluster's tie net, outputs open, every
+spare locked and marked), the tie load (40 pins, routes of at most 15.3 um),
+sign-off of the lane with its spare flip-flops in the equivalence (no unclocked
+register pin and no unconstrained endpoint), fill and decap clear of every spare,
+and the figures of section 15.

@@ -727,14 +727,17 @@ Kind                   Cell                            Count  Area (um2)
 ``oai21``              ``OAI21xp5_ASAP7_75t_R``        1      0.073
 ``aoi22``              ``AOI22xp5_ASAP7_75t_R``        1      0.087
 ``oai22``              ``OAI22xp5_ASAP7_75t_R``        1      0.087
-``ao22``               ``AO22x1_ASAP7_75t_R``          1      0.131
+``ao22``               ``AO22x1_ASAP7_75t_R``          2      0.262
 ``xor2``               ``XOR2xp5_ASAP7_75t_R``         1      0.131
 ``dff``                ``SDFHx1_ASAP7_75t_R``          2      0.729
 ``tie``                ``TIELOx1_ASAP7_75t_R``         1      0.044
-Cluster                                                17     1.852
+Cluster                                                18     1.983
 =====================  ==============================  =====  ============
 
-The kit has no two-input multiplexer, so one ``ao22`` with an ``inv`` serves as one.
+The kit has no two-input multiplexer, so an ``ao22`` with an ``inv`` serves as one.
+A cluster serves a fix of up to about a dozen gates and two registers, such as a
+two-bit select with its decode or a changed compare. A larger fix draws on the next
+clusters.
 The flip-flop is the scan flop that every register of the design uses. Instances are
 named ``spare_NN_KIND_N``, and the tie cell ``spare_NN_tie`` with its net
 ``spare_NN_tie_lo``, so that every spare matches ``spare_*``.
@@ -748,42 +751,31 @@ them, are marked as not to be touched by later repair and the clock tree, and ar
 fixed in place once detailed placement has legalised them. Fill and decap cells are
 placed around them and never replace them.
 
-The number of clusters is 1% of the level's placed standard-cell area (taps aside)
-over the cluster's area, rounded up. The top's own logic is small and spread over
-five register groups, so it takes 3% instead, to keep every register within about
-40 um of a cluster. Half the clusters follow the registers of the logic in which a
-change is likeliest, and the other half follow every register. Each half is placed by
-k-means over the register positions after global placement, started from points
-chosen farthest first, and each site is then moved onto its nearest register so that
-no cluster falls inside a macro. The groups and counts are listed below.
+The number of clusters is 1% of the level's placed standard-cell area (ties
+included, taps aside) over the cluster's area, rounded up. The top's own logic is
+small and spread over five register groups, so it takes 3%, to keep every register
+within about 40 um of a cluster. The DR's placement stands within 0.1 point of the
+floorplan check's limit, so it takes 0.8% (section 15.2). Half the clusters follow
+the registers of the logic in which a change is likeliest, and are placed first.
+The other half follow every register, around the first half's sites. Each half is
+placed by k-means over the register positions after global placement, started from
+points chosen farthest first, and each site is then moved onto its nearest register
+so that no cluster falls inside a macro. Two sites closer than 5 um stop the stage.
+The groups and shares are listed below.
 
 =====================  ===============================================  ========
 Level                  Likeliest change                                 Share
 =====================  ===============================================  ========
 ``book_lane``          issue and update stages (``u_issue``,            1%
                        ``u_update``)
-``dispatch_reorder``   allocator, rebalancer and ROB control            1%
+``dispatch_reorder``   allocator, rebalancer and ROB control            0.8%
                        (``u_allocator``, ``u_rebalancer``,
                        ``g_stream[s].u_reorder``)
 ``ledger_top``         configuration agent and stations (``u_agent``,   3%
                        ``u_forward{s}``, ``u_return{s}``)
 =====================  ===============================================  ========
 
-The clusters of each level, as placed in the development build of the plan, are
-listed below. The distance is the largest from any register of the level to the
-centre of the nearest cluster, after legalisation.
-
-=====================  ========  =====  ==========  ======================  ========
-Level                  Clusters  Cells  Area (um2)  Share of placed cells   Farthest
-                                                                            register
-=====================  ========  =====  ==========  ======================  ========
-``book_lane``          21        357    38.9        1.04% of 3,740 um2      25.8 um
-``dispatch_reorder``   26        442    48.1        1.01% of 4,760 um2      29.3 um
-``ledger_top``         12        204    22.2        3.13% of 710 um2        32.0 um
-=====================  ========  =====  ==========  ======================  ========
-
-A cluster is placed as two rows of cells about its site, and legalisation left every
-cell within 5.8 um of its cluster's centre.
+SPARE_TABLE
 
 15.2 Utilisation
 ----------------
@@ -808,13 +800,19 @@ netlist, so an error in the change list fails.
 The stage works on a copy of the released database in a build folder of its own:
 
 1. Each added gate takes the nearest free spare of its kind, by Manhattan distance
-   from the pins that it joins, and its inputs leave the tie net. A spare
-   flip-flop's clock pin joins the leaf clock net nearest it.
-2. Logic that the change leaves without a load stays in place, its output open.
-3. Every net whose pins changed loses its wires and is routed again, by an
+   from the pins that it joins. The spares that the change uses, and their tie
+   nets, lose their protection from repair, and their inputs leave the tie net.
+2. A spare flip-flop's clock pin joins the nearest leaf net of the ungated tree,
+   found by the walk of section 2.4, and the stage stops unless that net traces to
+   the clock port through buffers alone. The flip-flop stays off the scan chains,
+   since joining it would cut a chain, so the scan trace counts it as a register on
+   no chain and fails, and such a change lists the register as a scan miss.
+3. Logic that the change leaves without a load stays in place, its output open.
+4. Every net whose pins changed loses its wires and is routed again, by an
    incremental global route and a detailed route of the changed nets.
-4. Setup and hold are repaired with spares and wires only.
-5. The database, GDS, netlist, extraction, DEF and the constraints of each mode are
+5. A hold shortfall is mended by routing the net through a free spare buffer beside
+   its endpoint. A setup shortfall cannot be repaired by the stage and stops it.
+6. The database, GDS, netlist, extraction, DEF and the constraints of each mode are
    written beside it.
 
 No cell is added, removed, moved or resized, and fill and decap cells stay, so the

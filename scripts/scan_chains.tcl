@@ -112,8 +112,9 @@ proc read_netlist {text} {
       }
       set inst [string trimleft $inst "\\"]
 
-      # Spare flip-flops have their scan pins tied and join no chain
-      if {[string match SDF* $type] && [string match spare_* $inst]} {
+      # An unused spare flip-flop has its clock on its cluster's tie net and
+      # joins no chain. One that a change has clocked counts as a register.
+      if {[string match SDF* $type] && [string match spare_* $inst] && [regexp {\.CLK\s*\(\s*spare_\d+_tie_lo\s*\)} $connections]} {
         incr spares
         continue
       }

@@ -5,13 +5,16 @@
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
+if {[$block findInst spare_00_tie] ne "NULL"} {
+  error "spares: the design already holds spares"
+}
 
 # ----------------------------------------------------------------------------
 # Cluster make-up
 # ----------------------------------------------------------------------------
 
 # Kind, cell and count. The kit has no two-input mux, so AO22 with one of
-# the inverters stands for one.
+# the inverters stands for one, and a cluster holds two.
 set spare_kinds {
   inv   INVx2_ASAP7_75t_R    2
   buf   BUFx2_ASAP7_75t_R    2
@@ -21,7 +24,7 @@ set spare_kinds {
   oai21 OAI21xp5_ASAP7_75t_R 1
   aoi22 AOI22xp5_ASAP7_75t_R 1
   oai22 OAI22xp5_ASAP7_75t_R 1
-  ao22  AO22x1_ASAP7_75t_R   1
+  ao22  AO22x1_ASAP7_75t_R   2
   xor2  XOR2xp5_ASAP7_75t_R  1
   dff   SDFHx1_ASAP7_75t_R   2
 }
@@ -41,13 +44,14 @@ set cluster_area [expr {$cluster_area / double([$block getDbUnitsPerMicron]) ** 
 # Count
 # ----------------------------------------------------------------------------
 
-# Spares take a share of the placed standard-cell area, taps aside.
+# Spares take a share of the placed standard-cell area, ties included and
+# taps aside.
 set spare_share [expr {[info exists ::env(LEDGER_SPARE_SHARE)] ? $::env(LEDGER_SPARE_SHARE) : 0.01}]
 set cell_area   0.0
 set registers   {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} {
+  if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [string match TAPCELL* [$master getName]]} {
     continue
   }
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
@@ -85,11 +89,16 @@ if {[llength $focus_patterns] && ![llength $focus_points]} {
 }
 
 # Cluster sites by k-means over register positions, started from points
-# spread by farthest-first choice. Each site then moves onto its nearest
-# register, so that no site falls inside a macro between two groups.
-proc spare_sites {points count} {
-  set sites [list [lindex $points 0]]
-  while {[llength $sites] < $count} {
+# spread by farthest-first choice. Sites already fixed take part in the
+# choice and the assignment but do not move. Each new site then moves onto
+# its nearest register, so that no site falls inside a macro between two
+# groups.
+proc spare_sites {points count {fixed {}}} {
+  set sites $fixed
+  if {![llength $sites]} {
+    lappend sites [lindex $points 0]
+  }
+  while {[llength $sites] < [llength $fixed] + $count} {
     set far_point {}
     set far_distance -1
     foreach point $points {
@@ -101,22 +110,23 @@ proc spare_sites {points count} {
     }
     lappend sites $far_point
   }
+  set first [llength $fixed]
   for {set round 0} {$round < 12} {incr round} {
-    set sums [lrepeat $count {0.0 0.0 0}]
+    set sums [lrepeat [llength $sites] {0.0 0.0 0}]
     foreach point $points {
       set index [lindex [spare_nearest $sites $point] 0]
       lassign [lindex $sums $index] sum_x sum_y members
       lset sums $index [list [expr {$sum_x + [lindex $point 0]}] [expr {$sum_y + [lindex $point 1]}] [incr members]]
     }
-    for {set index 0} {$index < $count} {incr index} {
+    for {set index $first} {$index < [llength $sites]} {incr index} {
       lassign [lindex $sums $index] sum_x sum_y members
       if {$members} {
         lset sites $index [list [expr {$sum_x / $members}] [expr {$sum_y / $members}]]
       }
     }
   }
-  set snapped {}
-  foreach site $sites {
+  set snapped $fixed
+  foreach site [lrange $sites $first end] {
     lappend snapped [lindex $points [lindex [spare_nearest $points $site] 0]]
   }
   return $snapped
@@ -138,11 +148,27 @@ proc spare_nearest {sites point} {
   return [list $best_index $best_distance]
 }
 
-# Half the clusters follow the likely logic, the rest every register
+# The likely logic takes half the clusters first, and every register the
+# rest around them.
 set focus_count [expr {[llength $focus_points] ? $clusters / 2 : 0}]
-set sites [spare_sites $all_points [expr {$clusters - $focus_count}]]
+set sites {}
 if {$focus_count} {
-  lappend sites {*}[spare_sites $focus_points $focus_count]
+  set sites [spare_sites $focus_points $focus_count]
+}
+set sites [spare_sites $all_points [expr {$clusters - $focus_count}] $sites]
+
+# Two sites on one spot would make one cluster of two.
+set closest {}
+for {set first 0} {$first < [llength $sites]} {incr first} {
+  for {set second [expr {$first + 1}]} {$second < [llength $sites]} {incr second} {
+    set gap [lindex [spare_nearest [list [lindex $sites $first]] [lindex $sites $second]] 1]
+    if {$closest eq {} || $gap < $closest} {
+      set closest $gap
+    }
+  }
+}
+if {$closest ne {} && $closest < 5.0} {
+  error [format "spares: two cluster sites %.1f um apart" $closest]
 }
 
 # ----------------------------------------------------------------------------
@@ -215,4 +241,4 @@ foreach {kind cell count} $spare_kinds {
 }
 puts [format "Spares: %d clusters of %d cells, %.1f um2 (%.2f%% of %.1f um2 of placed cells), %d on focus registers" \
   $clusters $per_cluster [expr {$clusters * $cluster_area}] [expr {100.0 * $clusters * $cluster_area / $cell_area}] $cell_area $focus_count]
-puts [format "Spares: farthest register %.1f um from a cluster site (Manhattan)" $farthest]
+puts [format "Spares: farthest register %.1f um from a cluster site, closest sites %.1f um apart (Manhattan)" $farthest $closest]

@@ -60,6 +60,10 @@ export POST_RESIZE_TCL        = $(LEDGER_ROOT)/flow/common/place_repair.tcl
 export LEDGER_SPARE_FOCUS     = u_allocator.* u_rebalancer.* g_stream*u_reorder.*
 export POST_DETAIL_PLACE_TCL  = $(LEDGER_ROOT)/flow/common/spare_lock.tcl
 
+# The DR's placement stands within 0.1 point of the floorplan check's 55%,
+# so its spares take 0.8% of its cell area rather than 1%.
+export LEDGER_SPARE_SHARE     = 0.008
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
