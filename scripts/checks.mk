@@ -135,9 +135,10 @@ build/checks/flat/pass: scripts/flat_timing.tcl $(FLAT_NETLISTS) $(FLAT_SPEFS) c
 # The worst slack of each path group of the top, at SS and FF in the func
 # mode, on the partitions' Liberty views and flat, in one table. The views
 # are timed in OpenROAD and the flat model in flat timing's timer. Every
-# input is read from ABSTRACT_FROM, so that a finished build can be judged
-# from another folder, and the table is written to build/checks/abstract.
-ABSTRACT_FROM        ?= build
+# input is read from ABSTRACT_FROM, by default the hand-off's build folder,
+# so that a finished build can be judged from another folder. The table is
+# written to build/checks/abstract, with the checksums of what it read.
+ABSTRACT_FROM        ?= $(HANDOFF_BUILD)
 ABSTRACT_VIEWS_TOOL  ?= openroad
 ABSTRACT_FLAT_TOOL   ?= $(FLAT_TIMING_TOOL)
 ABSTRACT_PARTITIONS   = book_lane dispatch_reorder
@@ -161,13 +162,14 @@ abstract_run = ABSTRACT_CORNER=$(1) ABSTRACT_MODEL=$(2) ABSTRACT_OUT=build/check
                scripts/abstract_timing.tcl > build/checks/abstract/$(1).$(2).log 2>&1 \
                || { status=1; tail -5 build/checks/abstract/$(1).$(2).log; };
 
+# The table is made again on every call, because its inputs can come from
+# another folder whose files are older than the last table.
 .PHONY: abstract-timing
-abstract-timing: build/checks/abstract/abstract_timing.rst
-
-build/checks/abstract/abstract_timing.rst: scripts/abstract_timing.tcl scripts/abstract_table.tcl constraints/ledger_top.func.sdc \
-                                           $(ABSTRACT_NETLISTS) $(ABSTRACT_LEF) $(foreach corner,SS FF,$(call abstract_views,$(corner)) $(call abstract_spefs,$(corner)))
+abstract-timing: scripts/abstract_timing.tcl scripts/abstract_table.tcl constraints/ledger_top.func.sdc \
+                 $(ABSTRACT_NETLISTS) $(ABSTRACT_LEF) $(foreach corner,SS FF,$(call abstract_views,$(corner)) $(call abstract_spefs,$(corner)))
 	rm -rf build/checks/abstract
 	mkdir -p build/checks/abstract
+	sha256sum $^ > build/checks/abstract/inputs.sha256
 	@status=0; \
 	$(call abstract_run,SS,views) \
 	$(call abstract_run,FF,views) \
@@ -175,7 +177,48 @@ build/checks/abstract/abstract_timing.rst: scripts/abstract_timing.tcl scripts/a
 	$(call abstract_run,FF,flat) \
 	exit $$status
 	$(TCLSH) scripts/abstract_table.tcl build/checks/abstract
-	cat $@
+	cat build/checks/abstract/abstract_timing.rst
+
+# ----------------------------------------------------------------------------
+# DRC with further seeds
+# ----------------------------------------------------------------------------
+
+# Sign-off's DRC runs the deck on a sample of windows, and --seed draws
+# others. Each level's configuration is copied with its files taken from
+# DRC_FROM, by default the hand-off's build folder, and only the drc check
+# runs once for each seed in DRC_SEEDS_<level>, each in its own folder under
+# build/checks/drc. A partition's GDS inside the top is trusted through the
+# report of the sign-off run in that folder that passed its DRC and LVS, so
+# that report is named in the copy. Sign-off records no checksum of a file
+# outside the checkout, so the files judged are summed beside the runs.
+DRC_FROM  ?= $(HANDOFF_BUILD)
+DRC_SEEDS ?= 2
+DRC_JOBS  ?= 4
+$(foreach level,$(CHECK_LEVELS),$(eval DRC_SEEDS_$(level) ?= $(DRC_SEEDS)))
+
+drc_config = build/checks/drc/config/$(1).toml
+
+.PHONY: drc-seeds $(addprefix drc-seeds-,$(CHECK_LEVELS))
+drc-seeds: $(addprefix drc-seeds-,$(CHECK_LEVELS))
+
+# Every seed runs even after a failure, and the target then fails.
+define drc_seed_rules
+drc-seeds-$(1): signoff/$(1).toml
+	mkdir -p build/checks/drc/config
+	sed -e '/^\[\[macro\]\]/,/^$$$$/s#^gds\( *\)= "build/\([a-z_]*\)/.*#&\nreport = "build/signoff/\2/report.json"#' \
+	    -e 's#"build/#"$$(DRC_FROM)/#g' signoff/$(1).toml > $(call drc_config,$(1))
+	signoff validate $(call drc_config,$(1))
+	grep -o '"[^"]*\.\(def\|gds\|json\)"' $(call drc_config,$(1)) | tr -d '"' | xargs sha256sum > build/checks/drc/$(1).inputs.sha256
+	status=0; \
+	for seed in $$(DRC_SEEDS_$(1)); do \
+	  out=build/checks/drc/$(1).seed$$$$seed; \
+	  signoff run $(call drc_config,$(1)) --only drc --seed $$$$seed -j $$(DRC_JOBS) --out $$$$out > $$$$out.log 2>&1 || status=1; \
+	  cat $$$$out.log; \
+	  grep -q '^PASS  drc' $$$$out.log || status=1; \
+	done; \
+	exit $$$$status
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call drc_seed_rules,$(level))))
 
 # ----------------------------------------------------------------------------
 # SLVT share
