@@ -186,15 +186,17 @@ abstract-timing: scripts/abstract_timing.tcl scripts/abstract_table.tcl constrai
 # Sign-off's DRC runs the deck on a sample of windows, and --seed draws
 # others. Each level's configuration is copied with its files taken from
 # DRC_FROM, by default the hand-off's build folder, and only the drc check
-# runs once for each seed in DRC_SEEDS_<level>, each in its own folder under
-# build/checks/drc. A partition's GDS inside the top is trusted through the
-# report of the sign-off run in that folder that passed its DRC and LVS, so
-# that report is named in the copy. Sign-off records no checksum of a file
-# outside the checkout, so the files judged are summed beside the runs.
+# runs once for each seed in DRC_SEEDS_<level> on DRC_JOBS_<level> cores,
+# each in its own folder under build/checks/drc. A partition's GDS inside
+# the top is trusted through the report of the sign-off run in that folder
+# that passed its DRC and LVS, so that report is named in the copy.
+# Sign-off records no checksum of a file outside the checkout, so the files
+# judged are summed beside the runs.
 DRC_FROM  ?= $(HANDOFF_BUILD)
 DRC_SEEDS ?= 2
 DRC_JOBS  ?= 4
 $(foreach level,$(CHECK_LEVELS),$(eval DRC_SEEDS_$(level) ?= $(DRC_SEEDS)))
+$(foreach level,$(CHECK_LEVELS),$(eval DRC_JOBS_$(level) ?= $(DRC_JOBS)))
 
 drc_config = build/checks/drc/config/$(1).toml
 
@@ -212,7 +214,7 @@ drc-seeds-$(1): signoff/$(1).toml
 	status=0; \
 	for seed in $$(DRC_SEEDS_$(1)); do \
 	  out=build/checks/drc/$(1).seed$$$$seed; \
-	  signoff run $(call drc_config,$(1)) --only drc --seed $$$$seed -j $$(DRC_JOBS) --out $$$$out > $$$$out.log 2>&1 || status=1; \
+	  signoff run $(call drc_config,$(1)) --only drc --seed $$$$seed -j $$(DRC_JOBS_$(1)) --out $$$$out > $$$$out.log 2>&1 || status=1; \
 	  cat $$$$out.log; \
 	  grep -q '^PASS  drc' $$$$out.log || status=1; \
 	done; \
