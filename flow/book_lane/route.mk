@@ -24,6 +24,10 @@ export LEDGER_SDC_FILE        = $(LEDGER_ROOT)/constraints/book_lane.func.sdc
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 10
 
+# The far SRAM gates sit up to 94 um from the nearest leaf buffer, so each
+# gate gets a tree buffer of its own, fed from an inner net of the tree.
+export LEDGER_SRAM_BUFFERS    = 1
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -9,86 +9,92 @@ set block [ord::get_db_block]
 # SRAM gates onto the register tree
 # ----------------------------------------------------------------------------
 
-# Leaf buffers drive flip-flop clock pins and are reached from the clock
-# port through buffers alone. The walk stops at clock gates, so that an SRAM
-# gate is never hung on another gate's branch.
-proc free_leaves {root_net} {
-  set leaves  {}
-  set pending [list $root_net]
-  while {[llength $pending]} {
-    set net     [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set is_leaf 0
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} {
-        continue
-      }
-      set master [[[$load getInst] getMaster] getName]
-      if {[string match BUF* $master]} {
-        set output [[$load getInst] findITerm Y]
-        if {[$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      } elseif {[regexp {^(DFF|SDF)} $master] && [[$load getMTerm] getName] eq "CLK"} {
-        set is_leaf 1
-      }
-    }
-    if {$is_leaf && [$net getFirstOutput] ne "NULL"} {
-      lappend leaves [[$net getFirstOutput] getInst]
-    }
-  }
-  return $leaves
-}
-
-set clock_port [$block findBTerm clk]
-set leaves     [free_leaves [$clock_port getNet]]
-if {[llength $::macro_gates] && ![llength $leaves]} {
-  error "post_cts: no leaf buffer of the register tree found"
-}
-
-# Each SRAM gate takes the clock from the input net of the leaf buffer
-# nearest it, in place of a leaf buffer of its own, so that its SRAM is
-# clocked with the registers round it, later only by the gate's delay less
-# the leaf buffer's.
-foreach gate $::macro_gates {
-  lassign [$gate getLocation] gate_x gate_y
-  set nearest {}
-  set best    {}
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-    if {$best eq {} || $distance < $best} {
-      set best    $distance
-      set nearest $leaf
-    }
-  }
-  set feed [[$nearest findITerm A] getNet]
-  [$gate findITerm CLK] connect $feed
-  puts [format "Clock tree: %s on %s, %.1f um from %s" [$gate getName] [$feed getName] [ord::dbu_to_microns $best] [$nearest getName]]
-}
-
-# Every SRAM gate must trace back to the clock port through buffers only
-foreach gate $::macro_gates {
-  set net [[$gate findITerm CLK] getNet]
-  while {$net ne [$clock_port getNet]} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      error "post_cts: [$gate getName] is clocked through [expr {$driver eq "NULL" ? "no driver" : [[$driver getInst] getName]}]"
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-
-# ----------------------------------------------------------------------------
-# Partition clock pins against their insertion
-# ----------------------------------------------------------------------------
-
 # Midway between early and late at the slow corner
 proc slow_arrival {pin} {
   with_output_to_variable text {report_arrival -scene WC -digits 3 $pin}
   regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
   expr {($early + $late) / 2.0}
 }
+
+# A level that sets LEDGER_SRAM_BUFFERS gives each SRAM gate a tree buffer of
+# its own beside it. Elsewhere each gate is hung on a leaf buffer's input.
+if {[info exists ::env(LEDGER_SRAM_BUFFERS)]} {
+  source [file join [file dirname [info script]] sram_clock.tcl]
+} else {
+  # Leaf buffers drive flip-flop clock pins and are reached from the clock
+  # port through buffers alone. The walk stops at clock gates, so that an
+  # SRAM gate is never hung on another gate's branch.
+  proc free_leaves {root_net} {
+    set leaves  {}
+    set pending [list $root_net]
+    while {[llength $pending]} {
+      set net     [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      set is_leaf 0
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set master [[[$load getInst] getMaster] getName]
+        if {[string match BUF* $master]} {
+          set output [[$load getInst] findITerm Y]
+          if {[$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        } elseif {[regexp {^(DFF|SDF)} $master] && [[$load getMTerm] getName] eq "CLK"} {
+          set is_leaf 1
+        }
+      }
+      if {$is_leaf && [$net getFirstOutput] ne "NULL"} {
+        lappend leaves [[$net getFirstOutput] getInst]
+      }
+    }
+    return $leaves
+  }
+
+  set clock_port [$block findBTerm clk]
+  set leaves     [free_leaves [$clock_port getNet]]
+  if {[llength $::macro_gates] && ![llength $leaves]} {
+    error "post_cts: no leaf buffer of the register tree found"
+  }
+
+  # Each SRAM gate takes the clock from the input net of the leaf buffer
+  # nearest it, in place of a leaf buffer of its own, so that its SRAM is
+  # clocked with the registers round it, later only by the gate's delay less
+  # the leaf buffer's.
+  foreach gate $::macro_gates {
+    lassign [$gate getLocation] gate_x gate_y
+    set nearest {}
+    set best    {}
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] x y
+      set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+      if {$best eq {} || $distance < $best} {
+        set best    $distance
+        set nearest $leaf
+      }
+    }
+    set feed [[$nearest findITerm A] getNet]
+    [$gate findITerm CLK] connect $feed
+    puts [format "Clock tree: %s on %s, %.1f um from %s" [$gate getName] [$feed getName] [ord::dbu_to_microns $best] [$nearest getName]]
+  }
+
+  # Every SRAM gate must trace back to the clock port through buffers only
+  foreach gate $::macro_gates {
+    set net [[$gate findITerm CLK] getNet]
+    while {$net ne [$clock_port getNet]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        error "post_cts: [$gate getName] is clocked through [expr {$driver eq "NULL" ? "no driver" : [[$driver getInst] getName]}]"
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Partition clock pins against their insertion
+# ----------------------------------------------------------------------------
 
 # A partition's registers must arrive with the top's, so its pin is due one
 # partition insertion (from that partition's own clock report) before the

@@ -25,6 +25,10 @@ export LEDGER_SDC_FILE        = $(LEDGER_ROOT)/constraints/dispatch_reorder.func
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 30
 
+# The SRAM gates stay on the leaf buffers' inputs, on nets of 58 um at most.
+# With tree buffers of their own (LEDGER_SRAM_BUFFERS) the DR's setup at SS
+# fell from 59.2 to 54.3 ps, on the rebalancer's register paths.
+
 # The decoder inputs are repaired alone to 23 ps, which is the 15 ps of
 # release 1.0 above their minimum delay of 8 ps, so that they get the same
 # buffers. A hold buffer on them costs about 2.5 ps of setup at SS for each
