@@ -35,6 +35,24 @@ if {[llength $held_inputs]} {
 }
 set_false_path -hold -from $registers
 repair_timing -hold -hold_margin 18 -setup_margin $hold_setup_margin -verbose
+
+# Shift mode gives every input a minimum delay of 0. The inputs in
+# shift_inputs have a higher one in the functional SDC, so they are taken
+# again at 0 to a 14 ps margin, with setup kept at setup_margin.
+if {[llength $shift_inputs]} {
+  set_input_delay {*}$outside -min 0 $shift_inputs
+  repair_timing -hold -hold_margin 14 -setup_margin $setup_margin -verbose
+
+  # The repair left the lane's grant endpoints store_fill[0][*] at 9 ps.
+  # An endpoint still under the margin gets a hold buffer of its own before
+  # the pin where its setup allows, since one costs about 30 ps there at SS.
+  foreach pin [get_fanout -from $shift_inputs -endpoints_only] {
+    if {![get_property $pin is_port] && [get_property $pin slack_min] < 14 && [get_property $pin slack_max] > $setup_margin + 30} {
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin
+      puts "eco: hold buffer before [get_full_name $pin]"
+    }
+  }
+}
 unset_path_exceptions -hold -from $registers
 set_false_path -hold -from $hold_inputs
 repair_timing -hold -hold_margin 14 -setup_margin $hold_setup_margin -verbose

@@ -11,4 +11,5 @@ source $::env(LEDGER_ECO_TCL)
 # delay at FF.
 set setup_margin 45
 set held_inputs  [get_ports {dec*_valid dec*_event[*]}]
+set shift_inputs {}
 source [file join [file dirname $::env(LEDGER_ECO_TCL)] routed_repair.tcl]
