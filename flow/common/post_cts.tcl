@@ -158,24 +158,27 @@ if {$::env(DESIGN_NAME) eq "ledger_top"} {
 # behind it, and sign-off wants a buffer between every switching port and
 # its logic. A port that drives anything but one buffer, hold buffer or
 # inverter gets a buffer of its own again, beside the port.
-set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
-    continue
+proc buffer_input_ports {block} {
+  set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {![llength $loads]} {
+      continue
+    }
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    insert_buffer -buffer_cell [$port_master getName] -net [$net getName] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    puts "Port buffers: [$bterm getName] buffered again in front of [llength $loads] cells"
   }
-  set loads [$net getITerms]
-  if {![llength $loads]} {
-    continue
-  }
-  if {[llength $loads] == 1 && [regexp {^(BUF|HB|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    continue
-  }
-  lassign [$bterm getFirstPinLocation] found x y
-  insert_buffer -buffer_cell [$port_master getName] -net [$net getName] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  puts "Port buffers: [$bterm getName] buffered again in front of [llength $loads] cells"
 }
+buffer_input_ports $block
 
 # ----------------------------------------------------------------------------
 # Port budgets from the built tree
@@ -190,6 +193,10 @@ read_sdc $::env(LEDGER_SDC_FILE)
 
 estimate_parasitics -placement
 repair_timing_helper
+
+# The repair can remap a port buffer again (the lane's rsp1_grant), so the
+# ports are checked once more after it.
+buffer_input_ports $block
 detailed_placement
 check_placement -verbose
 
