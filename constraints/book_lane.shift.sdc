@@ -59,3 +59,7 @@ set_input_delay  {*}$outside -max 2000 $inputs
 set_input_delay  {*}$outside -min    0 $inputs
 set_output_delay {*}$outside -max 2000 $outputs
 set_output_delay {*}$outside -min    0 $outputs
+
+# The grants come from the top's return station registers in this mode too,
+# on the same tree, so they keep the functional minimum of 20 ps.
+set_input_delay  {*}$outside -min   20 [get_ports {rsp*_grant}]

@@ -310,8 +310,14 @@ sign-off or simulation, and read no RTL. Each fault is listed below.
        pins went from 4 to 81 ps after the register mean at SS to 21 to 86 ps, and
        the DR's from 1 to 12 ps to 25 to 34 ps.
      - medium
-     - GATE_FIX_S6
-     - GATE_COVER
+     - Not adopted as planned. In the lane each gate's own buffer is fed from the
+       inner tree net chosen by arrival at SS and distance, through a tap buffer
+       beside that net where it is more than 20 um away, so the long wire loads
+       neither a register nor the gate (specification, section 2.4). The DR keeps
+       release 1.1's scheme, since the new one cost it 5 ps of setup.
+     - the lane's SRAM clock arrivals and sign-off's clock skew in the run record of
+       release 1.2; the hook's own check, seen to stop on a gate with two buffers, a
+       gate back on a tree net and a tap on a leaf net
    * - S7
      - The plan says that a later macro edge adds to the hold margin of the macro's
        inputs. It takes from it: in the trial of S6 the FF hold at the ROB's

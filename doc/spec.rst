@@ -205,24 +205,36 @@ edge, because the enable of that cycle is the one that the gate's latch passes.
 
 The gate sits beside its macro's clock pin. Its clock pin leaves the clock net
 before the tree is built, so that the tree builder neither balances it as a sink nor
-puts the macros on a tree of their own. After the tree, each gate is given a clock
-buffer of its own beside it, of the tree's leaf kind, whose input joins the tree net
-one level above the leaves that is nearest the gate. That buffer stands in for a
-leaf buffer, so the gate's input net is under 20 um long, and the macro's edge
-arrives after the mean of the registers by the gate's delay less the spread of the
-leaf level. The plan expects 10 to 39 ps after the mean at SS, the range in which
-release 1.0 clocked these pins without gates, and about half that at FF. The later
-edge adds to the hold margin of the macro's inputs and takes from the setup margin
-of its read data, whose paths start at the lane's update stage with over 30 ps to
-spare in release 1.1. In release 1.1 the gates hung on the input net of the nearest
-leaf buffer, up to 94 um away in the lane, and its SRAM clock pins came 23 to 55 ps
-after the mean at SS, while the DR's came within 6 ps of its mean. The walk that
-finds the tree's nets goes from the clock port through buffers and stops at gates,
-so that no macro gate is clocked from another gate's branch. The macro's address,
-data and enables are timed for setup and hold at the gated clock pin, and its read
-data is launched from it, with the 10% derate of section 2.1. The gate's enable is
-timed at the gate's clock pin, ahead of the registers' edge by the gate's own
-buffer's delay less a leaf buffer's.
+puts the macros on a tree of their own. After the tree, the gates are hung on the
+register tree in one of two ways.
+
+In the lane, each gate is driven by a clock buffer of its own beside it
+(``BUFx4f``, ``BUFx8`` or ``BUFx12f``), in the place of a leaf buffer, so that the
+gate's input net is about 2 um long. The buffer is fed from the inner net of the tree
+(a net that drives tree buffers alone) that brings the macro's clock pin nearest to
+22 ps after the mean of the registers at SS, counting 0.1 ps for each micron from the
+net, and its size is chosen with it. Where that net is more than 20 um away, the
+buffer is fed through a tap buffer (``BUFx8``) of its own beside the net, so that the
+long wire loads no register. Nets more than 110 um away are passed over, because the
+placement estimate prices such wires 10 to 15 ps slower than the routed ones. The plan
+expects the lane's SRAM clock pins within 10 to 39 ps after the register mean at SS,
+the range of release 1.0 without gates, and 5 to 25 ps at FF.
+
+In the DR, each gate hangs on the input net of the nearest leaf buffer, as in
+release 1.1. Its macros lie along the east edge beside the logic, the gates are at
+most 58 um from their leaf, and its SRAM clock pins come within 7 ps of the register
+mean at SS. The lane's scheme, tried on the DR, clocked its SRAMs 13 to 26 ps after
+the mean and cost 5 ps of setup on a rebalancer path.
+
+A later macro edge takes hold margin from the macro's inputs and gives setup margin
+to them, and the reverse for its read data. The macro inputs' hold is repaired after
+the gates are hung. The walk that finds the tree's nets goes from the clock port
+through buffers and stops at gates, so that no macro gate is clocked from another
+gate's branch, and the hook stops unless each gate has exactly one buffer (and in the
+lane, each buffer at most one tap) and traces back to the clock port through buffers
+alone. The macro's address, data and enables are timed for setup and hold at the
+gated clock pin, and its read data is launched from it, with the 10% derate of
+section 2.1. The gate's enable is timed at the gate's clock pin.
 
 The test enable of every SRAM gate is the partition's ``scan_en``, as for the
 register gates, so every macro is clocked in each cycle of the shift mode, as it was

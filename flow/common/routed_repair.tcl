@@ -36,9 +36,8 @@ if {[llength $held_inputs]} {
 set_false_path -hold -from $registers
 repair_timing -hold -hold_margin 18 -setup_margin $hold_setup_margin -verbose
 
-# Shift mode gives every input a minimum delay of 0. The inputs in
-# shift_inputs have a higher one in the functional SDC, so they are taken
-# again at 0 to a 14 ps margin, with setup kept at setup_margin.
+# The inputs in shift_inputs are taken again at a minimum delay of 0 to a
+# 14 ps margin, with setup kept at setup_margin.
 if {[llength $shift_inputs]} {
   set_input_delay {*}$outside -min 0 $shift_inputs
   repair_timing -hold -hold_margin 14 -setup_margin $setup_margin -verbose
