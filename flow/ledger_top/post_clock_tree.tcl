@@ -5,25 +5,10 @@
 
 source $::env(LEDGER_POST_CTS_TCL)
 
-# ----------------------------------------------------------------------------
-# DR clock pin
-# ----------------------------------------------------------------------------
-
-# The decoder inputs run from the top's ports straight to the DR's pins,
-# with no top cell that could take a hold buffer, and the DR's pin buffer
-# left them 1 ps short of hold at FF. The DR's clock pin goes back onto the
-# band tree ahead of that buffer, about 10 ps before the top's mean, which
-# the paths from the DR to the forward registers can spare.
-set block  [ord::get_db_block]
-set iterm  [[$block findInst u_dispatch] findITerm clk]
-set net    [$iterm getNet]
-set buffer [[$net getFirstOutput] getInst]
-if {[string match clkpartition_buf_* [$buffer getName]]} {
-  $iterm connect [[$buffer findITerm A] getNet]
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $net
-  puts "Clock tree: u_dispatch on [[$iterm getNet] getName], its pin buffer removed"
-}
+# The DR's clock pin keeps the buffers that bring it to the top's mean.
+# Taking its pin buffer out, for the decoder inputs' hold at FF before they
+# were repaired inside the DR, left the DR 10 to 17 ps early with spares in
+# place and cost the decoder inputs 24 ps of setup at SS.
 
 # ----------------------------------------------------------------------------
 # Hold on the top's input registers
