@@ -33,18 +33,23 @@ SOURCES_ledger_top       ?= $(call design_sources,ledger_top)
 # Synthesis
 # ----------------------------------------------------------------------------
 
+# $(call synth_netlist_rules,LEVEL,FOLDER,SOURCES) synthesizes SOURCES as
+# LEVEL into FOLDER. A changed copy of the RTL is synthesized so too.
+define synth_netlist_rules
+$(2)/$(1).v: tools/synth.tcl constraints/$(1).func.sdc $(3)
+	mkdir -p $(2)
+	$$(GATESYN) tools/synth.tcl $(1) $(2) $(3) \
+	    > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; exit 1)
+	grep -h '^Note: \[FLOW-040\]' $(2)/synth.log | sed 's/^Note: //' >> $(2)/$(1).summary.txt
+	cat $(2)/$(1).summary.txt
+endef
+
 define synth_rules
 .PHONY: synth-$(1)
 synth-$(1): build/$(1)/synth/$(1).v
-
-build/$(1)/synth/$(1).v: tools/synth.tcl constraints/$(1).func.sdc $$(SOURCES_$(1))
-	mkdir -p build/$(1)/synth
-	$$(GATESYN) tools/synth.tcl $(1) build/$(1)/synth $$(SOURCES_$(1)) \
-	    > build/$(1)/synth/synth.log 2>&1 || (tail -20 build/$(1)/synth/synth.log; exit 1)
-	grep -h '^Note: \[FLOW-040\]' build/$(1)/synth/synth.log | sed 's/^Note: //' >> build/$(1)/synth/$(1).summary.txt
-	cat build/$(1)/synth/$(1).summary.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call synth_netlist_rules,$(level),build/$(level)/synth,$$(SOURCES_$(level)))))
 
 # ----------------------------------------------------------------------------
 # Equivalence
