@@ -23,11 +23,15 @@ help:
 	@echo "make early             sign-off early checks at every level"
 	@echo "make model             protocol models (outside CI)"
 	@echo "make signoff           every level from a clean checkout to GDS, then sign-off"
+	@echo "make metal-eco METAL_ECO_LEVEL=L METAL_ECO_CASE=DIR"
+	@echo "                       metal-only change of level L on its spares, and the changed"
+	@echo "                       RTL's netlist (also metal-eco-bench, metal-eco-gatesim)"
 
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
+include flow/metal_eco.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off function groups

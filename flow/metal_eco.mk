@@ -1,0 +1,168 @@
+# ============================================================================
+# metal_eco.mk
+# Metal-only changes of a released level on its spares
+# ============================================================================
+
+# A change is a folder with changes.tcl, the gate-level change on the
+# released netlist, and, where the RTL changes, design.patch, applied with
+# -p1 to a copy of rtl/, tb/ and model/. Requested changes live in eco/.
+#
+#   make metal-eco METAL_ECO_LEVEL=book_lane METAL_ECO_CASE=eco/NAME
+#
+# METAL_ECO_RELEASE names a build folder laid out as build/ is, from which
+# the released database, parasitics and DEF are read. By default it is
+# build/ itself, so that make first builds the level.
+
+ifndef flow_checksum
+include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
+endif
+
+METAL_ECO_RELEASE ?= $(LEDGER_ROOT)/build
+
+.PHONY: metal-eco metal-eco-synth metal-eco-bench metal-eco-gatesim
+
+ifneq ($(METAL_ECO_CASE),)
+ifeq ($(METAL_ECO_LEVEL),)
+$(error METAL_ECO_CASE needs METAL_ECO_LEVEL)
+endif
+
+metal_eco_level   := $(METAL_ECO_LEVEL)
+metal_eco_case    := $(abspath $(METAL_ECO_CASE))
+metal_eco_name    := $(notdir $(metal_eco_case))
+metal_eco_dir     := build/$(metal_eco_level)/metal_eco/$(metal_eco_name)
+metal_eco_work    := $(LEDGER_ROOT)/$(metal_eco_dir)
+metal_eco_patch   := $(wildcard $(metal_eco_case)/design.patch)
+metal_eco_changes := $(metal_eco_case)/changes.tcl
+
+# ----------------------------------------------------------------------------
+# Released inputs
+# ----------------------------------------------------------------------------
+
+metal_eco_input   = $(patsubst $(LEDGER_ROOT)/build/%,$(METAL_ECO_RELEASE)/%,$(1))
+metal_eco_start   = $(call metal_eco_input,$(call flow_layout,$(metal_eco_level)))
+metal_eco_def     = $(call metal_eco_input,$(LEDGER_ROOT)/build/$(metal_eco_level)/final/$(metal_eco_level).def)
+metal_eco_inputs  = $(addprefix $(metal_eco_start)/,6_final.odb 6_final.spef 6_final.sdc) $(metal_eco_def)
+
+# ----------------------------------------------------------------------------
+# Changed RTL and its netlist
+# ----------------------------------------------------------------------------
+
+# The patch is applied to a copy of the RTL, model and testbench, which
+# synthesis then reads with the level's own script and constraints.
+metal_eco_sources = $(addprefix $(metal_eco_dir)/source/,$(SOURCES_$(metal_eco_level)))
+
+$(metal_eco_dir)/source/applied: $(metal_eco_patch) $(shell find rtl tb model -type f)
+	rm -rf $(metal_eco_dir)/source
+	mkdir -p $(metal_eco_dir)/source
+	cp -r rtl tb model $(metal_eco_dir)/source
+	$(if $(metal_eco_patch),patch -s -p1 -d $(metal_eco_dir)/source < $(metal_eco_patch))
+	touch $@
+
+$(metal_eco_sources): $(metal_eco_dir)/source/applied ;
+
+$(eval $(call synth_netlist_rules,$(metal_eco_level),$(metal_eco_dir)/synth,$(metal_eco_sources)))
+
+metal-eco-synth: $(metal_eco_dir)/synth/$(metal_eco_level).v
+
+# ----------------------------------------------------------------------------
+# Testbench on the changed RTL
+# ----------------------------------------------------------------------------
+
+# The level's testbench runs every test of its design description twice on
+# the changed RTL, as committed and as patched. The committed testbench must
+# fail at least one test, so that the change is one that it sees, and the
+# patched one must pass every test.
+metal_eco_design  = designs/$(metal_eco_level).json
+metal_eco_top     = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(metal_eco_design))
+metal_eco_tests   = $(shell python3 -c 'import json, sys; print(" ".join(arg.replace(" ", ":") for arg in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(metal_eco_design))
+metal_eco_bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(metal_eco_design))
+
+# $(call metal_eco_runs,FOLDER,RTL,BENCH FILES) runs every test, one log each,
+# and writes the verdicts to FOLDER/verdicts.txt. A run passes when it ends
+# cleanly on the line BENCH PASS and never printed BENCH FAIL.
+define metal_eco_runs
+rm -rf $(1) && mkdir -p $(1)
+for test in $(metal_eco_tests); do \
+  name=$${test//[+=:]/_}; \
+  echo "$${test//:/ }" | tr ' ' '\n' > $(1)/$$name.args; \
+  if $(call simulate,$(metal_eco_top),,$(CELL_MODELS) $(2) $(3),$(1)/$$name.args,$(1)/$$name.log) \
+     && test "$$(tail -1 $(1)/$$name.log)" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $(1)/$$name.log; \
+  then echo "PASS $${test//:/ }"; else echo "FAIL $${test//:/ }"; fi >> $(1)/verdicts.txt; \
+done
+cat $(1)/verdicts.txt
+endef
+
+metal-eco-bench: $(metal_eco_dir)/bench/pass
+
+$(metal_eco_dir)/bench/pass: $(metal_eco_dir)/source/applied $(CELL_MODELS)
+	$(call metal_eco_runs,$(metal_eco_dir)/bench/committed,$(metal_eco_sources),$(metal_eco_bench_files))
+	$(call metal_eco_runs,$(metal_eco_dir)/bench/changed,$(metal_eco_sources),$(addprefix $(metal_eco_dir)/source/,$(metal_eco_bench_files)))
+	grep -q '^FAIL' $(metal_eco_dir)/bench/committed/verdicts.txt || { echo "the committed testbench does not see the change"; exit 1; }
+	! grep -q '^FAIL' $(metal_eco_dir)/bench/changed/verdicts.txt
+	touch $@
+
+# Both testbenches run so too on the final netlist of the change, with the
+# cells' models and no delays.
+metal_eco_netlist = $(MACRO_MODELS) $(filter %_pkg.sv,$(metal_eco_sources)) $(metal_eco_dir)/final/$(metal_eco_level).v
+metal_eco_gate_tb = $(filter-out tb/macros/%,$(metal_eco_bench_files))
+
+metal-eco-gatesim: $(metal_eco_dir)/gatesim/pass
+
+$(metal_eco_dir)/gatesim/pass: $(metal_eco_dir)/metal_eco.done $(metal_eco_dir)/source/applied $(CELL_MODELS)
+	$(call metal_eco_runs,$(metal_eco_dir)/gatesim/committed,$(metal_eco_netlist),$(metal_eco_gate_tb))
+	$(call metal_eco_runs,$(metal_eco_dir)/gatesim/changed,$(metal_eco_netlist),$(addprefix $(metal_eco_dir)/source/,$(metal_eco_gate_tb)))
+	grep -q '^FAIL' $(metal_eco_dir)/gatesim/committed/verdicts.txt || { echo "the committed testbench does not see the change"; exit 1; }
+	! grep -q '^FAIL' $(metal_eco_dir)/gatesim/changed/verdicts.txt
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Change on the routed database
+# ----------------------------------------------------------------------------
+
+# The change runs in the flow variant metal_eco of a work folder of its own,
+# and the flow's final report, GDS, final netlist and mode SDC steps follow
+# on its database, so that the outputs have the names and form of the
+# level's own. start/ keeps the released DEF for the frozen check.
+metal_eco_make    = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                    DESIGN_CONFIG=$(LEDGER_ROOT)/flow/$(metal_eco_level)/config.mk \
+                    WORK_HOME=$(metal_eco_work)/flow \
+                    NUM_CORES=$(FLOW_CORES) \
+                    OPENROAD_EXE=$(OPENROAD_EXE) \
+                    FLOW_VARIANT=metal_eco
+metal_eco_results = $(metal_eco_work)/flow/results/asap7/$(metal_eco_level)/metal_eco
+metal_eco_reports = $(metal_eco_work)/flow/reports/asap7/$(metal_eco_level)/metal_eco
+
+metal_eco_outputs = $(addprefix $(metal_eco_dir)/final/$(metal_eco_level),.def .gds .v .spef $(foreach mode,$(FLOW_MODES),.$(mode).sdc)) \
+                    $(metal_eco_dir)/gds/$(metal_eco_level).gds $(metal_eco_dir)/start/$(metal_eco_level).def
+
+metal-eco: $(metal_eco_dir)/metal_eco.done $(if $(metal_eco_patch),$(metal_eco_dir)/synth/$(metal_eco_level).v)
+
+# A content stamp, as the flow's stages keep, so that another release or
+# change list redoes the change even where its files are older.
+$(metal_eco_dir)/metal_eco.sum: $(metal_eco_inputs) $(metal_eco_changes) \
+                                $(LEDGER_ROOT)/flow/common/metal_eco.tcl $(LEDGER_ROOT)/flow/common/final.tcl \
+                                $(LEDGER_ROOT)/flow/common/mode_sdc.tcl $(LEDGER_ROOT)/flow/common/gds_names.py \
+                                $(foreach mode,$(FLOW_MODES),constraints/$(metal_eco_level).$(mode).sdc) FORCE
+	$(call flow_checksum,$(filter-out FORCE,$^),$(metal_eco_outputs))
+
+$(metal_eco_dir)/metal_eco.done: $(metal_eco_dir)/metal_eco.sum
+	rm -rf $(addprefix $(metal_eco_dir)/,flow final gds start)
+	mkdir -p $(metal_eco_dir)/start $(metal_eco_dir)/gds
+	cp $(metal_eco_def) $(metal_eco_dir)/start/$(metal_eco_level).def
+	$(metal_eco_make) run RUN_SCRIPT=$(LEDGER_ROOT)/flow/common/metal_eco.tcl RUN_LOG_NAME_STEM=5_metal_eco \
+	  LEDGER_METAL_ECO_START=$(metal_eco_start) LEDGER_METAL_ECO_CHANGES=$(metal_eco_changes)
+	$(metal_eco_make) do-6_report do-gds
+	cp $(metal_eco_results)/6_1_fill.sdc $(metal_eco_results)/6_final.sdc
+	$(metal_eco_make) run RUN_SCRIPT=$(LEDGER_ROOT)/flow/common/final.tcl RUN_LOG_NAME_STEM=final
+	$(foreach mode,$(FLOW_MODES),$(metal_eco_make) run RUN_SCRIPT=$(LEDGER_ROOT)/flow/common/mode_sdc.tcl \
+	  LEDGER_SDC_MODE=$(mode) RUN_LOG_NAME_STEM=sdc_$(mode) &&) true
+	cp $(metal_eco_results)/6_final.spef $(metal_eco_dir)/final/$(metal_eco_level).spef
+	$(FLOW_PYTHON) $(LEDGER_ROOT)/flow/common/gds_names.py $(metal_eco_dir)/final/$(metal_eco_level).gds \
+	  $(metal_eco_dir)/gds/$(metal_eco_level).gds $(metal_eco_level)
+	cp $(metal_eco_reports)/metal_eco_spares.txt $(metal_eco_dir)/spares.txt
+	cat $(metal_eco_dir)/spares.txt
+	cp $< $@
+else
+metal-eco metal-eco-synth metal-eco-bench metal-eco-gatesim:
+	@echo "$@: METAL_ECO_LEVEL and METAL_ECO_CASE name the level and the change"; exit 1
+endif
