@@ -863,3 +863,162 @@ those views and is therefore an estimate.
 
 The macros' layouts are not estimates but absent. Their cells are empty in the
 GDS (section 1.1), so DRC and LVS of the block do not see inside them.
+
+10 Metal-only changes
+=====================
+
+Every level carries clusters of spare cells, which placement adds after its
+repair and which are fixed once detailed placement ends
+(``flow/common/spares.tcl``). A change after release can then be made on the
+released routed database by wiring spares and routing metal, with every cell
+and fill cell left where it is. Each cluster holds the kinds listed below and
+one ``TIELOx1_ASAP7_75t_R`` (``spare_NN_tie``), whose net ties every input of
+the cluster, the spare flip-flops' clock, data and scan pins included. Spare
+outputs are open.
+
+=======  ======================  =======================================
+Kind     Cell                    Pins named in a change list
+=======  ======================  =======================================
+inv      INVx2_ASAP7_75t_R       A, Y
+buf      BUFx2_ASAP7_75t_R       A, Y
+nand2    NAND2xp5_ASAP7_75t_R    A, B, Y
+nor2     NOR2xp33_ASAP7_75t_R    A, B, Y
+aoi21    AOI21xp5_ASAP7_75t_R    A1, A2, B, Y
+oai21    OAI21xp5_ASAP7_75t_R    A1, A2, B, Y
+aoi22    AOI22xp5_ASAP7_75t_R    A1, A2, B1, B2, Y
+oai22    OAI22xp5_ASAP7_75t_R    A1, A2, B1, B2, Y
+ao22     AO22x1_ASAP7_75t_R      A1, A2, B1, B2, Y
+xor2     XOR2xp5_ASAP7_75t_R     A, B, Y
+dff      SDFHx1_ASAP7_75t_R      D, QN (CLK, SE and SI optional)
+=======  ======================  =======================================
+
+10.1 Change list
+----------------
+
+A change is a folder that holds ``changes.tcl`` and, where the RTL changes,
+``design.patch``. Requested changes are kept in ``eco/``, and the stage's own
+test case in ``tests/cases/metal_eco/``. The patch changes the RTL and the
+testbench, with ``a/`` and ``b/`` prefixes. It is applied by make to a copy in
+the build folder, never to ``rtl/`` or ``tb/``, so that the released design
+still builds as it was. The change list is a Tcl file on the released
+netlist's names, with the commands listed below.
+
+==================================================  ==========================================================
+Command                                             Effect
+==================================================  ==========================================================
+``spare KIND NAME {PIN NET ...} {PIN NET}``         one gate of the change, taken from the nearest free spare
+                                                    of KIND; the output net is created if it does not exist
+``disconnect INSTANCE PIN``                         takes a pin off its net, such as the old driver of a net
+                                                    that a spare is to drive
+``connect INSTANCE PIN NET``                        puts a pin of an existing instance on a net
+==================================================  ==========================================================
+
+A spare is free while all its inputs are on its cluster's tie net. Each gate
+takes the free spare of its kind that lies nearest (Manhattan, between cell
+centres) to the mean of the centres of its nets' pins. Gates are mapped in the
+order of the list, and a later gate counts the spares taken before it, so the
+gates of the path with the least slack should come first.
+Every input of a used gate must be named, except the scan pins of a flip-flop,
+which stay tied. A flip-flop whose ``CLK`` is not named takes the leaf clock
+net of the register tree that has the nearest clock pin, so that it is never
+clocked behind a clock gate. An output may not be put on a net that another pin
+drives.
+
+10.2 Stage
+----------
+
+The stage runs as below. ``METAL_ECO_RELEASE`` names a build folder laid out as
+``build/`` is, from which the released database, its SDC and parasitics
+(``flow/results/asap7/LEVEL/eco/6_final.*``) and its DEF
+(``final/LEVEL.def``) are read. By default it is ``build/`` itself, so that make
+first builds the level.
+
+::
+
+    make metal-eco METAL_ECO_LEVEL=book_lane METAL_ECO_CASE=eco/NAME
+    make metal-eco-bench METAL_ECO_LEVEL=book_lane METAL_ECO_CASE=eco/NAME
+    make metal-eco-gatesim METAL_ECO_LEVEL=book_lane METAL_ECO_CASE=eco/NAME
+
+``metal-eco`` reads the released database with both corners and its SPEF, maps
+the gates onto spares, and opens an incremental global route. It then makes the
+edits, destroys the wires of every net whose pins changed (the used clusters'
+tie nets among them), closes the global route and routes those nets in detail.
+No cell is added, moved or removed and no fill cell is taken out. The stage
+stops if detailed routing leaves a violation, or if setup, hold, slew or
+capacitance misses on the extracted result. Such a miss is mended by a further
+change on spare buffers and inverters, never by a repair that places cells. The
+flow's final report and GDS steps, the final netlist and DEF, and the mode SDCs
+then follow as for the level's own layout. The same target synthesises the
+patched RTL with the level's synthesis script and constraints.
+
+The outputs lie in ``build/LEVEL/metal_eco/NAME/`` as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - File (under ``build/LEVEL/metal_eco/NAME``)
+     - Content
+   * - ``final/LEVEL.def``, ``final/LEVEL.gds``
+     - DEF and GDS of the changed layout
+   * - ``final/LEVEL.v``
+     - final netlist, without taps, fillers and decaps
+   * - ``final/LEVEL.spef``
+     - parasitics of the changed layout
+   * - ``final/LEVEL.func.sdc``, ``final/LEVEL.shift.sdc``
+     - constraints of each mode, with every budget's reference pin resolved
+   * - ``gds/LEVEL.gds``
+     - GDS with via cells under the level's own names
+   * - ``flow/results/asap7/LEVEL/metal_eco/6_final.odb``
+     - database of the changed layout
+   * - ``start/LEVEL.def``
+     - released DEF, the start of the frozen check
+   * - ``synth/LEVEL.v``
+     - netlist of the patched RTL
+   * - ``spares.txt``
+     - each gate's spare, target point and distance, and a flip-flop's clock net
+
+``metal-eco-bench`` runs every test of the level's design description on the
+patched RTL, with the committed testbench and with the patched one.
+``metal-eco-gatesim`` does the same on the final netlist of the change, with the
+cells' models and no delays. Each passes only if the committed testbench fails
+at least one test and the patched testbench passes every one.
+
+10.3 Sign-off
+-------------
+
+Each change has a sign-off configuration of its own, with the level's limits,
+modes, port budgets and scan entries, its files in the change's build folder,
+and a ``[frozen]`` table that holds the base layers, pins and outline to the
+released DEF. ``files.synth`` is the patched RTL's netlist, so that the
+equivalence check proves the changed layout against the changed RTL's
+synthesis. ``signoff/book_lane.metal_eco.toml`` serves the lane, with the case
+as the variable ``case`` (``-D case=NAME``). Every run has an ``--out`` folder
+of its own, for example::
+
+    signoff run signoff/book_lane.metal_eco.toml -j 4 --only frozen --out build/signoff/metal_eco.frozen
+
+A frozen check with ``except = ["spare_*"]`` fails, since no spare changes in
+its base layers and sign-off refuses an exception that matches no change. The
+spares need no ``[[allow]]`` entry in the structure check.
+
+10.4 Test case
+--------------
+
+``tests/cases/metal_eco/lane_revision`` sets bit 1 of the lane's identity, so
+that register 0x00 reads 0x4C444C0000000003, with six spares on the lane's
+result path and decode. Its change list also takes one load of ``rsp1_grant``
+behind a spare inverter, because the release it was written for left that port
+driving logic directly. ``tests/cases/metal_eco/new_cell`` makes the same
+change with a new cell in place of a fill cell, and must fail the frozen check.
+Both change lists name nets of one release and are written again for another.
+The case is run as below, here on a release copied into ``build/release``::
+
+    make metal-eco metal-eco-bench metal-eco-gatesim FLOW_CORES=4 METAL_ECO_LEVEL=book_lane \
+      METAL_ECO_CASE=tests/cases/metal_eco/lane_revision METAL_ECO_RELEASE=$PWD/build/release
+
+On the release of 25 December 2026 the stage took 29 seconds, and the frozen,
+equiv, routing, timing, structure, LVS and DRC checks passed, with setup
++6.0 ps at SS and hold +10.2 ps at FF. The new cell failed the frozen check on
+its base layers. The run record "Metal-only ECO on the lane: identity
+revision 3" gives the spares, the report lines and what was not checked.
