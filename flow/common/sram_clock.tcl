@@ -59,13 +59,14 @@ if {[llength $::macro_gates]} {
 # hung on leaf buffers' inputs put up to 127 um of wire on those nets and
 # delayed their registers by 30 ps.
 #
-# Nets more than 110 um away are passed over. Placement parasitics price
+# Nets more than 140 um away are passed over. Placement parasitics price
 # such a wire 10 to 15 ps slower than the routed one, so the SRAMs that
-# they fed came about 4 ps after the register mean, not 12 to 16.
+# they fed came about 4 ps after the register mean, not 12 to 16. At 110 um
+# the far corner macro found only a leaf-level net and came 78 ps late.
 set sram_lag     22.0
 set wire_weight  0.1
 set reach        [ord::microns_to_dbu 20]
-set farthest     [ord::microns_to_dbu 110]
+set farthest     [ord::microns_to_dbu 140]
 set tries        12
 set sram_sizes   [lmap name {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {[ord::get_db] findMaster $name}]
 set tap_master   [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
