@@ -343,7 +343,9 @@ sign-off or simulation, and read no RTL. Each fault is listed below.
      - A spare flip-flop joins the nearest leaf of the ungated tree, found by the
        walk of section 2.4, and the stage stops unless that net traces to the clock
        port through buffers alone (section 15.3, step 2).
-     - ECO_COVER_S9
+     - the stage's walk from the clock port through buffers alone; a spare
+       flip-flop wired so on a trial copy routed clean, but the stage's test case
+       uses none and no sign-off ran on one
    * - S10
      - The scan trace set aside every scan flop named ``spare_*``, whatever it was
        connected to, so a spare flip-flop that a change had clocked would be on no
@@ -387,8 +389,12 @@ sign-off or simulation, and read no RTL. Each fault is listed below.
      - The stage's timing repair "with spares and wires only" has no command behind
        it: the repair commands add, size or clone cells.
      - low
-     - ECO_FIX_S15
-     - ECO_COVER_S15
+     - The stage repairs no timing itself. It stops on a setup, hold, slew or
+       capacitance miss, and the fix is a further entry of the change list on
+       spares, such as a spare buffer or a spare inverter on a port's load
+       (specification, section 15.3, step 5).
+     - the stage's test on the lane, which stopped at -22.4 ps and at -14.2 ps
+       before its final change list (run record of the stage)
 
 The pass also noted that the requirements ask that every cell serve the function.
 Spares serve the metal-only fixes of section 15, which is their written reason, and

@@ -787,16 +787,32 @@ Level                  Likeliest change                                 Share
                        ``u_forward{s}``, ``u_return{s}``)
 =====================  ===============================================  ========
 
-SPARE_TABLE
+The clusters of each level, as placed in run clean-5 (the build of release 1.2),
+are listed below. The distance is the largest from any register of the level to
+the centre of the nearest cluster, after legalisation.
+
+=====================  ========  =====  ==========  ======================  ========
+Level                  Clusters  Cells  Area (um2)  Share of placed cells   Farthest
+                                                                            register
+=====================  ========  =====  ==========  ======================  ========
+``book_lane``          19        342    37.7        1.00% of 3,763 um2      25.5 um
+``dispatch_reorder``   20        360    39.7        0.83% of 4,782 um2      27.1 um
+``ledger_top``         11        198    21.8        3.06% of 713 um2        29.5 um
+=====================  ========  =====  ==========  ======================  ========
+
+Each cluster is placed as two rows of cells about its site, and legalisation left
+every cell within 5.9 um of its cluster's centre. The sites of two clusters are at
+least 11.4 um apart.
 
 15.2 Utilisation
 ----------------
 
-Spares are counted in the cells and in the utilisation. The spares take 0.13 points of the lane's core (38.9 of
-30,213 um2) and 0.34 points of the DR's (48.1 of 14,100 um2). At placement the lane
-holds 54.1% and the DR 54.9%, both within the floorplan check's point of 54%, and
-the DR has 0.1 point left. The
-outlines, die, pins and pin orders of section 13 do not change.
+Spares are counted in the cells and in the utilisation. In clean-5 they take 0.13
+point of the lane's core (37.7 of 30,213 um2) and 0.28 point of the DR's (39.7 of
+14,100 um2). At placement the lane holds 54.08% and the DR 54.85%, both within the
+floorplan check's point of 54%, so the DR has 0.15 point left. The DR held 54.6% in
+release 1.1 without spares. The outlines, die,
+pins and pin orders of section 13 do not change.
 
 15.3 Metal-only changes
 -----------------------
@@ -822,8 +838,9 @@ The stage works on a copy of the released database in a build folder of its own:
 3. Logic that the change leaves without a load stays in place, its output open.
 4. Every net whose pins changed loses its wires and is routed again, by an
    incremental global route and a detailed route of the changed nets.
-5. A hold shortfall is mended by routing the net through a free spare buffer beside
-   its endpoint. A setup shortfall cannot be repaired by the stage and stops it.
+5. The stage repairs no timing itself. It stops on any setup, hold, slew or
+   capacitance miss, and the change list then takes a further spare, such as a
+   buffer on a long net or an inverter on a port's extra load.
 6. The database, GDS, netlist, extraction, DEF and the constraints of each mode are
    written beside it.
 
