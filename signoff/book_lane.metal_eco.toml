@@ -62,6 +62,14 @@ output_ns = [0.0, 0.512]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
+# The grants come from the top's return station registers in both modes
+[[timing.port]]
+name      = ["rsp*_grant"]
+modes     = ["shift"]
+input_ns  = [0.020, 2.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
