@@ -3,20 +3,29 @@
 # Lane identity revision with a new cell, for the frozen check
 # ============================================================================
 
-# This list must fail sign-off. It makes the change of lane_revision, but
-# forms identity_read_n with a new NAND2 in place of the fill cell of its
-# width nearest the gate that drives _10673_, not with a spare, so that the
-# base layers change.
+# This list must fail sign-off. It makes the identity change of
+# lane_revision, but forms identity_read_n with a new NAND2 in place of the
+# fill cell of its width nearest the gate that drives _10673_, not with a
+# spare, so that the base layers change. The port repair of lane_revision
+# is left out, since the frozen check does not depend on it.
 
+set block [ord::get_db_block]
+
+spare nand2 ask_1             {A _10707_ B eco_identity_read_n}                {Y eco_ask_1}
+spare inv   ask_1_n           {A eco_ask_1}                                    {Y eco_ask_1_n}
+foreach iterm [[$block findNet _10707_] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set load [[$iterm getInst] getName]
+    set pin  [[$iterm getMTerm] getName]
+    disconnect $load $pin
+    connect    $load $pin eco_ask_1_n
+  }
+}
 spare nand2 register_low_n    {A _00146_ B _00147_}                            {Y eco_register_low_n}
 spare nand2 register_high_n   {A _10614_ B _10615_}                            {Y eco_register_high_n}
 spare nor2  register_zero     {A eco_register_low_n B eco_register_high_n}     {Y eco_register_zero}
-spare nand2 ask_1             {A _10707_ B eco_identity_read_n}                {Y eco_ask_1}
-disconnect rebuffer2527 Y
-spare buf   ask_1_drive       {A eco_ask_1}                                    {Y net2523}
 
 # Nearest fill cell of the gate's width
-set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster NAND2xp5_ASAP7_75t_R]
 lassign [[[[$block findNet _10673_] getFirstOutput] getInst] getLocation] driver_x driver_y
 set fill {}
