@@ -1007,18 +1007,30 @@ spares need no ``[[allow]]`` entry in the structure check.
 
 ``tests/cases/metal_eco/lane_revision`` sets bit 1 of the lane's identity, so
 that register 0x00 reads 0x4C444C0000000003, with six spares on the lane's
-result path and decode. Its change list also takes one load of ``rsp1_grant``
-behind a spare inverter, because the release it was written for left that port
-driving logic directly. ``tests/cases/metal_eco/new_cell`` makes the same
-change with a new cell in place of a fill cell, and must fail the frozen check.
-Both change lists name nets of one release and are written again for another.
-The case is run as below, here on a release copied into ``build/release``::
+result path and decode. Its change list names only nets of the synthesised
+netlist and finds the cells that repair put behind ask[1] from the database,
+so it holds for any layout of that netlist. ``tests/cases/metal_eco/new_cell``
+makes the same change with a new cell in place of a fill cell, and must fail
+the frozen check. Both change lists are written again when the RTL or its
+synthesis changes. The case is run as below, here on release 1.2 copied into
+``build/release12``::
 
-    make metal-eco metal-eco-bench metal-eco-gatesim FLOW_CORES=4 METAL_ECO_LEVEL=book_lane \
-      METAL_ECO_CASE=tests/cases/metal_eco/lane_revision METAL_ECO_RELEASE=$PWD/build/release
+    make -j 4 metal-eco metal-eco-bench metal-eco-gatesim FLOW_CORES=4 METAL_ECO_LEVEL=book_lane \
+      METAL_ECO_CASE=tests/cases/metal_eco/lane_revision METAL_ECO_RELEASE=$PWD/build/release12
 
-On the release of 25 December 2026 the stage took 29 seconds, and the frozen,
-equiv, routing, timing, structure, LVS and DRC checks passed, with setup
-+6.0 ps at SS and hold +10.2 ps at FF. The new cell failed the frozen check on
-its base layers. The run record "Metal-only ECO on the lane: identity
-revision 3" gives the spares, the report lines and what was not checked.
+The results on the release 1.2 lane of run clean-5 are listed below, from the
+run record "Metal-only ECO on the lane: identity revision 3", which also gives
+the spares, the report lines and what was not checked.
+
+=============================  ==============  ==============
+Figure                         Release 1.2     After the ECO
+=============================  ==============  ==============
+Setup, func, SS                +35.8 ps        +35.8 ps
+Hold, worst mode, FF           +15.8 ps        +15.8 ps
+Cells added, moved, removed    -               0, 0, 0
+Nets rerouted                  -               15
+Stage time                     -               30 s
+=============================  ==============  ==============
+
+The frozen, equiv, routing, timing, structure, LVS and DRC checks passed on the
+changed layout, and the new cell failed the frozen check on its base layers.
