@@ -1,17 +1,17 @@
 name,figure,value
 book_lane,bench_lane_one_book_per_cycle,1
-book_lane,cell_area_um2,4193.46
+book_lane,cell_area_um2,4190.63
 book_lane,core_area_um2,30213
 book_lane,die_area_um2,30975.6
 book_lane,excepted_endpoints,0
 book_lane,exceptions,2
-book_lane,hold_slack_ns,0.011232
+book_lane,hold_slack_ns,0.015777
 book_lane,period_ns,1.024
-book_lane,power_mw,41.9151
-book_lane,setup_slack_ns,0.034989
+book_lane,power_mw,41.9582
+book_lane,setup_slack_ns,0.035802
 book_lane,synth_cells,17963
 book_lane,timed_endpoints,27712
-book_lane,wire_length_um,378004
+book_lane,wire_length_um,372710
 dispatch_reorder,bench_dr_first_credit_cycles,259
 dispatch_reorder,bench_dr_in_path_cycles,4
 dispatch_reorder,bench_dr_retire_cycles,3
@@ -19,31 +19,31 @@ dispatch_reorder,bench_dr_retire_rate_credits_16_stream0,1
 dispatch_reorder,bench_dr_retire_rate_credits_16_stream1,1
 dispatch_reorder,bench_dr_retire_rate_credits_8_stream0,1
 dispatch_reorder,bench_dr_retire_rate_credits_8_stream1,1
-dispatch_reorder,cell_area_um2,5488.19
+dispatch_reorder,cell_area_um2,5556.7
 dispatch_reorder,core_area_um2,14100
 dispatch_reorder,die_area_um2,15022.8
 dispatch_reorder,excepted_endpoints,0
 dispatch_reorder,exceptions,2
-dispatch_reorder,hold_slack_ns,0.014923
+dispatch_reorder,hold_slack_ns,0.0219
 dispatch_reorder,period_ns,1.024
-dispatch_reorder,power_mw,71.245
-dispatch_reorder,setup_slack_ns,0.059212
+dispatch_reorder,power_mw,71.2864
+dispatch_reorder,setup_slack_ns,0.068627
 dispatch_reorder,synth_cells,27238
 dispatch_reorder,timed_endpoints,28992
-dispatch_reorder,wire_length_um,286112
+dispatch_reorder,wire_length_um,285454
 ledger_top,bench_event_to_record_cycles,15
 ledger_top,bench_events_per_cycle,2
 ledger_top,bench_one_book_events_per_cycle,1
 ledger_top,bench_round_trip_cycles,9
-ledger_top,cell_area_um2,739.352
+ledger_top,cell_area_um2,768.585
 ledger_top,core_area_um2,162563
 ledger_top,die_area_um2,164414
 ledger_top,excepted_endpoints,0
 ledger_top,exceptions,2
-ledger_top,hold_slack_ns,0.008822
+ledger_top,hold_slack_ns,0.0134
 ledger_top,period_ns,1.024
-ledger_top,power_mw,243.862
-ledger_top,setup_slack_ns,0.033265
+ledger_top,power_mw,244.104
+ledger_top,setup_slack_ns,0.024421
 ledger_top,synth_cells,2985
 ledger_top,timed_endpoints,6558
-ledger_top,wire_length_um,187432
+ledger_top,wire_length_um,188735
