@@ -12,12 +12,12 @@ partitions (``u_lane0`` to ``u_lane3``) and 42 SRAM macros. Each lane holds
 and fields are given in the interface specification, and the pipeline and
 budgets are derived in the specification.
 
-The layouts handed off are those that ``make signoff`` built and signed off
-from a clean checkout of commit 6792639, in the run called clean-4 below, with
-the top rebuilt from its ECO stage at commit 0481de6 in the same build folder
-and signed off again (clean-4, top rebuild). The partitions are those of
-clean-4 as built. Each figure names the run that made it, and the top's timing
-figures are those of the rebuild.
+The layouts handed off are those of release 1.2, which ``make signoff`` built
+and signed off from a clean checkout of commit b8955b3 into an empty build
+folder, in the run called clean-5 below. Every level was built once in that
+run. Each figure names the run that made it. Release 1.1's figures, from run
+clean-4 (commit 6792639, with the top rebuilt from its ECO stage at 0481de6),
+are kept only in the tables that compare the two releases.
 
 1 Block
 =======
@@ -56,8 +56,11 @@ must be replaced by the chip's SRAM layouts.
 The die of ``ledger_top`` is 405.48 x 405.48 um, and its core runs from
 (1.080, 1.080) to (404.352, 404.190) um. The partitions are placed as listed
 below, in the die coordinates of ``ledger_top`` with the origin at its lower
-left corner, as the top floorplan file of clean-4 (6792639) reads them from the
-final database. Each lane is 166.0 x 186.6 um and the DR 39.0 x 385.2 um.
+left corner, as the top floorplan file of clean-5 (b8955b3) reads them from the
+final database. Each lane is 166.0 x 186.6 um and the DR 39.0 x 385.2 um. The
+file differs from that of release 1.1 only in its first line, which names the
+database, so the placements, channels, grid and ports of this section and of
+sections 4.1 and 7 are those of release 1.1.
 
 ============  ====================  ===================  ===================  ===========
 Instance      Master                x (um)               y (um)               Orientation
@@ -140,37 +143,35 @@ database that wrote them.
 The ASAP7 platform has one set of extraction rules and no extraction corners,
 so each level has one SPEF, which serves every corner. Sign-off's own
 extraction has one set for ASAP7 as well, and reads the same wire capacitance at
-SS, TT and FF (36.6 pF at the top, 67.5 pF in each lane and 49.8 pF in the DR, in
-clean-4 on 6792639).
+SS, TT and FF (37.1 pF at the top, 66.6 pF in each lane and 49.9 pF in the
+DR, in clean-5 on b8955b3).
 
 1.4 Sign-off
 ------------
 
-The whole sign-off of every level in clean-4 (6792639) gave the verdicts and
-worst slacks listed below. Setup is the worst at SS and hold the worst over
-every corner, both in the func mode.
+The whole sign-off of every level in clean-5 (b8955b3) gave the verdicts and
+worst slacks listed below. Setup is the worst at SS in the func mode, and hold
+the worst over every corner and both modes.
 
 ====================  ==================================  ===========  ===========
 Level                 Verdict                             Setup (ps)   Hold (ps)
 ====================  ==================================  ===========  ===========
-``book_lane``         SIGNOFF PASS, 28 checks             +35.0        +15.8 (FF)
-``dispatch_reorder``  SIGNOFF PASS, 28 checks             +59.2        +14.9 (FF)
-``ledger_top``        SIGNOFF PASS, 29 checks             +33.3        +8.8 (FF)
+``book_lane``         SIGNOFF PASS, 28 checks             +35.8        +15.8 (FF)
+``dispatch_reorder``  SIGNOFF PASS, 28 checks             +68.6        +21.9 (FF)
+``ledger_top``        SIGNOFF PASS, 29 checks             +24.4        +13.4 (FF)
 ====================  ==================================  ===========  ===========
 
 The top's sign-off times the partitions through their Liberty views, and
-passed its levels check on both partitions' reports of the same run. The
-figures of the top in the table are those of its rebuild; in clean-4 itself the
-top met hold at FF by +6.7 ps, between two registers of its configuration
-agent. The rebuild's hold round repaired the paths between the top's own
-registers, and the worst is now +8.8 ps, on a path into ``u_dispatch``. Its worst
-setup path runs from the top's return register (``u_return0.return_valid``) to
-the DR's ``rtn0_valid`` pin, and its worst decoder input is ``dec0_event[122]``
-into ``u_dispatch`` at +42.8 ps (section 6). The ``make checks`` that followed
-the top's rebuild passed the flat timing across all three levels (setup
-+43.9 ps at SS, hold +21.2 ps at SS and +8.3 ps at FF), the scan shift simulation of every
-chain (section 8), the four-state simulation after reset, the SLVT share and
-the floorplan check.
+passed its levels check on both partitions' reports of the same run. Its worst
+setup path runs from the top's forward register (``u_forward1.request[17]``)
+to the ``req1_data[17]`` pin of ``u_lane3``, and its worst hold path from
+``dec1_event[85]`` into ``u_dispatch`` at FF in both modes. Its worst decoder
+input is ``dec0_event[133]`` into ``u_dispatch`` at +35.9 ps (section 6). The
+``make checks`` of the same run passed the flat timing across all three levels
+(setup +23.8 ps at SS, from ``u_forward1.request[17]`` to
+``u_lane3/u_issue.input_request[100]``, and hold +23.7 ps at SS and +10.9 ps
+at FF), the scan shift simulation of every chain (section 8), the four-state
+simulation after reset, the SLVT share and the floorplan check.
 
 2 Clock
 =======
@@ -180,12 +181,19 @@ north edge at x = 50.316 um on M5, in the channel between ``u_dispatch`` and the
 west lanes, and drives the first repeater of the clock trunk
 (``clk_trunk_1``, BUFx16f_ASAP7_75t_L) with no buffer in between. The trunk runs
 down that channel to the spine band, where the band tree drives the top's 820
-registers and the five partition clock pins. Each partition builds its own
-tree through its clock gates, and the top's tree balances each partition pin
-against that partition's own insertion delay. Every SRAM clock pin of the
-partitions has a gate of its own, which opens only in the cycles in which that
-macro is accessed (specification, section 2.4). The gate takes the place of a
-leaf buffer of the partition's tree.
+registers and the five partition clock pins, each pin through a buffer of its
+own (``clkpartition_buf_0`` to ``_4``, BUFx4f_ASAP7_75t_L). Each partition
+builds its own tree through its clock gates, and the top's tree balances each
+partition pin against that partition's own insertion delay. Release 1.2 keeps
+the DR's pin buffer, which release 1.1 took out after the tree, so that the DR's
+registers are clocked near the top's mean.
+
+Every SRAM clock pin of the partitions has a gate of its own, which opens only
+in the cycles in which that macro is accessed (specification, section 2.4). In
+the lane each gate is driven by a clock buffer of its own beside it, in the
+place of a leaf buffer, and that buffer is fed from an inner net of the tree,
+through a tap buffer where the net is far away. In the DR each gate hangs on
+the input net of the nearest leaf buffer.
 
 The block was closed at the constraints listed below.
 
@@ -197,41 +205,66 @@ shift   10 ns       30 ps          8 ps          as func
 ======  ==========  =============  ============  ================================
 
 The clock figures of the top's final layout, as its clock report reads them
-(the ``clock-report`` target of ``make signoff`` in clean-4, 6792639), are
+(the ``clock-report`` target of ``make signoff`` in clean-5, b8955b3), are
 listed below. Insertion delay is counted from the ``clk`` port, and skew is
 latest less earliest over the top's own registers. The worst clock slew is at
-the input of a band tree buffer (``clkbuf_0_clk_band/A``) at every corner.
-The shift mode reads the same figures.
+the input of a band tree buffer, ``clkbuf_5_0_0_clk_band/A`` at SS and TT and
+``clkbuf_0_clk_band/A`` at FF. The shift mode reads the same figures.
 
 =========================================  =================  =================  =================
 Figure                                     SS                 TT                 FF
 =========================================  =================  =================  =================
-Insertion to the top's registers, mean     489.7 ps           368.4 ps           299.2 ps
-Insertion, earliest                        485.8 ps           364.9 ps           295.3 ps
-Insertion, latest                          501.4 ps           377.2 ps           306.5 ps
-Skew over the top's 820 registers          15.7 ps            12.3 ps            11.2 ps
-Port registers from the mean (14)          10.6 ps            7.8 ps             6.4 ps
-Arrival at ``u_dispatch/clk``              272.2 ps           207.5 ps           170.7 ps
-Arrival at ``u_lane0/clk`` to ``u_lane3``  292.6 to 293.7 ps  222.6 to 227.8 ps  182.2 to 189.8 ps
-Clock slew, worst                          51.5 ps            48.1 ps            47.0 ps
+Insertion to the top's registers, mean     461.1 ps           347.7 ps           283.5 ps
+Insertion, earliest                        456.5 ps           342.8 ps           277.9 ps
+Insertion, latest                          466.6 ps           353.1 ps           289.3 ps
+Skew over the top's 820 registers          10.0 ps            10.3 ps            11.4 ps
+Port registers from the mean (14)          5.0 ps             4.9 ps             5.0 ps
+Arrival at ``u_dispatch/clk``              258.9 ps           200.2 ps           166.8 ps
+Arrival at ``u_lane0/clk`` to ``u_lane3``  251.7 to 261.7 ps  193.5 to 206.0 ps  160.3 to 174.0 ps
+Clock slew, worst                          71.6 ps            56.8 ps            54.8 ps
 =========================================  =================  =================  =================
 
 The partitions' own trees, from the clock reports of their final layouts in
 the same run, are listed below. Insertion is counted from the partition's
-``clk`` pin.
+``clk`` pin, and the shift mode reads the same figures.
 
 ====================  =========================  ========  ========  ========
 Partition             Figure                     SS        TT        FF
 ====================  =========================  ========  ========  ========
-``book_lane``         insertion, mean            200.3 ps  148.0 ps  118.8 ps
-``book_lane``         skew over 5,966 registers  42.8 ps   31.9 ps   26.1 ps
-``book_lane``         port registers from mean   14.4 ps   10.3 ps   8.0 ps
-``dispatch_reorder``  insertion, mean            215.4 ps  157.6 ps  125.8 ps
-``dispatch_reorder``  skew over 6,690 registers  25.0 ps   22.8 ps   21.8 ps
-``dispatch_reorder``  port registers from mean   13.0 ps   11.9 ps   11.1 ps
+``book_lane``         insertion, mean            209.7 ps  156.5 ps  126.9 ps
+``book_lane``         skew over 5,966 registers  24.5 ps   19.9 ps   17.0 ps
+``book_lane``         port registers from mean   14.1 ps   11.9 ps   10.4 ps
+``dispatch_reorder``  insertion, mean            206.5 ps  154.1 ps  125.1 ps
+``dispatch_reorder``  skew over 6,690 registers  24.2 ps   22.1 ps   21.7 ps
+``dispatch_reorder``  port registers from mean   14.6 ps   12.8 ps   11.8 ps
 ====================  =========================  ========  ========  ========
 
-Sign-off's clock check reads the figures listed below in clean-4 (6792639).
+A partition pin's arrival at the top plus that partition's mean insertion puts
+the DR's registers 4.3 ps after the top's mean at SS and 8.4 ps after it at FF.
+The registers of ``u_lane0`` and ``u_lane2`` come within 0.7 ps of the top's
+mean at SS (3.9 ps at FF), and those of ``u_lane1`` and ``u_lane3`` 10.3 ps
+after it (17.4 ps at FF). These sums join two reports on different extractions
+and are given for orientation only.
+
+The SRAM clock pins are clocked against the mean of their partition's registers
+as listed below, from the same clock reports, with release 1.1's figures
+(clean-4) beside them. A positive figure is later than the mean. The lane's
+figures cover its eight ``book_ram`` clock pins. The DR's report lists its four
+directory clock pins and the six read clocks (``rclk``) of its reorder macros,
+and not their write clocks (``wclk``), so no figure is given for those.
+
+====================  ==================  ==================  ==================  ==================
+Partition             SS, release 1.1     SS, release 1.2     FF, release 1.1     FF, release 1.2
+====================  ==================  ==================  ==================  ==================
+``book_lane``         +23.2 to +55.4 ps   +15.6 to +30.6 ps   +11.5 to +42.0 ps   +10.1 to +19.0 ps
+``dispatch_reorder``  -5.2 to +6.4 ps     -0.3 to +14.6 ps    -6.4 to +5.3 ps     -7.1 to +11.7 ps
+====================  ==================  ==================  ==================  ==================
+
+A later SRAM clock gives setup margin to the macro's inputs and takes it from
+its read data, and the reverse for hold. Every such path lies inside its
+partition and is timed by that partition's sign-off.
+
+Sign-off's clock check reads the figures listed below in clean-5 (b8955b3).
 Latency is the mean arrival at the level's registers at SS, skew the spread of
 arrivals over the level's clock pins, port skew the farthest port register from
 the mean at any corner, and slew the worst at a register clock pin at TT. The
@@ -241,15 +274,15 @@ those of the clock reports above.
 ====================  ============  ============  ============  ============
 Level                 Latency       Skew          Port skew     Slew (TT)
 ====================  ============  ============  ============  ============
-``book_lane``         199.2 ps      44.7 ps       15.1 ps       26.4 ps
-``dispatch_reorder``  214.5 ps      24.4 ps       13.3 ps       29.6 ps
-``ledger_top``        502.1 ps      15.8 ps       10.4 ps       24.2 ps
+``book_lane``         208.2 ps      25.0 ps       14.1 ps       28.2 ps
+``dispatch_reorder``  204.8 ps      23.7 ps       14.1 ps       26.3 ps
+``ledger_top``        475.7 ps      12.0 ps       5.8 ps        26.7 ps
 ====================  ============  ============  ============  ============
 
 The port budgets of section 6 count from the mean clock arrival at the
 block's registers. The chip's tree should therefore treat ``clk`` as a sink
-with the mean insertion delay of the top's registers (489.7 ps at SS by the
-clock report, 502.1 ps by sign-off's check, both in clean-4), so that the
+with the mean insertion delay of the top's registers (461.1 ps at SS by the
+clock report, 475.7 ps by sign-off's check, both in clean-5), so that the
 block's registers and the neighbours' registers see the same edge.
 
 3 Reset
@@ -287,7 +320,7 @@ leaves the block.
 The first cycle in which each port transfers after ``rst_n`` rises is listed
 below, with the testbench run that shows it. Cycle 1 is the first cycle with
 ``rst_n`` high at the top's port, as in the specification (section 2.2). The
-runs passed in the design bench of the top's sign-off in clean-4 (6792639).
+runs passed in the design bench of the top's sign-off in clean-5 (b8955b3).
 
 ====================  =================  =====================================================
 Port                  First transfer     Shown by
@@ -305,7 +338,7 @@ Port                  First transfer     Shown by
 
 The DR's own testbench reads 259 for the same credit (figure
 ``dr_first_credit_cycles`` of ``dispatch_reorder_tb +test=reset``, in the design
-bench of the DR's sign-off in clean-4, 6792639), because it counts the cycles
+bench of the DR's sign-off in clean-5, b8955b3), because it counts the cycles
 after the first cycle with ``rst_n`` high at the DR's port. That credit is in
 cycle 260 at the DR's port by the rule above, and the top's reset register puts
 it in cycle 261 at the top's port. The DR issues it once its directory sweep is
@@ -320,7 +353,7 @@ reset.
 
 The block takes ``VDD`` and ``VSS`` on M9 straps, which the chip's bump array
 or grid must reach. M8 and M9 carry power only. The supply pins, as the top
-floorplan file of clean-4 (6792639) lists them, are given below.
+floorplan file of clean-5 (b8955b3) lists them, are given below.
 
 ====================  =====  =====  =======  ==================  ======================
 Owner                 Net    Layer  Straps   Size (um)           Centres (um)
@@ -360,20 +393,21 @@ in the top's grid and in a partition's grid add along every path from a supply
 pin to a cell. The top takes 2% and each partition 1%. The drop was measured
 with ideal supplies at each level's own pins (M9 at the top, M6 at a
 partition), so the chip's grid up to the block's M9 straps needs a budget of its
-own. The shares and the drops that sign-off's IR check measured in clean-4
-(6792639) are listed below.
+own. The shares and the drops that sign-off's IR check measured in clean-5
+(b8955b3) are listed below, with release 1.1's (clean-4) beside them.
 
-====================  ======  ==================  ==================
-Level                 Share   VDD                 VSS
-====================  ======  ==================  ==================
-``ledger_top``        2%      1.01% (7.10 mV)     0.90% (6.31 mV)
-``book_lane``         1%      0.18% (1.24 mV)     0.17% (1.19 mV)
-``dispatch_reorder``  1%      0.71% (4.99 mV)     0.70% (4.90 mV)
-====================  ======  ==================  ==================
+====================  ======  ================  ================  ================  ================
+Level                 Share   VDD, release 1.1  VDD, release 1.2  VSS, release 1.1  VSS, release 1.2
+====================  ======  ================  ================  ================  ================
+``ledger_top``        2%      1.01% (7.10 mV)   1.02% (7.11 mV)   0.90% (6.31 mV)   0.90% (6.32 mV)
+``book_lane``         1%      0.18% (1.24 mV)   0.30% (2.13 mV)   0.17% (1.19 mV)   0.23% (1.63 mV)
+``dispatch_reorder``  1%      0.71% (4.99 mV)   0.71% (4.99 mV)   0.70% (4.90 mV)   0.70% (4.90 mV)
+====================  ======  ================  ================  ================  ================
 
 The drops of the top and of a partition add along a path, so no cell sees
 more than their sums, 1.73% on VDD and 1.60% on VSS (top and DR on both),
-against the 3% limit.
+against the 3% limit. The lane's worst drop on both supplies is now at one of
+its SRAM clock tap buffers (``clkbuf_sram_tap_1``, section 2).
 
 The top's analysis feeds each partition's current in at the centres of its M6
 pin straps, with each partition's power from its own run, so the top's figure
@@ -382,44 +416,42 @@ rests on that model.
 4.3 Power by level
 ------------------
 
-The power of each level at TT, from sign-off's power check in clean-4 (6792639),
-is listed below. Each level is measured on the full-rate run and window that the
-specification (section 11) gives it. The top's figure is its own cells on its
-window, with each partition instance counted at its own level's figure.
-Release 1.0's figures on the same windows, from the run record "Power baseline
-of release 1.0 at full rate", are given beside them.
+The power of each level at TT, from sign-off's power check in clean-5 (b8955b3),
+is listed below with release 1.1's (clean-4) beside it. Each level is measured
+on the full-rate run and window that the specification (section 11) gives it.
+The top's figure is its own cells on its window, with each partition instance
+counted at its own level's figure.
 
-=============================  ====================================  ============  =========  ===========
-Level                          Run                                   Window (ns)   clean-4    release 1.0
-=============================  ====================================  ============  =========  ===========
-``book_lane``, each of four    ``book_lane_tb +test=full_rate``      131 to 2948   41.92 mW   54.35 mW
-``dispatch_reorder``           ``dispatch_reorder_tb +test=retire``  991 to 1232   71.25 mW   76.58 mW
-``ledger_top``, own cells      ``ledger_tb +test=workload``          655 to 2031   4.96 mW    5.07 mW
-``ledger_top``, whole block    ``ledger_tb +test=workload``          655 to 2031   243.86 mW  299.05 mW
-=============================  ====================================  ============  =========  ===========
-
-Release 1.0's whole-block figure was summed by hand from its levels' figures
-(5.07 + 4 x 54.35 + 76.58 mW), since no sign-off run of its top took the
-partitions' full-rate figures.
+=============================  ====================================  ============  ===========  ===========
+Level                          Run                                   Window (ns)   Release 1.1  Release 1.2
+=============================  ====================================  ============  ===========  ===========
+``book_lane``, each of four    ``book_lane_tb +test=full_rate``      131 to 2948   41.92 mW     41.96 mW
+``dispatch_reorder``           ``dispatch_reorder_tb +test=retire``  991 to 1232   71.25 mW     71.29 mW
+``ledger_top``, own cells      ``ledger_tb +test=workload``          655 to 2031   4.96 mW      4.98 mW
+``ledger_top``, whole block    ``ledger_tb +test=workload``          655 to 2031   243.86 mW    244.10 mW
+=============================  ====================================  ============  ===========  ===========
 
 The breakdown of each level's figure is listed below, in mW. Leakage is
 contained in the other groups. Macro power includes the specification's fixed
 3 mW per ``fakeram7_64x256`` and 2 mW per other macro (24 mW in each lane and
 20 mW in the DR), and at the top it holds the partition instances' figures.
-The release 1.0 record gives no breakdown of the top.
 
 ====================  ===========  ======  =====  ==========  =============  ======  =======
-Level                 Build        Total   Clock  Sequential  Combinational  Macro   Leakage
+Level                 Release      Total   Clock  Sequential  Combinational  Macro   Leakage
 ====================  ===========  ======  =====  ==========  =============  ======  =======
-``book_lane``         clean-4      41.92   1.59   3.94        2.61           33.77   1.06
-``book_lane``         release 1.0  54.35   1.63   3.87        2.63           46.21   1.05
-``dispatch_reorder``  clean-4      71.25   3.07   6.95        3.84           57.39   1.30
-``dispatch_reorder``  release 1.0  76.58   2.84   6.82        3.26           63.66   1.30
-``ledger_top``        clean-4      243.86  0.71   1.27        2.98           238.91  0.01
+``book_lane``         1.1          41.92   1.59   3.94        2.61           33.77   1.06
+``book_lane``         1.2          41.96   1.68   3.93        2.58           33.77   1.06
+``dispatch_reorder``  1.1          71.25   3.07   6.95        3.84           57.39   1.30
+``dispatch_reorder``  1.2          71.29   3.02   6.95        3.94           57.39   1.30
+``ledger_top``        1.1          243.86  0.71   1.27        2.98           238.91  0.01
+``ledger_top``        1.2          244.10  0.71   1.28        2.99           239.12  0.00
 ====================  ===========  ======  =====  ==========  =============  ======  =======
 
-The difference from release 1.0 lies mostly in the macros, because the SRAM
-clock gates (section 2) remove the clock edges of the cycles without an access.
+Release 1.2 raises each partition's figure by 0.04 mW and the block's by
+0.24 mW. The lane's clock group is 0.09 mW higher, and its tree now holds the
+eight SRAM gate buffers and eight tap buffers of section 2. The spares' inputs
+are tied, so they do not switch.
+
 The lane's window carries 0.816 events per cycle, 1.6 times its share of the
 full rate (specification, section 11), so the lane's figure and the four lanes'
 part of the top's figure are above what the block's full rate gives.
@@ -472,8 +504,8 @@ Case                        Result                  Run
 16 retire credits withheld  90 events per stream    ``ledger_tb +test=backpressure``
 ==========================  ======================  ==================================================
 
-All four runs belong to the design bench of the top's sign-off in clean-4
-(6792639). The specification (section 4) also records 6 credits sustaining the
+All four runs belong to the design bench of the top's sign-off in clean-5
+(b8955b3). The specification (section 4) also records 6 credits sustaining the
 full rate with a turnaround of one cycle and 5 credits giving 1.69 events per
 cycle. No sign-off run covers fewer than 8 credits.
 
@@ -487,7 +519,7 @@ other stream is not held. Automatic rebalancing is off after reset (DR register
 ``rebalance_control``). The migration run of the top testbench
 (``ledger_tb +test=migration``) completed 8 migrations, 2 of them started by
 the DR's ``migrate`` register, with every record checked, in the design bench of
-the top's sign-off in clean-4 (6792639).
+the top's sign-off in clean-5 (b8955b3).
 
 6 Port budgets
 ==============
@@ -496,9 +528,11 @@ Port budgets count from the mean clock arrival at the registers of the level
 that they constrain. Before the clock tree is built they refer to the clock, and
 on the built tree to the clock pin of a register at the mean arrival, which the
 delivered SDC names with ``-reference_pin``. Every minimum delay is 0 but those
-of the DR's decoder inputs (8 ps in both modes) and the lane's ``rsp{s}_grant``
-inputs (20 ps in the func mode), which are part of the top's side of those
-paths. The budgets of every level are listed below. They are those of the
+of the DR's decoder inputs (8 ps) and the lane's ``rsp{s}_grant`` inputs
+(20 ps), which are part of the top's side of those paths and hold in both
+modes. Release 1.2 gives the grants their 20 ps in the shift mode as well,
+because the top's return station launches them from the same tree in both
+modes. The budgets of every level are listed below. They are those of the
 constraints and of the sign-off configurations (``[[timing.port]]``, named in
 the last column), and at the top they are the specification's limits.
 
@@ -683,17 +717,18 @@ sign-off.
      - partition 512
 
 The decoder budget is the tightest at the block's ports. The top's sign-off in
-clean-4 (6792639) meets setup at SS by 42.8 ps on its worst decoder input,
-``dec0_event[122]`` into ``u_dispatch``, so the decoder must keep within its
+clean-5 (b8955b3) meets setup at SS by 35.9 ps on its worst decoder input,
+``dec0_event[133]`` into ``u_dispatch``, so the decoder must keep within its
 665 ps.
 
 7 Pin orders
 ============
 
 The pin orders below are taken from the pin files that ``make handoff`` wrote
-from the top's final database in clean-4 (6792639). Positions are pin centres
-in the die coordinates of ``ledger_top``, and pins run from south to north on
-the west edge and from west to east on the south and north edges. Every pin is
+from the top's final database in clean-5 (b8955b3), which hold the same pins
+as those of release 1.1. Positions are pin centres in the die coordinates of
+``ledger_top``, and pins run from south to north on the west edge and from west
+to east on the south and north edges. Every pin is
 0.240 um deep from the die edge, and as wide as its layer's wire (M3 0.018,
 M5 0.024, M6 0.032 um).
 
@@ -810,8 +845,10 @@ exist only in the final netlist (the RTL ties ``scan_out[23:20]`` low). Every
 clock gate of the partitions, the SRAM clock gates included, takes ``scan_en``
 as its test enable, so every gate is open in the shift mode, every register
 shifts and every macro is clocked. The chains, as the scan trace of the final
-netlists reads them in ``make checks`` of clean-4 (6792639), are listed below.
-A chain with odd parity shifts out the inverse of what was shifted in.
+netlists reads them in ``make checks`` of clean-5 (b8955b3), are listed below.
+A chain with odd parity shifts out the inverse of what was shifted in. The
+spare flip-flops of section 10 (38 in each lane, 40 in the DR and 22 at the
+top) are on no chain, and the trace sets them apart.
 
 ==========  ===============  ====================  ============================
 Chains      Instance         Flops                 Parity
@@ -829,7 +866,7 @@ Chains      Instance         Flops                 Parity
 The longest chain holds 1,673 flops, so a full load takes 16.73 us at 100 MHz.
 The scan shift simulation flushed every chain with random bits at the shift
 period on the final netlists, and found no wrong bit (``make checks`` in
-clean-4, 6792639).
+clean-5, b8955b3).
 
 The shift mode is constrained as listed below.
 
@@ -841,7 +878,7 @@ Clock                           ``clk`` at 10 ns (100 MHz), uncertainty 30 ps se
 ``scan_en``                     held high by case analysis (low in the func mode)
 Port budgets                    2,000 ps input and output maximum on every port but
                                 ``clk``, 0 minimum but at the DR's decoder inputs
-                                (section 6)
+                                and the lane's grant inputs (section 6)
 Driver and load                 BUFx2_ASAP7_75t_R on every input, 4 fF on every output
 ==============================  ====================================================
 
@@ -891,6 +928,28 @@ ao22     AO22x1_ASAP7_75t_R      A1, A2, B1, B2, Y
 xor2     XOR2xp5_ASAP7_75t_R     A, B, Y
 dff      SDFHx1_ASAP7_75t_R      D, QN (CLK, SE and SI optional)
 =======  ======================  =======================================
+
+Each cluster holds 18 cells (1.983 um2). The clusters of release 1.2, as placed
+in clean-5 (specification, section 15.1), are listed below. Half of each
+level's clusters follow the registers of the logic in which a change is
+likeliest, named in the table, and the other half follow every register of the
+level. The last column is the largest distance from any register of the level
+to the centre of its nearest cluster.
+
+====================  ========  =====  ==========  ===========================================  ========
+Level                 Clusters  Cells  Area (um2)  Likeliest change                             Farthest
+                                                                                                register
+====================  ========  =====  ==========  ===========================================  ========
+``book_lane``         19        342    37.7        ``u_issue``, ``u_update``                    25.5 um
+``dispatch_reorder``  20        360    39.7        ``u_allocator``, ``u_rebalancer``,           27.1 um
+                                                   ``g_stream[s].u_reorder``
+``ledger_top``        11        198    21.8        ``u_agent``, ``u_forward{s}``,               29.5 um
+                                                   ``u_return{s}``
+====================  ========  =====  ==========  ===========================================  ========
+
+The spares are counted in each level's cells and utilisation. At placement the
+lane's core is 54.08% and the DR's 54.85% full. The spare flip-flops are on no
+scan chain, and their clock pins stay on the tie net until a change uses one.
 
 10.1 Change list
 ----------------
