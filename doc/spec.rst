@@ -215,15 +215,15 @@ gate's input net is about 2 um long. The buffer is fed from the inner net of the
 22 ps after the mean of the registers at SS, counting 0.1 ps for each micron from the
 net, and its size is chosen with it. Where that net is more than 20 um away, the
 buffer is fed through a tap buffer (``BUFx8``) of its own beside the net, so that the
-long wire loads no register. Nets more than 110 um away are passed over, because the
+long wire loads no register. Nets more than 140 um away are passed over, because the
 placement estimate prices such wires 10 to 15 ps slower than the routed ones. The plan
 expects the lane's SRAM clock pins within 10 to 39 ps after the register mean at SS,
 the range of release 1.0 without gates, and 5 to 25 ps at FF.
 
 In the DR, each gate hangs on the input net of the nearest leaf buffer, as in
 release 1.1. Its macros lie along the east edge beside the logic, the gates are at
-most 58 um from their leaf, and its SRAM clock pins come within 7 ps of the register
-mean at SS. The lane's scheme, tried on the DR, clocked its SRAMs 13 to 26 ps after
+most 58 um from their leaf, and in clean-5 its SRAM clock pins came 0.3 ps before
+to 14.6 ps after the register mean at SS. The lane's scheme, tried on the DR, clocked its SRAMs 13 to 26 ps after
 the mean and cost 5 ps of setup on a rebalancer path.
 
 A later macro edge takes hold margin from the macro's inputs and gives setup margin
