@@ -109,3 +109,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 20261225-release-1.1,dispatch_reorder,signoff,59.2,0.0,14.9,,0,15023,712fee4
 20261225-release-1.1,ledger_top,signoff,33.3,0.0,8.8,,0,164414,712fee4
 20261225-metal-eco,book_lane,metal_eco,35.8,0.0,15.8,,0,30976,62dd344
+20261225-release-1.2,book_lane,signoff,35.8,0.0,15.8,,0,30976,e3db06d
+20261225-release-1.2,dispatch_reorder,signoff,68.6,0.0,21.9,,0,15023,e3db06d
+20261225-release-1.2,ledger_top,signoff,24.4,0.0,13.4,,0,164414,e3db06d
