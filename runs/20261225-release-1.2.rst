@@ -150,7 +150,8 @@ the DR's clock pin buffer (section 1) took the decoder inputs off the worst list
 and this path first appeared as the worst in clean-5. A stronger drive on the
 band's long forward nets was not tried, since a design change after clean-5
 needs a second whole run. Every check passes with these figures, and setup is
-above 10 ps everywhere.
+above 10 ps everywhere. Both figures stand as rows in ``tb/pending``
+(``release-top-setup``, ``release-flat-setup``).
 
 6 Hand-off checks
 =================
