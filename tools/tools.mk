@@ -46,10 +46,10 @@ endef
 
 define synth_rules
 .PHONY: synth-$(1)
-synth-$(1): build/$(1)/synth/$(1).v
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
-$(foreach level,$(LEVELS),$(eval $(call synth_netlist_rules,$(level),build/$(level)/synth,$$(SOURCES_$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call synth_netlist_rules,$(level),$(BUILD)/$(level)/synth,$$(SOURCES_$(level)))))
 
 # ----------------------------------------------------------------------------
 # Equivalence
@@ -58,8 +58,8 @@ $(foreach level,$(LEVELS),$(eval $(call synth_netlist_rules,$(level),build/$(lev
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the real folder with its inputs one folder below. The rule takes
 # the level, the netlist and the run folder.
-EQCHECK_NETLIST_book_lane        ?= build/book_lane/synth/book_lane.v
-EQCHECK_NETLIST_dispatch_reorder ?= build/dispatch_reorder/synth/dispatch_reorder.v
+EQCHECK_NETLIST_book_lane        ?= $(BUILD)/book_lane/synth/book_lane.v
+EQCHECK_NETLIST_dispatch_reorder ?= $(BUILD)/dispatch_reorder/synth/dispatch_reorder.v
 
 define eqcheck_rules
 $(3)/pass: tools/eqcheck_job.tcl $(2) $$(SOURCES_$(1))
@@ -70,7 +70,7 @@ $(3)/pass: tools/eqcheck_job.tcl $(2) $$(SOURCES_$(1))
 	    --remove-port scan_out --findings $(3)/in/ref.findings \
 	    -o $(3)/in/ref.v $$(SOURCES_$(1)) > $(3)/ref.log 2>&1 \
 	    || (tail -20 $(3)/ref.log; exit 1)
-	$$(TCLSH) tools/eqcheck_job.tcl $(1) $(2) build/$(1)/synth/stages $(3) $$(LIBERTY)
+	$$(TCLSH) tools/eqcheck_job.tcl $(1) $(2) $(BUILD)/$(1)/synth/stages $(3) $$(LIBERTY)
 	cd $$$$(realpath $(3)) && \
 	    { $$(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -12 eqcheck.log; exit 1; }; }
 	tail -1 $(3)/eqcheck.log
@@ -78,8 +78,8 @@ $(3)/pass: tools/eqcheck_job.tcl $(2) $$(SOURCES_$(1))
 endef
 
 .PHONY: $(addprefix eqcheck-,$(PARTITIONS))
-$(foreach level,$(PARTITIONS),$(eval eqcheck-$(level): build/$(level)/eqcheck/pass))
-$(foreach level,$(PARTITIONS),$(eval $(call eqcheck_rules,$(level),$$(EQCHECK_NETLIST_$(level)),build/$(level)/eqcheck)))
+$(foreach level,$(PARTITIONS),$(eval eqcheck-$(level): $(BUILD)/$(level)/eqcheck/pass))
+$(foreach level,$(PARTITIONS),$(eval $(call eqcheck_rules,$(level),$$(EQCHECK_NETLIST_$(level)),$(BUILD)/$(level)/eqcheck)))
 
 # ----------------------------------------------------------------------------
 # Netlists of placed and routed databases
@@ -88,19 +88,19 @@ $(foreach level,$(PARTITIONS),$(eval $(call eqcheck_rules,$(level),$$(EQCHECK_NE
 # Only the layout tool reads its own databases, so the netlist of each placed
 # database, and the parasitics estimated from its placement, are written by
 # it in one session.
-PLACED_DB = $(LEDGER_ROOT)/build/$(1)/flow/results/asap7/$(1)/base/3_place.odb
+PLACED_DB = $(LEDGER_BUILD)/$(1)/flow/results/asap7/$(1)/base/3_place.odb
 
 PLACED_LIBERTY_book_lane        = $(LIBERTY)
 PLACED_LIBERTY_dispatch_reorder = $(LIBERTY)
-PLACED_LIBERTY_ledger_top       = $(LIBERTY) $(foreach level,$(PARTITIONS),build/$(level)/flow/results/asap7/$(level)/base/$(level)_typ.lib)
+PLACED_LIBERTY_ledger_top       = $(LIBERTY) $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/flow/results/asap7/$(level)/base/$(level)_typ.lib)
 
 define placed_netlist_rules
-build/$(1)/checks/$(1).placed.v build/$(1)/checks/$(1).placed.spef &: $(call PLACED_DB,$(1)) scripts/write_netlist.tcl
-	mkdir -p build/$(1)/checks
-	NETLIST_DB=$(call PLACED_DB,$(1)) NETLIST_OUT=build/$(1)/checks/$(1).placed.v \
-	NETLIST_SPEF=build/$(1)/checks/$(1).placed.spef NETLIST_LIBERTY="$$(PLACED_LIBERTY_$(1))" \
+$(BUILD)/$(1)/checks/$(1).placed.v $(BUILD)/$(1)/checks/$(1).placed.spef &: $(call PLACED_DB,$(1)) scripts/write_netlist.tcl
+	mkdir -p $(BUILD)/$(1)/checks
+	NETLIST_DB=$(call PLACED_DB,$(1)) NETLIST_OUT=$(BUILD)/$(1)/checks/$(1).placed.v \
+	NETLIST_SPEF=$(BUILD)/$(1)/checks/$(1).placed.spef NETLIST_LIBERTY="$$(PLACED_LIBERTY_$(1))" \
 	    $$(OPENROAD_EXE) -no_splash -exit -threads 4 scripts/write_netlist.tcl \
-	    > build/$(1)/checks/write_netlist.log 2>&1 || (tail -20 build/$(1)/checks/write_netlist.log; exit 1)
+	    > $(BUILD)/$(1)/checks/write_netlist.log 2>&1 || (tail -20 $(BUILD)/$(1)/checks/write_netlist.log; exit 1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call placed_netlist_rules,$(level))))
 
@@ -110,11 +110,11 @@ $(foreach level,$(LEVELS),$(eval $(call placed_netlist_rules,$(level))))
 
 # CI proves the lane's placed netlist, after scan swap, stitch and placement
 # repair, with scan_en held at 0.
-EQCHECK_CI_NETLIST ?= build/book_lane/checks/book_lane.placed.v
+EQCHECK_CI_NETLIST ?= $(BUILD)/book_lane/checks/book_lane.placed.v
 
 .PHONY: equivalence-ci
-equivalence-ci: build/book_lane/checks/eqcheck/pass
-$(eval $(call eqcheck_rules,book_lane,$(EQCHECK_CI_NETLIST),build/book_lane/checks/eqcheck))
+equivalence-ci: $(BUILD)/book_lane/checks/eqcheck/pass
+$(eval $(call eqcheck_rules,book_lane,$(EQCHECK_CI_NETLIST),$(BUILD)/book_lane/checks/eqcheck))
 
 # ----------------------------------------------------------------------------
 # Simulation
