@@ -7,8 +7,27 @@ LEDGER_ROOT  := $(CURDIR)
 SHELL        := /bin/bash
 .SHELLFLAGS  := -eo pipefail -c
 LEVELS       := book_lane dispatch_reorder ledger_top
-BUILD        := build
 JOBS         ?= 8
+
+# Speed grade: empty (or 976) for the released 976.5625 MHz grade, 1074 for
+# the 1,074.21875 MHz grade. A grade other than the default builds in a
+# folder of its own, build/GRADE, and is signed off by the configurations
+# signoff/LEVEL_GRADE.toml, whose runs lie in build/signoff/LEVEL_GRADE. The
+# constraints take the grade from LEDGER_GRADE.
+GRADE ?=
+export LEDGER_GRADE := $(or $(GRADE),976)
+ifeq ($(filter 976 1074,$(LEDGER_GRADE)),)
+$(error GRADE is empty, 976 or 1074, not $(GRADE))
+endif
+GRADE_SUFFIX        := $(if $(filter 1074,$(LEDGER_GRADE)),_1074)
+GRADE_PERIOD_NS     := $(if $(filter 1074,$(LEDGER_GRADE)),0.9309,1.024)
+BUILD               := build$(if $(GRADE_SUFFIX),/$(LEDGER_GRADE))
+export LEDGER_BUILD := $(CURDIR)/$(BUILD)
+
+# A finished build folder to hand off or judge from, and the grade's folder
+# in it
+HANDOFF_ROOT  ?= $(LEDGER_ROOT)/build
+HANDOFF_BUILD ?= $(HANDOFF_ROOT)$(if $(GRADE_SUFFIX),/$(LEDGER_GRADE))
 
 export PYTHONDONTWRITEBYTECODE := 1
 
@@ -18,7 +37,9 @@ all: help
 
 help:
 	@echo "make ci                CI: lock, design and bench at every level, book_lane placed,"
-	@echo "                       equivalence of its netlist, early sign-off, floorplan check"
+	@echo "                       equivalence of its netlist, early sign-off, floorplan check,"
+	@echo "                       and book_lane placed and signed off early at GRADE=1074"
+	@echo "GRADE=1074             any target at the 1,074.21875 MHz grade, in build/1074"
 	@echo "make bench             sign-off lock, design and bench groups at every level"
 	@echo "make early             sign-off early checks at every level"
 	@echo "make model             protocol models (outside CI)"
@@ -46,7 +67,7 @@ BENCH_CHECKS_ledger_top       ?= $(BENCH_CHECKS),coverage,mutants
 bench: $(addprefix bench-,$(LEVELS))
 
 bench-%:
-	signoff run signoff/$*.toml -j $(JOBS) --only $(BENCH_CHECKS_$*) --out $(BUILD)/signoff/$*.bench
+	signoff run signoff/$*$(GRADE_SUFFIX).toml -j $(JOBS) --only $(BENCH_CHECKS_$*) --out $(BUILD)/signoff/$*.bench
 
 # ----------------------------------------------------------------------------
 # Early sign-off on the placed or synthesized design
@@ -58,7 +79,7 @@ early-dispatch_reorder: $(EARLY_INPUT_dispatch_reorder)
 early-ledger_top: $(EARLY_INPUT_ledger_top)
 
 early-%:
-	signoff run signoff/$*.toml -j $(JOBS) --early $(EARLY_INPUT_$*) --out $(BUILD)/signoff/$*.early
+	signoff run signoff/$*$(GRADE_SUFFIX).toml -j $(JOBS) --early $(EARLY_INPUT_$*) --out $(BUILD)/signoff/$*.early
 
 # ----------------------------------------------------------------------------
 # CI
@@ -66,9 +87,19 @@ early-%:
 
 # CI places only the lane, so the floorplan check and the scan shift
 # simulation take the lane's placed design.
-ci: bench place-ci equivalence-ci early xcheck
+ci: grade-designs-check bench place-ci equivalence-ci early xcheck
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_LEVELS=book_lane
-	$(MAKE) --no-print-directory scan-sim-book_lane FINAL_NETLIST_book_lane=build/book_lane/checks/book_lane.placed.v
+	$(MAKE) --no-print-directory scan-sim-book_lane FINAL_NETLIST_book_lane=$(BUILD)/book_lane/checks/book_lane.placed.v
+	$(MAKE) --no-print-directory GRADE=1074 early-book_lane
+
+# The design descriptions of the 1,074.21875 MHz grade are generated from the
+# default grade's, and must match them.
+.PHONY: grade-designs grade-designs-check
+grade-designs:
+	python3 scripts/grade_designs.py
+
+grade-designs-check:
+	python3 scripts/grade_designs.py --check
 
 # Every level from a clean checkout to its hand-off views, each level's sign-off in turn, then the own checks.
 # SIGNOFF_ARGS can add --record, which renews runs/signoff.csv.
@@ -77,7 +108,7 @@ SIGNOFF_ARGS ?=
 signoff:
 	rm -f $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory -k flow-build || echo flow-build >> $(BUILD)/signoff.failed
-	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(JOBS) $(SIGNOFF_ARGS) || echo $$level >> $(BUILD)/signoff.failed; done
+	for level in $(LEVELS); do signoff run signoff/$$level$(GRADE_SUFFIX).toml -j $(JOBS) $(SIGNOFF_ARGS) || echo $$level >> $(BUILD)/signoff.failed; done
 	$(MAKE) --no-print-directory -k checks || echo checks >> $(BUILD)/signoff.failed
 	if test -s $(BUILD)/signoff.failed; then echo "failed: $$(tr '\n' ' ' < $(BUILD)/signoff.failed)"; exit 1; fi
 

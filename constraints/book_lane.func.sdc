@@ -4,10 +4,31 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Grade
+# ----------------------------------------------------------------------------
+
+# The block comes in two speed grades on one layout plan: 976.5625 MHz, the
+# default, and 1,074.21875 MHz. LEDGER_GRADE, as an environment or Tcl
+# variable, names the grade (976 or 1074), and the grade gives the period and
+# the port budgets below (specification, sections 10 and 16). An unknown
+# grade stops the file.
+if {[info exists ::env(LEDGER_GRADE)] && $::env(LEDGER_GRADE) ne ""} {
+    set grade $::env(LEDGER_GRADE)
+} elseif {[info exists ::LEDGER_GRADE]} {
+    set grade $::LEDGER_GRADE
+} else {
+    set grade 976
+}
+set budget [dict get {
+    976  {period 1024  request 600 credit 512 result 844 grant 754 half 512}
+    1074 {period 930.9 request 545 credit 465.5 result 767 grant 685 half 465.5}
+} $grade]
+
+# ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
 
-create_clock -name clk -period 1024 [get_ports clk]
+create_clock -name clk -period [dict get $budget period] [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold   8 [get_clocks clk]
 
@@ -55,11 +76,11 @@ set outside [at_mean_arrival clk]
 # of band away, and the lane only needs port to input register.
 set request_inputs  [get_ports {req*_valid req*_data[*]}]
 set request_credits [get_ports {req*_credit}]
-set_input_delay  {*}$outside -max 600 $request_inputs
+set_input_delay  {*}$outside -max [dict get $budget request] $request_inputs
 set_input_delay  {*}$outside -min   0 $request_inputs
 
 # Credit flop to the top's credit register at the lane's port, half each.
-set_output_delay {*}$outside -max 512 $request_credits
+set_output_delay {*}$outside -max [dict get $budget credit] $request_credits
 set_output_delay {*}$outside -min   0 $request_credits
 
 # ----------------------------------------------------------------------------
@@ -75,9 +96,9 @@ set_output_delay {*}$outside -min   0 $request_credits
 # the grant's minimum counts 20.
 set result_outputs [get_ports {rsp*_valid rsp*_data[*]}]
 set grant_inputs   [get_ports {rsp*_grant}]
-set_output_delay {*}$outside -max 844 $result_outputs
+set_output_delay {*}$outside -max [dict get $budget result] $result_outputs
 set_output_delay {*}$outside -min   0 $result_outputs
-set_input_delay  {*}$outside -max 754 $grant_inputs
+set_input_delay  {*}$outside -max [dict get $budget grant] $grant_inputs
 set_input_delay  {*}$outside -min  20 $grant_inputs
 
 # ----------------------------------------------------------------------------
@@ -85,12 +106,12 @@ set_input_delay  {*}$outside -min  20 $grant_inputs
 # ----------------------------------------------------------------------------
 
 # Reset register in the top to rst_n_q, half each.
-set_input_delay  {*}$outside -max 512 [get_ports rst_n]
+set_input_delay  {*}$outside -max [dict get $budget half] [get_ports rst_n]
 set_input_delay  {*}$outside -min   0 [get_ports rst_n]
 
 set scan_inputs  [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay  {*}$outside -max 512 $scan_inputs
+set_input_delay  {*}$outside -max [dict get $budget half] $scan_inputs
 set_input_delay  {*}$outside -min   0 $scan_inputs
-set_output_delay {*}$outside -max 512 $scan_outputs
+set_output_delay {*}$outside -max [dict get $budget half] $scan_outputs
 set_output_delay {*}$outside -min   0 $scan_outputs

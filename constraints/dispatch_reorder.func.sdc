@@ -4,10 +4,31 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Grade
+# ----------------------------------------------------------------------------
+
+# The block comes in two speed grades on one layout plan: 976.5625 MHz, the
+# default, and 1,074.21875 MHz. LEDGER_GRADE, as an environment or Tcl
+# variable, names the grade (976 or 1074), and the grade gives the period and
+# the port budgets below (specification, sections 10 and 16). An unknown
+# grade stops the file.
+if {[info exists ::env(LEDGER_GRADE)] && $::env(LEDGER_GRADE) ne ""} {
+    set grade $::env(LEDGER_GRADE)
+} elseif {[info exists ::LEDGER_GRADE]} {
+    set grade $::LEDGER_GRADE
+} else {
+    set grade 976
+}
+set budget [dict get {
+    976  {period 1024  decoder 665   forward 512 credit 600 return 400 half 512}
+    1074 {period 930.9 decoder 605.1 forward 465.5 credit 545 return 364 half 465.5}
+} $grade]
+
+# ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
 
-create_clock -name clk -period 1024 [get_ports clk]
+create_clock -name clk -period [dict get $budget period] [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold   8 [get_clocks clk]
 
@@ -59,9 +80,9 @@ set outside [at_mean_arrival clk]
 # counts 8.
 set decoder_inputs  [get_ports {dec*_valid dec*_event[*]}]
 set decoder_credits [get_ports {dec*_credit}]
-set_input_delay  {*}$outside -max 665 $decoder_inputs
+set_input_delay  {*}$outside -max [dict get $budget decoder] $decoder_inputs
 set_input_delay  {*}$outside -min   8 $decoder_inputs
-set_output_delay {*}$outside -max 665 $decoder_credits
+set_output_delay {*}$outside -max [dict get $budget decoder] $decoder_credits
 set_output_delay {*}$outside -min   0 $decoder_credits
 
 # ----------------------------------------------------------------------------
@@ -83,13 +104,13 @@ set_input_delay  {*}$outside -min   0 $retire_credits
 # Launch register to the top's forward register just across the west
 # channel, half each.
 set forward_outputs [get_ports {fwd*_valid fwd*_target[*] fwd*_req[*]}]
-set_output_delay {*}$outside -max 512 $forward_outputs
+set_output_delay {*}$outside -max [dict get $budget forward] $forward_outputs
 set_output_delay {*}$outside -min   0 $forward_outputs
 
 # The top's credit register sits at its lane's port, up to 340 um of spine
 # away, so the top keeps 600 ps and the counter update gets the rest.
 set credit_inputs [get_ports {fwd*_credit[*]}]
-set_input_delay  {*}$outside -max 600 $credit_inputs
+set_input_delay  {*}$outside -max [dict get $budget credit] $credit_inputs
 set_input_delay  {*}$outside -min   0 $credit_inputs
 
 # ----------------------------------------------------------------------------
@@ -100,7 +121,7 @@ set_input_delay  {*}$outside -min   0 $credit_inputs
 # the DR the result runs about 150 um more to the reorder macros at the
 # south end and meets their derated setup, so the DR keeps 624 ps.
 set return_inputs [get_ports {rtn*_valid rtn*_result[*]}]
-set_input_delay  {*}$outside -max 400 $return_inputs
+set_input_delay  {*}$outside -max [dict get $budget return] $return_inputs
 set_input_delay  {*}$outside -min   0 $return_inputs
 
 # ----------------------------------------------------------------------------
@@ -108,12 +129,12 @@ set_input_delay  {*}$outside -min   0 $return_inputs
 # ----------------------------------------------------------------------------
 
 # Reset register in the top to rst_n_q, half each.
-set_input_delay  {*}$outside -max 512 [get_ports rst_n]
+set_input_delay  {*}$outside -max [dict get $budget half] [get_ports rst_n]
 set_input_delay  {*}$outside -min   0 [get_ports rst_n]
 
 set scan_inputs  [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay  {*}$outside -max 512 $scan_inputs
+set_input_delay  {*}$outside -max [dict get $budget half] $scan_inputs
 set_input_delay  {*}$outside -min   0 $scan_inputs
-set_output_delay {*}$outside -max 512 $scan_outputs
+set_output_delay {*}$outside -max [dict get $budget half] $scan_outputs
 set_output_delay {*}$outside -min   0 $scan_outputs

@@ -4,10 +4,31 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Grade
+# ----------------------------------------------------------------------------
+
+# The block comes in two speed grades on one layout plan: 976.5625 MHz, the
+# default, and 1,074.21875 MHz. LEDGER_GRADE, as an environment or Tcl
+# variable, names the grade (976 or 1074), and the grade gives the period and
+# the port budgets below (specification, sections 10 and 16). An unknown
+# grade stops the file.
+if {[info exists ::env(LEDGER_GRADE)] && $::env(LEDGER_GRADE) ne ""} {
+    set grade $::env(LEDGER_GRADE)
+} elseif {[info exists ::LEDGER_GRADE]} {
+    set grade $::LEDGER_GRADE
+} else {
+    set grade 976
+}
+set budget [dict get {
+    976  {period 1024  decoder 665   half 512}
+    1074 {period 930.9 decoder 605.1 half 465.5}
+} $grade]
+
+# ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
 
-create_clock -name clk -period 1024 [get_ports clk]
+create_clock -name clk -period [dict get $budget period] [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold   8 [get_clocks clk]
 
@@ -50,9 +71,9 @@ set outside [at_mean_arrival clk]
 # The cut-through decoder launches late and captures credits late.
 set decoder_inputs  [get_ports {dec*_valid dec*_event[*]}]
 set decoder_credits [get_ports {dec*_credit}]
-set_input_delay  {*}$outside -max 665 $decoder_inputs
+set_input_delay  {*}$outside -max [dict get $budget decoder] $decoder_inputs
 set_input_delay  {*}$outside -min   0 $decoder_inputs
-set_output_delay {*}$outside -max 665 $decoder_credits
+set_output_delay {*}$outside -max [dict get $budget decoder] $decoder_credits
 set_output_delay {*}$outside -min   0 $decoder_credits
 
 # ----------------------------------------------------------------------------
@@ -70,12 +91,12 @@ set_input_delay  {*}$outside -min   0 $retire_credits
 # Reset and scan ports
 # ----------------------------------------------------------------------------
 
-set_input_delay  {*}$outside -max 512 [get_ports rst_n]
+set_input_delay  {*}$outside -max [dict get $budget half] [get_ports rst_n]
 set_input_delay  {*}$outside -min   0 [get_ports rst_n]
 
 set scan_inputs  [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay  {*}$outside -max 512 $scan_inputs
+set_input_delay  {*}$outside -max [dict get $budget half] $scan_inputs
 set_input_delay  {*}$outside -min   0 $scan_inputs
-set_output_delay {*}$outside -max 512 $scan_outputs
+set_output_delay {*}$outside -max [dict get $budget half] $scan_outputs
 set_output_delay {*}$outside -min   0 $scan_outputs

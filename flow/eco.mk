@@ -19,7 +19,7 @@ endif
 # directory from final-<level> loses those copies, which redoes the ECO.
 eco_work     = $(foreach folder,results logs reports objects,$(call flow_work,$(1))/$(folder)/asap7/$(1)/eco)
 eco_results  = $(call flow_work,$(1))/results/asap7/$(1)/eco
-eco_final    = $(LEDGER_ROOT)/build/$(1)/final
+eco_final    = $(LEDGER_BUILD)/$(1)/final
 eco_kept     = .def .gds .v $(foreach mode,$(FLOW_MODES),.$(mode).sdc)
 eco_run      = $(call flow_make,$(1)) FLOW_VARIANT=eco
 

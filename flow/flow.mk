@@ -4,6 +4,8 @@
 # ============================================================================
 
 LEDGER_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LEDGER_BUILD ?= $(LEDGER_ROOT)/build
+BUILD ?= build
 
 ifndef OPENROAD_EXE
 include $(LEDGER_ROOT)/tools/flow.mk
@@ -16,10 +18,10 @@ FLOW_PARTITIONS  = book_lane dispatch_reorder
 FLOW_CORNERS     = slow fast typical
 FLOW_MODES       = func shift
 
-flow_work    = $(LEDGER_ROOT)/build/$(1)/flow
+flow_work    = $(LEDGER_BUILD)/$(1)/flow
 flow_results = $(call flow_work,$(1))/results/asap7/$(1)/base
 flow_route   = $(call flow_work,$(1))/results/asap7/$(1)/route
-flow_stamp   = $(LEDGER_ROOT)/build/$(1)/stamps/$(2)
+flow_stamp   = $(LEDGER_BUILD)/$(1)/stamps/$(2)
 flow_make    = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(LEDGER_ROOT)/flow/$(1)/config.mk \
                WORK_HOME=$(call flow_work,$(1)) \
@@ -37,7 +39,7 @@ flow_layout      = $(call flow_work,$(1))/results/asap7/$(1)/$(call flow_variant
 
 # Netlist of each level from synthesis, unless FLOW_NETLIST_<level> names
 # another
-flow_netlist = $(or $(FLOW_NETLIST_$(1)),$(LEDGER_ROOT)/build/$(1)/synth/$(1).v)
+flow_netlist = $(or $(FLOW_NETLIST_$(1)),$(LEDGER_BUILD)/$(1)/synth/$(1).v)
 
 # Tcl hooks that the settings files $(1) name, and the files that they
 # source from beside them
@@ -53,10 +55,10 @@ flow_route_hooks = $(LEDGER_ROOT)/flow/$(1)/config.mk $(LEDGER_ROOT)/flow/$(1)/r
 
 # Partition views, GDS and clock reports of the top
 flow_partition_views = $(foreach partition,$(FLOW_PARTITIONS), \
-                         $(LEDGER_ROOT)/build/$(partition)/views/$(partition).lef \
-                         $(foreach corner,$(FLOW_CORNERS),$(LEDGER_ROOT)/build/$(partition)/views/$(partition)_$(corner).lib))
-flow_partition_gds   = $(foreach partition,$(FLOW_PARTITIONS),$(LEDGER_ROOT)/build/$(partition)/gds/$(partition).gds)
-flow_partition_clock = $(foreach partition,$(FLOW_PARTITIONS),$(LEDGER_ROOT)/build/$(partition)/clock/func_slow.tsv)
+                         $(LEDGER_BUILD)/$(partition)/views/$(partition).lef \
+                         $(foreach corner,$(FLOW_CORNERS),$(LEDGER_BUILD)/$(partition)/views/$(partition)_$(corner).lib))
+flow_partition_gds   = $(foreach partition,$(FLOW_PARTITIONS),$(LEDGER_BUILD)/$(partition)/gds/$(partition).gds)
+flow_partition_clock = $(foreach partition,$(FLOW_PARTITIONS),$(LEDGER_BUILD)/$(partition)/clock/func_slow.tsv)
 flow_partition_eco   = $(foreach partition,$(filter $(FLOW_ECO_LEVELS),$(FLOW_PARTITIONS)),$(call flow_stamp,$(partition),eco.done))
 
 .PHONY: flow-place flow-build flow-pictures place-ci check-floorplan clock-report views handoff FORCE
@@ -113,7 +115,7 @@ $(call flow_stamp,$(1),place.done): $(call flow_stamp,$(1),place.sum)
 $(call flow_place_outputs,$(1)): $(call flow_stamp,$(1),place.done) ;
 
 # Synthesis names its netlist relative to the project root.
-$(LEDGER_ROOT)/build/$(1)/synth/$(1).v: build/$(1)/synth/$(1).v ;
+$(LEDGER_BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/$(1).v ;
 endef
 
 $(eval $(call flow_place_rules,book_lane,))
@@ -146,10 +148,10 @@ place-ci: place-book_lane
 # session of its own, so that no corner or mode leaks into another.
 flow_route_outputs  = $(addprefix $(call flow_route,$(1))/,6_final.odb 6_final.gds 6_final.spef)
 flow_layout_outputs = $(addprefix $(call flow_layout,$(1))/,6_final.odb 6_final.spef)
-flow_final_outputs  = $(addprefix $(LEDGER_ROOT)/build/$(1)/final/$(1),.def .gds .v $(foreach mode,$(FLOW_MODES),.$(mode).sdc))
-flow_view_outputs   = $(LEDGER_ROOT)/build/$(1)/views/$(1).lef $(foreach corner,$(FLOW_CORNERS),$(LEDGER_ROOT)/build/$(1)/views/$(1)_$(corner).lib)
-flow_clock_outputs  = $(foreach mode,$(FLOW_MODES),$(foreach corner,$(FLOW_CORNERS),$(LEDGER_ROOT)/build/$(1)/clock/$(mode)_$(corner).tsv)) \
-                      $(LEDGER_ROOT)/build/$(1)/clock/verdicts.txt
+flow_final_outputs  = $(addprefix $(LEDGER_BUILD)/$(1)/final/$(1),.def .gds .v $(foreach mode,$(FLOW_MODES),.$(mode).sdc))
+flow_view_outputs   = $(LEDGER_BUILD)/$(1)/views/$(1).lef $(foreach corner,$(FLOW_CORNERS),$(LEDGER_BUILD)/$(1)/views/$(1)_$(corner).lib)
+flow_clock_outputs  = $(foreach mode,$(FLOW_MODES),$(foreach corner,$(FLOW_CORNERS),$(LEDGER_BUILD)/$(1)/clock/$(mode)_$(corner).tsv)) \
+                      $(LEDGER_BUILD)/$(1)/clock/verdicts.txt
 flow_logs           = $(call flow_work,$(1))/logs/asap7/$(1)/$(call flow_variant,$(1))
 
 define flow_route_rules
@@ -177,12 +179,12 @@ $(call flow_stamp,$(1),final.sum): $(call flow_route_outputs,$(1)) $(LEDGER_ROOT
 	$$(call flow_checksum,$$(filter-out FORCE,$$^),$(call flow_final_outputs,$(1)))
 
 $(call flow_stamp,$(1),final.done): $(call flow_stamp,$(1),final.sum)
-	rm -rf $(LEDGER_ROOT)/build/$(1)/final
+	rm -rf $(LEDGER_BUILD)/$(1)/final
 	$(call flow_run,$(1),route) RUN_SCRIPT=$(LEDGER_ROOT)/flow/common/final.tcl RUN_LOG_NAME_STEM=final
 	$(foreach mode,$(FLOW_MODES),$(call flow_run,$(1),route) RUN_SCRIPT=$(LEDGER_ROOT)/flow/common/mode_sdc.tcl LEDGER_SDC_MODE=$(mode) RUN_LOG_NAME_STEM=sdc_$(mode) &&) true
 	cp $$< $$@
 
-$(call flow_final_outputs,$(1)) build/$(1)/final/$(1).v: $(call flow_stamp,$(1),final.done) \
+$(call flow_final_outputs,$(1)) $(BUILD)/$(1)/final/$(1).v: $(call flow_stamp,$(1),final.done) \
   $(if $(filter $(1),$(FLOW_ECO_LEVELS)),$(call flow_stamp,$(1),eco.done)) ;
 $(if $(filter $(1),$(FLOW_ECO_LEVELS)),$(call flow_layout_outputs,$(1)): $(call flow_stamp,$(1),eco.done) ;)
 
@@ -191,7 +193,7 @@ $(call flow_stamp,$(1),views.sum): $(call flow_layout_outputs,$(1)) $(LEDGER_ROO
 	$$(call flow_checksum,$$(filter-out FORCE,$$^),$(call flow_view_outputs,$(1)))
 
 $(call flow_stamp,$(1),views.done): $(call flow_stamp,$(1),views.sum)
-	rm -rf $(LEDGER_ROOT)/build/$(1)/views
+	rm -rf $(LEDGER_BUILD)/$(1)/views
 	$(foreach corner,$(FLOW_CORNERS),$(call flow_run,$(1),$(call flow_variant,$(1))) RUN_SCRIPT=$(LEDGER_ROOT)/flow/common/views.tcl LEDGER_VIEW_CORNER=$(corner) RUN_LOG_NAME_STEM=views_$(corner) &&) true
 	cp $$< $$@
 
@@ -206,21 +208,21 @@ $(call flow_stamp,$(1),clock.sum): $(call flow_layout_outputs,$(1)) $(LEDGER_ROO
 # be built on a partition with an open clock item. Only a session that ends
 # without a verdict stops it. clock-report-<level> judges the verdicts.
 $(call flow_stamp,$(1),clock.done): $(call flow_stamp,$(1),clock.sum)
-	rm -rf $(LEDGER_ROOT)/build/$(1)/clock
-	mkdir -p $(LEDGER_ROOT)/build/$(1)/clock
+	rm -rf $(LEDGER_BUILD)/$(1)/clock
+	mkdir -p $(LEDGER_BUILD)/$(1)/clock
 	for mode in $(FLOW_MODES); do for corner in $(FLOW_CORNERS); do \
 	  $(call flow_run,$(1),$(call flow_variant,$(1))) RUN_SCRIPT=$(LEDGER_ROOT)/scripts/clock_report.tcl LEDGER_CLOCK_MODE=$$$$mode \
 	    LEDGER_CLOCK_CORNER=$$$$corner RUN_LOG_NAME_STEM=clock_$$$${mode}_$$$$corner || true; \
 	  grep -h '^CLOCK \(PASS\|FAIL\)' $(call flow_logs,$(1))/clock_$$$${mode}_$$$$corner.log \
-	    >> $(LEDGER_ROOT)/build/$(1)/clock/verdicts.txt || exit 1; \
+	    >> $(LEDGER_BUILD)/$(1)/clock/verdicts.txt || exit 1; \
 	done; done
 	cp $$< $$@
 
 $(call flow_clock_outputs,$(1)): $(call flow_stamp,$(1),clock.done) ;
 
 clock-report-$(1): $(call flow_stamp,$(1),clock.done)
-	cat $(LEDGER_ROOT)/build/$(1)/clock/verdicts.txt
-	test $$$$(grep -c '^CLOCK PASS' $(LEDGER_ROOT)/build/$(1)/clock/verdicts.txt) -eq $(words $(foreach mode,$(FLOW_MODES),$(FLOW_CORNERS)))
+	cat $(LEDGER_BUILD)/$(1)/clock/verdicts.txt
+	test $$$$(grep -c '^CLOCK PASS' $(LEDGER_BUILD)/$(1)/clock/verdicts.txt) -eq $(words $(foreach mode,$(FLOW_MODES),$(FLOW_CORNERS)))
 endef
 
 # The top's tree balances each partition's clock pin by that partition's
@@ -242,17 +244,17 @@ define flow_gds_rules
 .PHONY: gds-$(1)
 gds-$(1): $(call flow_stamp,$(1),gds.done)
 
-$(call flow_stamp,$(1),gds.sum): $(LEDGER_ROOT)/build/$(1)/final/$(1).gds $(LEDGER_ROOT)/flow/common/gds_names.py FORCE
-	$$(call flow_checksum,$$(filter-out FORCE,$$^),$(LEDGER_ROOT)/build/$(1)/gds/$(1).gds)
+$(call flow_stamp,$(1),gds.sum): $(LEDGER_BUILD)/$(1)/final/$(1).gds $(LEDGER_ROOT)/flow/common/gds_names.py FORCE
+	$$(call flow_checksum,$$(filter-out FORCE,$$^),$(LEDGER_BUILD)/$(1)/gds/$(1).gds)
 
 $(call flow_stamp,$(1),gds.done): $(call flow_stamp,$(1),gds.sum)
-	rm -rf $(LEDGER_ROOT)/build/$(1)/gds
-	mkdir -p $(LEDGER_ROOT)/build/$(1)/gds
-	$(FLOW_PYTHON) $(LEDGER_ROOT)/flow/common/gds_names.py $(LEDGER_ROOT)/build/$(1)/final/$(1).gds \
-	  $(LEDGER_ROOT)/build/$(1)/gds/$(1).gds $(1)
+	rm -rf $(LEDGER_BUILD)/$(1)/gds
+	mkdir -p $(LEDGER_BUILD)/$(1)/gds
+	$(FLOW_PYTHON) $(LEDGER_ROOT)/flow/common/gds_names.py $(LEDGER_BUILD)/$(1)/final/$(1).gds \
+	  $(LEDGER_BUILD)/$(1)/gds/$(1).gds $(1)
 	cp $$< $$@
 
-$(LEDGER_ROOT)/build/$(1)/gds/$(1).gds: $(call flow_stamp,$(1),gds.done) ;
+$(LEDGER_BUILD)/$(1)/gds/$(1).gds: $(call flow_stamp,$(1),gds.done) ;
 endef
 
 $(foreach partition,$(FLOW_PARTITIONS),$(eval $(call flow_gds_rules,$(partition))))
@@ -280,17 +282,17 @@ checks: check-floorplan clock-report
 #
 # HANDOFF_BUILD names another build folder whose finished layouts are then
 # handed off as they are, without being built again.
-HANDOFF_BUILD ?= $(LEDGER_ROOT)/build
+HANDOFF_BUILD ?= $(LEDGER_BUILD)
 
-handoff_input   = $(patsubst $(LEDGER_ROOT)/build/%,$(HANDOFF_BUILD)/%,$(1))
-handoff_gds     = $(if $(filter $(1),$(FLOW_PARTITIONS)),$(LEDGER_ROOT)/build/$(1)/gds/$(1).gds,$(LEDGER_ROOT)/build/$(1)/final/$(1).gds)
+handoff_input   = $(patsubst $(LEDGER_BUILD)/%,$(HANDOFF_BUILD)/%,$(1))
+handoff_gds     = $(if $(filter $(1),$(FLOW_PARTITIONS)),$(LEDGER_BUILD)/$(1)/gds/$(1).gds,$(LEDGER_BUILD)/$(1)/final/$(1).gds)
 handoff_copies  = $(call handoff_input,$(call flow_view_outputs,$(1)) $(call handoff_gds,$(1)) \
-                    $(addprefix $(LEDGER_ROOT)/build/$(1)/final/$(1),.v $(foreach mode,$(FLOW_MODES),.$(mode).sdc)))
+                    $(addprefix $(LEDGER_BUILD)/$(1)/final/$(1),.v $(foreach mode,$(FLOW_MODES),.$(mode).sdc)))
 handoff_spef    = $(call handoff_input,$(call flow_layout,$(1))/6_final.spef)
 handoff_db      = $(call handoff_input,$(call flow_layout,ledger_top)/6_final.odb)
 handoff_scripts = $(LEDGER_ROOT)/scripts/pin_orders.tcl $(LEDGER_ROOT)/scripts/top_floorplan.tcl
-handoff_logs    = $(LEDGER_ROOT)/build/ledger_top/logs
-flow_handoff    = $(LEDGER_ROOT)/build/handoff
+handoff_logs    = $(LEDGER_BUILD)/ledger_top/logs
+flow_handoff    = $(LEDGER_BUILD)/handoff
 
 handoff: $(call flow_stamp,ledger_top,handoff.done)
 
@@ -333,7 +335,7 @@ flow-build: handoff $(foreach level,$(FLOW_LEVELS),$(call flow_stamp,$(level),cl
 # unless FLOW_EARLY_PLACED lists them.
 FLOW_EARLY_PLACED ?= book_lane
 
-$(foreach level,$(FLOW_LEVELS),$(eval EARLY_INPUT_$(level) ?= $(if $(filter $(level),$(FLOW_EARLY_PLACED)),$(call flow_work,$(level))/placed.def,$(LEDGER_ROOT)/build/$(level)/synth/$(level).v)))
+$(foreach level,$(FLOW_LEVELS),$(eval EARLY_INPUT_$(level) ?= $(if $(filter $(level),$(FLOW_EARLY_PLACED)),$(call flow_work,$(level))/placed.def,$(LEDGER_BUILD)/$(level)/synth/$(level).v)))
 $(foreach level,$(FLOW_EARLY_PLACED),$(eval early-$(level): $(call flow_work,$(level))/placed.def))
 
 # ----------------------------------------------------------------------------
@@ -346,11 +348,11 @@ flow-pictures:
 	for level in $(FLOW_LEVELS); do \
 	  QT_QPA_PLATFORM=offscreen LAYOUT_LEVEL=$$level LEDGER_ROOT=$(LEDGER_ROOT) \
 	    openroad -no_splash -exit $(LEDGER_ROOT)/scripts/layout_picture.tcl || exit 1; \
-	  magick $(LEDGER_ROOT)/build/$$level/$${level}_placed.png -resize 640x640 -colors 32 \
-	    $(LEDGER_ROOT)/build/$$level/$${level}_placed_small.png || exit 1; \
+	  magick $(LEDGER_BUILD)/$$level/$${level}_placed.png -resize 640x640 -colors 32 \
+	    $(LEDGER_BUILD)/$$level/$${level}_placed_small.png || exit 1; \
 	done
-	magick $(LEDGER_ROOT)/build/ledger_top/ledger_top_band.png -colors 32 \
-	  $(LEDGER_ROOT)/build/ledger_top/ledger_top_band_small.png
+	magick $(LEDGER_BUILD)/ledger_top/ledger_top_band.png -colors 32 \
+	  $(LEDGER_BUILD)/ledger_top/ledger_top_band_small.png
 
 # The check reads the placed DEF and settings of every level in
 # FLOORPLAN_LEVELS, and fails on a level that was not placed.

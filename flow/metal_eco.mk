@@ -17,7 +17,7 @@ ifndef flow_checksum
 include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
 endif
 
-METAL_ECO_RELEASE ?= $(LEDGER_ROOT)/build
+METAL_ECO_RELEASE ?= $(LEDGER_BUILD)
 
 .PHONY: metal-eco metal-eco-synth metal-eco-bench metal-eco-gatesim
 
@@ -29,7 +29,7 @@ endif
 metal_eco_level   := $(METAL_ECO_LEVEL)
 metal_eco_case    := $(abspath $(METAL_ECO_CASE))
 metal_eco_name    := $(notdir $(metal_eco_case))
-metal_eco_dir     := build/$(metal_eco_level)/metal_eco/$(metal_eco_name)
+metal_eco_dir     := $(BUILD)/$(metal_eco_level)/metal_eco/$(metal_eco_name)
 metal_eco_work    := $(LEDGER_ROOT)/$(metal_eco_dir)
 metal_eco_patch   := $(wildcard $(metal_eco_case)/design.patch)
 metal_eco_changes := $(metal_eco_case)/changes.tcl
@@ -38,9 +38,9 @@ metal_eco_changes := $(metal_eco_case)/changes.tcl
 # Released inputs
 # ----------------------------------------------------------------------------
 
-metal_eco_input   = $(patsubst $(LEDGER_ROOT)/build/%,$(METAL_ECO_RELEASE)/%,$(1))
+metal_eco_input   = $(patsubst $(LEDGER_BUILD)/%,$(METAL_ECO_RELEASE)/%,$(1))
 metal_eco_start   = $(call metal_eco_input,$(call flow_layout,$(metal_eco_level)))
-metal_eco_def     = $(call metal_eco_input,$(LEDGER_ROOT)/build/$(metal_eco_level)/final/$(metal_eco_level).def)
+metal_eco_def     = $(call metal_eco_input,$(LEDGER_BUILD)/$(metal_eco_level)/final/$(metal_eco_level).def)
 metal_eco_inputs  = $(addprefix $(metal_eco_start)/,6_final.odb 6_final.spef 6_final.sdc) $(metal_eco_def)
 
 # ----------------------------------------------------------------------------

@@ -7,6 +7,7 @@
 # and decaps are left out, and so are macros and partitions, which the
 # top's count holds as instances of their own level.
 set root   $::env(LEDGER_ROOT)
+set build  [expr {[info exists ::env(LEDGER_BUILD)] ? $::env(LEDGER_BUILD) : "$root/build"}]
 set output $::env(CELL_COUNT_OUT)
 set copies {book_lane 4 dispatch_reorder 1 ledger_top 1}
 
@@ -14,7 +15,7 @@ set table [open $output w]
 puts $table "level,copies,cells,flops,clock_gates,total"
 set total 0
 foreach level {book_lane dispatch_reorder ledger_top} {
-  set database $root/build/$level/flow/results/asap7/$level/base/3_place.odb
+  set database $build/$level/flow/results/asap7/$level/base/3_place.odb
   if {![file exists $database]} {
     puts "FAIL cell count: no placed database $database"
     exit 1

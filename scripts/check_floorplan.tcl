@@ -5,8 +5,9 @@
 
 set level    $::env(FLOORPLAN_LEVEL)
 set root     $::env(LEDGER_ROOT)
+set build    [expr {[info exists ::env(LEDGER_BUILD)] ? $::env(LEDGER_BUILD) : "$root/build"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
-set def_file [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : "$root/build/$level/flow/placed.def"}]
+set def_file [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : "$build/$level/flow/placed.def"}]
 
 set passed 0
 set failed 0
@@ -57,7 +58,7 @@ foreach macro {fakeram7_64x256 fakeram7_256x32 fakeregfile_64x64} {
 }
 if {$level eq "ledger_top"} {
   foreach partition {book_lane dispatch_reorder} {
-    read_lef $root/build/$partition/flow/results/asap7/$partition/base/$partition.lef
+    read_lef $build/$partition/flow/results/asap7/$partition/base/$partition.lef
   }
 }
 read_def $def_file

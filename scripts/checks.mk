@@ -6,8 +6,8 @@
 CHECK_LEVELS := book_lane dispatch_reorder ledger_top
 
 # Final netlist of each level. A placed netlist, such as
-# build/LEVEL/checks/LEVEL.placed.v, can stand in until routing exists.
-$(foreach level,$(CHECK_LEVELS),$(eval FINAL_NETLIST_$(level) ?= build/$(level)/final/$(level).v))
+# $(BUILD)/LEVEL/checks/LEVEL.placed.v, can stand in until routing exists.
+$(foreach level,$(CHECK_LEVELS),$(eval FINAL_NETLIST_$(level) ?= $(BUILD)/$(level)/final/$(level).v))
 
 MACRO_MODELS := tb/macros/fakeram7_64x256.v tb/macros/fakeram7_256x32.v tb/macros/fakeregfile_64x64.v
 
@@ -23,7 +23,7 @@ checks: scan-sim xcheck flat-timing check-slvt
 # copies with the module names changed. The primitives are guarded against
 # a second definition.
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-CELL_MODELS    := build/checks/cells/asap7_cells.v
+CELL_MODELS    := $(BUILD)/checks/cells/asap7_cells.v
 
 $(CELL_MODELS): $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)
 	mkdir -p $(dir $@)
@@ -52,17 +52,17 @@ SCAN_NETLISTS_ledger_top       = $(FINAL_NETLIST_ledger_top) $(FINAL_NETLIST_boo
 scan-sim: $(addprefix scan-sim-,$(CHECK_LEVELS))
 
 define scan_sim_rules
-scan-sim-$(1): build/$(1)/checks/scan/pass
+scan-sim-$(1): $(BUILD)/$(1)/checks/scan/pass
 
-build/$(1)/checks/scan/pass: scripts/scan_chains.tcl tb/scan_shift_tb.sv $(CELL_MODELS) $(MACRO_MODELS) $$(SCAN_NETLISTS_$(1))
-	rm -rf build/$(1)/checks/scan
-	mkdir -p build/$(1)/checks/scan
-	$$(TCLSH) scripts/scan_chains.tcl $(1) $(SCAN_CHAINS_$(1)) build/$(1)/checks/scan $$(SCAN_NETLISTS_$(1))
-	cat build/$(1)/checks/scan/scan_chains.txt
-	$$(call simulate,scan_shift_tb,SCAN_TOP=$(1) SCAN_WIDTH=$(SCAN_CHAINS_$(1)),$(CELL_MODELS) $(MACRO_MODELS) $$(SCAN_NETLISTS_$(1)) tb/scan_shift_tb.sv,build/$(1)/checks/scan/scan_chains.args,build/$(1)/checks/scan/sim.log) \
-	    || (tail -30 build/$(1)/checks/scan/sim.log; exit 1)
-	grep '^chain' build/$(1)/checks/scan/sim.log
-	grep -q '^SCAN PASS' build/$(1)/checks/scan/sim.log
+$(BUILD)/$(1)/checks/scan/pass: scripts/scan_chains.tcl tb/scan_shift_tb.sv $(CELL_MODELS) $(MACRO_MODELS) $$(SCAN_NETLISTS_$(1))
+	rm -rf $(BUILD)/$(1)/checks/scan
+	mkdir -p $(BUILD)/$(1)/checks/scan
+	$$(TCLSH) scripts/scan_chains.tcl $(1) $(SCAN_CHAINS_$(1)) $(BUILD)/$(1)/checks/scan $$(SCAN_NETLISTS_$(1))
+	cat $(BUILD)/$(1)/checks/scan/scan_chains.txt
+	$$(call simulate,scan_shift_tb,SCAN_TOP=$(1) SCAN_WIDTH=$(SCAN_CHAINS_$(1)),$(CELL_MODELS) $(MACRO_MODELS) $$(SCAN_NETLISTS_$(1)) tb/scan_shift_tb.sv,$(BUILD)/$(1)/checks/scan/scan_chains.args,$(BUILD)/$(1)/checks/scan/sim.log) \
+	    || (tail -30 $(BUILD)/$(1)/checks/scan/sim.log; exit 1)
+	grep '^chain' $(BUILD)/$(1)/checks/scan/sim.log
+	grep -q '^SCAN PASS' $(BUILD)/$(1)/checks/scan/sim.log
 	touch $$@
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call scan_sim_rules,$(level))))
@@ -75,15 +75,15 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call scan_sim_rules,$(level))))
 # changed copy of the RTL.
 XCHECK_SOURCES ?= $(SOURCES_ledger_top)
 
-xcheck: build/checks/xcheck/pass
+xcheck: $(BUILD)/checks/xcheck/pass
 
-build/checks/xcheck/pass: tb/xcheck_tb.sv $(CELL_MODELS) $(MACRO_MODELS) $(XCHECK_SOURCES)
-	rm -rf build/checks/xcheck
-	mkdir -p build/checks/xcheck
-	$(call simulate,xcheck_tb,,$(CELL_MODELS) $(MACRO_MODELS) $(XCHECK_SOURCES) tb/xcheck_tb.sv,,build/checks/xcheck/sim.log) \
-	    || (tail -30 build/checks/xcheck/sim.log; exit 1)
-	tail -2 build/checks/xcheck/sim.log
-	grep -q '^XCHECK PASS' build/checks/xcheck/sim.log
+$(BUILD)/checks/xcheck/pass: tb/xcheck_tb.sv $(CELL_MODELS) $(MACRO_MODELS) $(XCHECK_SOURCES)
+	rm -rf $(BUILD)/checks/xcheck
+	mkdir -p $(BUILD)/checks/xcheck
+	$(call simulate,xcheck_tb,,$(CELL_MODELS) $(MACRO_MODELS) $(XCHECK_SOURCES) tb/xcheck_tb.sv,,$(BUILD)/checks/xcheck/sim.log) \
+	    || (tail -30 $(BUILD)/checks/xcheck/sim.log; exit 1)
+	tail -2 $(BUILD)/checks/xcheck/sim.log
+	grep -q '^XCHECK PASS' $(BUILD)/checks/xcheck/sim.log
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -101,30 +101,30 @@ FLAT_NETLISTS     = $(FINAL_NETLIST_ledger_top) $(FINAL_NETLIST_book_lane) $(FIN
 FLAT_LIBERTY_SS   = $(LIBERTY)
 FLAT_LIBERTY_FF   = $(subst _SS_,_FF_,$(LIBERTY))
 
-$(foreach level,$(CHECK_LEVELS),$(foreach corner,SS FF,$(eval FLAT_SPEF_$(level)_$(corner) ?= build/signoff/$(level)/parasitics/$(corner).spef)))
+$(foreach level,$(CHECK_LEVELS),$(foreach corner,SS FF,$(eval FLAT_SPEF_$(level)_$(corner) ?= build/signoff/$(level)$(GRADE_SUFFIX)/parasitics/$(corner).spef)))
 FLAT_SPEFS = $(foreach level,$(CHECK_LEVELS),$(foreach corner,SS FF,$(FLAT_SPEF_$(level)_$(corner))))
 
 # $(call flat_run,CORNER,MODE) times one corner and mode, and marks a
 # failure in the shell variable status.
-flat_run = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_OUT=build/checks/flat \
+flat_run = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_OUT=$(BUILD)/checks/flat \
            FLAT_LIBERTY="$(FLAT_LIBERTY_$(1))" FLAT_NETLISTS="$(FLAT_NETLISTS)" \
            FLAT_SDC=constraints/ledger_top.$(2).sdc FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) \
            $(foreach level,$(CHECK_LEVELS),FLAT_SPEF_$(level)=$(FLAT_SPEF_$(level)_$(1))) \
            timeout 1800 $(FLAT_TIMING_TOOL) -no_splash -exit -threads 4 scripts/flat_timing.tcl \
-           > build/checks/flat/$(1).$(2).log 2>&1 || { status=1; tail -5 build/checks/flat/$(1).$(2).log; };
+           > $(BUILD)/checks/flat/$(1).$(2).log 2>&1 || { status=1; tail -5 $(BUILD)/checks/flat/$(1).$(2).log; };
 
 .PHONY: flat-timing
-flat-timing: build/checks/flat/pass
+flat-timing: $(BUILD)/checks/flat/pass
 
-build/checks/flat/pass: scripts/flat_timing.tcl $(FLAT_NETLISTS) $(FLAT_SPEFS) constraints/ledger_top.func.sdc constraints/ledger_top.shift.sdc
-	rm -rf build/checks/flat
-	mkdir -p build/checks/flat
+$(BUILD)/checks/flat/pass: scripts/flat_timing.tcl $(FLAT_NETLISTS) $(FLAT_SPEFS) constraints/ledger_top.func.sdc constraints/ledger_top.shift.sdc
+	rm -rf $(BUILD)/checks/flat
+	mkdir -p $(BUILD)/checks/flat
 	status=0; \
 	$(call flat_run,SS,func) \
 	$(call flat_run,SS,shift) \
 	$(call flat_run,FF,func) \
 	$(call flat_run,FF,shift) \
-	cat build/checks/flat/*.summary; \
+	cat $(BUILD)/checks/flat/*.summary; \
 	exit $$status
 	touch $@
 
@@ -137,8 +137,9 @@ build/checks/flat/pass: scripts/flat_timing.tcl $(FLAT_NETLISTS) $(FLAT_SPEFS) c
 # are timed in OpenROAD and the flat model in flat timing's timer. Every
 # input is read from ABSTRACT_FROM, by default the hand-off's build folder,
 # so that a finished build can be judged from another folder. The table is
-# written to build/checks/abstract, with the checksums of what it read.
+# written to $(BUILD)/checks/abstract, with the checksums of what it read.
 ABSTRACT_FROM        ?= $(HANDOFF_BUILD)
+ABSTRACT_SIGNOFF     ?= $(HANDOFF_ROOT)/signoff
 ABSTRACT_VIEWS_TOOL  ?= openroad
 ABSTRACT_FLAT_TOOL   ?= $(FLAT_TIMING_TOOL)
 ABSTRACT_PARTITIONS   = book_lane dispatch_reorder
@@ -149,35 +150,35 @@ ABSTRACT_LEF          = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech
                           asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef) \
                         $(foreach partition,$(ABSTRACT_PARTITIONS),$(ABSTRACT_FROM)/$(partition)/views/$(partition).lef)
 abstract_views        = $(foreach partition,$(ABSTRACT_PARTITIONS),$(ABSTRACT_FROM)/$(partition)/views/$(partition)_$(ABSTRACT_VIEW_$(1)).lib)
-abstract_spefs        = $(foreach level,ledger_top $(ABSTRACT_PARTITIONS),$(ABSTRACT_FROM)/signoff/$(level)/parasitics/$(1).spef)
+abstract_spefs        = $(foreach level,ledger_top $(ABSTRACT_PARTITIONS),$(ABSTRACT_SIGNOFF)/$(level)$(GRADE_SUFFIX)/parasitics/$(1).spef)
 
 # $(call abstract_run,CORNER,MODEL) times one corner on one model, and marks
 # a failure in the shell variable status.
-abstract_run = ABSTRACT_CORNER=$(1) ABSTRACT_MODEL=$(2) ABSTRACT_OUT=build/checks/abstract/$(1).$(2).csv \
+abstract_run = ABSTRACT_CORNER=$(1) ABSTRACT_MODEL=$(2) ABSTRACT_OUT=$(BUILD)/checks/abstract/$(1).$(2).csv \
                ABSTRACT_LIBERTY="$(FLAT_LIBERTY_$(1)) $(if $(filter views,$(2)),$(call abstract_views,$(1)))" \
                ABSTRACT_LEF="$(ABSTRACT_LEF)" ABSTRACT_SDC=constraints/ledger_top.func.sdc \
                ABSTRACT_NETLISTS="$(if $(filter views,$(2)),$(firstword $(ABSTRACT_NETLISTS)),$(ABSTRACT_NETLISTS))" \
-               $(foreach level,ledger_top $(ABSTRACT_PARTITIONS),ABSTRACT_SPEF_$(level)=$(ABSTRACT_FROM)/signoff/$(level)/parasitics/$(1).spef) \
+               $(foreach level,ledger_top $(ABSTRACT_PARTITIONS),ABSTRACT_SPEF_$(level)=$(ABSTRACT_SIGNOFF)/$(level)$(GRADE_SUFFIX)/parasitics/$(1).spef) \
                timeout 1800 $(if $(filter views,$(2)),$(ABSTRACT_VIEWS_TOOL),$(ABSTRACT_FLAT_TOOL)) -no_splash -exit -threads 4 \
-               scripts/abstract_timing.tcl > build/checks/abstract/$(1).$(2).log 2>&1 \
-               || { status=1; tail -5 build/checks/abstract/$(1).$(2).log; };
+               scripts/abstract_timing.tcl > $(BUILD)/checks/abstract/$(1).$(2).log 2>&1 \
+               || { status=1; tail -5 $(BUILD)/checks/abstract/$(1).$(2).log; };
 
 # The table is made again on every call, because its inputs can come from
 # another folder whose files are older than the last table.
 .PHONY: abstract-timing
 abstract-timing: scripts/abstract_timing.tcl scripts/abstract_table.tcl constraints/ledger_top.func.sdc \
                  $(ABSTRACT_NETLISTS) $(ABSTRACT_LEF) $(foreach corner,SS FF,$(call abstract_views,$(corner)) $(call abstract_spefs,$(corner)))
-	rm -rf build/checks/abstract
-	mkdir -p build/checks/abstract
-	sha256sum $^ > build/checks/abstract/inputs.sha256
+	rm -rf $(BUILD)/checks/abstract
+	mkdir -p $(BUILD)/checks/abstract
+	sha256sum $^ > $(BUILD)/checks/abstract/inputs.sha256
 	@status=0; \
 	$(call abstract_run,SS,views) \
 	$(call abstract_run,FF,views) \
 	$(call abstract_run,SS,flat) \
 	$(call abstract_run,FF,flat) \
 	exit $$status
-	$(TCLSH) scripts/abstract_table.tcl build/checks/abstract
-	cat build/checks/abstract/abstract_timing.rst
+	$(TCLSH) scripts/abstract_table.tcl $(BUILD)/checks/abstract
+	cat $(BUILD)/checks/abstract/abstract_timing.rst
 
 # ----------------------------------------------------------------------------
 # DRC with further seeds
@@ -187,33 +188,33 @@ abstract-timing: scripts/abstract_timing.tcl scripts/abstract_table.tcl constrai
 # others. Each level's configuration is copied with its files taken from
 # DRC_FROM, by default the hand-off's build folder, and only the drc check
 # runs once for each seed in DRC_SEEDS_<level> on DRC_JOBS_<level> cores,
-# each in its own folder under build/checks/drc. A partition's GDS inside
+# each in its own folder under $(BUILD)/checks/drc. A partition's GDS inside
 # the top is trusted through the report of the sign-off run in that folder
 # that passed its DRC and LVS, so that report is named in the copy.
 # Sign-off records no checksum of a file outside the checkout, so the files
 # judged are summed beside the runs.
-DRC_FROM  ?= $(HANDOFF_BUILD)
+DRC_FROM  ?= $(HANDOFF_ROOT)
 DRC_SEEDS ?= 2
 DRC_JOBS  ?= 4
 $(foreach level,$(CHECK_LEVELS),$(eval DRC_SEEDS_$(level) ?= $(DRC_SEEDS)))
 $(foreach level,$(CHECK_LEVELS),$(eval DRC_JOBS_$(level) ?= $(DRC_JOBS)))
 
-drc_config = build/checks/drc/config/$(1).toml
+drc_config = $(BUILD)/checks/drc/config/$(1).toml
 
 .PHONY: drc-seeds $(addprefix drc-seeds-,$(CHECK_LEVELS))
 drc-seeds: $(addprefix drc-seeds-,$(CHECK_LEVELS))
 
 # Every seed runs even after a failure, and the target then fails.
 define drc_seed_rules
-drc-seeds-$(1): signoff/$(1).toml
-	mkdir -p build/checks/drc/config
+drc-seeds-$(1): signoff/$(1)$(GRADE_SUFFIX).toml
+	mkdir -p $(BUILD)/checks/drc/config
 	sed -e '/^\[\[macro\]\]/,/^$$$$/s#^gds\( *\)= "build/\([a-z_]*\)/.*#&\nreport = "build/signoff/\2/report.json"#' \
-	    -e 's#"build/#"$$(DRC_FROM)/#g' signoff/$(1).toml > $(call drc_config,$(1))
+	    -e 's#"build/#"$$(DRC_FROM)/#g' signoff/$(1)$(GRADE_SUFFIX).toml > $(call drc_config,$(1))
 	signoff validate $(call drc_config,$(1))
-	grep -o '"[^"]*\.\(def\|gds\|json\)"' $(call drc_config,$(1)) | tr -d '"' | xargs sha256sum > build/checks/drc/$(1).inputs.sha256
+	grep -o '"[^"]*\.\(def\|gds\|json\)"' $(call drc_config,$(1)) | tr -d '"' | xargs sha256sum > $(BUILD)/checks/drc/$(1).inputs.sha256
 	status=0; \
 	for seed in $$(DRC_SEEDS_$(1)); do \
-	  out=build/checks/drc/$(1).seed$$$$seed; \
+	  out=$(BUILD)/checks/drc/$(1).seed$$$$seed; \
 	  signoff run $(call drc_config,$(1)) --only drc --seed $$$$seed -j $$(DRC_JOBS_$(1)) --out $$$$out > $$$$out.log 2>&1 || status=1; \
 	  cat $$$$out.log; \
 	  grep -q '^PASS  drc' $$$$out.log || status=1; \
@@ -248,8 +249,8 @@ RATE_INPUTS_book_lane        := req_valid
 RATE_INPUTS_dispatch_reorder := dec_valid
 RATE_INPUTS_ledger_top       := dec_valid
 
-power_setting = $(shell sed -n '/^\[power\]/,/^\[/s/^$(2) *= *"\?\([^"]*\)"\?/\1/p' signoff/$(1).toml)
-bench_top     = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' designs/$(1).json)
+power_setting = $(shell sed -n '/^\[power\]/,/^\[/s/^$(2) *= *"\?\([^"]*\)"\?/\1/p' signoff/$(1)$(GRADE_SUFFIX).toml)
+bench_top     = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' designs/$(1)$(GRADE_SUFFIX).json)
 bench_files   = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' designs/$(1).json)
 
 .PHONY: workload-rate $(addprefix workload-rate-,$(CHECK_LEVELS))
@@ -257,20 +258,20 @@ workload-rate: $(addprefix workload-rate-,$(CHECK_LEVELS))
 
 define rate_rules
 workload-rate-$(1): $(CELL_MODELS) scripts/rate_probe.sv
-	rm -rf build/$(1)/checks/rate
-	mkdir -p build/$(1)/checks/rate
+	rm -rf $(BUILD)/$(1)/checks/rate
+	mkdir -p $(BUILD)/$(1)/checks/rate
 	echo 'bind $$(call bench_top,$(1)) rate_probe #(.WINDOW(8)) u_rate (.clk(clk), .valid({$(RATE_INPUTS_$(1))[1], $(RATE_INPUTS_$(1))[0]}));' \
-	    > build/$(1)/checks/rate/bind.sv
+	    > $(BUILD)/$(1)/checks/rate/bind.sv
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $$(call bench_top,$(1)) \
-	    --Mdir build/$(1)/checks/rate/obj $(CELL_MODELS) $$(call bench_files,$(1)) scripts/rate_probe.sv \
-	    build/$(1)/checks/rate/bind.sv > build/$(1)/checks/rate/build.log 2>&1 || (tail -20 build/$(1)/checks/rate/build.log; exit 1)
-	build/$(1)/checks/rate/obj/V$$(call bench_top,$(1)) $$(addprefix +,$$(call power_setting,$(1),workload)) +period_ns=1.024 \
-	    > build/$(1)/checks/rate/run.log 2>&1
-	grep -q '^BENCH PASS' build/$(1)/checks/rate/run.log
+	    --Mdir $(BUILD)/$(1)/checks/rate/obj $(CELL_MODELS) $$(call bench_files,$(1)) scripts/rate_probe.sv \
+	    $(BUILD)/$(1)/checks/rate/bind.sv > $(BUILD)/$(1)/checks/rate/build.log 2>&1 || (tail -20 $(BUILD)/$(1)/checks/rate/build.log; exit 1)
+	$(BUILD)/$(1)/checks/rate/obj/V$$(call bench_top,$(1)) $$(addprefix +,$$(call power_setting,$(1),workload)) +period_ns=$(GRADE_PERIOD_NS) \
+	    > $(BUILD)/$(1)/checks/rate/run.log 2>&1
+	grep -q '^BENCH PASS' $(BUILD)/$(1)/checks/rate/run.log
 	awk -v from=$$(call power_setting,$(1),from_ns) -v to=$$(call power_setting,$(1),to_ns) \
 	    '$$$$1 == "RATE" && $$$$2 >= from - 1 && $$$$3 <= to + 1 { events += $$$$4; cycles += 8 } \
 	     END { if (cycles == 0) { print "RATE FAIL $(1): no window between " from " and " to " ns"; exit 1 } \
 	           printf "RATE $(1): %d events in %d cycles from %s to %s ns, %.3f per cycle\n", events, cycles, from, to, events / cycles }' \
-	    build/$(1)/checks/rate/run.log | tee build/$(1)/checks/rate/rate.txt
+	    $(BUILD)/$(1)/checks/rate/run.log | tee $(BUILD)/$(1)/checks/rate/rate.txt
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call rate_rules,$(level))))

@@ -5,6 +5,7 @@
 
 set level    $::env(LAYOUT_LEVEL)
 set root     $::env(LEDGER_ROOT)
+set build    [expr {[info exists ::env(LEDGER_BUILD)] ? $::env(LEDGER_BUILD) : "$root/build"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -18,11 +19,11 @@ foreach macro {fakeram7_64x256 fakeram7_256x32 fakeregfile_64x64} {
 # The top holds the partitions' abstracts.
 if {$level eq "ledger_top"} {
   foreach partition {book_lane dispatch_reorder} {
-    read_lef $root/build/$partition/flow/results/asap7/$partition/base/$partition.lef
+    read_lef $build/$partition/flow/results/asap7/$partition/base/$partition.lef
   }
 }
 
-read_def $root/build/$level/flow/placed.def
+read_def $build/$level/flow/placed.def
 
 # Standard cells are drawn only while a row is at least a pixel high, so
 # the picture is drawn at 0.25 um a pixel and reduced afterwards.
@@ -45,11 +46,11 @@ if {$level eq "ledger_top"} {
   }
   set die_x1 [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]]
   set area   [list 0 [expr {[ord::dbu_to_microns $band_y0] - 6}] $die_x1 [expr {[ord::dbu_to_microns $band_y1] + 6}]]
-  set band   "save_image -resolution 0.125 -area {$area} $root/build/$level/${level}_band.png"
+  set band   "save_image -resolution 0.125 -area {$area} $build/$level/${level}_band.png"
 }
 
 # The picture is drawn in a GUI session of its own, which then closes.
-set picture $root/build/$level/${level}_placed.png
+set picture $build/$level/${level}_placed.png
 gui::show "
   gui::fit
   gui::set_display_controls {Nets/*}               visible false

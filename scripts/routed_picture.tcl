@@ -5,6 +5,7 @@
 
 set level    $::env(LAYOUT_LEVEL)
 set root     $::env(LEDGER_ROOT)
+set build    [expr {[info exists ::env(LEDGER_BUILD)] ? $::env(LEDGER_BUILD) : "$root/build"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -18,11 +19,11 @@ foreach macro {fakeram7_64x256 fakeram7_256x32 fakeregfile_64x64} {
 # The top holds the partitions' abstracts.
 if {$level eq "ledger_top"} {
   foreach partition {book_lane dispatch_reorder} {
-    read_lef $root/build/$partition/views/$partition.lef
+    read_lef $build/$partition/views/$partition.lef
   }
 }
 
-read_def $root/build/$level/final/$level.def
+read_def $build/$level/final/$level.def
 
 # The supply straps would cover everything, so only signal and clock wires
 # are drawn.

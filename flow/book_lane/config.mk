@@ -4,6 +4,7 @@
 # ============================================================================
 
 LEDGER_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LEDGER_BUILD ?= $(LEDGER_ROOT)/build
 
 export DESIGN_NAME = book_lane
 export PLATFORM    = asap7
@@ -12,7 +13,7 @@ export PLATFORM    = asap7
 # Netlist and constraints
 # ----------------------------------------------------------------------------
 
-export SYNTH_NETLIST_FILES = $(LEDGER_ROOT)/build/book_lane/synth/book_lane.v
+export SYNTH_NETLIST_FILES = $(LEDGER_BUILD)/book_lane/synth/book_lane.v
 export SDC_FILE            = $(LEDGER_ROOT)/constraints/book_lane.func.sdc
 export ASAP7_USE_VT        = LVT RVT SLVT
 export CORNER              = WC

@@ -4,6 +4,7 @@
 # ============================================================================
 
 LEDGER_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LEDGER_BUILD ?= $(LEDGER_ROOT)/build
 
 export DESIGN_NAME = dispatch_reorder
 export PLATFORM    = asap7
@@ -12,7 +13,7 @@ export PLATFORM    = asap7
 # Netlist and constraints
 # ----------------------------------------------------------------------------
 
-export SYNTH_NETLIST_FILES = $(LEDGER_ROOT)/build/dispatch_reorder/synth/dispatch_reorder.v
+export SYNTH_NETLIST_FILES = $(LEDGER_BUILD)/dispatch_reorder/synth/dispatch_reorder.v
 export SDC_FILE            = $(LEDGER_ROOT)/constraints/dispatch_reorder.func.sdc
 export ASAP7_USE_VT        = LVT RVT SLVT
 export CORNER              = WC

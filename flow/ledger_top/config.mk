@@ -4,6 +4,7 @@
 # ============================================================================
 
 LEDGER_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LEDGER_BUILD ?= $(LEDGER_ROOT)/build
 
 export DESIGN_NAME = ledger_top
 export PLATFORM    = asap7
@@ -12,7 +13,7 @@ export PLATFORM    = asap7
 # Netlist and constraints
 # ----------------------------------------------------------------------------
 
-export SYNTH_NETLIST_FILES = $(LEDGER_ROOT)/build/ledger_top/synth/ledger_top.v
+export SYNTH_NETLIST_FILES = $(LEDGER_BUILD)/ledger_top/synth/ledger_top.v
 export SDC_FILE            = $(LEDGER_ROOT)/constraints/ledger_top.func.sdc
 export ASAP7_USE_VT        = LVT RVT SLVT
 export CORNER              = WC
@@ -22,8 +23,8 @@ export CORNER              = WC
 # ----------------------------------------------------------------------------
 
 # Abstracts written from each partition's placed database
-LEDGER_LANE     = $(LEDGER_ROOT)/build/book_lane/flow/results/asap7/book_lane/base
-LEDGER_DISPATCH = $(LEDGER_ROOT)/build/dispatch_reorder/flow/results/asap7/dispatch_reorder/base
+LEDGER_LANE     = $(LEDGER_BUILD)/book_lane/flow/results/asap7/book_lane/base
+LEDGER_DISPATCH = $(LEDGER_BUILD)/dispatch_reorder/flow/results/asap7/dispatch_reorder/base
 
 export ADDITIONAL_LEFS = $(LEDGER_LANE)/book_lane.lef \
                          $(LEDGER_DISPATCH)/dispatch_reorder.lef

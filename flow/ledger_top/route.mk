@@ -3,7 +3,7 @@
 # Top clock tree, routing and sign-off settings on the partition views
 # ============================================================================
 
-LEDGER_VIEWS = $(foreach partition,book_lane dispatch_reorder,$(LEDGER_ROOT)/build/$(partition)/views/$(partition))
+LEDGER_VIEWS = $(foreach partition,book_lane dispatch_reorder,$(LEDGER_BUILD)/$(partition)/views/$(partition))
 
 # ----------------------------------------------------------------------------
 # Partition views and corners
@@ -11,7 +11,7 @@ LEDGER_VIEWS = $(foreach partition,book_lane dispatch_reorder,$(LEDGER_ROOT)/bui
 
 # Each corner times the partitions by their own view of that corner.
 export ADDITIONAL_LEFS = $(addsuffix .lef,$(LEDGER_VIEWS))
-export ADDITIONAL_GDS  = $(foreach partition,book_lane dispatch_reorder,$(LEDGER_ROOT)/build/$(partition)/gds/$(partition).gds)
+export ADDITIONAL_GDS  = $(foreach partition,book_lane dispatch_reorder,$(LEDGER_BUILD)/$(partition)/gds/$(partition).gds)
 export CORNERS         = WC BC
 export WC_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(addsuffix _slow.lib,$(LEDGER_VIEWS))
 export BC_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(addsuffix _fast.lib,$(LEDGER_VIEWS))
