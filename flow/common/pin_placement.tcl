@@ -40,7 +40,37 @@ proc edge_range {edge from to args} {
     -pin_names [port_names {*}$args]
 }
 
-switch $::env(DESIGN_NAME) {
+# A partition with a pin file keeps the released pins at every speed grade.
+# Each pin is placed where the file says, and the ranges below are not set,
+# so the flow's place_pins finds nothing left to place.
+set pin_file [file join [file dirname [info script]] .. pins $::env(DESIGN_NAME).pins]
+set pinned   0
+if {$::env(DESIGN_NAME) ne "ledger_top" && [file exists $pin_file]} {
+  set source [open $pin_file]
+  foreach line [split [read $source] \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    lassign $line name layer x y pin_width pin_height
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "pin_placement: $name of $pin_file is not a port"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $pin_width $pin_height] -force_to_die_boundary
+    incr pinned
+  }
+  close $source
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} {
+      error "pin_placement: [$bterm getName] has no place in $pin_file"
+    }
+  }
+  puts "pin_placement: $pinned pins from $pin_file"
+}
+
+switch [expr {$pinned ? "pinned" : $::env(DESIGN_NAME)}] {
+
+  pinned {
+  }
 
   book_lane {
     # ------------------------------------------------------------------------
