@@ -34,11 +34,13 @@ SOURCES_ledger_top       ?= $(call design_sources,ledger_top)
 # ----------------------------------------------------------------------------
 
 # $(call synth_netlist_rules,LEVEL,FOLDER,SOURCES) synthesizes SOURCES as
-# LEVEL into FOLDER. A changed copy of the RTL is synthesized so too.
+# LEVEL into FOLDER. A changed copy of the RTL is synthesized so too. The
+# constraints are read at the grade SYNTH_GRADE_LEVEL where that is set, and
+# else at the build's grade.
 define synth_netlist_rules
 $(2)/$(1).v: tools/synth.tcl constraints/$(1).func.sdc $(3)
 	mkdir -p $(2)
-	$$(GATESYN) tools/synth.tcl $(1) $(2) $(3) \
+	LEDGER_GRADE=$$(or $$(SYNTH_GRADE_$(1)),$$(LEDGER_GRADE)) $$(GATESYN) tools/synth.tcl $(1) $(2) $(3) \
 	    > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; exit 1)
 	grep -h '^Note: \[FLOW-040\]' $(2)/synth.log | sed 's/^Note: //' >> $(2)/$(1).summary.txt
 	cat $(2)/$(1).summary.txt
