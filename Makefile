@@ -24,6 +24,13 @@ GRADE_PERIOD_NS     := $(if $(filter 1074,$(LEDGER_GRADE)),0.9309,1.024)
 BUILD               := build$(if $(GRADE_SUFFIX),/$(LEDGER_GRADE))
 export LEDGER_BUILD := $(CURDIR)/$(BUILD)
 
+# The top's own logic is synthesized at the 976.5625 MHz grade's period at
+# both grades. At 930.9 ps synthesis builds 203 of the 276 return merges as
+# an AO332 into an AO21, which the band's regrouping by lane pair cannot
+# split, and global routing of the band then overflowed by 16,000 tracks.
+# Timing repair in the layout flow works at the grade's period.
+SYNTH_GRADE_ledger_top := 976
+
 # A finished build folder to hand off or judge from, and the grade's folder
 # in it
 HANDOFF_ROOT  ?= $(LEDGER_ROOT)/build
