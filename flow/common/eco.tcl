@@ -52,6 +52,37 @@ if {[llength $scan_enable]} {
 }
 report_electrical before
 
+# A detailed route that leaves violations gets one more try: the nets named
+# in its report lose their wires and are routed again from new guides. In
+# the first rebuild of the 976.5625 MHz grade with the pin files (run r13-a),
+# two nets at the west channel kept an M4 end-of-line spacing marker.
+proc eco_route_again {block report} {
+  if {[file size $report] == 0} {
+    return
+  }
+  set source [open $report]
+  set names  {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $source]] {
+    lappend names $name
+  }
+  close $source
+  set names [lsort -unique $names]
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  puts "eco: [llength $names] nets with violations routed again: $names"
+  set again [file rootname $report]_again.rpt
+  detailed_route -output_drc $again -droute_end_iter 64 -verbose 1
+  if {[file size $again] > 0} {
+    error "eco: detailed routing left violations twice, see $report and $again"
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -150,9 +181,7 @@ foreach name [lsort [dict keys $places_after]] {
 global_route -end_incremental
 set route_report $::env(REPORTS_DIR)/5_eco_drc.rpt
 detailed_route -output_drc $route_report -droute_end_iter 64 -verbose 1
-if {[file size $route_report] > 0} {
-  error "eco: detailed routing left violations, see $route_report"
-}
+eco_route_again $block $route_report
 
 # ----------------------------------------------------------------------------
 # Fill and supplies

@@ -127,9 +127,7 @@ puts "eco: hold round, [llength $touched] nets changed"
 global_route -end_incremental
 set route_report $::env(REPORTS_DIR)/5_eco_hold_drc.rpt
 detailed_route -output_drc $route_report -droute_end_iter 64 -verbose 1
-if {[file size $route_report] > 0} {
-  error "eco: detailed routing of the hold round left violations, see $route_report"
-}
+eco_route_again $block $route_report
 
 filler_placement $::env(FILL_CELLS)
 global_connect
