@@ -30,7 +30,9 @@ The main figures are listed below.
 =======================================  ==============================
 Figure                                   Value
 =======================================  ==============================
-Clock                                    976.5625 MHz (1.024 ns)
+Clock                                    976.5625 MHz (1.024 ns), or
+                                         1,074.21875 MHz (930.9 ps)
+                                         in the grade of section 16
 Streams                                  2, one event per cycle each
 Instruments                              512 per stream
 Lanes                                    4, 256 books each
@@ -53,7 +55,9 @@ budgets.
 ---------
 
 There is one clock, ``clk``, synchronous with both neighbours. There are no
-asynchronous domains. The clock is timed in two modes, listed below.
+asynchronous domains. The clock is timed in two modes, listed below, at the
+976.5625 MHz grade. The 1,074.21875 MHz grade of section 16 differs only in the
+func period (930.9 ps) and the budgets that follow from it.
 
 ======  ==========  =========  ====================================
 Mode    Period      scan_en    Use
@@ -850,3 +854,203 @@ uses the level's limits and compares the layout with the released one, keeping i
 base layers, pins and outline, with the spares excepted because their connections
 change. The stage's own test is one such change to the lane, kept with its change
 list among the test cases.
+
+16 The 1,074.21875 MHz grade
+============================
+
+The block has a second speed grade at 1,074.21875 MHz, 2.75 times the 25GbE PCS
+clock, timed at a period of 930.9 ps (930.909 ps rounded down). It is a drop-in for
+the 976.5625 MHz grade: the RTL, the cycle behaviour at every port, the macros, the
+outlines, the die, the pins and pin orders, the spares and the testbench are those
+of the released grade, and the clock is still one clock synchronous with both
+neighbours. The 976.5625 MHz grade stays the default build. ``make GRADE=1074``
+builds the new grade in a build folder of its own (``build/1074``), and the sign-off
+configurations ``book_lane_1074``, ``dispatch_reorder_1074`` and
+``ledger_top_1074`` judge it.
+
+16.1 Limits
+-----------
+
+The limits that differ between the grades are listed below. Everything else
+(uncertainty, corners, derates, die ceilings, IR-drop shares, routing layers, cell
+ceilings and the bench goals) is the same at both grades.
+
+==============================  ==============  ================  =====================
+Item                            976.5625 MHz    1,074.21875 MHz   Reason
+==============================  ==============  ================  =====================
+func period                     1024 ps         930.9 ps          the grade
+``dec*`` port budget            665 ps          605.1 ps          65% of the period
+``ret*`` port budgets           410 / 460 ps    410 / 460 ps      the trigger block's
+                                                                  interface is the same
+other top ports                 512 ps          465.5 ps          half the period
+``fakeram7_64x256`` power       3.0 mW          3.3 mW            scaled by the clock
+other macros' power             2.0 mW          2.2 mW            scaled by the clock
+shift period, port budgets      10 ns, 2 ns     10 ns, 2 ns       scan shift is the same
+==============================  ==============  ================  =====================
+
+The func constraints of every level are one set of files for both grades. Each
+takes the grade from ``LEDGER_GRADE`` and reads its period and port budgets from a
+table at its head, and the shift constraints do not depend on the grade. The
+design descriptions of the new grade (``designs/LEVEL_1074.json``) are generated
+from the default grade's with the clock at 0.9309 ns, so that the bench, the gate
+simulation and the power runs work at the grade's period, and CI checks that they
+match. The power windows of section 11 hold the same cycles at the new grade.
+
+16.2 What fails at 930.9 ps
+---------------------------
+
+The routed layouts of the 976.5625 MHz grade (release 1.2, clean-5) were timed by
+sign-off at 930.9 ps with the new budgets and no new layout (run first1074). Hold
+at FF is unchanged (15.8, 21.9 and 13.4 ps). The groups with the least setup slack
+at SS are listed below, against the same layouts at 1024 ps.
+
+=====  =====================================  =======  ========  =======
+Level  Path group                             1024 ps  930.9 ps  Failing
+=====  =====================================  =======  ========  =======
+lane   update loop (``u_update``, one cycle)  +46.2    -46.9     46
+lane   ``rsp*_grant`` inputs                  +35.8    +11.7     0
+lane   ``rsp*`` outputs                       +56.2    +40.1     0
+lane   SRAM writes                            +131.3   +38.2     0
+DR     allocator (``u_allocator``)            +68.6    -24.5     74
+DR     rebalancer                             +73.2    -19.9     10
+DR     ``rtn*`` inputs                        +75.5    +18.4     0
+DR     decoder entry registers (``dec*``)     +91.1    +57.9     0
+top    forward requests to the lanes          +24.4    -68.7     16
+top    top return registers to the DR         +28.2    -64.9     10
+top    forward registers to the agent         +37.2    -55.9     47
+top    lane results to the return registers   +44.0    -49.1     41
+top    agent to the return registers          +53.1    -40.0     61
+top    ``scan_in`` to the lanes               +83.6    -9.5      3
+top    decoder inputs                         +35.9    +2.7      0
+top    grants to the lanes                    +162.1   +69.0     0
+=====  =====================================  =======  ========  =======
+
+Every group loses the 93.1 ps of the period and nothing else, because a partition's
+need inside (the period less uncertainty, budget and slack) is the same in both runs
+to 0.1 ps. The views give the lanes a minimum period of 985.3 ps and the DR 964.8
+ps. The decoder entry path keeps 325.8 ps of the period after its 605.1 ps budget,
+of which the uncertainty takes 30 and the DR's port buffer and entry logic need
+237.9, so it is not at risk.
+
+16.3 Partition port budgets
+---------------------------
+
+The budgets of section 10.2 were split again at 930.9 ps from the need of each side
+in run first1074. A partition's need is the delay from its port to its first
+register (or from its last register to the port) on the worst path of the group.
+The top's need is its own part of the same path: launch clock, clock-to-output,
+wire and buffers, less the capture clock, on the partitions' views. The budget is
+the outside's share, so the partition keeps the period less the budget and the
+30 ps of uncertainty.
+
+=====  ==============================  ====  ========  =========  ===========  ============
+Level  Ports                           Dir   976 (ps)  1074 (ps)  Need inside  Kept at 1074
+=====  ==============================  ====  ========  =========  ===========  ============
+DR     ``dec*_valid``, ``dec*_event``  in    665       605.1      237.9        295.8
+DR     ``dec*_credit``                 out   665       605.1      161.6        295.8
+DR     ``ret*``                        out   460       460        288.7        440.9
+DR     ``ret*_credit``                 in    410       410        253.3        490.9
+DR     ``fwd*``                        out   512       465.5      309.5        435.4
+DR     ``fwd*_credit``                 in    600       545        246.6        355.9
+DR     ``rtn*``                        in    400       364        518.5        536.9
+lane   ``req*_valid``, ``req*_data``   in    600       545        248.0        355.9
+lane   ``req*_credit``                 out   512       465.5      194.7        435.4
+lane   ``rsp*_valid``, ``rsp*_data``   out   844       767        93.8         133.9
+lane   ``rsp*_grant``                  in    754       685        204.2        215.9
+both   ``rst_n``, scan ports           both  512       465.5                   435.4
+=====  ==============================  ====  ========  =========  ===========  ============
+
+The decoder and retire budgets are the chip's. The others keep the proportions of
+section 10.2 (each budget times 930.9/1024, half the period at the reset and scan
+ports), because with them every partition group keeps at least 11.7 ps over its
+need at the old layouts, while the top's worst groups (forward requests, returns,
+the return registers into the DR) are short by 49 to 69 ps whatever the split:
+moving budget from a partition to the top on those groups would take more than the
+partition's margin (40.1 ps on the results, 18.4 ps on ``rtn*``, 107.9 ps on the
+requests against the forward group's 68.7). The top's paths are therefore closed in
+the top's own layout, by the means of section 16.4. The minimum delays are those of
+section 10.2 (8 ps at the decoder inputs, 20 ps at the grants), since hold does not
+change with the period.
+
+16.4 Means of closure
+---------------------
+
+Each short class is taken in order, cheapest first, and a means is used only if the
+one before it cannot close the class:
+
+1. Clock balance. The partitions' registers and the top's station registers that
+   talk to them are balanced at SS, as in section 16.5.
+2. Synthesis, placement and buffering at the grade's period. Each partition is
+   synthesised, placed and repaired against 930.9 ps, which maps the update loop,
+   the allocator and the rebalancer for the shorter cycle. The top's paths are
+   repaired on the layout at 930.9 ps.
+3. SLVT cells on critical paths, within 25% of the standard cells at each level.
+4. Only where a report shows that the layout cannot close a path, an RTL change that
+   keeps every port's cycle behaviour: a retiming inside a stage, a compare computed
+   a cycle earlier, or a duplicated high-fanout register (the forward request
+   registers drive both lanes of their side over 340 um of band). The update loop
+   stays one cycle. An RTL change is taken by both grades, and the 976.5625 MHz
+   grade is then rebuilt and signed off again.
+
+Two changes to the flow came first, because the first build of the new grade could
+not be judged without them:
+
+- The pin placer puts a partition's pins by its placement, and with the netlist of
+  the new grade it moved 1,162 of the DR's 1,183 pins and nine of the lane's. Each
+  partition's pins are therefore placed from a pin file written from the routed
+  layout of release 1.2 (``flow/pins/``, by ``scripts/pin_file.py``), at both
+  grades, so that the pins and pin orders are exactly the released ones.
+- Synthesised at 930.9 ps, the top's own logic built 203 of its 276 return merges as
+  an ``AO332`` into an ``AO21``, which the band's regrouping by lane pair (section
+  9) cannot split, and global routing of the band overflowed by 16,000 tracks on
+  M2, M4 and M6. The top's own logic is therefore synthesised at the 976.5625 MHz
+  grade's period at both grades, which gives the form that the band was planned
+  for, and the layout's repair works at the grade's period. Timing-driven
+  placement off and repair with BUFx4f and larger cells alone were tried first and
+  overflowed by 16,259 and 15,997 tracks.
+
+16.5 Clocking of the top
+------------------------
+
+The insertion delay of each level, from its clock pin to its register mean in the
+flow's clock reports, is listed below for releases 1.1 and 1.2.
+
+==========================  ========  ========  ========  ========
+Level                       1.1 SS    1.2 SS    1.1 FF    1.2 FF
+==========================  ========  ========  ========  ========
+``book_lane``               200.3     209.7     118.8     126.9
+``dispatch_reorder``        215.4     206.5     125.8     125.1
+``ledger_top`` (own mean)   489.7     461.1     299.2     283.5
+==========================  ========  ========  ========  ========
+
+From release 1.1 to 1.2 the worst forward request lost 81.6 ps at SS. Its launch
+clock came 28.4 ps earlier and its capture clock at the lane's pin 27.4 ps earlier,
+so the clock terms cancel to 1.0 ps, and 95.6 ps were lost in the inverter, buffers
+and wire to the lane pin: in release 1.2 the bit's five repeaters are BUFx2 and
+BUFx3 cells and one HB1xp67 at slews of 137 to 160 ps, where release 1.1 had a
+BUFx6f driver. The worst grant lost 77.1 ps in its data and 40.5 ps at its capture
+clock, and the worst return 2.6 ps. The station registers sit within 1 ps of the
+top's register mean in both releases, and the lanes' registers from 8 ps early to
+6 ps late against them in release 1.2, lanes 0 and 2 14 ps ahead of lanes 1 and 3,
+because each pin buffer of the top's tree is a 15 ps step.
+
+The top's tree therefore balances each partition's registers to the mean of the
+top's own registers at SS, by buffers on the partition's clock pin in steps of
+15 ps (section 2.1), and the new grade keeps that scheme. Each partition's pin is
+due one insertion before the mean, from the partition's own clock report of the
+same build, so a partition rebuilt for the new grade brings its own insertion. The
+expected figures are the lanes' and the DR's registers within 8 ps of the station
+registers at SS and within 5 ps at FF, where the tree is faster by about 40%, so
+hold at FF at the band is not moved by the balance. The band's data paths, not the
+clock, carry the loss, and they are closed by synthesis structure and repair
+(section 16.4).
+
+16.6 Utilisation, power and IR drop
+-----------------------------------
+
+The outlines do not change. Placement is aimed at 54% within 1 point, as the
+floorplan check holds it at both grades. Power is measured on the windows of
+section 11, which hold the same cycles at the shorter period, and is stated against
+the 976.5625 MHz grade's with no target. IR drop is judged with the scaled macro
+power of section 16.1 and the SLVT cells' leakage, within the same shares of the
+3% limit.
