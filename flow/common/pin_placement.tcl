@@ -40,12 +40,19 @@ proc edge_range {edge from to args} {
     -pin_names [port_names {*}$args]
 }
 
-# A partition with a pin file keeps the released pins at every speed grade.
-# Each pin is placed where the file says, and the ranges below are not set,
-# so the flow's place_pins finds nothing left to place.
+# A partition keeps the pins of its release at every speed grade. At the
+# released grade the pin placer puts them from the ranges below and the
+# released netlist, which gives exactly those pins. At another grade the
+# netlist differs, and the placer moved 1,162 of the DR's 1,183 pins, so
+# each pin is placed where the partition's pin file says and no range is
+# set, and the flow's place_pins finds nothing left to place.
 set pin_file [file join [file dirname [info script]] .. pins $::env(DESIGN_NAME).pins]
+set grade    [expr {[info exists ::env(LEDGER_GRADE)] ? $::env(LEDGER_GRADE) : 976}]
 set pinned   0
-if {$::env(DESIGN_NAME) ne "ledger_top" && [file exists $pin_file]} {
+if {$::env(DESIGN_NAME) ne "ledger_top" && $grade ne "976"} {
+  if {![file exists $pin_file]} {
+    error "pin_placement: no pin file $pin_file for grade $grade"
+  }
   set source [open $pin_file]
   foreach line [split [read $source] \n] {
     if {[regexp {^\s*(#|$)} $line]} {
