@@ -20,8 +20,8 @@ ifeq ($(filter 976 1074,$(LEDGER_GRADE)),)
 $(error GRADE is empty, 976 or 1074, not $(GRADE))
 endif
 GRADE_SUFFIX        := $(if $(filter 1074,$(LEDGER_GRADE)),_1074)
-GRADE_PERIOD_NS     := $(if $(filter 1074,$(LEDGER_GRADE)),0.9309,1.024)
 BUILD               := build$(if $(GRADE_SUFFIX),/$(LEDGER_GRADE))
+GRADE_PERIOD_NS     := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' designs/ledger_top$(GRADE_SUFFIX).json)
 export LEDGER_BUILD := $(CURDIR)/$(BUILD)
 
 # The top's own logic is synthesized at the 976.5625 MHz grade's period at
@@ -94,7 +94,7 @@ early-%:
 
 # CI places only the lane, so the floorplan check and the scan shift
 # simulation take the lane's placed design.
-ci: grade-designs-check bench place-ci equivalence-ci early xcheck
+ci: grade-designs-check configs-check bench place-ci equivalence-ci early xcheck
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_LEVELS=book_lane
 	$(MAKE) --no-print-directory scan-sim-book_lane FINAL_NETLIST_book_lane=$(BUILD)/book_lane/checks/book_lane.placed.v
 	$(MAKE) --no-print-directory GRADE=1074 early-book_lane
@@ -108,6 +108,15 @@ grade-designs:
 grade-designs-check:
 	python3 scripts/grade_designs.py --check
 
+# Every sign-off configuration of both grades is read, so that one that no
+# CI run uses still parses against its limits.
+.PHONY: configs-check
+configs-check:
+	for config in signoff/*.toml; do \
+	  case $$config in *.limits.toml) continue ;; esac; \
+	  signoff validate $$config > /dev/null || { echo "configs-check: $$config"; exit 1; }; \
+	done
+
 # Every level from a clean checkout to its hand-off views, each level's sign-off in turn, then the own checks.
 # SIGNOFF_ARGS can add --record, which renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -119,5 +128,11 @@ signoff:
 	$(MAKE) --no-print-directory -k checks || echo checks >> $(BUILD)/signoff.failed
 	if test -s $(BUILD)/signoff.failed; then echo "failed: $$(tr '\n' ' ' < $(BUILD)/signoff.failed)"; exit 1; fi
 
+# Each grade cleans its own folders and sign-off runs only.
 clean:
-	rm -rf $(BUILD)/*
+ifeq ($(GRADE_SUFFIX),)
+	find $(BUILD) -mindepth 1 -maxdepth 1 ! -name 1074 ! -name signoff ! -name release -exec rm -rf {} +
+	find $(BUILD)/signoff $(BUILD)/release -mindepth 1 -maxdepth 1 ! -name '*_1074*' -exec rm -rf {} + 2>/dev/null || true
+else
+	rm -rf $(BUILD) build/signoff/*$(GRADE_SUFFIX)* build/release/*$(GRADE_SUFFIX)*
+endif

@@ -8,14 +8,15 @@
 # ----------------------------------------------------------------------------
 
 # The block comes in two speed grades on one layout plan: 976.5625 MHz, the
-# default, and 1,074.21875 MHz. LEDGER_GRADE, as an environment or Tcl
-# variable, names the grade (976 or 1074), and the grade gives the period and
-# the port budgets below (specification, sections 10 and 16). An unknown
-# grade stops the file.
-if {[info exists ::env(LEDGER_GRADE)] && $::env(LEDGER_GRADE) ne ""} {
-    set grade $::env(LEDGER_GRADE)
-} elseif {[info exists ::LEDGER_GRADE]} {
+# default, and 1,074.21875 MHz. LEDGER_GRADE names the grade (976 or 1074),
+# as a Tcl variable from sign-off's configuration or else from the
+# environment of the flow, and the grade gives the period and the port
+# budgets below (specification, sections 10 and 16). An unknown grade stops
+# the file.
+if {[info exists ::LEDGER_GRADE] && $::LEDGER_GRADE ne ""} {
     set grade $::LEDGER_GRADE
+} elseif {[info exists ::env(LEDGER_GRADE)] && $::env(LEDGER_GRADE) ne ""} {
+    set grade $::env(LEDGER_GRADE)
 } else {
     set grade 976
 }

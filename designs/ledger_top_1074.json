@@ -30,7 +30,7 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.9309,
+      "period_ns": 0.93,
       "target_ns": 0.9309
     }
   ],

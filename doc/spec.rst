@@ -920,17 +920,22 @@ top    top return registers to the DR         +28.2    -64.9     10
 top    forward registers to the agent         +37.2    -55.9     47
 top    lane results to the return registers   +44.0    -49.1     41
 top    agent to the return registers          +53.1    -40.0     61
-top    ``scan_in`` to the lanes               +83.6    -9.5      3
+top    ``scan_in`` to the lanes               +37.1    -9.5      3
 top    decoder inputs                         +35.9    +2.7      0
 top    grants to the lanes                    +162.1   +69.0     0
 =====  =====================================  =======  ========  =======
 
-Every group loses the 93.1 ps of the period and nothing else, because a partition's
-need inside (the period less uncertainty, budget and slack) is the same in both runs
-to 0.1 ps. The views give the lanes a minimum period of 985.3 ps and the DR 964.8
-ps. The decoder entry path keeps 325.8 ps of the period after its 605.1 ps budget,
-of which the uncertainty takes 30 and the DR's port buffer and entry logic need
-237.9, so it is not at risk.
+A register-to-register group loses the 93.1 ps of the period and nothing else, and
+a group from or to a top port loses 93.1 ps less the change of its budget (33.2 ps
+at the decoder ports, 46.6 ps at the scan and reset ports). A partition's need
+inside (the period less uncertainty, budget and slack) is the same in both runs to
+0.1 ps. The views give the lanes a minimum period of 985.3 ps and the DR 964.8
+ps. The decoder entry path keeps 325.8 ps of the period after its 605.1 ps budget.
+The uncertainty takes 30 ps of it, the DR's port buffer and entry logic 237.9 ps,
+and the top's own input buffer and wire to the DR's pins (29.9 and 33.2 ps at SS)
+come out of the rest, so the path is met at the top by only 2.7 ps on these
+layouts. The DR's own budget counts none of the top's part, so the top's sign-off
+and flat timing judge this path whole.
 
 16.3 Partition port budgets
 ---------------------------
@@ -1029,8 +1034,8 @@ so the clock terms cancel to 1.0 ps, and 95.6 ps were lost in the inverter, buff
 and wire to the lane pin: in release 1.2 the bit's five repeaters are BUFx2 and
 BUFx3 cells and one HB1xp67 at slews of 137 to 160 ps, where release 1.1 had a
 BUFx6f driver. The worst grant lost 77.1 ps in its data and 40.5 ps at its capture
-clock, and the worst return 2.6 ps. The station registers sit within 1 ps of the
-top's register mean in both releases, and the lanes' registers from 8 ps early to
+clock, and the worst return 2.6 ps. The forward request registers sit within 1 ps of
+the top's register mean in both releases, and the return registers within 4 ps, and the lanes' registers from 8 ps early to
 6 ps late against them in release 1.2, lanes 0 and 2 14 ps ahead of lanes 1 and 3,
 because each pin buffer of the top's tree is a 15 ps step.
 

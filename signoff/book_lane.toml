@@ -13,10 +13,12 @@ model = ["tb/macros/fakeram7_64x256.v"]
 [[mode]]
 name = "func"
 sdc  = ["constraints/book_lane.func.sdc"]
+vars = { LEDGER_GRADE = "976" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/book_lane.shift.sdc"]
+vars = { LEDGER_GRADE = "976" }
 
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -71,5 +71,5 @@ load_ff   = 4.0
 
 [power]
 workload = "test=full_rate"
-from_ns  = 119
-to_ns    = 2680
+from_ns  = 119.0
+to_ns    = 2677.4

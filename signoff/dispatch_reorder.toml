@@ -17,10 +17,12 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 [[mode]]
 name = "func"
 sdc  = ["constraints/dispatch_reorder.func.sdc"]
+vars = { LEDGER_GRADE = "976" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/dispatch_reorder.shift.sdc"]
+vars = { LEDGER_GRADE = "976" }
 
 [[allow]]
 what   = "unread_input"

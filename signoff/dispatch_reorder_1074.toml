@@ -111,5 +111,5 @@ load_ff   = 4.0
 
 [power]
 workload = "test=retire"
-from_ns  = 901
-to_ns    = 1120
+from_ns  = 900.0
+to_ns    = 1118.9

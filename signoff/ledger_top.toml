@@ -33,10 +33,12 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 [[mode]]
 name = "func"
 sdc  = ["constraints/ledger_top.func.sdc"]
+vars = { LEDGER_GRADE = "976" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/ledger_top.shift.sdc"]
+vars = { LEDGER_GRADE = "976" }
 
 [[inserted]]
 hold   = { scan_en = 0 }

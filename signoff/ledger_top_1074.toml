@@ -60,5 +60,5 @@ plusargs = ["+test=smoke", "+test=smoke +retire_credits=16", "+test=latency", "+
 
 [power]
 workload = "test=workload"
-from_ns  = 595
-to_ns    = 1846
+from_ns  = 594.9
+to_ns    = 1844.6

@@ -1,0 +1,87 @@
+# The metal-only stage on the lane of the 1,074.21875 MHz grade (make GRADE=1074)
+include = "signoff/book_lane_1074.limits.toml"
+name    = "book_lane_1074_metal_eco"
+design  = "designs/book_lane_1074.json"
+
+# Case of the metal-only change, under build/1074/book_lane/metal_eco/
+[vars]
+case = "lane_revision"
+
+[files]
+synth = "build/1074/book_lane/metal_eco/$case/synth/book_lane.v"
+def   = "build/1074/book_lane/metal_eco/$case/final/book_lane.def"
+gds   = "build/1074/book_lane/metal_eco/$case/gds/book_lane.gds"
+
+# The change may only rewire spares and route metal. Every cell of the
+# release, spares and fill included, keeps its master and place, so no
+# spare is excepted: the check refuses an exception that matches nothing.
+[frozen]
+start  = "build/1074/book_lane/metal_eco/$case/start/book_lane.def"
+keep   = ["base_layers", "pins", "outline"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.v"]
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/book_lane.func.sdc"]
+vars = { LEDGER_GRADE = "1074" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/book_lane.shift.sdc"]
+vars = { LEDGER_GRADE = "1074" }
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+# Port budgets of the partition, split from the top's paths (specification, section 10.2)
+
+[[timing.port]]
+name      = ["req*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.545]
+output_ns = [0.0, 0.4655]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["rsp*"]
+modes     = ["func"]
+input_ns  = [0.020, 0.685]
+output_ns = [0.0, 0.767]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.4655]
+output_ns = [0.0, 0.4655]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+# The grants come from the top's return station registers in both modes
+[[timing.port]]
+name      = ["rsp*_grant"]
+modes     = ["shift"]
+input_ns  = [0.020, 2.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[power]
+workload = "test=full_rate"
+from_ns  = 119.0
+to_ns    = 2677.4
