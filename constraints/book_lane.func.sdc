@@ -21,8 +21,8 @@ if {[info exists ::LEDGER_GRADE] && $::LEDGER_GRADE ne ""} {
     set grade 976
 }
 set budget [dict get {
-    976  {period 1024  request 600 credit 512 result 844 grant 754 half 512}
-    1074 {period 930.9 request 545 credit 465.5 result 767 grant 685 half 465.5}
+    976  {period 1024  request 600 credit 512   result 844 grant 754 half 512}
+    1074 {period 930.9 request 635 credit 465.5 result 767 grant 600 half 465.5}
 } $grade]
 
 # ----------------------------------------------------------------------------
@@ -73,7 +73,7 @@ set outside [at_mean_arrival clk]
 # Lane requests from the forward crossbar
 # ----------------------------------------------------------------------------
 
-# The forward register sits at the DR side of the spine band, up to 250 um
+# The forward register sits at the DR side of the spine band, up to 340 um
 # of band away, and the lane only needs port to input register.
 set request_inputs  [get_ports {req*_valid req*_data[*]}]
 set request_credits [get_ports {req*_credit}]
@@ -89,12 +89,11 @@ set_output_delay {*}$outside -min   0 $request_credits
 # ----------------------------------------------------------------------------
 
 # The grant loop runs from the head register through the central arbiter
-# and back to the head register in one cycle. The lane keeps 450 ps of it:
-# 180 ps from the head register to its port, and 270 ps from the grant port
-# through the pop to the next head. The top keeps 574 ps. Each grant is
-# launched by a register of the top's return station, and reached the
-# lanes' pins at least 64 ps after the top's mean arrival at FF, of which
-# the grant's minimum counts 20.
+# and back to the head register in one cycle, split between the lane's
+# output and grant paths and the top (specification, sections 10.2 and
+# 16.3). Each grant is launched by a register of the top's return station,
+# and reached the lanes' pins at least 64 ps after the top's mean arrival
+# at FF, of which the grant's minimum counts 20.
 set result_outputs [get_ports {rsp*_valid rsp*_data[*]}]
 set grant_inputs   [get_ports {rsp*_grant}]
 set_output_delay {*}$outside -max [dict get $budget result] $result_outputs

@@ -21,8 +21,10 @@ if {[info exists ::LEDGER_GRADE] && $::LEDGER_GRADE ne ""} {
     set grade 976
 }
 set budget [dict get {
-    976  {period 1024  decoder 665   forward 512 credit 600 return 400 half 512}
-    1074 {period 930.9 decoder 605.1 forward 465.5 credit 545 return 364 half 465.5}
+    976  {period 1024  decoder 665   decoder_credit 665 retire 460 retire_credit 410
+          forward 512 credit 600 return 400 half 512}
+    1074 {period 930.9 decoder 605.1 decoder_credit 640 retire 500 retire_credit 490
+          forward 585 credit 545 return 400 half 465.5}
 } $grade]
 
 # ----------------------------------------------------------------------------
@@ -75,41 +77,44 @@ set outside [at_mean_arrival clk]
 # Decoder streams
 # ----------------------------------------------------------------------------
 
-# These ports are wired straight to the chip's decoder ports, so they carry
-# the chip's budgets. The top's input buffer and wire before the DR's pins
-# took at least 10.6 ps at FF in release 1.0, of which the inputs' minimum
-# counts 8.
+# These ports are wired to the chip's decoder ports through the top's port
+# buffers. The inputs carry the chip's budget, and the top's sign-off and
+# flat timing judge the whole path. The credit output's budget adds the
+# top's buffer and wire at the new grade. The top's input buffer and wire
+# before the DR's pins took at least 10.6 ps at FF in release 1.0, of which
+# the inputs' minimum counts 8.
 set decoder_inputs  [get_ports {dec*_valid dec*_event[*]}]
 set decoder_credits [get_ports {dec*_credit}]
 set_input_delay  {*}$outside -max [dict get $budget decoder] $decoder_inputs
 set_input_delay  {*}$outside -min   8 $decoder_inputs
-set_output_delay {*}$outside -max [dict get $budget decoder] $decoder_credits
+set_output_delay {*}$outside -max [dict get $budget decoder_credit] $decoder_credits
 set_output_delay {*}$outside -min   0 $decoder_credits
 
 # ----------------------------------------------------------------------------
 # Retire streams
 # ----------------------------------------------------------------------------
 
-# Wired straight to the chip's retire ports, with the chip's budgets.
+# Wired to the chip's retire ports through the top's port buffers. The
+# released grade carries the chip's budgets, and the new grade adds the
+# top's buffer and wire to them.
 set retire_outputs [get_ports {ret*_valid ret*_record[*]}]
 set retire_credits [get_ports {ret*_credit}]
-set_output_delay {*}$outside -max 460 $retire_outputs
+set_output_delay {*}$outside -max [dict get $budget retire] $retire_outputs
 set_output_delay {*}$outside -min   0 $retire_outputs
-set_input_delay  {*}$outside -max 410 $retire_credits
+set_input_delay  {*}$outside -max [dict get $budget retire_credit] $retire_credits
 set_input_delay  {*}$outside -min   0 $retire_credits
 
 # ----------------------------------------------------------------------------
 # Forward requests and lane credits
 # ----------------------------------------------------------------------------
 
-# Launch register to the top's forward register just across the west
-# channel, half each.
+# Launch register to the top's forward register across the west channel.
 set forward_outputs [get_ports {fwd*_valid fwd*_target[*] fwd*_req[*]}]
 set_output_delay {*}$outside -max [dict get $budget forward] $forward_outputs
 set_output_delay {*}$outside -min   0 $forward_outputs
 
 # The top's credit register sits at its lane's port, up to 340 um of spine
-# away, so the top keeps 600 ps and the counter update gets the rest.
+# away, so the top keeps most of the cycle and the counter update the rest.
 set credit_inputs [get_ports {fwd*_credit[*]}]
 set_input_delay  {*}$outside -max [dict get $budget credit] $credit_inputs
 set_input_delay  {*}$outside -min   0 $credit_inputs
@@ -120,7 +125,8 @@ set_input_delay  {*}$outside -min   0 $credit_inputs
 
 # The top's return register is 90 to 170 um from the spine pins, but inside
 # the DR the result runs about 150 um more to the reorder macros at the
-# south end and meets their derated setup, so the DR keeps 624 ps.
+# south end and meets their derated setup, so the DR keeps most of the
+# cycle.
 set return_inputs [get_ports {rtn*_valid rtn*_result[*]}]
 set_input_delay  {*}$outside -max [dict get $budget return] $return_inputs
 set_input_delay  {*}$outside -min   0 $return_inputs

@@ -44,7 +44,7 @@ reason = "scan chains are stitched after the first global placement"
 [[timing.port]]
 name      = ["req*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.545]
+input_ns  = [0.0, 0.635]
 output_ns = [0.0, 0.4655]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
@@ -52,7 +52,7 @@ load_ff   = 4.0
 [[timing.port]]
 name      = ["rsp*"]
 modes     = ["func"]
-input_ns  = [0.020, 0.685]
+input_ns  = [0.020, 0.600]
 output_ns = [0.0, 0.767]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0

@@ -58,15 +58,15 @@ reason = "scan chains are stitched after the first global placement"
 name      = ["dec*"]
 modes     = ["func"]
 input_ns  = [0.008, 0.6051]
-output_ns = [0.0, 0.6051]
+output_ns = [0.0, 0.640]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = ["ret*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.410]
-output_ns = [0.0, 0.460]
+input_ns  = [0.0, 0.490]
+output_ns = [0.0, 0.500]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
@@ -74,14 +74,14 @@ load_ff   = 4.0
 name      = ["fwd*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.545]
-output_ns = [0.0, 0.4655]
+output_ns = [0.0, 0.585]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = ["rtn*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.364]
+input_ns  = [0.0, 0.400]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
