@@ -404,3 +404,135 @@ spare locked and marked), the tie load (40 pins, routes of at most 15.3 um),
 sign-off of the lane with its spare flip-flops in the equivalence (no unclocked
 register pin and no unconstrained endpoint), fill and decap clear of every spare,
 and the figures of section 15.
+
+5 The 1,074.21875 MHz grade
+===========================
+
+The plan of the new grade (specification, section 16) was read against the
+requirements, the constraints of both grades, the sign-off configurations, the
+grade's make variables and flow scripts, and the figures of the first timing at
+930.9 ps (run first1074), by a pass that had no part in it. It ran no flow,
+sign-off or simulation. Each fault is listed below, with the run that covers it.
+Runs g1074-b to g1074-g are the development builds of the new grade, clean-6 the
+whole run of the released grade and clean-7 that of the new grade (run record of
+release 1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The decoder entry path was called safe on the DR's own 57.9 ps, but the
+       DR's budget leaves out the top's port buffer and wire (about 63 ps at SS),
+       and the top met ``dec0_event[133]`` by only 2.7 ps in first1074. A DR that
+       passes its own sign-off can fail at the top.
+     - high
+     - The DR's decoder inputs keep the chip's budget of 605.1 ps, since with the
+       top's part (673.1 ps on the first layouts) the DR would be left 2 ps short,
+       and the top's sign-off and flat timing judge the path whole. The decoder
+       credit output's budget now holds the top's part (640 ps). Section 16.2
+       states the path's figures.
+     - the top's decoder group in clean-7's sign-off and flat timing at 930.9 ps
+   * - G2
+     - The band budgets did not cover the top's part: on first1074 the top took
+       721.6 ps of the requests against a budget of 545, 856.2 of the results
+       against 767 and 447.3 of ``rtn*`` against 364, so a rebuilt partition could
+       spend the margin that the top relies on. The reason given for not moving
+       budget contradicted its own figures.
+     - high
+     - The band budgets were split again from both sides measured on the new
+       grade's first layouts (section 16.3). Every budget now covers the top's part
+       or leaves the partition 25 ps over its need, and the two groups whose top
+       part stays over budget (requests by 11.7 ps, returns by 12.5 ps) are stated
+       with the top's own slack on them.
+     - the split table of section 16.3; each level's sign-off in clean-7
+   * - G3
+     - The top's tree balances the partitions at SS only, nothing computes the
+       residue, the branch for a late partition moves its pin up a whole driver,
+       and the plan's "within 8 ps at SS and 5 ps at FF" had no figure.
+     - high
+     - The scheme is kept, since the band's loss was found in the data paths and
+       not in the clock (section 16.5). The residue was measured on the first
+       layouts: lanes 3 to 9 ps ahead of the top's mean at SS and 1 to 9 ps after
+       it at FF, the DR 11.4 ps ahead at SS. No partition was late at SS, so the
+       late branch did not act. The text now gives these figures in place of the
+       expectation.
+     - flat timing at SS and FF in clean-6 and clean-7
+   * - G4
+     - "A compare computed a cycle earlier" on the allocator would change the lane
+       chosen for back-to-back allocations, and on the rebalancer would undo the
+       last cycle's count of section 7.3.
+     - medium
+     - No RTL change was made at either grade (``rtl/`` is as in release 1.2). Any
+       later one is held to the locked benches, which check the allocator's
+       least-loaded choice at the ports.
+     - the bench, coverage and mutant groups of clean-6 and clean-7
+   * - G5
+     - With the top synthesised at the released grade's period, no figure showed
+       that layout repair closes the top's logic paths (40 to 69 ps short in
+       first1074).
+     - medium
+     - Measured: on the first layouts of the new grade the top met every group,
+       forward to agent by 30.2 ps and agent to return by 32.2 ps.
+     - run g1074-f; the top's sign-off in clean-7
+   * - G6
+     - The ``scan_in`` group's 1024 ps figure was given as +83.6 ps, but its budget
+       also moves with the grade, so it is +37.1 ps. The ECO's hold round on these
+       inputs assumed 512 ps of setup budget.
+     - medium
+     - The table is corrected, and section 16.2 says which groups lose the full
+       93.1 ps. The hold round keeps a 25 ps setup margin against the grade's own
+       budget. The top met ``scan_in`` into the lanes by 24.5 ps on the first
+       layouts.
+     - the top's sign-off and flat timing in clean-7
+   * - G7
+     - The released grade's scripts changed (pin files, the ECO's second route)
+       with no new sign-off.
+     - medium
+     - The pin files apply only at the new grade. The released grade was rebuilt
+       and its final DEFs are identical to clean-5's at every level. It is signed
+       off again from a clean checkout.
+     - the rebuild of the released grade (run record of release 1.3); clean-6
+   * - G8
+     - Grade mechanism: a default ``make clean`` removed the new grade's folders;
+       the new grade's metal-only configuration was not committed; CI read only
+       the lane's new configuration; the released grade's configurations did not
+       fix the grade; the period stood in several files unchecked.
+     - medium
+     - ``make clean`` removes only its grade's folders and runs. The metal-only
+       configuration of the new grade is committed. CI reads every configuration
+       (``make configs-check``, seen to fail on an unknown key). Every
+       configuration sets ``LEDGER_GRADE``, and sign-off's value wins over the
+       environment's. The rate check reads the bench period from the design
+       description, which ``scripts/grade_designs.py --check`` ties to the
+       default one, and sign-off's sdc check ties the constraints to the limits.
+       The top's configuration of the new grade names the partitions' whole runs,
+       which judged the same GDS as the release runs.
+     - CI on the release commit
+   * - G9
+     - The top's power window of the new grade held one clock edge more than the
+       released one.
+     - low
+     - Every window of the new grade is the released one scaled to the bench's
+       period, which keeps the same clock edges.
+     - ``make workload-rate`` at both grades (run record of release 1.3)
+   * - G10
+     - The return registers sit up to 4 ps from the top's mean, not within 1 ps;
+       no IR-drop estimate was given; comments carried the released grade's
+       budgets; the SLVT check counts the spares in its total.
+     - low
+     - The text and the comments are corrected. IR drop is measured by sign-off at
+       each level. The spares are standard cells of the layout, none of them SLVT,
+       and they stay in the SLVT check's total.
+     - the IR-drop figures of clean-7; ``make check-slvt``
+
+Sign-off also found a fault that the pass did not: at a bench period of 0.9309 ns
+the SRAM models counted an access of 275 clock edges as 274 cycles, because the
+half period rounds to whole picoseconds, and every DR bench run failed. The new
+grade's benches run at 0.930 ns, the nearest period with a whole half, 0.1% faster
+than the grade (section 16.1).

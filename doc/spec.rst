@@ -892,9 +892,13 @@ The func constraints of every level are one set of files for both grades. Each
 takes the grade from ``LEDGER_GRADE`` and reads its period and port budgets from a
 table at its head, and the shift constraints do not depend on the grade. The
 design descriptions of the new grade (``designs/LEVEL_1074.json``) are generated
-from the default grade's with the clock at 0.9309 ns, so that the bench, the gate
-simulation and the power runs work at the grade's period, and CI checks that they
-match. The power windows of section 11 hold the same cycles at the new grade.
+from the default grade's with a target of 0.9309 ns, and CI checks that they match.
+Their bench period is 0.930 ns, at which the bench, the gate simulation and the
+power runs work. The benches time their clock in whole picoseconds, and the SRAM
+models count an access's cycles from its duration, so at 0.9309 ns the half
+period rounded and the DR's count came out one short after 274 cycles. 0.930 ns is
+the nearest period with a whole half, 0.1% faster than the grade. The power windows
+of section 11 are scaled to that period, so that they hold the same clock edges.
 
 16.2 What fails at 930.9 ps
 ---------------------------
@@ -940,42 +944,53 @@ and flat timing judge this path whole.
 16.3 Partition port budgets
 ---------------------------
 
-The budgets of section 10.2 were split again at 930.9 ps from the need of each side
-in run first1074. A partition's need is the delay from its port to its first
-register (or from its last register to the port) on the worst path of the group.
-The top's need is its own part of the same path: launch clock, clock-to-output,
-wire and buffers, less the capture clock, on the partitions' views. The budget is
-the outside's share, so the partition keeps the period less the budget and the
-30 ps of uncertainty.
+The budgets of section 10.2 were first scaled by 930.9/1024 (half the period at the
+reset and scan ports), and the first layouts of the new grade were built with them
+(run g1074-b, with the top of run g1074-f). Every level met setup there, the lane
+by 22.5 ps on its grants, the DR by 62.7 ps and the top by 23.8 ps on the decoder
+inputs. The budgets were then split again from the two sides of each path on those
+layouts, as listed below in ps at SS.
 
-=====  ==============================  ====  ========  =========  ===========  ============
-Level  Ports                           Dir   976 (ps)  1074 (ps)  Need inside  Kept at 1074
-=====  ==============================  ====  ========  =========  ===========  ============
-DR     ``dec*_valid``, ``dec*_event``  in    665       605.1      237.9        295.8
-DR     ``dec*_credit``                 out   665       605.1      161.6        295.8
-DR     ``ret*``                        out   460       460        288.7        440.9
-DR     ``ret*_credit``                 in    410       410        253.3        490.9
-DR     ``fwd*``                        out   512       465.5      309.5        435.4
-DR     ``fwd*_credit``                 in    600       545        246.6        355.9
-DR     ``rtn*``                        in    400       364        518.5        536.9
-lane   ``req*_valid``, ``req*_data``   in    600       545        248.0        355.9
-lane   ``req*_credit``                 out   512       465.5      194.7        435.4
-lane   ``rsp*_valid``, ``rsp*_data``   out   844       767        93.8         133.9
-lane   ``rsp*_grant``                  in    754       685        204.2        215.9
-both   ``rst_n``, scan ports           both  512       465.5                   435.4
-=====  ==============================  ====  ========  =========  ===========  ============
+A partition's need is the delay from its port to its first register, or from its
+last register to the port, on the group's worst path (the period less the
+uncertainty, the budget and the partition's slack). The top's part is the rest of
+the same path counted against the partition's register mean: for an input, the
+arrival at the partition's pin after that mean, and for an output, the time that
+the top takes after the pin. The budget is the outside's share, so the partition
+keeps 900.9 ps (the period less 30 ps of uncertainty) less the budget, and the
+margins listed are 900.9 ps less the budget and the need for the partition, and
+the budget less the top's part for the top.
 
-The decoder and retire budgets are the chip's. The others keep the proportions of
-section 10.2 (each budget times 930.9/1024, half the period at the reset and scan
-ports), because with them every partition group keeps at least 11.7 ps over its
-need at the old layouts, while the top's worst groups (forward requests, returns,
-the return registers into the DR) are short by 49 to 69 ps whatever the split:
-moving budget from a partition to the top on those groups would take more than the
-partition's margin (40.1 ps on the results, 18.4 ps on ``rtn*``, 107.9 ps on the
-requests against the forward group's 68.7). The top's paths are therefore closed in
-the top's own layout, by the means of section 16.4. The minimum delays are those of
-section 10.2 (8 ps at the decoder inputs, 20 ps at the grants), since hold does not
-change with the period.
+=====  ==============================  ====  ===  ======  =====  ==========  =====  =========  =====
+Level  Ports                           Dir   976  Scaled  1074   Top's part  Need   Partition  Top
+=====  ==============================  ====  ===  ======  =====  ==========  =====  =========  =====
+DR     ``dec*_valid``, ``dec*_event``  in    665  605.1   605.1  673.1       233.1  62.7       -68.0
+DR     ``dec*_credit``                 out   665  605.1   640    604.5       174.2  86.7       35.5
+DR     ``ret*``                        out   460  460     500    495.6       249.5  151.4      4.4
+DR     ``ret*_credit``                 in    410  410     490    487.0       243.6  167.3      3.0
+DR     ``fwd*``                        out   512  465.5   585    582.8       259.9  56.0       2.2
+DR     ``fwd*_credit``                 in    600  545     545    496.7       240.4  115.5      48.3
+DR     ``rtn*``                        in    400  364     400    412.5       472.8  28.1       -12.5
+lane   ``req*_valid``, ``req*_data``   in    600  545     635    646.7       238.5  27.4       -11.7
+lane   ``req*_credit``                 out   512  465.5   465.5  145.0       192.2  243.2      320.5
+lane   ``rsp*_valid``, ``rsp*_data``   out   844  767     767    715.8       82.3   51.6       51.2
+lane   ``rsp*_grant``                  in    754  685     600    454.5       193.4  107.5      145.5
+both   ``rst_n``, scan ports           both  512  465.5   465.5
+=====  ==============================  ====  ===  ======  =====  ==========  =====  =========  =====
+
+Each budget was set to cover the top's part where the partition keeps at least
+25 ps over its need, and else to leave the partition those 25 ps. The decoder
+inputs keep the chip's budget of 605.1 ps, since the DR cannot also carry the
+top's port buffer and wire (673.1 ps in all), and the top's sign-off and flat
+timing judge that path whole. On the requests and the returns into the DR the top's
+part stays 11.7 and 12.5 ps over the budget. These margins count from the
+partition's register mean and give no credit for the clock tree's common path,
+which the top's own sign-off does (23 to 40 ps), so the top met those groups by
+39.1 and 53.2 ps and the decoder inputs by 23.8 ps on the same layouts. The lane's
+grant budget was lowered from 685 to 600 ps, where the lane had its worst path
+and the top 230 ps to spare. The minimum delays are those of section 10.2 (8 ps
+at the decoder inputs, 20 ps at the grants), since hold does not change with the
+period.
 
 16.4 Means of closure
 ---------------------
@@ -1001,10 +1016,13 @@ Two changes to the flow came first, because the first build of the new grade cou
 not be judged without them:
 
 - The pin placer puts a partition's pins by its placement, and with the netlist of
-  the new grade it moved 1,162 of the DR's 1,183 pins and nine of the lane's. Each
-  partition's pins are therefore placed from a pin file written from the routed
-  layout of release 1.2 (``flow/pins/``, by ``scripts/pin_file.py``), at both
-  grades, so that the pins and pin orders are exactly the released ones.
+  the new grade it moved 1,162 of the DR's 1,183 pins and nine of the lane's. At
+  the new grade each partition's pins are therefore placed from a pin file written
+  from the routed layout of release 1.2 (``flow/pins/``, by
+  ``scripts/pin_file.py``), so that the pins and pin orders are exactly the
+  released ones. The released grade keeps the pin placer, which gives the same
+  pins from its own netlist, and its rebuild gave final DEFs identical to those of
+  clean-5 at every level.
 - Synthesised at 930.9 ps, the top's own logic built 203 of its 276 return merges as
   an ``AO332`` into an ``AO21``, which the band's regrouping by lane pair (section
   9) cannot split, and global routing of the band overflowed by 16,000 tracks on
@@ -1044,11 +1062,13 @@ top's own registers at SS, by buffers on the partition's clock pin in steps of
 15 ps (section 2.1), and the new grade keeps that scheme. Each partition's pin is
 due one insertion before the mean, from the partition's own clock report of the
 same build, so a partition rebuilt for the new grade brings its own insertion. The
-expected figures are the lanes' and the DR's registers within 8 ps of the station
-registers at SS and within 5 ps at FF, where the tree is faster by about 40%, so
-hold at FF at the band is not moved by the balance. The band's data paths, not the
-clock, carry the loss, and they are closed by synthesis structure and repair
-(section 16.4).
+step bounds the balance to about 8 ps at SS, and the FF tree, about 40% faster,
+scales the residue down. On the first layouts of the new grade (runs g1074-b and
+g1074-f) the lanes' registers sat 3 to 9 ps ahead of the top's register mean at SS
+and 1 to 9 ps after it at FF, and the DR's 11.4 ps ahead at SS and 4.3 ps at FF,
+with the station registers within 0.3 ps of the mean. The band's data paths, not
+the clock, carry the loss, and they are closed by synthesis structure and repair
+(section 16.4). Flat timing judges the residue at both corners.
 
 16.6 Utilisation, power and IR drop
 -----------------------------------

@@ -38,8 +38,9 @@ unset_path_exceptions -hold -from $top_registers
 # every register, which lies about 48 ps ahead of a lane's registers at FF.
 # The lanes' scan inputs met hold by about 20 ps through the views and
 # missed it flat by 1.1 ps, so the paths from the top's ports into the
-# partitions' chains are repaired to a 40 ps margin. They have 512 ps of
-# setup budget in the functional mode.
+# partitions' chains are repaired to a 40 ps margin. They have half the
+# period as setup budget in the functional mode, and the repair keeps a
+# 25 ps setup margin.
 set chain_inputs {}
 set other_inputs {}
 foreach port [all_inputs] {

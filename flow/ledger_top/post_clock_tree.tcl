@@ -21,8 +21,8 @@ source $::env(LEDGER_POST_CTS_TCL)
 # 100 ps worse flat than by the views, which count from the top's mean.
 # Those paths are repaired again to a 110 ps hold margin, with every other
 # start point held out by a temporary exception, so that the band's paths
-# and the decoder inputs keep the flow's 10 ps. Both inputs have 512 ps of
-# setup budget, and a setup margin of 25 ps guards the rest.
+# and the decoder inputs keep the flow's 10 ps. Both inputs have half the
+# period as setup budget, and a setup margin of 25 ps guards the rest.
 set top_inputs {rst_n scan_in[20] scan_in[21] scan_in[22] scan_in[23]}
 set registers  [all_registers -clock_pins]
 set others     {}
