@@ -124,7 +124,7 @@ SIGNOFF_ARGS ?=
 signoff:
 	rm -f $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory -k flow-build || echo flow-build >> $(BUILD)/signoff.failed
-	for level in $(LEVELS); do signoff run signoff/$$level$(GRADE_SUFFIX).toml -j $(JOBS) $(SIGNOFF_ARGS) || echo $$level >> $(BUILD)/signoff.failed; done
+	for level in $(LEVELS); do signoff run signoff/$${level}$(GRADE_SUFFIX).toml -j $(JOBS) $(SIGNOFF_ARGS) || echo $$level >> $(BUILD)/signoff.failed; done
 	$(MAKE) --no-print-directory -k checks || echo checks >> $(BUILD)/signoff.failed
 	if test -s $(BUILD)/signoff.failed; then echo "failed: $$(tr '\n' ' ' < $(BUILD)/signoff.failed)"; exit 1; fi
 
