@@ -12,6 +12,19 @@ book_lane,setup_slack_ns,0.035802
 book_lane,synth_cells,17963
 book_lane,timed_endpoints,27712
 book_lane,wire_length_um,372710
+book_lane_1074,bench_lane_one_book_per_cycle,1
+book_lane_1074,cell_area_um2,4278.82
+book_lane_1074,core_area_um2,30213
+book_lane_1074,die_area_um2,30975.6
+book_lane_1074,excepted_endpoints,0
+book_lane_1074,exceptions,2
+book_lane_1074,hold_slack_ns,0.016106
+book_lane_1074,period_ns,0.9309
+book_lane_1074,power_mw,46.293
+book_lane_1074,setup_slack_ns,0.029884
+book_lane_1074,synth_cells,18597
+book_lane_1074,timed_endpoints,27712
+book_lane_1074,wire_length_um,389360
 dispatch_reorder,bench_dr_first_credit_cycles,259
 dispatch_reorder,bench_dr_in_path_cycles,4
 dispatch_reorder,bench_dr_retire_cycles,3
@@ -31,6 +44,25 @@ dispatch_reorder,setup_slack_ns,0.068627
 dispatch_reorder,synth_cells,27238
 dispatch_reorder,timed_endpoints,28992
 dispatch_reorder,wire_length_um,285454
+dispatch_reorder_1074,bench_dr_first_credit_cycles,259
+dispatch_reorder_1074,bench_dr_in_path_cycles,4
+dispatch_reorder_1074,bench_dr_retire_cycles,3
+dispatch_reorder_1074,bench_dr_retire_rate_credits_16_stream0,1
+dispatch_reorder_1074,bench_dr_retire_rate_credits_16_stream1,1
+dispatch_reorder_1074,bench_dr_retire_rate_credits_8_stream0,1
+dispatch_reorder_1074,bench_dr_retire_rate_credits_8_stream1,1
+dispatch_reorder_1074,cell_area_um2,5563.92
+dispatch_reorder_1074,core_area_um2,14100
+dispatch_reorder_1074,die_area_um2,15022.8
+dispatch_reorder_1074,excepted_endpoints,0
+dispatch_reorder_1074,exceptions,2
+dispatch_reorder_1074,hold_slack_ns,0.017232
+dispatch_reorder_1074,period_ns,0.9309
+dispatch_reorder_1074,power_mw,78.4082
+dispatch_reorder_1074,setup_slack_ns,0.062478
+dispatch_reorder_1074,synth_cells,27804
+dispatch_reorder_1074,timed_endpoints,28992
+dispatch_reorder_1074,wire_length_um,298419
 ledger_top,bench_event_to_record_cycles,15
 ledger_top,bench_events_per_cycle,2
 ledger_top,bench_one_book_events_per_cycle,1
@@ -47,3 +79,19 @@ ledger_top,setup_slack_ns,0.024421
 ledger_top,synth_cells,2985
 ledger_top,timed_endpoints,6558
 ledger_top,wire_length_um,188735
+ledger_top_1074,bench_event_to_record_cycles,15
+ledger_top_1074,bench_events_per_cycle,2
+ledger_top_1074,bench_one_book_events_per_cycle,1
+ledger_top_1074,bench_round_trip_cycles,9
+ledger_top_1074,cell_area_um2,766.573
+ledger_top_1074,core_area_um2,162563
+ledger_top_1074,die_area_um2,164414
+ledger_top_1074,excepted_endpoints,0
+ledger_top_1074,exceptions,2
+ledger_top_1074,hold_slack_ns,0.011643
+ledger_top_1074,period_ns,0.9309
+ledger_top_1074,power_mw,269.034
+ledger_top_1074,setup_slack_ns,0.016724
+ledger_top_1074,synth_cells,2985
+ledger_top_1074,timed_endpoints,6558
+ledger_top_1074,wire_length_um,190368
