@@ -5,17 +5,20 @@ Ledger-BLD integration notes
 Ledger-BLD is delivered to the chip as one hard block, ``ledger_top``, of
 405.48 x 405.48 um in ASAP7. It takes one decoded event per cycle from each of
 two decoder pipes on its west edge and returns one best bid and offer record
-per event to the trigger block on its south edge, at 976.5625 MHz. Inside it
+per event to the trigger block on its south edge, at 976.5625 MHz or, in the
+second speed grade, at 1,074.21875 MHz. Inside it
 lie the dispatch-and-reorder partition (``u_dispatch``), four book lane
 partitions (``u_lane0`` to ``u_lane3``) and 42 SRAM macros. Each lane holds
 256 books of three price levels per side, stored as 384-bit records. The ports
 and fields are given in the interface specification, and the pipeline and
 budgets are derived in the specification.
 
-The layouts handed off are those of release 1.2, which ``make signoff`` built
-and signed off from a clean checkout of commit b8955b3 into an empty build
-folder, in the run called clean-5 below. Every level was built once in that
-run. Each figure names the run that made it. Release 1.1's figures, from run
+The 976.5625 MHz layouts handed off are those of release 1.3, which ``make
+signoff`` built and signed off from a clean checkout of commit 272fac9 into an
+empty build folder (run clean-6). They are identical to release 1.2's, built in
+the run called clean-5 below from commit b8955b3 (the final DEFs of both runs have
+the same checksums), so the figures of sections 1 to 10 hold for both. Every level
+was built once in each run. The 1,074.21875 MHz grade is given in section 11. Each figure names the run that made it. Release 1.1's figures, from run
 clean-4 (commit 6792639, with the top rebuilt from its ECO stage at 0481de6),
 are kept only in the tables that compare the two releases.
 
@@ -1093,3 +1096,76 @@ Stage time                     -               30 s
 
 The frozen, equiv, routing, timing, structure, LVS and DRC checks passed on the
 changed layout, and the new cell failed the frozen check on its base layers.
+
+11 The 1,074.21875 MHz grade
+============================
+
+The block is also delivered in a second speed grade at 1,074.21875 MHz, timed at
+930.9 ps, as a drop-in for the 976.5625 MHz grade. Its abstract, outline, pins and
+pin orders, ports, reset, credit rules, scan chains and spares make-up are those of
+sections 1, 3, 5, 7 and 8 (the lane holds one spare cluster more). Its layouts come
+from run clean-7 of commit aba43bd, and ``make handoff GRADE=1074`` writes its
+views into ``build/1074/handoff`` in the layout of section 9. The LEF abstracts
+and pin files are the same at both grades. The Liberty views, netlists, SPEF, SDC
+and GDS belong to their grade and must not be mixed.
+
+11.1 Port budgets
+-----------------
+
+The neighbours' budgets at the top's ports in the func mode are listed below. The
+shift mode keeps 10 ns and 2 ns at every port, as in section 6.
+
+===================  ======  ============  ======================================
+Port                 Dir     Delay (ps)    Left for the design at SS
+===================  ======  ============  ======================================
+``dec{s}_*``         in      605.1         295.8 ps to the entry register
+``dec{s}_credit``    out     605.1         295.8 ps from the credit register
+``ret{s}_*``         out     460           440.9 ps from the retire register
+``ret{s}_credit``    in      410           490.9 ps to the first credit register
+other ports          both    465.5
+===================  ======  ============  ======================================
+
+The trigger block keeps its budgets of the 976.5625 MHz grade. The decoder budget
+is 65% of the period.
+
+11.2 Clock
+----------
+
+The clock figures of the new grade's final layouts, from the clock reports of
+clean-7, are listed below. Insertion at the top is counted from the ``clk`` port,
+and in a partition from its ``clk`` pin. Skew is latest less earliest over the
+level's registers.
+
+=========================================  =================  =================  =================
+Figure                                     SS                 TT                 FF
+=========================================  =================  =================  =================
+Top: insertion to its registers, mean      471.7 ps           358.1 ps           293.0 ps
+Top: skew over its 820 registers           16.0 ps            12.3 ps            10.6 ps
+Top: port registers from the mean          7.0 ps             4.7 ps             4.3 ps
+Arrival at ``u_dispatch/clk``              261.1 ps           199.9 ps           165.0 ps
+Arrival at ``u_lane0/clk`` to ``u_lane3``  283.9 to 291.2 ps  216.3 to 225.2 ps  177.8 to 187.1 ps
+``book_lane``: insertion, mean             198.2 ps           148.5 ps           121.1 ps
+``book_lane``: skew                        21.7 ps            20.4 ps            19.9 ps
+``dispatch_reorder``: insertion, mean      214.3 ps           158.5 ps           127.7 ps
+``dispatch_reorder``: skew                 25.7 ps            21.2 ps            19.1 ps
+=========================================  =================  =================  =================
+
+The lane's SRAM clock pins arrive 19.8 to 38.1 ps after its register mean at SS
+and 14.2 to 28.0 ps at FF, and the DR's 6.6 ps before to 3.5 ps after it at SS.
+The worst clock slew is 66.9 ps at SS at the top.
+
+11.3 Timing, power and checks
+-----------------------------
+
+Sign-off of clean-7 at 930.9 ps read setup at SS of +29.9 ps in the lane, +62.5
+ps in the DR and +16.7 ps at the top, and hold at FF of +16.1, +17.2 and +11.6 ps.
+Flat timing across the levels read setup +25.9 ps at SS, hold +20.4 ps at SS and
++6.2 ps at FF in the func mode. Power at TT on the windows of section 4 is 46.29
+mW per lane, 78.41 mW in the DR and 269.03 mW for the block, about 10% above the
+976.5625 MHz grade, with the fixed macro power scaled by the clock ratio (3.3 mW
+per ``fakeram7_64x256`` and 2.2 mW per other macro). IR drop is 0.21% in the lane,
+0.78% in the DR and 1.12% at the top. The SLVT share is 6.4%, 3.1% and 11.6%.
+
+The testbenches of the new grade run at a period of 0.930 ns, the nearest to the
+grade's with a whole half period in picoseconds, and the compact rate testbench
+at 1.024 ns, since its figures are in cycles (specification, section 16.1).

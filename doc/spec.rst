@@ -1012,6 +1012,11 @@ one before it cannot close the class:
    stays one cycle. An RTL change is taken by both grades, and the 976.5625 MHz
    grade is then rebuilt and signed off again.
 
+The first two means closed every class: each partition resynthesised and repaired
+at 930.9 ps met its own timing (the lane by 22.5 ps, the DR by 62.7 ps in run
+g1074-b), and the top met its band groups by repair on the layout. SLVT cells came
+only where repair chose them (section 16.6), and no RTL change was made.
+
 Two changes to the flow came first, because the first build of the new grade could
 not be judged without them:
 
@@ -1074,8 +1079,17 @@ the clock, carry the loss, and they are closed by synthesis structure and repair
 -----------------------------------
 
 The outlines do not change. Placement is aimed at 54% within 1 point, as the
-floorplan check holds it at both grades. Power is measured on the windows of
-section 11, which hold the same cycles at the shorter period, and is stated against
-the 976.5625 MHz grade's with no target. IR drop is judged with the scaled macro
-power of section 16.1 and the SLVT cells' leakage, within the same shares of the
-3% limit.
+floorplan check holds it at both grades, and the new grade reached 54.3% in the
+lane and 54.9% in the DR at placement (clean-7), against 54.1% and 54.9% at the
+released grade. Power is measured on the windows of section 11, which hold the
+same clock edges at the shorter period, and is stated against the 976.5625 MHz
+grade's with no target: 46.29 mW per lane (+10.3%), 78.41 mW in the DR (+10.0%)
+and 269.03 mW for the block (+10.2%) at TT in clean-7. IR drop is judged with the
+scaled macro power of section 16.1 and the SLVT cells' leakage, within the same
+shares of the 3% limit, and read 0.21%, 0.78% and 1.12%.
+
+The SLVT share stayed far under 25% at every level (lane 6.4%, DR 3.1%, top 11.6%
+of each level's standard cells in its final netlist, spares included), because
+synthesis and repair at 930.9 ps chose SLVT only on the critical paths. Leakage at
+TT was 1.06 mW in the lane and 1.31 mW in the DR, within 0.02 mW of the released
+grade's, so no SLVT budget was needed.

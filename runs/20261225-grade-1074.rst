@@ -1,6 +1,6 @@
-=======================================================
+========================================================
 The 1,074.21875 MHz grade: first timing and first builds
-=======================================================
+========================================================
 
 This record gives the runs that decided the plan and the flow of the new grade
 (specification, section 16): the first timing of the released layouts at 930.9 ps,
@@ -103,7 +103,18 @@ section 16.3). With the scaled budgets the top's part was over its budget on the
 requests (646.7 against 545 ps), the DR's forward outputs (582.8 against 465.5),
 the returns into the DR (412.5 against 364), the retire ports and the decoder
 credits. The budgets were split again so that each covers the top's part or leaves
-the partition 25 ps over its need (run g1074-g).
+the partition 25 ps over its need (run g1074-g). On the rebuilt layouts the lane
+met setup by 29.9 ps (22.5 before, its grants now with 85 ps more budget), the DR
+by 62.5 ps and the top by 16.7 ps, where the top's worst path moved from the
+decoder inputs (+23.8 ps before) to the lanes' scan inputs in the func mode::
+
+    Startpoint: scan_in[7] (input port clocked by clk)    Endpoint: u_lane1    slack (MET) 0.0167
+
+These paths carry the ECO's hold round on the lanes' chain inputs (40 ps hold
+margin, 25 ps setup margin, section 2 of the top's ECO hook). Flat timing of the
+same layouts in clean-7 read the scan group +25.9 ps at SS. Hold was +16.1, +17.2
+and +11.6 ps. These layouts are those that clean-7 built again from a clean
+checkout.
 
 5 The released grade rebuilt
 ============================

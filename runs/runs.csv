@@ -112,3 +112,30 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 20261225-release-1.2,book_lane,signoff,35.8,0.0,15.8,,0,30976,e3db06d
 20261225-release-1.2,dispatch_reorder,signoff,68.6,0.0,21.9,,0,15023,e3db06d
 20261225-release-1.2,ledger_top,signoff,24.4,0.0,13.4,,0,164414,e3db06d
+20261225-first1074,book_lane,signoff-timing,-46.9,,15.8,,,30976,e66e774
+20261225-first1074,dispatch_reorder,signoff-timing,-24.5,,21.9,,,15023,e66e774
+20261225-first1074,ledger_top,signoff-timing,-68.7,,13.4,,,164414,e66e774
+20261225-g1074-a,book_lane,signoff-timing,24.1,0.0,15.9,,,30976,e66e774
+20261225-g1074-a,dispatch_reorder,signoff-timing,64.3,0.0,16.1,,,15023,e66e774
+20261225-g1074-a,ledger_top,global_route,,,,15671,,164414,e66e774
+20261225-g1074-b,book_lane,signoff-timing,22.5,0.0,16.0,,,30976,89cd5a7
+20261225-g1074-b,dispatch_reorder,signoff-timing,62.7,0.0,18.6,,,15023,89cd5a7
+20261225-g1074-b,ledger_top,global_route,,,,17539,,164414,89cd5a7
+20261225-g1074-c,ledger_top,global_route,,,,16259,,164414,89cd5a7
+20261225-g1074-d,ledger_top,global_route,,,,15997,,164414,89cd5a7
+20261225-g1074-f,ledger_top,signoff-timing,23.8,0.0,12.1,0,,164414,39863fc
+20261225-g1074-g,book_lane,signoff-timing,29.9,0.0,16.1,,,30976,1267ccd
+20261225-g1074-g,dispatch_reorder,signoff-timing,62.5,0.0,17.2,,,15023,1267ccd
+20261225-g1074-g,ledger_top,signoff-timing,16.7,0.0,11.6,0,,164414,1267ccd
+20261225-clean-6,book_lane,signoff,35.8,0.0,15.8,,0,30976,272fac9
+20261225-clean-6,dispatch_reorder,signoff,68.6,0.0,21.9,,0,15023,272fac9
+20261225-clean-6,ledger_top,signoff,24.4,0.0,13.4,,0,164414,272fac9
+20261225-clean-7,book_lane,signoff,29.9,0.0,16.1,,0,30976,aba43bd
+20261225-clean-7,dispatch_reorder,signoff,62.5,0.0,17.2,,0,15023,aba43bd
+20261225-clean-7,ledger_top,signoff,16.7,0.0,11.6,,0,164414,aba43bd
+20261225-release-1.3,book_lane,signoff,35.8,0.0,15.8,,0,30976,c9a2627
+20261225-release-1.3,dispatch_reorder,signoff,68.6,0.0,21.9,,0,15023,c9a2627
+20261225-release-1.3,ledger_top,signoff,24.4,0.0,13.4,,0,164414,c9a2627
+20261225-release-1.3,book_lane_1074,signoff,29.9,0.0,16.1,,0,30976,c9a2627
+20261225-release-1.3,dispatch_reorder_1074,signoff,62.5,0.0,17.2,,0,15023,c9a2627
+20261225-release-1.3,ledger_top_1074,signoff,16.7,0.0,11.6,,0,164414,c9a2627
