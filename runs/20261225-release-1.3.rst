@@ -161,8 +161,10 @@ partition run passed with no judged marker::
     dispatch_reorder  seed 2  PASS  drc  3 of 3 items passed, 492 s   36 of 156 windows
     dispatch_reorder  seed 3  PASS  drc  3 of 3 items passed, 622 s   36 of 156 windows
 
-The top's seed 2 (337 of 1,681 windows, on 3 cores) had not ended when this record
-was committed, and its verdict is not claimed here.
+The top's seed 2 passed as well, with no judged marker (the 312,249 markers lie in
+the 14 rules that stock blocks break too)::
+
+    ledger_top        seed 2  PASS  drc  3 of 3 items passed, 4797 s  337 of 1,681 windows
 
 6 Metal-only change on the new grade's lane
 ===========================================
