@@ -9,7 +9,7 @@ TCLSH   ?= tclsh
 
 include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
 
-LEVELS     := book_lane dispatch_reorder ledger_top
+DESIGN_LEVELS := book_lane dispatch_reorder ledger_top
 PARTITIONS := book_lane dispatch_reorder
 
 # Slow corner, LVT first so that flops are LVT and times are in ps
@@ -23,7 +23,7 @@ MACRO_LIBS := $(foreach macro,fakeram7_64x256 fakeram7_256x32 fakeregfile_64x64,
 export LIBERTY := $(call vt_libs,LVT) $(call vt_libs,RVT) $(call vt_libs,SLVT) $(MACRO_LIBS)
 
 # RTL of a level, from its design description
-design_sources = $(if $(wildcard designs/$(1).json),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json))
+design_sources = $(if $(wildcard designs/$(1)$(CONFIG_SUFFIX).json),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1)$(CONFIG_SUFFIX).json))
 
 SOURCES_book_lane        ?= $(call design_sources,book_lane)
 SOURCES_dispatch_reorder ?= $(call design_sources,dispatch_reorder)
@@ -50,8 +50,8 @@ define synth_rules
 .PHONY: synth-$(1)
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 endef
-$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
-$(foreach level,$(LEVELS),$(eval $(call synth_netlist_rules,$(level),$(BUILD)/$(level)/synth,$$(SOURCES_$(level)))))
+$(foreach level,$(DESIGN_LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(DESIGN_LEVELS),$(eval $(call synth_netlist_rules,$(level),$(BUILD)/$(level)/synth,$$(SOURCES_$(level)))))
 
 # ----------------------------------------------------------------------------
 # Equivalence
@@ -104,7 +104,7 @@ $(BUILD)/$(1)/checks/$(1).placed.v $(BUILD)/$(1)/checks/$(1).placed.spef &: $(ca
 	    $$(OPENROAD_EXE) -no_splash -exit -threads 4 scripts/write_netlist.tcl \
 	    > $(BUILD)/$(1)/checks/write_netlist.log 2>&1 || (tail -20 $(BUILD)/$(1)/checks/write_netlist.log; exit 1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call placed_netlist_rules,$(level))))
+$(foreach level,$(DESIGN_LEVELS),$(eval $(call placed_netlist_rules,$(level))))
 
 # ----------------------------------------------------------------------------
 # CI equivalence
