@@ -6,22 +6,35 @@
 LEDGER_ROOT  := $(CURDIR)
 SHELL        := /bin/bash
 .SHELLFLAGS  := -eo pipefail -c
-LEVELS       := book_lane dispatch_reorder ledger_top
+DESIGN_LEVELS := book_lane dispatch_reorder ledger_top
 JOBS         ?= 8
 
 # Speed grade: empty (or 976) for the released 976.5625 MHz grade, 1074 for
-# the 1,074.21875 MHz grade. A grade other than the default builds in a
-# folder of its own, build/GRADE, and is signed off by the configurations
-# signoff/LEVEL_GRADE.toml, whose runs lie in build/signoff/LEVEL_GRADE. The
-# constraints take the grade from LEDGER_GRADE.
+# the 1,074.21875 MHz grade. Price levels per side: empty (or 3) for the
+# released design, 4 for the four-level derivative (specification, section
+# 17), which is built at the released grade. A build other than the default
+# has a folder of its own, build/1074 or build/levels4, and is signed off by
+# the configurations signoff/LEVEL_1074.toml or signoff/LEVEL_levels4.toml,
+# whose runs lie in build/signoff/LEVEL_1074 or LEVEL_levels4. The
+# constraints take the grade from LEDGER_GRADE, and the layout flow the
+# outlines from LEDGER_LEVELS.
 GRADE ?=
+LEVELS ?=
 export LEDGER_GRADE := $(or $(GRADE),976)
+export LEDGER_LEVELS := $(or $(LEVELS),3)
 ifeq ($(filter 976 1074,$(LEDGER_GRADE)),)
 $(error GRADE is empty, 976 or 1074, not $(GRADE))
 endif
-GRADE_SUFFIX        := $(if $(filter 1074,$(LEDGER_GRADE)),_1074)
-BUILD               := build$(if $(GRADE_SUFFIX),/$(LEDGER_GRADE))
-GRADE_PERIOD_NS     := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' designs/ledger_top$(GRADE_SUFFIX).json)
+ifeq ($(filter 3 4,$(LEDGER_LEVELS)),)
+$(error LEVELS is empty, 3 or 4, not $(LEVELS))
+endif
+ifeq ($(LEDGER_GRADE)$(LEDGER_LEVELS),10744)
+$(error the four-level derivative is built at the 976.5625 MHz grade only)
+endif
+CONFIG_SUFFIX       := $(if $(filter 1074,$(LEDGER_GRADE)),_1074)$(if $(filter 4,$(LEDGER_LEVELS)),_levels4)
+BUILD_FOLDER        := $(if $(filter 1074,$(LEDGER_GRADE)),1074)$(if $(filter 4,$(LEDGER_LEVELS)),levels4)
+BUILD               := build$(if $(BUILD_FOLDER),/$(BUILD_FOLDER))
+GRADE_PERIOD_NS     := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' designs/ledger_top$(CONFIG_SUFFIX).json)
 export LEDGER_BUILD := $(CURDIR)/$(BUILD)
 
 # The top's own logic is synthesized at the 976.5625 MHz grade's period at
@@ -34,7 +47,7 @@ SYNTH_GRADE_ledger_top := 976
 # A finished build folder to hand off or judge from, and the grade's folder
 # in it
 HANDOFF_ROOT  ?= $(LEDGER_ROOT)/build
-HANDOFF_BUILD ?= $(HANDOFF_ROOT)$(if $(GRADE_SUFFIX),/$(LEDGER_GRADE))
+HANDOFF_BUILD ?= $(HANDOFF_ROOT)$(if $(BUILD_FOLDER),/$(BUILD_FOLDER))
 
 export PYTHONDONTWRITEBYTECODE := 1
 
@@ -47,6 +60,7 @@ help:
 	@echo "                       equivalence of its netlist, early sign-off, floorplan check,"
 	@echo "                       and book_lane placed and signed off early at GRADE=1074"
 	@echo "GRADE=1074             any target at the 1,074.21875 MHz grade, in build/1074"
+	@echo "LEVELS=4               any target of the four-level derivative, in build/levels4"
 	@echo "make bench             sign-off lock, design and bench groups at every level"
 	@echo "make early             sign-off early checks at every level"
 	@echo "make model             protocol models (outside CI)"
@@ -71,22 +85,22 @@ BENCH_CHECKS_book_lane        ?= $(BENCH_CHECKS),coverage,mutants
 BENCH_CHECKS_dispatch_reorder ?= $(BENCH_CHECKS),coverage,mutants
 BENCH_CHECKS_ledger_top       ?= $(BENCH_CHECKS),coverage,mutants
 
-bench: $(addprefix bench-,$(LEVELS))
+bench: $(addprefix bench-,$(DESIGN_LEVELS))
 
 bench-%:
-	signoff run signoff/$*$(GRADE_SUFFIX).toml -j $(JOBS) --only $(BENCH_CHECKS_$*) --out $(BUILD)/signoff/$*.bench
+	signoff run signoff/$*$(CONFIG_SUFFIX).toml -j $(JOBS) --only $(BENCH_CHECKS_$*) --out $(BUILD)/signoff/$*.bench
 
 # ----------------------------------------------------------------------------
 # Early sign-off on the placed or synthesized design
 # ----------------------------------------------------------------------------
 
-early: $(addprefix early-,$(LEVELS))
+early: $(addprefix early-,$(DESIGN_LEVELS))
 
 early-dispatch_reorder: $(EARLY_INPUT_dispatch_reorder)
 early-ledger_top: $(EARLY_INPUT_ledger_top)
 
 early-%:
-	signoff run signoff/$*$(GRADE_SUFFIX).toml -j $(JOBS) --early $(EARLY_INPUT_$*) --out $(BUILD)/signoff/$*.early
+	signoff run signoff/$*$(CONFIG_SUFFIX).toml -j $(JOBS) --early $(EARLY_INPUT_$*) --out $(BUILD)/signoff/$*.early
 
 # ----------------------------------------------------------------------------
 # CI
@@ -94,21 +108,22 @@ early-%:
 
 # CI places only the lane, so the floorplan check and the scan shift
 # simulation take the lane's placed design.
-ci: grade-designs-check configs-check bench place-ci equivalence-ci early xcheck
+ci: variant-designs-check configs-check bench place-ci equivalence-ci early xcheck
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_LEVELS=book_lane
 	$(MAKE) --no-print-directory scan-sim-book_lane FINAL_NETLIST_book_lane=$(BUILD)/book_lane/checks/book_lane.placed.v
 	$(MAKE) --no-print-directory GRADE=1074 early-book_lane
 
-# The design descriptions of the 1,074.21875 MHz grade are generated from the
-# default grade's, and must match them.
-.PHONY: grade-designs grade-designs-check
-grade-designs:
-	python3 scripts/grade_designs.py
+# The design descriptions of the 1,074.21875 MHz grade and of the
+# four-level derivative are generated from the released design's, and must
+# match them.
+.PHONY: variant-designs variant-designs-check
+variant-designs:
+	python3 scripts/variant_designs.py
 
-grade-designs-check:
-	python3 scripts/grade_designs.py --check
+variant-designs-check:
+	python3 scripts/variant_designs.py --check
 
-# Every sign-off configuration of both grades is read, so that one that no
+# Every sign-off configuration of every build is read, so that one that no
 # CI run uses still parses against its limits.
 .PHONY: configs-check
 configs-check:
@@ -124,15 +139,15 @@ SIGNOFF_ARGS ?=
 signoff:
 	rm -f $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory -k flow-build || echo flow-build >> $(BUILD)/signoff.failed
-	for level in $(LEVELS); do signoff run signoff/$${level}$(GRADE_SUFFIX).toml -j $(JOBS) $(SIGNOFF_ARGS) || echo $$level >> $(BUILD)/signoff.failed; done
+	for level in $(DESIGN_LEVELS); do signoff run signoff/$${level}$(CONFIG_SUFFIX).toml -j $(JOBS) $(SIGNOFF_ARGS) || echo $$level >> $(BUILD)/signoff.failed; done
 	$(MAKE) --no-print-directory -k checks || echo checks >> $(BUILD)/signoff.failed
 	if test -s $(BUILD)/signoff.failed; then echo "failed: $$(tr '\n' ' ' < $(BUILD)/signoff.failed)"; exit 1; fi
 
-# Each grade cleans its own folders and sign-off runs only.
+# Each build cleans its own folders and sign-off runs only.
 clean:
-ifeq ($(GRADE_SUFFIX),)
-	find $(BUILD) -mindepth 1 -maxdepth 1 ! -name 1074 ! -name signoff ! -name release -exec rm -rf {} +
-	find $(BUILD)/signoff $(BUILD)/release -mindepth 1 -maxdepth 1 ! -name '*_1074*' -exec rm -rf {} + 2>/dev/null || true
+ifeq ($(CONFIG_SUFFIX),)
+	find $(BUILD) -mindepth 1 -maxdepth 1 ! -name 1074 ! -name levels4 ! -name signoff ! -name release -exec rm -rf {} +
+	find $(BUILD)/signoff $(BUILD)/release -mindepth 1 -maxdepth 1 ! -name '*_1074*' ! -name '*_levels4*' -exec rm -rf {} + 2>/dev/null || true
 else
-	rm -rf $(BUILD) build/signoff/*$(GRADE_SUFFIX)* build/release/*$(GRADE_SUFFIX)*
+	rm -rf $(BUILD) build/signoff/*$(CONFIG_SUFFIX)* build/release/*$(CONFIG_SUFFIX)*
 endif

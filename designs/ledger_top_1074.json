@@ -1,6 +1,7 @@
 {
   "top": "ledger_top",
   "files": [
+    "rtl/levels/ledger_levels3.sv",
     "rtl/ledger_pkg.sv",
     "rtl/common/clock_gate.sv",
     "rtl/mem/book_ram.sv",

@@ -72,7 +72,7 @@ metal-eco-synth: $(metal_eco_dir)/synth/$(metal_eco_level).v
 # the changed RTL, as committed and as patched. The committed testbench must
 # fail at least one test, so that the change is one that it sees, and the
 # patched one must pass every test.
-metal_eco_design  = designs/$(metal_eco_level).json
+metal_eco_design  = designs/$(metal_eco_level)$(CONFIG_SUFFIX).json
 metal_eco_top     = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(metal_eco_design))
 metal_eco_tests   = $(shell python3 -c 'import json, sys; print(" ".join(arg.replace(" ", ":") for arg in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(metal_eco_design))
 metal_eco_bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(metal_eco_design))

@@ -6,7 +6,7 @@
 package ledger_pkg;
 
   // Sizes
-  localparam int LEVELS       = 3;
+  localparam int LEVELS       = ledger_levels_pkg::LEVELS;
   localparam int LANES        = 4;
   localparam int STREAMS      = 2;
   localparam int SLOTS        = 256;

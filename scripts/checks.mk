@@ -101,7 +101,7 @@ FLAT_NETLISTS     = $(FINAL_NETLIST_ledger_top) $(FINAL_NETLIST_book_lane) $(FIN
 FLAT_LIBERTY_SS   = $(LIBERTY)
 FLAT_LIBERTY_FF   = $(subst _SS_,_FF_,$(LIBERTY))
 
-$(foreach level,$(CHECK_LEVELS),$(foreach corner,SS FF,$(eval FLAT_SPEF_$(level)_$(corner) ?= build/signoff/$(level)$(GRADE_SUFFIX)/parasitics/$(corner).spef)))
+$(foreach level,$(CHECK_LEVELS),$(foreach corner,SS FF,$(eval FLAT_SPEF_$(level)_$(corner) ?= build/signoff/$(level)$(CONFIG_SUFFIX)/parasitics/$(corner).spef)))
 FLAT_SPEFS = $(foreach level,$(CHECK_LEVELS),$(foreach corner,SS FF,$(FLAT_SPEF_$(level)_$(corner))))
 
 # $(call flat_run,CORNER,MODE) times one corner and mode, and marks a
@@ -150,7 +150,7 @@ ABSTRACT_LEF          = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech
                           asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef) \
                         $(foreach partition,$(ABSTRACT_PARTITIONS),$(ABSTRACT_FROM)/$(partition)/views/$(partition).lef)
 abstract_views        = $(foreach partition,$(ABSTRACT_PARTITIONS),$(ABSTRACT_FROM)/$(partition)/views/$(partition)_$(ABSTRACT_VIEW_$(1)).lib)
-abstract_spefs        = $(foreach level,ledger_top $(ABSTRACT_PARTITIONS),$(ABSTRACT_SIGNOFF)/$(level)$(GRADE_SUFFIX)/parasitics/$(1).spef)
+abstract_spefs        = $(foreach level,ledger_top $(ABSTRACT_PARTITIONS),$(ABSTRACT_SIGNOFF)/$(level)$(CONFIG_SUFFIX)/parasitics/$(1).spef)
 
 # $(call abstract_run,CORNER,MODEL) times one corner on one model, and marks
 # a failure in the shell variable status.
@@ -158,7 +158,7 @@ abstract_run = ABSTRACT_CORNER=$(1) ABSTRACT_MODEL=$(2) ABSTRACT_OUT=$(BUILD)/ch
                ABSTRACT_LIBERTY="$(FLAT_LIBERTY_$(1)) $(if $(filter views,$(2)),$(call abstract_views,$(1)))" \
                ABSTRACT_LEF="$(ABSTRACT_LEF)" ABSTRACT_SDC=constraints/ledger_top.func.sdc \
                ABSTRACT_NETLISTS="$(if $(filter views,$(2)),$(firstword $(ABSTRACT_NETLISTS)),$(ABSTRACT_NETLISTS))" \
-               $(foreach level,ledger_top $(ABSTRACT_PARTITIONS),ABSTRACT_SPEF_$(level)=$(ABSTRACT_SIGNOFF)/$(level)$(GRADE_SUFFIX)/parasitics/$(1).spef) \
+               $(foreach level,ledger_top $(ABSTRACT_PARTITIONS),ABSTRACT_SPEF_$(level)=$(ABSTRACT_SIGNOFF)/$(level)$(CONFIG_SUFFIX)/parasitics/$(1).spef) \
                timeout 1800 $(if $(filter views,$(2)),$(ABSTRACT_VIEWS_TOOL),$(ABSTRACT_FLAT_TOOL)) -no_splash -exit -threads 4 \
                scripts/abstract_timing.tcl > $(BUILD)/checks/abstract/$(1).$(2).log 2>&1 \
                || { status=1; tail -5 $(BUILD)/checks/abstract/$(1).$(2).log; };
@@ -206,10 +206,10 @@ drc-seeds: $(addprefix drc-seeds-,$(CHECK_LEVELS))
 
 # Every seed runs even after a failure, and the target then fails.
 define drc_seed_rules
-drc-seeds-$(1): signoff/$(1)$(GRADE_SUFFIX).toml
+drc-seeds-$(1): signoff/$(1)$(CONFIG_SUFFIX).toml
 	mkdir -p $(BUILD)/checks/drc/config
 	sed -e '/^\[\[macro\]\]/,/^$$$$/s#^gds\( *\)= "build/\([a-z_]*\)/.*#&\nreport = "build/signoff/\2/report.json"#' \
-	    -e 's#"build/#"$$(DRC_FROM)/#g' signoff/$(1)$(GRADE_SUFFIX).toml > $(call drc_config,$(1))
+	    -e 's#"build/#"$$(DRC_FROM)/#g' signoff/$(1)$(CONFIG_SUFFIX).toml > $(call drc_config,$(1))
 	signoff validate $(call drc_config,$(1))
 	grep -o '"[^"]*\.\(def\|gds\|json\)"' $(call drc_config,$(1)) | tr -d '"' | xargs sha256sum > $(BUILD)/checks/drc/$(1).inputs.sha256
 	status=0; \
@@ -249,8 +249,8 @@ RATE_INPUTS_book_lane        := req_valid
 RATE_INPUTS_dispatch_reorder := dec_valid
 RATE_INPUTS_ledger_top       := dec_valid
 
-power_setting = $(shell sed -n '/^\[power\]/,/^\[/s/^$(2) *= *"\?\([^"]*\)"\?/\1/p' signoff/$(1)$(GRADE_SUFFIX).toml)
-bench_top     = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' designs/$(1)$(GRADE_SUFFIX).json)
+power_setting = $(shell sed -n '/^\[power\]/,/^\[/s/^$(2) *= *"\?\([^"]*\)"\?/\1/p' signoff/$(1)$(CONFIG_SUFFIX).toml)
+bench_top     = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' designs/$(1)$(CONFIG_SUFFIX).json)
 bench_files   = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' designs/$(1).json)
 
 .PHONY: workload-rate $(addprefix workload-rate-,$(CHECK_LEVELS))
