@@ -40,10 +40,13 @@ module lane_output
   result_t               result;
   logic                  result_valid;
   logic [1:0]            beat;
+  logic                  beat_in_book;
   logic [4*BEAT_BITS-1:0] readout_book;
 
-  // A read-out beat past the book's last one returns zero
+  // A read-out beat past the book's last one returns zero, whatever its
+  // low bits
   assign beat         = write_rob_slot[1:0];
+  assign beat_in_book = write_rob_slot < 6'(READOUT_BEATS);
   assign readout_book = (4*BEAT_BITS)'(write_book);
 
   always_comb begin
@@ -51,9 +54,9 @@ module lane_output
     result       = '0;
     case (write_action)
       ACT_READOUT: begin
-        result.bid      = readout_book[BEAT_BITS*beat + 64 +: 64];
-        result.ask      = readout_book[BEAT_BITS*beat +: 64];
-        result.rob_slot = {4'b0, beat};
+        result.bid      = beat_in_book ? readout_book[BEAT_BITS*beat + 64 +: 64] : '0;
+        result.ask      = beat_in_book ? readout_book[BEAT_BITS*beat +: 64] : '0;
+        result.rob_slot = write_rob_slot;
         result.status   = ST_MIGRATION;
       end
       ACT_WRITEIN: begin
