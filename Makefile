@@ -108,7 +108,7 @@ early-%:
 
 # CI places only the lane, so the floorplan check and the scan shift
 # simulation take the lane's placed design.
-ci: variant-designs-check configs-check bench place-ci equivalence-ci early xcheck
+ci: variant-designs-check derived-pins-check configs-check bench place-ci equivalence-ci early xcheck
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_LEVELS=book_lane
 	$(MAKE) --no-print-directory scan-sim-book_lane FINAL_NETLIST_book_lane=$(BUILD)/book_lane/checks/book_lane.placed.v
 	$(MAKE) --no-print-directory GRADE=1074 early-book_lane
@@ -122,6 +122,23 @@ variant-designs:
 
 variant-designs-check:
 	python3 scripts/variant_designs.py --check
+
+# Pin files of the four-level derivative, from release 1.2's (flow/pins):
+# old outline, new outline (flow/LEVEL/config.mk) and the spine's shift in
+# the partition. The lanes keep their band pins, and the DR's side pins move
+# with the spine centre line.
+DERIVED_PINS_book_lane        := 166 186.6 166 193.08 0
+DERIVED_PINS_dispatch_reorder := 39 385.2 39 398.16 6.48
+
+.PHONY: derived-pins derived-pins-check
+derived-pins:
+	$(foreach level,book_lane dispatch_reorder,python3 scripts/derived_pins.py flow/pins/$(level).pins $(DERIVED_PINS_$(level)) levels4 > flow/pins/$(level)_levels4.pins;)
+
+derived-pins-check:
+	mkdir -p $(BUILD)/checks
+	$(foreach level,book_lane dispatch_reorder,python3 scripts/derived_pins.py flow/pins/$(level).pins $(DERIVED_PINS_$(level)) levels4 > $(BUILD)/checks/$(level)_levels4.pins; \
+	  cmp $(BUILD)/checks/$(level)_levels4.pins flow/pins/$(level)_levels4.pins \
+	  || { echo "derived-pins-check: flow/pins/$(level)_levels4.pins differs from its generated text"; exit 1; };)
 
 # Every sign-off configuration of every build is read, so that one that no
 # CI run uses still parses against its limits.

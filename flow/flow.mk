@@ -49,7 +49,7 @@ flow_named = $(sort $(foreach hook,$(addprefix $(LEDGER_ROOT)/,$(shell grep -ho 
 # Placement reruns on its own hooks only, so that a change to the clock tree
 # or route scripts never places a level again.
 flow_hooks       = $(LEDGER_ROOT)/flow/$(1)/config.mk $(call flow_named,$(LEDGER_ROOT)/flow/$(1)/config.mk) \
-                   $(wildcard $(LEDGER_ROOT)/flow/pins/$(1).pins)
+                   $(wildcard $(LEDGER_ROOT)/flow/pins/$(1)$(if $(filter 4,$(LEDGER_LEVELS)),_levels4).pins)
 flow_route_hooks = $(LEDGER_ROOT)/flow/$(1)/config.mk $(LEDGER_ROOT)/flow/$(1)/route.mk \
                    $(call flow_named,$(LEDGER_ROOT)/flow/$(1)/config.mk $(LEDGER_ROOT)/flow/$(1)/route.mk) \
                    $(LEDGER_ROOT)/constraints/$(1).func.sdc

@@ -31,9 +31,16 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 # Core for 54% with 12,449 um2 of macros, 3,758 um2 of placed cells and
 # taps at 0.30% of the core (specification, section 13). Its width holds
-# four macros and two pin channels of 15 um, and its height follows.
+# four macros and two pin channels of 15 um, and its height follows. The
+# four-level derivative keeps the width and grows in height by three
+# placement steps of the top (specification, section 17).
+ifeq ($(LEDGER_LEVELS),4)
+export DIE_AREA            = 0 0 166 193.08
+export CORE_AREA           = 1.08 1.08 164.92 192.0
+else
 export DIE_AREA            = 0 0 166 186.6
 export CORE_AREA           = 1.08 1.08 164.92 185.52
+endif
 export FOOTPRINT_TCL       = $(LEDGER_ROOT)/flow/common/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(LEDGER_ROOT)/flow/scan/scan_swap.tcl
 export IO_CONSTRAINTS      = $(LEDGER_ROOT)/flow/common/pin_placement.tcl

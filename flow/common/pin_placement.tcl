@@ -46,10 +46,13 @@ proc edge_range {edge from to args} {
 # netlist differs, and the placer moved 1,162 of the DR's 1,183 pins, so
 # each pin is placed where the partition's pin file says and no range is
 # set, and the flow's place_pins finds nothing left to place.
-set pin_file [file join [file dirname [info script]] .. pins $::env(DESIGN_NAME).pins]
+# The four-level derivative keeps the lanes' band pins too, from pin files
+# written for its outlines by scripts/derived_pins.py.
 set grade    [expr {[info exists ::env(LEDGER_GRADE)] ? $::env(LEDGER_GRADE) : 976}]
+set levels   [expr {[info exists ::env(LEDGER_LEVELS)] ? $::env(LEDGER_LEVELS) : 3}]
+set pin_file [file join [file dirname [info script]] .. pins $::env(DESIGN_NAME)[expr {$levels == 4 ? "_levels4" : ""}].pins]
 set pinned   0
-if {$::env(DESIGN_NAME) ne "ledger_top" && $grade ne "976"} {
+if {$::env(DESIGN_NAME) ne "ledger_top" && ($grade ne "976" || $levels == 4)} {
   if {![file exists $pin_file]} {
     error "pin_placement: no pin file $pin_file for grade $grade"
   }

@@ -33,9 +33,16 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
 
 # Core for 54% with 2,809 um2 of macros, 4,710 um2 of placed cells and taps
 # at 0.71% of the core (specification, section 13), over the height of two
-# lanes and the spine channel.
+# lanes and the spine channel. The four-level derivative spans its taller
+# lanes and keeps the width, so that every x position of the top stays
+# (specification, section 17).
+ifeq ($(LEDGER_LEVELS),4)
+export DIE_AREA            = 0 0 39 398.16
+export CORE_AREA           = 1.08 1.08 37.92 397.08
+else
 export DIE_AREA            = 0 0 39 385.2
 export CORE_AREA           = 1.08 1.08 37.92 384.12
+endif
 export FOOTPRINT_TCL       = $(LEDGER_ROOT)/flow/common/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(LEDGER_ROOT)/flow/scan/scan_swap.tcl
 export IO_CONSTRAINTS      = $(LEDGER_ROOT)/flow/common/pin_placement.tcl

@@ -44,9 +44,18 @@ export ADDITIONAL_LIBS = $(LEDGER_LANE)/book_lane_typ.lib \
 # share 38 um (four rows), and the margin of 6.4 um follows from the M6
 # strap spacing in partition_placement.tcl. North holds the 24 scan buffers
 # of the DR and the north lanes. The width sets the square die of 405.48 um,
-# and the north margin takes the 13.75 um left over in height.
+# and the north margin takes the 13.75 um left over in height. The
+# four-level derivative's lanes and DR are 12.96 um taller together, so the
+# height sets its die, with a north margin of 4.22 um as the released east
+# margin, and the east margin takes the 7.50 um left over in width
+# (specification, section 17).
+ifeq ($(LEDGER_LEVELS),4)
+export DIE_AREA                   = 0 0 408.76 408.76
+export CORE_AREA                  = 1.08 1.08 407.68 407.68
+else
 export DIE_AREA                   = 0 0 405.48 405.48
 export CORE_AREA                  = 1.08 1.08 404.40 404.40
+endif
 export PRE_FLOORPLAN_TCL          = $(LEDGER_ROOT)/flow/common/spine_netlist.tcl
 export FOOTPRINT_TCL              = $(LEDGER_ROOT)/flow/common/floorplan.tcl
 export POST_FLOORPLAN_TCL         = $(LEDGER_ROOT)/flow/scan/scan_swap.tcl
