@@ -85,12 +85,16 @@ if {$::env(DESIGN_NAME) ne "ledger_top"} {
   # Port budgets count from the mean arrival, so the skew bound of 25 ps
   # keeps every port register within 30 ps of it. The flow's tree step reads
   # its options from CTS_ARGS after this hook.
+  set buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  if {[info exists ::env(LEDGER_CTS_BUFFERS)]} {
+    set buffers $::env(LEDGER_CTS_BUFFERS)
+  }
   set ::env(CTS_ARGS) [list \
     -root_buf                     BUFx16f_ASAP7_75t_L \
-    -buf_list                     {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -buf_list                     $buffers \
     -sink_clustering_size         24 \
     -sink_clustering_max_diameter 30 \
-    -max_skew                     25]
+    -max_skew                     25 {*}[expr {[info exists ::env(LEDGER_CTS_EXTRA)] ? $::env(LEDGER_CTS_EXTRA) : ""}]]
   return
 }
 

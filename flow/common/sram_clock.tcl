@@ -63,7 +63,7 @@ if {[llength $::macro_gates]} {
 # such a wire 10 to 15 ps slower than the routed one, so the SRAMs that
 # they fed came about 4 ps after the register mean, not 12 to 16. At 110 um
 # the far corner macro found only a leaf-level net and came 78 ps late.
-set sram_lag     22.0
+set sram_lag     [expr {[info exists ::env(LEDGER_SRAM_LAG)] ? $::env(LEDGER_SRAM_LAG) : 22.0}]
 set wire_weight  0.1
 set reach        [ord::microns_to_dbu 20]
 set farthest     [ord::microns_to_dbu 140]
