@@ -28,6 +28,16 @@ export HOLD_SLACK_MARGIN      = 10
 # gate gets a tree buffer of its own, fed from an inner net of the tree.
 export LEDGER_SRAM_BUFFERS    = 1
 
+# The four-level lane is 6.48 um taller, and the released tree's middle
+# stage (a BUFx4f into eleven leaf buffers, 51 ps) put the registers between
+# the macro columns 18 ps after the mean, for 29.3 ps of skew. Its tree is
+# built of BUFx8 and BUFx12f, with BUFx4f at the leaves alone (specification,
+# section 17.5).
+ifeq ($(LEDGER_LEVELS),4)
+export LEDGER_CTS_BUFFERS = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export LEDGER_CTS_EXTRA   = -sink_clustering_buffer BUFx4f_ASAP7_75t_L
+endif
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
