@@ -9,7 +9,8 @@ per event to the trigger block on its south edge, at 976.5625 MHz or, in the
 second speed grade, at 1,074.21875 MHz. Inside it
 lie the dispatch-and-reorder partition (``u_dispatch``), four book lane
 partitions (``u_lane0`` to ``u_lane3``) and 42 SRAM macros. Each lane holds
-256 books of three price levels per side, stored as 384-bit records. The ports
+256 books of three price levels per side, stored as 384-bit records, or of four
+levels as 512-bit records in the four-level derivative. The ports
 and fields are given in the interface specification, and the pipeline and
 budgets are derived in the specification.
 

@@ -219,15 +219,20 @@ zero in its bid field, and zero in its ask field on a write or an error. The
 changed bit of an event with the new-book flag compares level 0 after the event
 with the empty book.
 
-The stored book is 128 x LEVELS bits (384 as built). Level L of side S lies at bits
+The stored book is 128 x LEVELS bits (384 in the released design, 512 in the
+four-level derivative). Level L of side S lies at bits
 64 (LEVELS S + L) + 63 down to 64 (LEVELS S + L) as {price, quantity}. Read-out beat
 k carries book bits 128 k + 127 down to 128 k, so that with three levels beat 1
 holds bid level 2 in its low half and ask level 0 in its high half. Write-in beat k
 carries book bits 64 k + 63 down to 64 k, and goes to the ask side when k is LEVELS
 or more. The DR never sends read-out beats of LEVELS or more or write-in beats of
-2 x LEVELS or more. A lane answers such a read-out beat with zero. One migration puts 3 x LEVELS + 1
-requests forward on its stream (10) and brings LEVELS + 1 results back (4). The
-upper 64 bits of every macro word are written as zero.
+2 x LEVELS or more. A lane answers a read-out beat of LEVELS or more with zero
+data and the requested beat number. A lane takes a write-in beat's number from its
+bits 2 to 0, so a write-in beat k of 8 or more acts as beat k mod 8, and with three
+levels beats 6 and 7 change nothing. One migration puts 3 x LEVELS + 1 requests
+forward on its stream (10, or 13 with four levels) and brings LEVELS + 1 results
+back (4, or 5). With three levels the upper 64 bits of every macro word are written
+as zero.
 
 7 Configuration registers
 =========================

@@ -36,8 +36,9 @@ Clock                                    976.5625 MHz (1.024 ns), or
 Streams                                  2, one event per cycle each
 Instruments                              512 per stream
 Lanes                                    4, 256 books each
-Price levels per side (LEVELS)           3 (3 to 4 accepted, section 14)
-Book record                              384 bits (128 x LEVELS)
+Price levels per side (LEVELS)           3, or 4 in the derivative of
+                                         section 17 (3 to 4 accepted)
+Book record                              128 x LEVELS bits (384, or 512)
 Reorder buffer                           64 entries per stream
 Round trip, dispatch to ROB write        9 cycles (limit 12)
 Event to record                          15 cycles (limit 18)
@@ -358,12 +359,14 @@ then runs at one event per cycle, and the top holds no return queues.
 6.1 Book store
 --------------
 
-Each lane holds 256 books of 384 bits in eight ``fakeram7_64x256`` macros. The bank
+Each lane holds 256 books of 128 x LEVELS bits (384 bits, or 512 in the
+four-level derivative of section 17) in eight ``fakeram7_64x256`` macros. The bank
 is slot bit 0 and the half is slot bit 7. Each macro holds one side of one half of
 one bank, so a book is one word of the bid macro and the same word of the ask macro
-(address slot bits 6 to 1). A side takes the low 192 bits of its 256-bit word, and
-the upper 64 bits are written as zero and never read, so the macros keep their full
-size whatever LEVELS is. A bank does one access per cycle, read or write. A read
+(address slot bits 6 to 1). A side takes the low 64 x LEVELS bits of its 256-bit
+word. With three levels the upper 64 bits are written as zero and never read, and
+with four the side fills the word, so the macros keep their full size whatever
+LEVELS is. A bank does one access per cycle, read or write. A read
 and a write in different banks proceed together.
 
 6.2 Forwarding
