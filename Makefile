@@ -58,7 +58,8 @@ all: help
 help:
 	@echo "make ci                CI: lock, design and bench at every level, book_lane placed,"
 	@echo "                       equivalence of its netlist, early sign-off, floorplan check,"
-	@echo "                       and book_lane placed and signed off early at GRADE=1074"
+	@echo "                       and book_lane placed and signed off early at GRADE=1074 and,"
+	@echo "                       with its bench group, at LEVELS=4"
 	@echo "GRADE=1074             any target at the 1,074.21875 MHz grade, in build/1074"
 	@echo "LEVELS=4               any target of the four-level derivative, in build/levels4"
 	@echo "make bench             sign-off lock, design and bench groups at every level"
@@ -107,11 +108,14 @@ early-%:
 # ----------------------------------------------------------------------------
 
 # CI places only the lane, so the floorplan check and the scan shift
-# simulation take the lane's placed design.
+# simulation take the lane's placed design. The four-level lane gets its
+# bench group, synthesis, placement and early sign-off too.
 ci: variant-designs-check derived-pins-check configs-check bench place-ci equivalence-ci early xcheck
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_LEVELS=book_lane
 	$(MAKE) --no-print-directory scan-sim-book_lane FINAL_NETLIST_book_lane=$(BUILD)/book_lane/checks/book_lane.placed.v
 	$(MAKE) --no-print-directory GRADE=1074 early-book_lane
+	$(MAKE) --no-print-directory LEVELS=4 bench-book_lane BENCH_CHECKS_book_lane=lock,design,bench
+	$(MAKE) --no-print-directory LEVELS=4 early-book_lane
 
 # The design descriptions of the 1,074.21875 MHz grade and of the
 # four-level derivative are generated from the released design's, and must
