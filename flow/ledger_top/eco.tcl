@@ -12,7 +12,9 @@ source $::env(LEDGER_ECO_TCL)
 # The tree's repair works on placement estimates, and routing took up to
 # 10 ps of hold from the forward request paths out of the DR. Sign-off then
 # reads these paths about 6 ps worse than this extraction, so they are
-# repaired again on the routed database to a 12 ps margin. Every other start
+# repaired again on the routed database to an 18 ps margin. At 12 ps the
+# 1,074.21875 MHz top of release 1.4's first whole run kept 6.1 ps at FF
+# in sign-off, against 11.6 ps in release 1.3. Every other start
 # point and the outputs are held out. Let loose on every register path, the
 # repair put 637 buffers on 38 endpoints and broke the slew limit.
 set top_registers {}
@@ -29,7 +31,7 @@ set pins_before   [net_pins $block]
 
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin 12 -setup_margin 25 -verbose
+repair_timing -hold -hold_margin 18 -setup_margin 25 -verbose
 unset_path_exceptions -hold -to [all_outputs]
 unset_path_exceptions -hold -from [all_inputs]
 unset_path_exceptions -hold -from $top_registers
