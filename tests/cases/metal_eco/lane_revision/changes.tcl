@@ -8,33 +8,37 @@
 # request: action in bits 82 to 80, register in bits 14 to 7 and the write
 # flag in bit 0. Its flip-flops drive their inverted outputs, so _00146_
 # and _00147_ are the inverses of bits 7 and 8. Of the synthesised gates,
-# _10614_ and _10615_ are high while bits 14 to 9 are zero, _10673_ while
-# the request is a configuration read, and _10707_ (driven by _22792_) is
-# the inverse of the result's ask[1].
+# _10483_ (AND2 _22746_ of the inverses of bits 9 and 10) and _10482_
+# (AND4 _22745_ of the inverses of bits 14 to 11) are high together while
+# bits 14 to 9 are zero, _10561_ (AND2 _22824_) while the request is a
+# configuration read, and _10596_ (OR3 _22859_) is the result's ask[1],
+# which every output queue entry and both head multiplexers take.
 #
-# The names above are given by synthesis, which release 1.2 shares with
-# the development build, so they hold for any layout of that netlist. The
-# cells that the layout's repair put behind _10707_ are found here from
+# Each net was found by simulating the netlist's gates from their Liberty
+# functions with the write register's bits as inputs, and was checked in
+# the same way on the final netlist of the released layout, where repair
+# remapped the driver of _10561_ but kept its function. The names are
+# given by synthesis, so they hold for any layout of that netlist. The
+# cells that the layout's repair put behind _10596_ are found here from
 # the database, so that no name of a repair cell or net is written here.
 
 set block [ord::get_db_block]
 
-# The new bit joins ask[1] after the result mux. Its two gates come first,
-# so that they take the spares nearest the output queues, and every load
-# of _10707_ moves behind them.
-spare nand2 ask_1             {A _10707_ B eco_identity_read_n}                {Y eco_ask_1}
-spare inv   ask_1_n           {A eco_ask_1}                                    {Y eco_ask_1_n}
-foreach iterm [[$block findNet _10707_] getITerms] {
+# The new bit joins ask[1] ahead of the output queues. Its two gates come
+# first, so that they take the spares nearest the queues, and every load
+# of _10596_ moves behind them.
+spare aoi21 ask_1_n           {A1 eco_register_zero A2 _10561_ B _10596_}     {Y eco_ask_1_n}
+spare inv   ask_1             {A eco_ask_1_n}                                  {Y eco_ask_1}
+foreach iterm [[$block findNet _10596_] getITerms] {
   if {[$iterm isInputSignal]} {
     set load [[$iterm getInst] getName]
     set pin  [[$iterm getMTerm] getName]
     disconnect $load $pin
-    connect    $load $pin eco_ask_1_n
+    connect    $load $pin eco_ask_1
   }
 }
 
-# Register 0x00 read by a configuration request
+# Register 0x00
 spare nand2 register_low_n    {A _00146_ B _00147_}                            {Y eco_register_low_n}
-spare nand2 register_high_n   {A _10614_ B _10615_}                            {Y eco_register_high_n}
+spare nand2 register_high_n   {A _10483_ B _10482_}                            {Y eco_register_high_n}
 spare nor2  register_zero     {A eco_register_low_n B eco_register_high_n}     {Y eco_register_zero}
-spare nand2 identity_read_n   {A eco_register_zero B _10673_}                  {Y eco_identity_read_n}
