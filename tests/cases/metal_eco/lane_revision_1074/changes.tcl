@@ -8,35 +8,38 @@
 # request: action in bits 82 to 80, register in bits 14 to 7 and the write
 # flag in bit 0. Its flip-flops drive their inverted outputs, so _00146_
 # and _00147_ are the inverses of bits 7 and 8. Of the synthesised gates,
-# _10529_ (the inverse of the OR4 _10524_ of bits 14 to 11) and _10525_
-# are high while bits 14 to 9 are zero, _10594_ while the request is a
-# configuration read, and _10629_ (driven by _23347_) is the inverse of
-# the result's ask[1].
+# _10522_ (AND2 _22991_ of the inverses of bits 9 and 10) and _10521_
+# (AND4 _22990_ of the inverses of bits 14 to 11) are high together while
+# bits 14 to 9 are zero, _10580_ (AND2 _23049_) while the request is a
+# configuration read, and _10613_ (OR3 _23082_) is the result's ask[1],
+# which every output queue entry and both head multiplexers take.
 #
-# The grade is synthesised at 930.9 ps, so these names are those of its own
-# netlist and not of the 976.5625 MHz grade's, where _10614_ and _10615_
-# are the register decode. They hold for any layout of this netlist. The
-# cells that the layout's repair put behind _10629_ are found here from
-# the database, so that no name of a repair cell or net is written here.
+# Each net was found by simulating the netlist's gates from their Liberty
+# functions with the write register's bits as inputs, and was checked in
+# the same way on the final netlist of the grade's released layout. The
+# grade is synthesised at 930.9 ps, so these names are those of its own
+# netlist and not of the 976.5625 MHz grade's. They hold for any layout of
+# this netlist. The cells that the layout's repair put behind _10613_ are
+# found here from the database, so that no name of a repair cell or net is
+# written here.
 
 set block [ord::get_db_block]
 
-# The new bit joins ask[1] after the result mux. Its two gates come first,
-# so that they take the spares nearest the output queues, and every load
-# of _10629_ moves behind them.
-spare nand2 ask_1             {A _10629_ B eco_identity_read_n}                {Y eco_ask_1}
-spare inv   ask_1_n           {A eco_ask_1}                                    {Y eco_ask_1_n}
-foreach iterm [[$block findNet _10629_] getITerms] {
+# The new bit joins ask[1] ahead of the output queues. Its two gates come
+# first, so that they take the spares nearest the queues, and every load
+# of _10613_ moves behind them.
+spare aoi21 ask_1_n           {A1 eco_register_zero A2 _10580_ B _10613_}     {Y eco_ask_1_n}
+spare inv   ask_1             {A eco_ask_1_n}                                  {Y eco_ask_1}
+foreach iterm [[$block findNet _10613_] getITerms] {
   if {[$iterm isInputSignal]} {
     set load [[$iterm getInst] getName]
     set pin  [[$iterm getMTerm] getName]
     disconnect $load $pin
-    connect    $load $pin eco_ask_1_n
+    connect    $load $pin eco_ask_1
   }
 }
 
-# Register 0x00 read by a configuration request
+# Register 0x00
 spare nand2 register_low_n    {A _00146_ B _00147_}                            {Y eco_register_low_n}
-spare nand2 register_high_n   {A _10529_ B _10525_}                            {Y eco_register_high_n}
+spare nand2 register_high_n   {A _10522_ B _10521_}                            {Y eco_register_high_n}
 spare nor2  register_zero     {A eco_register_low_n B eco_register_high_n}     {Y eco_register_zero}
-spare nand2 identity_read_n   {A eco_register_zero B _10594_}                  {Y eco_identity_read_n}
