@@ -5,7 +5,7 @@ design  = "designs/book_lane_1074.json"
 
 # Case of the metal-only change, under build/1074/book_lane/metal_eco/
 [vars]
-case = "lane_revision"
+case = "lane_revision_1074"
 
 [files]
 synth = "build/1074/book_lane/metal_eco/$case/synth/book_lane.v"
