@@ -1054,9 +1054,10 @@ modes, port budgets and scan entries, its files in the change's build folder,
 and a ``[frozen]`` table that holds the base layers, pins and outline to the
 released DEF. ``files.synth`` is the patched RTL's netlist, so that the
 equivalence check proves the changed layout against the changed RTL's
-synthesis. ``signoff/book_lane.metal_eco.toml`` serves the lane, with the case
-as the variable ``case`` (``-D case=NAME``). Every run has an ``--out`` folder
-of its own, for example::
+synthesis. The lane has one configuration for each build, listed in section
+10.4, with the case as the variable ``case`` (``-D case=NAME``), whose default
+is that build's own test case. Every run has an ``--out`` folder of its own,
+for example::
 
     signoff run signoff/book_lane.metal_eco.toml -j 4 --only frozen --out build/signoff/metal_eco.frozen
 
@@ -1067,35 +1068,102 @@ spares need no ``[[allow]]`` entry in the structure check.
 10.4 Test case
 --------------
 
-``tests/cases/metal_eco/lane_revision`` sets bit 1 of the lane's identity, so
-that register 0x00 reads 0x4C444C0000000003, with six spares on the lane's
-result path and decode. Its change list names only nets of the synthesised
-netlist and finds the cells that repair put behind ask[1] from the database,
-so it holds for any layout of that netlist. ``tests/cases/metal_eco/new_cell``
-makes the same change with a new cell in place of a fill cell, and must fail
-the frozen check. Both change lists are written again when the RTL or its
-synthesis changes. The case is run as below, here on release 1.2 copied into
-``build/release12``::
+The test case sets bit 1 of the lane's identity, so that register 0x00 reads
+0x4C444C0000000003, with five spares. Two spare NAND2 and a NOR2 decode
+register 0x00 from the write register ``u_update.write_request``. A spare
+AOI21 combines that decode and a configuration read with the result's ask[1]
+ahead of the output queues, a spare inverter restores the sense, and every load
+of the ask[1] net moves onto the inverter's output. The cells that repair put
+behind ask[1] are found from the database, so a change list names only nets of
+the synthesised netlist and holds for any layout of that netlist.
 
-    make -j 4 metal-eco metal-eco-bench metal-eco-gatesim FLOW_CORES=4 METAL_ECO_LEVEL=book_lane \
-      METAL_ECO_CASE=tests/cases/metal_eco/lane_revision METAL_ECO_RELEASE=$PWD/build/release12
+Each build synthesises its own lane netlist with its own net names, so each
+has its own change list with the same ``design.patch``, as listed below.
 
-The results on the release 1.2 lane of run clean-5 are listed below, from the
-run record "Metal-only ECO on the lane: identity revision 3", which also gives
-the spares, the report lines and what was not checked.
+=========================  ============  ============================================
+Case                       make          Sign-off configuration
+=========================  ============  ============================================
+``lane_revision``          (none)        ``signoff/book_lane.metal_eco.toml``
+``lane_revision_1074``     GRADE=1074    ``signoff/book_lane_1074.metal_eco.toml``
+``lane_revision_levels4``  LEVELS=4      ``signoff/book_lane_levels4.metal_eco.toml``
+=========================  ============  ============================================
 
-=============================  ==============  ==============
-Figure                         Release 1.2     After the ECO
-=============================  ==============  ==============
-Setup, func, SS                +35.8 ps        +35.8 ps
-Hold, worst mode, FF           +15.8 ps        +15.8 ps
-Cells added, moved, removed    -               0, 0, 0
-Nets rerouted                  -               15
-Stage time                     -               30 s
-=============================  ==============  ==============
+The cases lie in ``tests/cases/metal_eco/``. The nets of each list are found by
+their function on the build's synthesised netlist. The ask[1] net is the one
+that drives bit 11 of every output queue entry, and each decode net is the one
+whose function of the write register's bits is the one required. The list's
+comment names each net and its gate. Every list must be written again when the
+RTL or its synthesis changes, since both renumber the nets, and its nets must
+be checked on the final netlist of the layout that it is run on, since repair
+can remap their drivers. ``tests/cases/metal_eco/new_cell`` makes the change of
+``lane_revision`` with a new cell in place of a fill cell, and must fail the
+frozen check.
 
-The frozen, equiv, routing, timing, structure, LVS and DRC checks passed on the
-changed layout, and the new cell failed the frozen check on its base layers.
+A case is run as below, here on the four-level lane. ``METAL_ECO_RELEASE``
+names the released build's own folder (``build/levels4`` of a release
+checkout for ``LEVELS=4``)::
+
+    make -j 4 metal-eco metal-eco-bench metal-eco-gatesim FLOW_CORES=4 LEVELS=4 METAL_ECO_LEVEL=book_lane \
+      METAL_ECO_CASE=tests/cases/metal_eco/lane_revision_levels4 METAL_ECO_RELEASE=$RELEASE/build/levels4
+    signoff run signoff/book_lane_levels4.metal_eco.toml -j 4 \
+      --only frozen,equiv,routing,timing,structure,lvs,drc --out build/signoff/metal_eco.levels4
+
+The gate-level simulation of ``metal-eco-gatesim`` reads the final netlist with
+only those RTL files that match ``*_pkg.sv``. The level count package in
+``rtl/levels/`` is left out, so the simulation fails to compile on
+``ledger_pkg``. The runs below added it on make's command line::
+
+    'metal_eco_netlist=$(MACRO_MODELS) $(filter %_pkg.sv $(metal_eco_dir)/source/rtl/levels/%,$(metal_eco_sources)) $(metal_eco_dir)/final/$(metal_eco_level).v'
+
+The cases were run on development builds of the lane from the RTL of 3184b9e,
+routed at 15:34 UTC on 25 December 2026 for both grades and at 16:17 UTC for
+four levels. The four-level lane's database, SPEF, SDC and DEF were first
+copied and checked against their sources by SHA-256, and sign-off's timing
+check read the lane before the change on that copy, as it had read the other
+two lanes. The synthesised netlists of all three lanes equal those of the
+change lists' commit byte for byte. The spares and the changed nets are listed
+below, from ``spares.txt`` and the stage's log. The count of changed nets
+includes the five new nets and the tie net of every cluster that gave a spare.
+No cell was added, moved or removed in any case.
+
+=========================  ================================  ============
+Case                       Spares (clusters)                 Nets changed
+=========================  ================================  ============
+``lane_revision``          five of cluster 9                 12
+``lane_revision_1074``     five of cluster 8                 12
+``lane_revision_levels4``  four of cluster 4, one of 0       13
+=========================  ================================  ============
+
+The timing before and after each change is listed below. Setup is the worst at
+SS in the func mode and hold the worst over every corner and both modes, from
+sign-off's timing check. Every worst hold path is at FF. The 1,074.21875 MHz
+lane's worst setup path (``req1_data[16]`` to ``u_issue.input_request[99]``) is
+the same before and after. Its input delay is taken from the latest register
+clock pin, which was an output queue entry at 210.0 ps before the change and is
+a book buffer register at 208.7 ps after it, so the path gained 1.3 ps. Why the
+entry's clock arrives earlier after the change was not traced.
+
+=========================  ============  ============  ============  ============
+Case                       Setup before  Setup after   Hold before   Hold after
+=========================  ============  ============  ============  ============
+``lane_revision``          +35.6 ps      +35.6 ps      +15.4 ps      +15.4 ps
+``lane_revision_1074``     +34.1 ps      +35.4 ps      +15.1 ps      +15.1 ps
+``lane_revision_levels4``  +29.1 ps      +29.1 ps      +14.9 ps      +14.9 ps
+=========================  ============  ============  ============  ============
+
+The frozen, equiv, routing, timing, structure, LVS and DRC checks passed on
+every changed layout. The committed testbench failed ``smoke``, ``full_rate``,
+``config`` and both ``random`` runs on the read of register 0x00, and the
+patched testbench passed all 11 tests, on the patched RTL and on the final
+netlist of each change. The new cell, run on the 976.5625 MHz lane, failed the
+frozen check on its base layers::
+
+    fail base_layers: 2 changes: FILLER_308_1850 (DECAPx1_ASAP7_75t_R gone from 100.98 84.24 R0),
+      eco_register_high_gate (NAND2xp5_ASAP7_75t_R new at 100.98 84.24 R0)
+
+The first run of the stage, on release 1.2's lane with the change list of that
+netlist, is recorded in the run record "Metal-only ECO on the lane: identity
+revision 3".
 
 11 The 1,074.21875 MHz grade
 ============================
