@@ -1110,11 +1110,8 @@ checkout for ``LEVELS=4``)::
       --only frozen,equiv,routing,timing,structure,lvs,drc --out build/signoff/metal_eco.levels4
 
 The gate-level simulation of ``metal-eco-gatesim`` reads the final netlist with
-only those RTL files that match ``*_pkg.sv``. The level count package in
-``rtl/levels/`` is left out, so the simulation fails to compile on
-``ledger_pkg``. The runs below added it on make's command line::
-
-    'metal_eco_netlist=$(MACRO_MODELS) $(filter %_pkg.sv $(metal_eco_dir)/source/rtl/levels/%,$(metal_eco_sources)) $(metal_eco_dir)/final/$(metal_eco_level).v'
+the RTL's packages, the level count package of ``rtl/levels/`` included. The runs
+below gave that list on make's command line, before the make include took it.
 
 The cases were run on development builds of the lane from the RTL of 3184b9e,
 routed at 15:34 UTC on 25 December 2026 for both grades and at 16:17 UTC for

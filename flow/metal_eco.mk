@@ -103,7 +103,7 @@ $(metal_eco_dir)/bench/pass: $(metal_eco_dir)/source/applied $(CELL_MODELS)
 
 # Both testbenches run so too on the final netlist of the change, with the
 # cells' models and no delays.
-metal_eco_netlist = $(MACRO_MODELS) $(filter %_pkg.sv,$(metal_eco_sources)) $(metal_eco_dir)/final/$(metal_eco_level).v
+metal_eco_netlist = $(MACRO_MODELS) $(filter %_pkg.sv $(metal_eco_dir)/source/rtl/levels/%,$(metal_eco_sources)) $(metal_eco_dir)/final/$(metal_eco_level).v
 metal_eco_gate_tb = $(filter-out tb/macros/%,$(metal_eco_bench_files))
 
 metal-eco-gatesim: $(metal_eco_dir)/gatesim/pass
