@@ -19,7 +19,7 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.93,
+      "period_ns": 0.9309,
       "target_ns": 0.9309
     }
   ],

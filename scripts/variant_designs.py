@@ -10,12 +10,10 @@
 # and macros, and differ as follows.
 #
 # - designs/LEVEL_1074.json, the 1,074.21875 MHz grade (specification,
-#   section 16): the clock's target_ns is the grade's 0.9309 ns, and its
-#   period_ns, at which the bench, the gate simulation and the power runs
-#   work, is 0.930 ns. The benches time their clock in picoseconds, and the
-#   SRAM models count an access's cycles from its duration, so a half period
-#   of 465.45 ps rounded and the DR's count came out one short after 274
-#   cycles. 0.930 ns is the nearest period with a whole half in picoseconds.
+#   section 16): the clock's period_ns and target_ns are both the grade's
+#   0.9309 ns. The benches delay each half period in steps of 1 ps, so their
+#   clock edges fall every 465 ps, as at 0.930 ns, and the power windows
+#   of signoff/LEVEL_1074.toml are placed on those edges.
 # - designs/LEVEL_levels4.json, the four-level derivative (specification,
 #   section 17): the file that sets the level count, rtl/levels/
 #   ledger_levels3.sv, is replaced by rtl/levels/ledger_levels4.sv wherever
@@ -35,7 +33,7 @@ LEVELS_FILE = "rtl/levels/ledger_levels3.sv"
 def grade_1074(design):
     if len(design["clocks"]) != 1:
         raise SystemExit(f"variant_designs: {design['top']}: expected one clock, found {len(design['clocks'])}")
-    design["clocks"][0].update({"period_ns": 0.93, "target_ns": 0.9309})
+    design["clocks"][0].update({"period_ns": 0.9309, "target_ns": 0.9309})
 
 
 def levels4(design):

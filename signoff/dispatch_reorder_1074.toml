@@ -109,6 +109,10 @@ output_ns = [0.0, 2.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
+# The window holds clock edges 1936 to 2406 of the run, counting every edge
+# from the first rising one, as 991 to 1232 ns does at 1.024 ns. The bench
+# delays each half period of 465.45 ps as 465 ps, so the edges fall on
+# multiples of 0.465 ns.
 [power]
 workload = "test=retire"
 from_ns  = 900.0

@@ -50,22 +50,18 @@ stage  = "layout"
 reason = "scan chains are stitched after the first global placement"
 
 # The compact rate testbench measures latency and rate on both retire credit
-# limits, beside the full top testbench that the design's bench runs. Its
-# figures are in cycles. Its clock starts 1 ns after time 0, and at any
-# period under 1 ns the SRAM models then counted the directories' first
-# access one cycle long in the coverage and mutant builds (279 edges in 280
-# cycles at 0.930 ns), so it runs at the released grade's period, given
-# ahead of the period that sign-off adds. The full testbench runs at the
-# grade's bench period.
+# limits, beside the full top testbench that the design's bench runs.
 [[extra_bench]]
 top      = "ledger_rate_tb"
 files    = ["tb/macros/fakeram7_64x256.v", "tb/macros/fakeram7_256x32.v", "tb/macros/fakeregfile_64x64.v",
             "model/ledger_ref_pkg.sv", "tb/ledger_rate_tb.sv"]
-plusargs = ["+period_ns=1.024 +test=smoke", "+period_ns=1.024 +test=smoke +retire_credits=16",
-            "+period_ns=1.024 +test=latency", "+period_ns=1.024 +test=workload",
-            "+period_ns=1.024 +test=workload +retire_credits=16", "+period_ns=1.024 +test=one_book",
-            "+period_ns=1.024 +test=one_book +retire_credits=16"]
+plusargs = ["+test=smoke", "+test=smoke +retire_credits=16", "+test=latency", "+test=workload",
+            "+test=workload +retire_credits=16", "+test=one_book", "+test=one_book +retire_credits=16"]
 
+# The window holds clock edges 1280 to 3966 of the run, counting every edge
+# from the first rising one, as 655 to 2031 ns does at 1.024 ns. The bench
+# delays each half period of 465.45 ps as 465 ps, so the edges fall on
+# multiples of 0.465 ns.
 [power]
 workload = "test=workload"
 from_ns  = 594.9
