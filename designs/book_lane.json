@@ -46,7 +46,8 @@
       "+test=migration",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=levels"
     ]
   },
   "spec": "doc/spec.rst",
