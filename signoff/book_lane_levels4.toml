@@ -69,6 +69,9 @@ output_ns = [0.0, 2.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
+# The run offers its requests in the same cycles at four levels as at three,
+# and the clock is the released grade's, so the window is the released
+# design's and holds the same clock edges.
 [power]
 workload = "test=full_rate"
 from_ns  = 131

@@ -58,6 +58,9 @@ files    = ["tb/macros/fakeram7_64x256.v", "tb/macros/fakeram7_256x32.v", "tb/ma
 plusargs = ["+test=smoke", "+test=smoke +retire_credits=16", "+test=latency", "+test=workload",
             "+test=workload +retire_credits=16", "+test=one_book", "+test=one_book +retire_credits=16"]
 
+# The run offers its requests in the same cycles at four levels as at three,
+# and the clock is the released grade's, so the window is the released
+# design's and holds the same clock edges.
 [power]
 workload = "test=workload"
 from_ns  = 655
