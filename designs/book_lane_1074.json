@@ -16,7 +16,7 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.93,
+      "period_ns": 0.9309,
       "target_ns": 0.9309
     }
   ],
@@ -46,7 +46,8 @@
       "+test=migration",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=levels"
     ]
   },
   "spec": "doc/spec.rst",
