@@ -251,7 +251,7 @@ RATE_INPUTS_ledger_top       := dec_valid
 
 power_setting = $(shell sed -n '/^\[power\]/,/^\[/s/^$(2) *= *"\?\([^"]*\)"\?/\1/p' signoff/$(1)$(CONFIG_SUFFIX).toml)
 bench_top     = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' designs/$(1)$(CONFIG_SUFFIX).json)
-bench_files   = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' designs/$(1).json)
+bench_files   = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' designs/$(1)$(CONFIG_SUFFIX).json)
 
 .PHONY: workload-rate $(addprefix workload-rate-,$(CHECK_LEVELS))
 workload-rate: $(addprefix workload-rate-,$(CHECK_LEVELS))
