@@ -534,5 +534,121 @@ release 1.3).
 Sign-off also found a fault that the pass did not: at a bench period of 0.9309 ns
 the SRAM models counted an access of 275 clock edges as 274 cycles, because the
 half period rounds to whole picoseconds, and every DR bench run failed. The new
-grade's benches run at 0.930 ns, the nearest period with a whole half, 0.1% faster
-than the grade (section 16.1).
+grade's benches ran at 0.930 ns in release 1.3. Release 1.4's SRAM models count an
+access by clock edges, and the benches run at 0.9309 ns (section 16.1).
+
+6 The four-level derivative
+===========================
+
+The plan of the four-level derivative (specification, section 17) was read against
+the requirements, the specification and interface document, the RTL, the
+testbenches, the reference model, the build's make variables, outlines and pin
+files, the sign-off configurations and the reports of the derivative's first build
+(run levels4-a), by a pass that had no part in it. It ran no flow, sign-off or
+simulation. Each fault is listed below, with the test or run that covers it.
+Runs levels4-a and levels4-b are the development builds of the derivative,
+clean-8 and clean-9 the whole runs of the released design at its two grades and
+clean-10 that of the derivative (run record of release 1.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The plan said that the released lane synthesises to release 1.3's netlist,
+       but the read-out fix changed it (17,971 to 18,156 cells), so the nets that
+       both grades' metal-only change lists name are now other signals
+       (``_10707_`` is driven by an inverter of a stall count, ``_10614_`` is an
+       ``AO221`` on ``rsp0_data[12]``) and release 1.3's sign-off no longer covers
+       the three-level build.
+     - high
+     - The read-out fix is kept as the release's one RTL change (a failing case of
+       the interface document at both level counts). The released design was
+       rebuilt and signed off again at both grades, both change lists were written
+       again on the new netlists, and the text says which netlist is unchanged (the
+       DR's).
+     - clean-8 and clean-9, with each margin against release 1.3; the metal-only
+       stage on both grades' lanes
+   * - D2
+     - The lane's skew was 29.3 ps at sign-off against the plan's 27.9 ps, with no
+       means planned, while the plan said the first means closed every level. The
+       bound of 27.9 ps was cited to section 2.4, which gives only the SRAM window.
+     - high
+     - The derivative's lane builds its tree of ``BUFx8`` and ``BUFx12f`` with
+       ``BUFx4f`` at the leaves alone (section 17.5), which gave 27.2 ps with the
+       SRAM clock pins 18.0 to 30.7 ps after the register mean. The bound is stated
+       as the derivative's target, release 1.0's lane skew.
+     - runs levels4-b and clean-10
+   * - D3
+     - Every read-out the lane testbench sends has a beat below LEVELS, whose result
+       the fix does not change, and the bench's expectation cannot express a beat
+       past the book, so a mutant that removes the fix survives.
+     - medium
+     - The lane testbench sends read-out beats of LEVELS and more (4, 5 and 63) and
+       expects zero data and the requested beat number, at both level counts.
+     - lane bench, mutants at both level counts
+   * - D4
+     - Write-in beats of 2 x LEVELS or more were unspecified, while the lane decodes
+       bits 2 to 0 (at four levels beat 8 replaces bid level 0), the same class of
+       fault as the read-out beat.
+     - medium
+     - The interface document now states that a write-in beat k of 8 or more acts as
+       beat k mod 8, and that with three levels beats 6 and 7 change nothing. The DR
+       never sends one, so the RTL is unchanged.
+     - interface document, section 6
+   * - D5
+     - The derivative's figures had no run record, the partitions' reports failed the
+       record check, and no top or flat timing existed, while the plan said the
+       levels were signed off.
+     - medium
+     - The development builds and the whole run are recorded in ``runs/``, the
+       derivative's rows are in ``runs/signoff.csv`` (``--record``), and section 17
+       gives the top's and flat figures from clean-10.
+     - clean-10, ``make checks LEVELS=4``
+   * - D6
+     - The derivative had no metal-only change list or configuration, and the released
+       list cannot apply to its netlist.
+     - medium
+     - A change list of the derivative's lane (``lane_revision_levels4``) and its
+       configuration ``book_lane_levels4.metal_eco`` were added.
+     - the metal-only stage on the derivative's lane
+   * - D7
+     - The top's die ceiling was given as 173,640 um2, where its limits give 175,380.
+     - low
+     - Corrected.
+     - section 17.3
+   * - D8
+     - The core sizes were the requested boxes and the top's upper coordinate, not the
+       snapped cores whose areas the table gives.
+     - low
+     - The table gives the snapped cores (163.84 x 190.89, 36.83 x 395.82 and
+       406.60 x 406.60 um).
+     - section 17.3
+   * - D9
+     - The spare counts were left open and the rule was misstated, and the register
+       counts included the spare flip-flops.
+     - low
+     - Section 17.5 gives 22, 20 and 11 clusters by the rule of section 15.1, and the
+       size table gives registers without the spares.
+     - each level's spare report in clean-10
+   * - D10
+     - The north margin over the DR is 4.17 um (the DR stands 0.05 um above the
+       lanes), and the 2.16 um step is set by the top's partition placement, not by
+       section 9.
+     - low
+     - Corrected.
+     - section 17.3
+   * - D11
+     - Three-level wording remained: "384 as built" and the zero upper bits in the
+       interface document, "low 192 bits" in section 6.1, "384-bit records" in the
+       integration notes, beat counts of 3 and 6 in the model notes, and outline
+       estimates in the derivative's limits files.
+     - low
+     - The documents give both values in terms of LEVELS. The limits files are
+       locked and their comments are estimates, so they stay.
+     - the documents named

@@ -1232,6 +1232,5 @@ mW per lane, 78.41 mW in the DR and 269.03 mW for the block, about 10% above the
 per ``fakeram7_64x256`` and 2.2 mW per other macro). IR drop is 0.21% in the lane,
 0.78% in the DR and 1.12% at the top. The SLVT share is 6.4%, 3.1% and 11.6%.
 
-The testbenches of the new grade run at a period of 0.930 ns, the nearest to the
-grade's with a whole half period in picoseconds, and the compact rate testbench
-at 1.024 ns, since its figures are in cycles (specification, section 16.1).
+The testbenches of the new grade, the compact rate testbench included, run at the
+grade's period of 0.9309 ns (specification, section 16.1).

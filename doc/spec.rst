@@ -896,12 +896,13 @@ takes the grade from ``LEDGER_GRADE`` and reads its period and port budgets from
 table at its head, and the shift constraints do not depend on the grade. The
 design descriptions of the new grade (``designs/LEVEL_1074.json``) are generated
 from the default grade's with a target of 0.9309 ns, and CI checks that they match.
-Their bench period is 0.930 ns, at which the bench, the gate simulation and the
-power runs work. The benches time their clock in whole picoseconds, and the SRAM
-models count an access's cycles from its duration, so at 0.9309 ns the half
-period rounded and the DR's count came out one short after 274 cycles. 0.930 ns is
-the nearest period with a whole half, 0.1% faster than the grade. The power windows
-of section 11 are scaled to that period, so that they hold the same clock edges.
+Their bench period is the grade's 0.9309 ns, at which the bench, the gate simulation
+and the power runs work, the compact rate testbench included. The SRAM models count
+an access by the bench's clock edges. Until release 1.4 they counted it from its
+duration, and since the simulator delays each half period of 465.45 ps as 465 ps,
+the DR's count came out one short after 274 cycles at 0.9309 ns, so release 1.3 ran
+its benches at 0.930 ns and its rate testbench at 1.024 ns. The power windows of
+section 11 are scaled to the grade, and hold the same clock edges.
 
 16.2 What fails at 930.9 ps
 ---------------------------
@@ -1096,3 +1097,175 @@ of each level's standard cells in its final netlist, spares included), because
 synthesis and repair at 930.9 ps chose SLVT only on the critical paths. Leakage at
 TT was 1.06 mW in the lane and 1.31 mW in the DR, within 0.02 mW of the released
 grade's, so no SLVT budget was needed.
+
+17 The four-level derivative
+============================
+
+The requirements plan four price levels per side and accept three to four. The
+released design has three (section 14), so a book fills 384 bits of a lane's two
+256-bit macro words and the upper 64 bits of each word are written as zero. The
+four-level derivative fills the words exactly, for feeds that need the deeper book.
+It is built from the same RTL, with the same units and macros at full size, the
+same ports, request, result and record formats, latencies and targets, at
+976.5625 MHz, on outlines of its own at 54%. ``make LEVELS=4`` builds it in
+``build/levels4``, and the configurations ``book_lane_levels4``,
+``dispatch_reorder_levels4`` and ``ledger_top_levels4`` judge it. Their limits are
+the released grade's, with die ceilings that hold the derivative's outlines. The
+released three-level design stays the default build at both grades.
+
+The level count is the only difference in the RTL. It is set by one package file
+that the build lists ahead of ``ledger_pkg`` (``rtl/levels/ledger_levels3.sv`` or
+``ledger_levels4.sv``), and the design descriptions of the derivative
+(``designs/LEVEL_levels4.json``) are generated from the released ones with that file
+exchanged. With ``ledger_levels3.sv`` the DR synthesises to a netlist identical to
+release 1.3's. The lane differs from release 1.3's by the read-out fix of section
+17.1 alone, which both builds take, so the released design was rebuilt and signed
+off again at both grades (section 17.6), and the lane's metal-only change lists
+were written again on the new netlists.
+
+17.1 What four levels change
+----------------------------
+
+The items that depend on LEVELS are listed below. Everything else stays: the ports
+and their widths (event 160 bits, lane request 83, lane result 138, record 192), the
+pipeline of section 3, the round trip and the event-to-record latency, the queue
+depths and credits of section 4, the directory, the allocator and the reorder
+buffer.
+
+============================================  ==============  ==============
+Item                                          3 levels        4 levels
+============================================  ==============  ==============
+book bits (both sides)                        384             512
+side bits in a 256-bit macro word             192             256
+update loop positions per side                3               4
+read-out beats (128 bits), request beat       3, 0 to 2       4, 0 to 3
+write-in beats (64 bits), request beat        6, 0 to 5       8, 0 to 7
+migration requests forward, results back      10, 4           13, 5
+rebalancer book register                      384 bits        512 bits
+============================================  ==============  ==============
+
+The fields of the interface document that depend on LEVELS are the lane request's
+``rob_slot`` for read-out and write-in beats (section 5), the book layout and the
+migration counts (section 6). Each was checked against the RTL and the testbench
+for a constant that assumes three. The rebalancer counts received beats in 3 bits
+and sent write-in beats in 4 bits, which hold 4 and 8. The lane decodes a write-in
+beat from ``rob_slot`` bits 2:0, which cover beats 0 to 7, and forms read-out beats
+from a 512-bit copy of the book. The lane took a read-out beat's number from
+``rob_slot`` bits 1:0 alone, so that a read-out beat of 4 to 63 returned book beat 0
+to 3 at either level count, where the interface document gives zero. The lane now
+answers every read-out beat of LEVELS or more with zero and returns the requested
+beat number, at both level counts. This is the one RTL change of this release
+(section 13), found by the review of section 6 of the design review. The DR never
+sends such a beat. The lane takes a write-in beat's number from its bits 2 to 0, so
+a write-in beat of 8 or more acts as that beat mod 8, and the interface document
+states this. The DR never sends one either.
+
+17.2 Size
+---------
+
+Each level was placed at LEVELS = 4 on the RTL of section 13 with its clock gates,
+SRAM gates and spares, and counted as in section 14 (standard cells after placement and
+repair, without taps, fillers, decaps, macros or partitions). The counts are listed
+below against release 1.3 (clean-6).
+
+=====================  ======  ==========  ============  ==========  ============
+Level                  Copies  4 levels    Registers     3 levels    Change
+=====================  ======  ==========  ============  ==========  ============
+``book_lane``          4       25,261      6,478         21,529      +17.3%
+``dispatch_reorder``   1       32,188      6,818         31,087      +3.5%
+``ledger_top``         1       5,758       820           5,766       -0.1%
+Total                          138,990                   122,969     +13.0%
+=====================  ======  ==========  ============  ==========  ============
+
+The lane grows by the fourth position's compare, shift and sum on both sides and the
+wider forwarding and read registers (512 bits of book). The DR grows by the
+rebalancer's wider book register and write-in data path. The counts include the
+spares (44, 40 and 22 spare registers), the register counts do not. Every level
+stays under its ceiling of twice its estimate.
+
+17.3 Outlines and pins
+----------------------
+
+The outlines follow section 13. The placed cell area of each level at LEVELS = 4
+sets its core at 54%, and the lane keeps the width of its two macro columns and pin
+channels (section 9), so it grows in height only. Its height grows by 6.48 um, three
+of the 2.16 um steps in y by which the top moves its partitions (the common step of
+sites, rows and macro grid), so that the upper lanes move by whole steps and the
+band and its channels keep their widths after snapping. The DR spans
+the two taller lanes and the spine channel, so it grows by twice that. It keeps its
+width, so that every x position of the top (the DR, both lane columns, the channels
+and the band's ports) is that of the released design. The outlines are listed below
+with their utilisation at placement, as the floorplan check counts it.
+
+======================  ==================  ====================  ===================
+Level                   Die (um)            Core (um)             At placement
+======================  ==================  ====================  ===================
+``book_lane``           166.0 x 193.08      163.84 x 190.89       53.9% of 31,275 um2
+``dispatch_reorder``    39.0 x 398.16       36.83 x 395.82        53.7% of 14,577 um2
+``ledger_top``          408.76 x 408.76     406.60 x 406.60       square
+======================  ==================  ====================  ===================
+
+The top's height now sets the square die: the south margin (6.43 um), two lanes and
+the band take 404.54 um, and the north margin keeps 4.22 um, the released east
+margin, which holds one row piece of port buffers between the core inset and the
+halo and the scan buffers of the DR and the north lanes (4.17 um over the DR, which
+stands 0.05 um above the lanes). The width of 405.48 um is then 3.28 um short, and
+the east margin takes it (7.50 um). The die is 167,085 um2, within its ceiling of
+175,380 um2.
+
+A partition of the derivative places its pins from a pin file of its own,
+``flow/pins/LEVEL_levels4.pins``, which ``scripts/derived_pins.py`` writes from the
+release 1.2 pin files of section 16.4 (CI checks that they match). Each lane keeps
+its band-facing pins and their order and positions exactly, so the band and the
+lanes' pair merges are unchanged, and its nine scan pins stay on its outer edge,
+6.48 um further out. The DR's decoder pins (west edge), spine pins and its clock and
+reset (east edge) move up with the spine centre line by 6.48 um (by 6.464 um on M6,
+the nearest whole number of its tracks), and its scan pins stay on its north edge.
+Its retire pins keep their places on its south edge. At the top the spine centre
+line moves from y = 199.0 to 205.5 um, so the decoder ports on the west edge and the
+spine registers move up with it, the retire ports stay where they are, and the
+scan ports and the clock and reset ports move to the new north edge at the same x.
+
+17.4 Timing
+-----------
+
+The one-cycle update loop with four positions is the risk: each position adds a
+compare and a sum to the loop and a leg to the shift multiplexers. The lane's
+first placement at LEVELS = 4 on its outline met setup by 23.4 ps after repair at
+placement, in the flow's estimate at SS with scan, the clock gates, 5% OCV and 30 ps
+of uncertainty (ideal clocks), against 23.5 ps in size-1. Routed and signed off in
+the first build of the derivative (run levels4-a), the lane met setup by 28.6 ps at
+SS and hold by 14.9 ps at FF, and the DR by 68.3 and 20.3 ps.
+
+The means are taken cheapest first: placement and buffering at the released
+settings, then the clock tree's balance, then SLVT cells within 25% of each level's
+standard cells. An RTL change is made only where a report shows that the layout
+cannot close a path. It must keep every port's cycle behaviour and the update loop
+at one cycle, and the three-level build takes it too. The first means closed every
+level, so no RTL change was made for timing.
+
+17.5 Clocks, spares, power and IR drop
+--------------------------------------
+
+The clock plan is that of section 2.4, with the derivative's targets: the lane's
+SRAM clock pins within 10 to 39 ps after the register mean at SS, and the lane's
+skew at most 27.9 ps (release 1.0's lane). The taller lane lengthens the branch
+that feeds the registers between the macro columns. In run levels4-a the tree built
+with the released settings drove that branch through a ``BUFx4f`` middle stage into
+eleven leaf buffers (51 ps from input to output), so those registers came up to
+18 ps after the register mean and the skew was 29.3 ps at sign-off. A tree of
+``BUFx8`` and ``BUFx12f`` alone cut the skew to 26.6 ps but brought the registers
+16 ps earlier, while the far SRAMs, 80 to 100 um from the only inner net that
+reaches them, kept their time and came 41 ps after the mean. The derivative's lane
+therefore builds its inner tree of ``BUFx8`` and ``BUFx12f`` and its leaves of
+``BUFx4f`` (``flow/book_lane/route.mk``), which keeps the released leaf delay and
+met both bounds (run record "The four-level derivative: first builds"). The DR and
+the top keep the released tree.
+
+Spares follow section 15.1, so the lane holds 22 clusters (19 at three levels),
+the DR 20 and the top 11. Power is measured on the windows of section 11, which
+hold the same requests in the same cycles at four levels, and is stated against
+three levels with no target. IR drop is judged within the shares of section 11
+(1% per partition, 2% at the top) with the same macro power, and the SLVT share is
+held to 25% per level. The figures of the derivative's whole run are given in
+section 17.6.
