@@ -28,7 +28,7 @@ read_def $build/$level/final/$level.def
 # The supply straps would cover everything, so only signal and clock wires
 # are drawn.
 set date    [clock format [clock seconds] -format %Y%m%d]
-set picture $root/runs/pictures/$date-$level-route.png
+set picture [expr {[info exists ::env(LAYOUT_PICTURE)] ? $::env(LAYOUT_PICTURE) : "$root/runs/pictures/$date-$level-route.png"}]
 gui::show "
   gui::fit
   gui::set_display_controls {Nets/Power}  visible false
