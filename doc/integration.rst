@@ -14,9 +14,15 @@ levels as 512-bit records in the four-level derivative. The ports
 and fields are given in the interface specification, and the pipeline and
 budgets are derived in the specification.
 
-The 976.5625 MHz layouts handed off are those of release 1.3, which ``make
-signoff`` built and signed off from a clean checkout of commit 272fac9 into an
-empty build folder (run clean-6). They are identical to release 1.2's, built in
+The layouts handed off are those of release 1.4, which ``make signoff`` built
+from clean checkouts of commit 5192a1b into empty build folders: run clean-8 at
+976.5625 MHz, clean-9 at 1,074.21875 MHz and clean-10 for the four-level
+derivative of section 12. In release 1.4 the DR's layouts are identical to release
+1.3's, and the lane and the top changed by the lane's answer to read-out beats past
+the book and by the top's hold repair margin. Their release 1.4 figures are given
+in the README and in the run record "Release 1.4: the four-level derivative", and
+sections 1 to 10 keep the figures of the runs that they name. The 976.5625 MHz
+layouts of release 1.3 came from a clean checkout of commit 272fac9 (run clean-6). They are identical to release 1.2's, built in
 the run called clean-5 below from commit b8955b3 (the final DEFs of both runs have
 the same checksums), so the figures of sections 1 to 10 hold for both. Every level
 was built once in each run. The 1,074.21875 MHz grade is given in section 11. Each figure names the run that made it. Release 1.1's figures, from run
@@ -1225,6 +1231,8 @@ The worst clock slew is 66.9 ps at SS at the top.
 
 Sign-off of clean-7 at 930.9 ps read setup at SS of +29.9 ps in the lane, +62.5
 ps in the DR and +16.7 ps at the top, and hold at FF of +16.1, +17.2 and +11.6 ps.
+In release 1.4 (clean-9) it read +34.1, +62.5 and +22.6 ps, and +15.1, +17.2 and
++12.3 ps.
 Flat timing across the levels read setup +25.9 ps at SS, hold +20.4 ps at SS and
 +6.2 ps at FF in the func mode. Power at TT on the windows of section 4 is 46.29
 mW per lane, 78.41 mW in the DR and 269.03 mW for the block, about 10% above the
@@ -1234,3 +1242,68 @@ per ``fakeram7_64x256`` and 2.2 mW per other macro). IR drop is 0.21% in the lan
 
 The testbenches of the new grade, the compact rate testbench included, run at the
 grade's period of 0.9309 ns (specification, section 16.1).
+
+12 The four-level derivative
+============================
+
+The block is also delivered as a four-level derivative (specification, section
+17), with four price levels per side in place of three. Its ports, port budgets,
+reset, credit rules, request, result and record formats, latencies, scan chains
+and spare make-up are those of sections 1 to 8, at 976.5625 MHz. A book is 512
+bits, a migration puts 13 requests forward on its stream and brings 5 results back,
+and a lane answers read-out beats 0 to 3 with the book and higher beats with zero.
+``make LEVELS=4`` builds it in ``build/levels4``, and ``make handoff LEVELS=4``
+writes its views into ``build/levels4/handoff`` in the layout of section 9. Its
+layouts come from run clean-10 of commit 5192a1b.
+
+12.1 Outlines and die
+---------------------
+
+The derivative's outlines are listed below against the released design's. The
+die is square, and its height sets it.
+
+=====================  ====================  ====================
+Level                  Released (um)         Four levels (um)
+=====================  ====================  ====================
+``book_lane``          166.0 x 186.6         166.0 x 193.08
+``dispatch_reorder``   39.0 x 385.2          39.0 x 398.16
+``ledger_top``         405.48 x 405.48       408.76 x 408.76
+=====================  ====================  ====================
+
+Every x position of the top is the released design's: the DR, both lane columns,
+the channels and the band's ports. The north lanes stand 6.48 um higher, the band
+moves up by 6.48 um, and the die grows by 3.28 um to the east and north.
+
+12.2 Pins that move
+-------------------
+
+The lanes' band pins keep their order and their positions in the lane, so the band
+between the lanes is the released one, and the pair merges line up as before. The
+pins that move are listed below, in each level's own coordinates for a partition
+and in the die's for the top.
+
+=====================  =========================================  ==================
+Level                  Pins                                       Move
+=====================  =========================================  ==================
+``book_lane``          ``scan_en``, ``scan_in*``, ``scan_out*``   up 6.48 um, with
+                       (outer edge)                               the outer edge
+``dispatch_reorder``   ``dec*`` (west edge), ``fwd*``, ``rtn*``,  up 6.48 um (M4)
+                       ``clk``, ``rst_n`` (east edge)             or 6.464 um (M6)
+``dispatch_reorder``   ``scan_en``, ``scan_in*``, ``scan_out*``   up 12.96 um, with
+                       (north edge)                               the north edge
+``ledger_top``         ``dec*`` (west edge)                       up with the DR's
+``ledger_top``         ``clk``, ``rst_n``, scan (north edge)      to the new edge
+=====================  =========================================  ==================
+
+The DR's retire pins and the top's retire ports on the south edge do not move. The
+pin files of the derivative's partitions are ``flow/pins/book_lane_levels4.pins``
+and ``flow/pins/dispatch_reorder_levels4.pins``, and the top's port positions are
+in ``handoff/ledger_top.floorplan.txt`` of the derivative's hand-off.
+
+12.3 Views
+----------
+
+The LEF abstracts, Liberty views, netlists, SPEF, SDC and GDS of the derivative
+belong to it alone and must not be mixed with the released design's, whose
+outlines, pins, netlists and tree differ. The constraints are the released grade's
+files, read with ``LEDGER_GRADE=976``.

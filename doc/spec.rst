@@ -665,7 +665,10 @@ holds the clock gates of sections 2.3 and 2.4, LEVELS of 3 (section 14) and the
 rebalancer's count of a window's last cycle (section 7.3). Release 1.0 was built from
 the content of commit 0b5c23e, which differs in the SRAM gates of section 2.4 and one
 comment. From the freeze on, an RTL change needs a reason from a report, a review or
-a failing test, named in its commit message.
+a failing test, named in its commit message. Release 1.4 is built from the content
+of ``rtl/`` in commit 3184b9e: the frozen RTL with the level count in a package of
+its own (``rtl/levels/``) and the lane's answer to read-out beats past the book
+(section 17.1).
 
 Utilisation is the area of the standard cells, taps and macros over the core area,
 as sign-off counts it on a layout, measured on the placement after repair and
@@ -1235,14 +1238,18 @@ first placement at LEVELS = 4 on its outline met setup by 23.4 ps after repair a
 placement, in the flow's estimate at SS with scan, the clock gates, 5% OCV and 30 ps
 of uncertainty (ideal clocks), against 23.5 ps in size-1. Routed and signed off in
 the first build of the derivative (run levels4-a), the lane met setup by 28.6 ps at
-SS and hold by 14.9 ps at FF, and the DR by 68.3 and 20.3 ps.
+SS and hold by 14.9 ps at FF, and the DR by 68.3 and 20.3 ps. In the whole run of
+the derivative (clean-10) the lane met setup by 29.1 ps and hold by 14.9 ps, the DR
+by 68.3 and 20.3 ps and the top by 25.1 and 13.3 ps, and flat timing is given in
+section 17.6.
 
 The means are taken cheapest first: placement and buffering at the released
 settings, then the clock tree's balance, then SLVT cells within 25% of each level's
 standard cells. An RTL change is made only where a report shows that the layout
 cannot close a path. It must keep every port's cycle behaviour and the update loop
 at one cycle, and the three-level build takes it too. The first means closed every
-level, so no RTL change was made for timing.
+level, so no RTL change was made for timing. The one change that the lane needed,
+its clock tree, is described in section 17.5.
 
 17.5 Clocks, spares, power and IR drop
 --------------------------------------
@@ -1262,10 +1269,45 @@ therefore builds its inner tree of ``BUFx8`` and ``BUFx12f`` and its leaves of
 met both bounds (run record "The four-level derivative: first builds"). The DR and
 the top keep the released tree.
 
-Spares follow section 15.1, so the lane holds 22 clusters (19 at three levels),
-the DR 20 and the top 11. Power is measured on the windows of section 11, which
+Spares follow section 15.1, so the lane holds 22 clusters (20 at three levels in
+release 1.4), the DR 20 and the top 11. Power is measured on the windows of section 11, which
 hold the same requests in the same cycles at four levels, and is stated against
 three levels with no target. IR drop is judged within the shares of section 11
 (1% per partition, 2% at the top) with the same macro power, and the SLVT share is
 held to 25% per level. The figures of the derivative's whole run are given in
 section 17.6.
+
+17.6 Results and the released design
+------------------------------------
+
+The whole runs of release 1.4 (clean-8, clean-9 and clean-10 of commit 5192a1b)
+gave the figures listed below, setup at SS and hold at FF from sign-off, and flat
+timing from ``make checks``.
+
+=====================  ==============  ==============  ==============
+Figure                 976.5625 MHz    1,074 MHz       Four levels
+=====================  ==============  ==============  ==============
+lane setup, hold       +35.6, +15.4    +34.1, +15.1    +29.1, +14.9
+DR setup, hold         +68.6, +21.9    +62.5, +17.2    +68.3, +20.3
+top setup, hold        +34.1, +14.7    +22.6, +12.3    +25.1, +13.3
+flat setup (SS)        +38.7           +25.2           +26.3
+flat hold (FF, func)   +9.6            +5.4            +4.1
+lane skew (sign-off)   23.0            21.3            27.2
+power lane (mW)        41.99           46.07           42.95
+power DR (mW)          71.29           78.41           71.48
+power block (mW)       244.18          268.08          248.32
+IR drop lane (%)       0.24            0.23            0.18
+IR drop DR (%)         0.71            0.78            0.71
+IR drop top (%)        1.02            1.11            1.01
+SLVT lane, DR, top %   6.1, 1.2, 7.1   6.7, 3.1, 10.5  8.4, 1.2, 5.7
+=====================  ==============  ==============  ==============
+
+Four levels cost 2.3% of a lane's power on the same windows (0.96 mW, of which the
+clock takes 0.10 mW) and 1.7% of the block's. The released design's DR final DEF
+is identical to release 1.3's at 976.5625 MHz, and its figures equal release 1.3's
+at both grades. Its lane and top changed, and every margin stays at or above
+release 1.3's less 3 ps: the lane moved by -0.2 and -0.4 ps at 976.5625 MHz and by
++4.2 and -1.0 ps at 1,074 MHz, and the top by +9.7 and +1.3 ps and by +5.9 and
++0.7 ps. A first whole run with the top's hold repair margin of 12 ps on the paths
+from the DR left the 1,074 MHz top 6.1 ps of hold at FF, so that margin became
+18 ps at every build before these runs.

@@ -59,17 +59,17 @@ Variants of the tree were built on the placed lane of levels4-a, each routed and
 repaired to the end of the lane's ECO stage, and read by the clock report and by
 sign-off's timing and clock checks.
 
-=====  ============================================  ======  =======  ========  ======  =====
-Run    Tree                                          Mean    Skew     SRAM      Setup   Hold
-=====  ============================================  ======  =======  ========  ======  =====
-a      released (BUFx4f, BUFx8, BUFx12f)             212.7   29.3     22.3-34.5 +28.6   +14.9
-1      BUFx8 and BUFx12f only                        196.3   26.6     24.4-41.0 +28.1   +15.2
-2      released, balanced levels                     212.7   (30.2)   -         -       -
-3      released, clusters of 20 um                   212.1   (33.4)   -         -       -
-4      as 1, SRAM lag aimed at 16 ps                 196.3   (26.3)   17.5-40.2 -       -
-5      BUFx8 and BUFx12f, BUFx4f at the leaves       219.1   27.2     18.0-30.7 +29.1   +14.9
-6      as 5, buffers at most 60 um apart             281.3   22.9     19.1-30.0 +31.4   +15.5
-=====  ============================================  ======  =======  ========  ======  =====
+=====  ============================================  ======  =======  ===========  ======  =====
+Run    Tree                                          Mean    Skew     SRAM         Setup   Hold
+=====  ============================================  ======  =======  ===========  ======  =====
+a      released (BUFx4f, BUFx8, BUFx12f)             212.7   29.3     22.3 - 34.5  +28.6   +14.9
+1      BUFx8 and BUFx12f only                        196.3   26.6     24.4 - 41.0  +28.1   +15.2
+2      released, balanced levels                     212.7   (30.2)   -            -       -
+3      released, clusters of 20 um                   212.1   (33.4)   -            -       -
+4      as 1, SRAM lag aimed at 16 ps                 196.3   (26.3)   17.5 - 40.2  -       -
+5      BUFx8 and BUFx12f, BUFx4f at the leaves       219.1   27.2     18.0 - 30.7  +29.1   +14.9
+6      as 5, buffers at most 60 um apart             281.3   22.9     19.1 - 30.0  +31.4   +15.5
+=====  ============================================  ======  =======  ===========  ======  =====
 
 Skew is sign-off's where a sign-off run was made, else the clock report's in
 brackets (the two differ by up to 0.9 ps). SRAM is the lane's SRAM clock pins after

@@ -139,3 +139,20 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 20261225-release-1.3,book_lane_1074,signoff,29.9,0.0,16.1,,0,30976,c9a2627
 20261225-release-1.3,dispatch_reorder_1074,signoff,62.5,0.0,17.2,,0,15023,c9a2627
 20261225-release-1.3,ledger_top_1074,signoff,16.7,0.0,11.6,,0,164414,c9a2627
+20261225-levels4-a,book_lane_levels4,signoff,28.6,0.0,14.9,,0,32051,18af11d
+20261225-levels4-a,dispatch_reorder_levels4,signoff,68.3,0.0,20.3,,0,15528,18af11d
+20261225-levels4-tree-1,book_lane_levels4,route,28.1,0.0,15.2,,,32051,dab101d
+20261225-levels4-tree-5,book_lane_levels4,route,29.1,0.0,14.9,,,32051,dab101d
+20261225-levels4-tree-6,book_lane_levels4,route,31.4,0.0,15.5,,,32051,dab101d
+20261225-whole-8a,ledger_top,signoff,34.1,0.0,14.7,,,164414,dab101d
+20261225-whole-9a,ledger_top_1074,signoff,23.1,0.0,6.1,,,164414,dab101d
+20261225-whole-10a,ledger_top_levels4,signoff,25.5,0.0,13.3,,,167085,8fb2338
+20261225-clean-8,book_lane,signoff,35.6,0.0,15.4,,0,30976,5192a1b
+20261225-clean-8,dispatch_reorder,signoff,68.6,0.0,21.9,,0,15023,5192a1b
+20261225-clean-8,ledger_top,signoff,34.1,0.0,14.7,,,164414,5192a1b
+20261225-clean-9,book_lane_1074,signoff,34.1,0.0,15.1,,0,30976,5192a1b
+20261225-clean-9,dispatch_reorder_1074,signoff,62.5,0.0,17.2,,0,15023,5192a1b
+20261225-clean-9,ledger_top_1074,signoff,22.6,0.0,12.3,,,164414,5192a1b
+20261225-clean-10,book_lane_levels4,signoff,29.1,0.0,14.9,,0,32051,5192a1b
+20261225-clean-10,dispatch_reorder_levels4,signoff,68.3,0.0,20.3,,0,15528,5192a1b
+20261225-clean-10,ledger_top_levels4,signoff,25.1,0.0,13.3,,,167085,5192a1b
