@@ -1307,3 +1307,18 @@ The LEF abstracts, Liberty views, netlists, SPEF, SDC and GDS of the derivative
 belong to it alone and must not be mixed with the released design's, whose
 outlines, pins, netlists and tree differ. The constraints are the released grade's
 files, read with ``LEDGER_GRADE=976``.
+
+12.4 Timing on the views
+------------------------
+
+The top of the derivative was timed on its partitions' Liberty views and flat with
+their netlists and parasitics (``make abstract-timing LEVELS=4`` on clean-10). The
+views read setup within 8.3 ps of flat timing, and hold up to 18.5 ps optimistic on
+the retire group at SS, 15.3 ps on the scan group at SS and 13.5 ps on the decoder
+inputs at SS (9.3 ps at FF). The worst flat hold is 4.1 ps on the decoder inputs at
+FF. Hold at the neighbours' ports is therefore judged by flat timing, as at the
+released design.
+
+Sign-off's DRC on a further sample of windows (seed 2) passed at the derivative's
+lane (68 of 340 windows) and DR (36 of 160) with no judged marker. The top was
+judged on sign-off's own sample only.

@@ -72,7 +72,23 @@ Three runs started side by side with the recording runs were killed the same way
 derivative's top's routing check) and were run again from the start with fewer
 runs beside them. The verdicts:
 
-RELEASELINES
+::
+
+    SIGNOFF PASS book_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dispatch_reorder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ledger_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS book_lane_1074: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dispatch_reorder_1074: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ledger_top_1074: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS book_lane_levels4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dispatch_reorder_levels4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ledger_top_levels4: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The lock, record and levels checks passed in each, the last reading the partitions'
+whole-run reports. The rows of ``runs/signoff.csv`` that the release runs compared
+with are those of the whole runs and the recording runs, committed after the
+release commit. CI (``make ci``) passed on a clean clone of 54ba719 with an empty
+home folder in 11.3 minutes while three release runs used the machine.
 
 4 Checks
 ========
@@ -100,9 +116,29 @@ lane 54.1, 54.2 and 53.9%, DR 54.9, 54.9 and 53.7%.
 =======================
 
 ``make handoff LEVELS=4`` ran in clean-10's flow build and wrote
-``build/levels4/handoff``. ABSTRACTLINES
+``build/levels4/handoff``. ``make abstract-timing LEVELS=4`` timed its top on the
+partitions' views and flat (worst slack in ps, func mode):
 
-DRCLINES
+=======  ======  ==========  ==========  =========  =========
+Group    Corner  Setup view  Setup flat  Hold view  Hold flat
+=======  ======  ==========  ==========  =========  =========
+decoder  SS      34.6        48.3        39.2       25.7
+decoder  FF      169.8       173.4       13.4       4.1
+retire   SS      210.6       202.3       121.0      102.5
+forward  SS      48.8        50.6        73.3       72.7
+return   SS      51.7        58.0        56.9       55.0
+scan     SS      48.8        52.7        56.6       41.3
+scan     FF      279.9       285.7       34.7       30.1
+=======  ======  ==========  ==========  =========  =========
+
+The views are up to 18.5 ps optimistic on hold (retire at SS) and read setup within
+8.3 ps of flat timing.
+
+Sign-off's DRC on further samples of windows (``make drc-seeds LEVELS=4`` with
+seed 2, on clean-10's files) passed at both partitions with no judged marker: the
+lane on 68 of its 340 windows and the DR on 36 of its 160. Seed 3 of the
+partitions and the top's further seed were started and stopped unfinished to give
+the machine to the release runs, so the top's DRC rests on sign-off's own sample.
 
 6 Metal-only stage
 ==================

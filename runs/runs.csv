@@ -156,3 +156,12 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 20261225-clean-10,book_lane_levels4,signoff,29.1,0.0,14.9,,0,32051,5192a1b
 20261225-clean-10,dispatch_reorder_levels4,signoff,68.3,0.0,20.3,,0,15528,5192a1b
 20261225-clean-10,ledger_top_levels4,signoff,25.1,0.0,13.3,,,167085,5192a1b
+20261225-release-1.4,book_lane,signoff,35.6,0.0,15.4,,0,30976,61cf214
+20261225-release-1.4,dispatch_reorder,signoff,68.6,0.0,21.9,,0,15023,61cf214
+20261225-release-1.4,ledger_top,signoff,34.1,0.0,14.7,,0,164414,61cf214
+20261225-release-1.4,book_lane_1074,signoff,34.1,0.0,15.1,,0,30976,61cf214
+20261225-release-1.4,dispatch_reorder_1074,signoff,62.5,0.0,17.2,,0,15023,61cf214
+20261225-release-1.4,ledger_top_1074,signoff,22.6,0.0,12.3,,0,164414,61cf214
+20261225-release-1.4,book_lane_levels4,signoff,29.1,0.0,14.9,,0,32051,61cf214
+20261225-release-1.4,dispatch_reorder_levels4,signoff,68.3,0.0,20.3,,0,15528,61cf214
+20261225-release-1.4,ledger_top_levels4,signoff,25.1,0.0,13.3,,0,167085,61cf214
