@@ -294,7 +294,26 @@ Reg      Name                  Access  Reset                   Function
 0x01     scratch               RW      0                       64 bits
 0x02     applied               RO      0                       events applied (actions 0 to 4), both streams
 0x03     stalls                RO      0                       issue cycles held by a full write buffer
+0x04     dropped               RW      0                       bit 0 bid, bit 1 ask: the side lost depth;
+                                                               a write clears the bits set in data 1:0
 =======  ====================  ======  ======================  =====================================
+
+Register 0x04 exists in the 976.5625 MHz three-level build from release 1.5, where
+it is added to the lane by a metal-only change (specification, section 18). In the
+1,074.21875 MHz grade and in the four-level derivative it is unknown and returns
+status 6.
+
+A side's bit of ``dropped`` is set by an add with a non-zero quantity, of a price that
+no level of that side holds, on a side whose LEVELS levels are all non-empty. This
+covers both outcomes of section 4.1: the price is inserted and the last level is
+pushed out, or the price is worse than every level and the add changes nothing.
+Nothing else sets a bit. In particular an add to a side with an empty level, an add
+to a price that a level holds, an add of quantity 0, modify, delete, execute, clear,
+and a migration's write-in beats and commit leave it unchanged. An event with the
+new-book flag is applied to an empty book and never sets it. A read returns the two
+bits in data bits 1:0 and zero above. A write clears each bit that is 1 in data
+bits 1:0, ignores data bits 63:2, and returns zero data with status 5. The record of
+the event, and every other register, are the same as without the register.
 
 8 Ordering and conflicts
 ========================
@@ -342,3 +361,15 @@ Where requests can meet on one address or resource, the outcome is listed below.
      - Their relative order is free.
    * - Reset against traffic
      - Every event, request, result and record in flight is dropped.
+   * - A lane's ``dropped`` register against events of that lane
+     - Events and configuration packets of both streams take their place in the
+       lane's issue order (one request per cycle). A read of register 0x04 returns
+       every bit set by the events issued before it, from either stream, including
+       the event issued in the cycle just before it. A clearing write clears what
+       those events set, and events issued after it set bits again. A bit is set
+       at the end of its event's write stage and cleared at the end of the write's
+       own write stage, so an event and a write never take effect in the same
+       cycle. The logic gives the set precedence, so the bit would stay set.
+   * - Reset against the ``dropped`` register
+     - Reset clears both bits, whatever events were in flight, so a read issued in
+       the first cycle after reset returns zero.
