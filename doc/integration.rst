@@ -966,10 +966,11 @@ scan chain, and their clock pins stay on the tie net until a change uses one.
 
 A change is a folder that holds ``changes.tcl`` and, where the RTL changes,
 ``design.patch``. Requested changes are kept in ``eco/``, and the stage's own
-test case in ``tests/cases/metal_eco/``. The patch changes the RTL and the
-testbench, with ``a/`` and ``b/`` prefixes. It is applied by make to a copy in
-the build folder, never to ``rtl/`` or ``tb/``, so that the released design
-still builds as it was. The change list is a Tcl file on the released
+test case in ``tests/cases/metal_eco/``. The patch changes the RTL, the
+reference model, the testbenches and their test cases (``rtl/``, ``model/``,
+``tb/`` and ``tests/``), with ``a/`` and ``b/`` prefixes. It is applied by make
+to a copy in the build folder, never to the committed files, so that the
+released design still builds as it was. The change list is a Tcl file on the released
 netlist's names, with the commands listed below.
 
 ==================================================  ==========================================================
@@ -1044,14 +1045,24 @@ The outputs lie in ``build/LEVEL/metal_eco/NAME/`` as listed below.
      - released DEF, the start of the frozen check
    * - ``synth/LEVEL.v``
      - netlist of the patched RTL
+   * - ``source/``
+     - patched copy of ``rtl/``, ``model/``, ``tb/`` and ``tests/``
+   * - ``designs/book_lane.json``, ``designs/ledger_top.json``
+     - design descriptions of the patched RTL, whose RTL, model and testbench
+       files lie in ``source/``
    * - ``spares.txt``
      - each gate's spare, target point and distance, and a flip-flop's clock net
 
-``metal-eco-bench`` runs every test of the level's design description on the
-patched RTL, with the committed testbench and with the patched one.
-``metal-eco-gatesim`` does the same on the final netlist of the change, with the
-cells' models and no delays. Each passes only if the committed testbench fails
-at least one test and the patched testbench passes every one.
+``metal-eco-bench`` runs every test of the level's design description with the
+patched testbench, on the patched RTL and on the released RTL.
+``metal-eco-gatesim`` does the same on the final netlist of the change and on
+the released level's final netlist, with the cells' models and no delays. Each
+passes only if the patched testbench passes every test on the patched design
+and fails at least one on the released design, so that its tests see the
+change. A released run that ends without the testbench's own verdict, such as a
+compile error, fails the target, because such a run shows nothing of the
+change. ``metal-eco-designs`` writes the design descriptions, which the
+change's sign-off configurations read.
 
 10.3 Sign-off
 -------------

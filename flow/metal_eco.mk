@@ -5,7 +5,8 @@
 
 # A change is a folder with changes.tcl, the gate-level change on the
 # released netlist, and, where the RTL changes, design.patch, applied with
-# -p1 to a copy of rtl/, tb/ and model/. Requested changes live in eco/.
+# -p1 to a copy of rtl/, tb/, model/ and tests/. Requested changes live in
+# eco/.
 #
 #   make metal-eco METAL_ECO_LEVEL=book_lane METAL_ECO_CASE=eco/NAME
 #
@@ -19,7 +20,7 @@ endif
 
 METAL_ECO_RELEASE ?= $(LEDGER_BUILD)
 
-.PHONY: metal-eco metal-eco-synth metal-eco-bench metal-eco-gatesim
+.PHONY: metal-eco metal-eco-synth metal-eco-designs metal-eco-bench metal-eco-gatesim
 
 ifneq ($(METAL_ECO_CASE),)
 ifeq ($(METAL_ECO_LEVEL),)
@@ -47,14 +48,16 @@ metal_eco_inputs  = $(addprefix $(metal_eco_start)/,6_final.odb 6_final.spef 6_f
 # Changed RTL and its netlist
 # ----------------------------------------------------------------------------
 
-# The patch is applied to a copy of the RTL, model and testbench, which
-# synthesis then reads with the level's own script and constraints.
+# The patch is applied to a copy of the RTL, model, testbench and test
+# cases, which synthesis then reads with the level's own script and
+# constraints.
+metal_eco_copied  = rtl tb model tests
 metal_eco_sources = $(addprefix $(metal_eco_dir)/source/,$(SOURCES_$(metal_eco_level)))
 
-$(metal_eco_dir)/source/applied: $(metal_eco_patch) $(shell find rtl tb model -type f)
+$(metal_eco_dir)/source/applied: $(metal_eco_patch) $(shell find $(metal_eco_copied) -type f)
 	rm -rf $(metal_eco_dir)/source
 	mkdir -p $(metal_eco_dir)/source
-	cp -r rtl tb model $(metal_eco_dir)/source
+	cp -r $(metal_eco_copied) $(metal_eco_dir)/source
 	$(if $(metal_eco_patch),patch -s -p1 -d $(metal_eco_dir)/source < $(metal_eco_patch))
 	touch $@
 
@@ -65,21 +68,40 @@ $(eval $(call synth_netlist_rules,$(metal_eco_level),$(metal_eco_dir)/synth,$(me
 metal-eco-synth: $(metal_eco_dir)/synth/$(metal_eco_level).v
 
 # ----------------------------------------------------------------------------
-# Testbench on the changed RTL
+# Design descriptions of the patched RTL
 # ----------------------------------------------------------------------------
 
-# The level's testbench runs every test of its design description twice on
-# the changed RTL, as committed and as patched. The committed testbench must
-# fail at least one test, so that the change is one that it sees, and the
-# patched one must pass every test.
+# The lane's and the top's design descriptions, with their RTL, reference
+# model and testbench files taken from the patched copy, so that sign-off
+# judges the patched RTL.
+metal_eco_designs = $(foreach level,book_lane ledger_top,$(metal_eco_dir)/designs/$(level).json)
+
+$(metal_eco_dir)/designs/%.json: designs/%$(CONFIG_SUFFIX).json scripts/patched_design.py $(metal_eco_dir)/source/applied
+	mkdir -p $(@D)
+	python3 scripts/patched_design.py $< $(metal_eco_dir)/source $(metal_eco_copied) > $@.new
+	mv $@.new $@
+
+metal-eco-designs: $(metal_eco_designs)
+
+# ----------------------------------------------------------------------------
+# Testbench on the patched and the released RTL
+# ----------------------------------------------------------------------------
+
+# The patched testbench runs every test of the level's design description
+# on the patched RTL, where it must pass every test, and on the released
+# RTL, where it must fail at least one, so that its tests see the change.
 metal_eco_design  = designs/$(metal_eco_level)$(CONFIG_SUFFIX).json
 metal_eco_top     = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(metal_eco_design))
 metal_eco_tests   = $(shell python3 -c 'import json, sys; print(" ".join(arg.replace(" ", ":") for arg in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(metal_eco_design))
 metal_eco_bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(metal_eco_design))
+metal_eco_patched_bench = $(addprefix $(metal_eco_dir)/source/,$(metal_eco_bench_files))
 
-# $(call metal_eco_runs,FOLDER,RTL,BENCH FILES) runs every test, one log each,
-# and writes the verdicts to FOLDER/verdicts.txt. A run passes when it ends
-# cleanly on the line BENCH PASS and never printed BENCH FAIL.
+# $(call metal_eco_runs,FOLDER,DESIGN FILES,BENCH FILES) runs every test,
+# one log each, and writes the verdicts to FOLDER/verdicts.txt. A run
+# passes when it ends cleanly on the line BENCH PASS and never printed
+# BENCH FAIL, and fails when the testbench printed BENCH FAIL. Any other
+# end, such as a compile error or a time-out, is an error, since the
+# testbench then judged nothing.
 define metal_eco_runs
 rm -rf $(1) && mkdir -p $(1)
 for test in $(metal_eco_tests); do \
@@ -87,32 +109,46 @@ for test in $(metal_eco_tests); do \
   echo "$${test//:/ }" | tr ' ' '\n' > $(1)/$$name.args; \
   if $(call simulate,$(metal_eco_top),,$(CELL_MODELS) $(2) $(3),$(1)/$$name.args,$(1)/$$name.log) \
      && test "$$(tail -1 $(1)/$$name.log)" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $(1)/$$name.log; \
-  then echo "PASS $${test//:/ }"; else echo "FAIL $${test//:/ }"; fi >> $(1)/verdicts.txt; \
+  then echo "PASS $${test//:/ }"; \
+  elif grep -q 'BENCH FAIL' $(1)/$$name.log; then echo "FAIL $${test//:/ }"; \
+  else echo "ERROR $${test//:/ }"; fi >> $(1)/verdicts.txt; \
 done
 cat $(1)/verdicts.txt
 endef
 
+# $(call metal_eco_judge,PATCHED FOLDER,RELEASED FOLDER,WHAT) passes when
+# every run on the patched design passed, and the released design failed at
+# least one run and ended none in an error.
+define metal_eco_judge
+test -s $(1)/verdicts.txt && test -s $(2)/verdicts.txt || { echo "metal-eco: no test ran"; exit 1; }
+! grep -q -v '^PASS' $(1)/verdicts.txt || { echo "metal-eco: the patched testbench does not pass every test on the patched $(3)"; exit 1; }
+! grep -q '^ERROR' $(2)/verdicts.txt || { echo "metal-eco: the patched testbench reached no verdict in some test on the released $(3)"; exit 1; }
+grep -q '^FAIL' $(2)/verdicts.txt || { echo "metal-eco: the patched testbench passes on the released $(3), so it does not see the change"; exit 1; }
+endef
+
 metal-eco-bench: $(metal_eco_dir)/bench/pass
 
-$(metal_eco_dir)/bench/pass: $(metal_eco_dir)/source/applied $(CELL_MODELS)
-	$(call metal_eco_runs,$(metal_eco_dir)/bench/committed,$(metal_eco_sources),$(metal_eco_bench_files))
-	$(call metal_eco_runs,$(metal_eco_dir)/bench/changed,$(metal_eco_sources),$(addprefix $(metal_eco_dir)/source/,$(metal_eco_bench_files)))
-	grep -q '^FAIL' $(metal_eco_dir)/bench/committed/verdicts.txt || { echo "the committed testbench does not see the change"; exit 1; }
-	! grep -q '^FAIL' $(metal_eco_dir)/bench/changed/verdicts.txt
+$(metal_eco_dir)/bench/pass: $(metal_eco_dir)/source/applied $(CELL_MODELS) $(SOURCES_$(metal_eco_level))
+	$(call metal_eco_runs,$(metal_eco_dir)/bench/patched,$(metal_eco_sources),$(metal_eco_patched_bench))
+	$(call metal_eco_runs,$(metal_eco_dir)/bench/released,$(SOURCES_$(metal_eco_level)),$(metal_eco_patched_bench))
+	$(call metal_eco_judge,$(metal_eco_dir)/bench/patched,$(metal_eco_dir)/bench/released,RTL)
 	touch $@
 
-# Both testbenches run so too on the final netlist of the change, with the
-# cells' models and no delays.
-metal_eco_netlist = $(MACRO_MODELS) $(filter %_pkg.sv $(metal_eco_dir)/source/rtl/levels/%,$(metal_eco_sources)) $(metal_eco_dir)/final/$(metal_eco_level).v
-metal_eco_gate_tb = $(filter-out tb/macros/%,$(metal_eco_bench_files))
+# The same on the final netlist of the change and on the released level's
+# final netlist, with the cells' models and no delays. Each netlist takes
+# the packages of its own RTL.
+metal_eco_released_netlist = $(call metal_eco_input,$(LEDGER_BUILD)/$(metal_eco_level)/final/$(metal_eco_level).v)
+metal_eco_packages = $(filter %_pkg.sv $(2)rtl/levels/%,$(1))
+metal_eco_netlist  = $(MACRO_MODELS) $(call metal_eco_packages,$(metal_eco_sources),$(metal_eco_dir)/source/) $(metal_eco_dir)/final/$(metal_eco_level).v
+metal_eco_released = $(MACRO_MODELS) $(call metal_eco_packages,$(SOURCES_$(metal_eco_level))) $(metal_eco_released_netlist)
+metal_eco_gate_tb  = $(addprefix $(metal_eco_dir)/source/,$(filter-out tb/macros/%,$(metal_eco_bench_files)))
 
 metal-eco-gatesim: $(metal_eco_dir)/gatesim/pass
 
-$(metal_eco_dir)/gatesim/pass: $(metal_eco_dir)/metal_eco.done $(metal_eco_dir)/source/applied $(CELL_MODELS)
-	$(call metal_eco_runs,$(metal_eco_dir)/gatesim/committed,$(metal_eco_netlist),$(metal_eco_gate_tb))
-	$(call metal_eco_runs,$(metal_eco_dir)/gatesim/changed,$(metal_eco_netlist),$(addprefix $(metal_eco_dir)/source/,$(metal_eco_gate_tb)))
-	grep -q '^FAIL' $(metal_eco_dir)/gatesim/committed/verdicts.txt || { echo "the committed testbench does not see the change"; exit 1; }
-	! grep -q '^FAIL' $(metal_eco_dir)/gatesim/changed/verdicts.txt
+$(metal_eco_dir)/gatesim/pass: $(metal_eco_dir)/metal_eco.done $(metal_eco_dir)/source/applied $(CELL_MODELS) $(metal_eco_released_netlist)
+	$(call metal_eco_runs,$(metal_eco_dir)/gatesim/patched,$(metal_eco_netlist),$(metal_eco_gate_tb))
+	$(call metal_eco_runs,$(metal_eco_dir)/gatesim/released,$(metal_eco_released),$(metal_eco_gate_tb))
+	$(call metal_eco_judge,$(metal_eco_dir)/gatesim/patched,$(metal_eco_dir)/gatesim/released,netlist)
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -163,6 +199,6 @@ $(metal_eco_dir)/metal_eco.done: $(metal_eco_dir)/metal_eco.sum
 	cat $(metal_eco_dir)/spares.txt
 	cp $< $@
 else
-metal-eco metal-eco-synth metal-eco-bench metal-eco-gatesim:
+metal-eco metal-eco-synth metal-eco-designs metal-eco-bench metal-eco-gatesim:
 	@echo "$@: METAL_ECO_LEVEL and METAL_ECO_CASE name the level and the change"; exit 1
 endif
