@@ -68,7 +68,17 @@ help:
 	@echo "make signoff           every level from a clean checkout to GDS, then sign-off"
 	@echo "make metal-eco METAL_ECO_LEVEL=L METAL_ECO_CASE=DIR"
 	@echo "                       metal-only change of level L on its spares, and the changed"
-	@echo "                       RTL's netlist (also metal-eco-bench, metal-eco-gatesim)"
+	@echo "                       RTL's netlist (also metal-eco-bench, metal-eco-gatesim,"
+	@echo "                       metal-eco-views, metal-eco-clock, metal-eco-top);"
+	@echo "                       the default build's change is book_lane and eco/dropped"
+	@echo "make handoff           hand-off views, with the default build's metal-only change"
+
+# Release 1.5's metal-only change of the lane (eco/dropped), which the
+# default build alone carries. Any make call may name another level and case.
+ifeq ($(CONFIG_SUFFIX),)
+METAL_ECO_LEVEL ?= book_lane
+METAL_ECO_CASE  ?= eco/dropped
+endif
 
 include tools/tools.mk
 include flow/flow.mk

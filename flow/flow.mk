@@ -325,8 +325,9 @@ $(call flow_stamp,ledger_top,handoff.done): $(call flow_stamp,ledger_top,handoff
 
 include $(LEDGER_ROOT)/flow/eco.mk
 
-# Synthesis to hand-off views, partitions first
-flow-build: handoff $(foreach level,$(FLOW_LEVELS),$(call flow_stamp,$(level),clock.done))
+# Synthesis to the released hand-off views, partitions first. A
+# metal-only change's hand-off follows its sign-off.
+flow-build: $(call flow_stamp,ledger_top,handoff.done) $(foreach level,$(FLOW_LEVELS),$(call flow_stamp,$(level),clock.done))
 
 # ----------------------------------------------------------------------------
 # Early sign-off inputs

@@ -20,7 +20,8 @@ endif
 
 METAL_ECO_RELEASE ?= $(LEDGER_BUILD)
 
-.PHONY: metal-eco metal-eco-synth metal-eco-designs metal-eco-bench metal-eco-gatesim
+.PHONY: metal-eco metal-eco-synth metal-eco-designs metal-eco-bench metal-eco-gatesim metal-eco-views metal-eco-clock \
+        metal-eco-top metal-eco-handoff
 
 ifneq ($(METAL_ECO_CASE),)
 ifeq ($(METAL_ECO_LEVEL),)
@@ -198,7 +199,109 @@ $(metal_eco_dir)/metal_eco.done: $(metal_eco_dir)/metal_eco.sum
 	cp $(metal_eco_reports)/metal_eco_spares.txt $(metal_eco_dir)/spares.txt
 	cat $(metal_eco_dir)/spares.txt
 	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Views and clock reports of the changed level
+# ----------------------------------------------------------------------------
+
+# The abstract and each corner's Liberty are written as the released
+# level's, each corner in a session of its own, from the change's database
+# and parasitics. The scan chains are traced on the final netlist, because a
+# used spare flip-flop joins a chain and lengthens it.
+metal_eco_logs = $(metal_eco_work)/flow/logs/asap7/$(metal_eco_level)/metal_eco
+
+metal-eco-views: $(metal_eco_dir)/views.done
+
+$(metal_eco_dir)/views.done: $(metal_eco_dir)/metal_eco.done $(LEDGER_ROOT)/flow/common/views.tcl scripts/scan_chains.tcl \
+                             constraints/$(metal_eco_level).func.sdc
+	rm -rf $(metal_eco_dir)/views
+	$(foreach corner,$(FLOW_CORNERS),$(metal_eco_make) run RUN_SCRIPT=$(LEDGER_ROOT)/flow/common/views.tcl \
+	  LEDGER_VIEW_CORNER=$(corner) RUN_LOG_NAME_STEM=views_$(corner) &&) true
+	$(TCLSH) scripts/scan_chains.tcl $(metal_eco_level) $(SCAN_CHAINS_$(metal_eco_level)) $(metal_eco_dir)/views/scan \
+	  $(metal_eco_dir)/final/$(metal_eco_level).v
+	cat $(metal_eco_dir)/views/scan/scan_chains.txt
+	touch $@
+
+# Every mode and corner in a session of its own, as the released level's
+# reports. Each log is kept beside the verdicts for the target check, and
+# metal-eco-clock fails on any miss.
+metal-eco-clock: $(metal_eco_dir)/clock/verdicts.txt
+	cat $<
+	test $$(grep -c '^CLOCK PASS' $<) -eq $(words $(foreach mode,$(FLOW_MODES),$(FLOW_CORNERS)))
+
+$(metal_eco_dir)/clock/verdicts.txt: $(metal_eco_dir)/metal_eco.done scripts/clock_report.tcl \
+                                     $(foreach mode,$(FLOW_MODES),constraints/$(metal_eco_level).$(mode).sdc)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for mode in $(FLOW_MODES); do for corner in $(FLOW_CORNERS); do \
+	  $(metal_eco_make) run RUN_SCRIPT=$(LEDGER_ROOT)/scripts/clock_report.tcl LEDGER_CLOCK_MODE=$$mode \
+	    LEDGER_CLOCK_CORNER=$$corner RUN_LOG_NAME_STEM=clock_$${mode}_$$corner || true; \
+	  cp $(metal_eco_logs)/clock_$${mode}_$$corner.log $(@D) || exit 1; \
+	  grep -h '^CLOCK \(PASS\|FAIL\)' $(@D)/clock_$${mode}_$$corner.log >> $@.new || exit 1; \
+	done; done
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Top with the changed partition
+# ----------------------------------------------------------------------------
+
+# The top's own layout is the release's. Its DEF is copied beside a GDS in
+# which the changed partition's layout takes the place of the released one
+# in every instance.
+ifneq ($(filter $(metal_eco_level),$(FLOW_PARTITIONS)),)
+metal_eco_top_dir      = $(BUILD)/ledger_top/metal_eco/$(metal_eco_name)
+metal_eco_released_top = $(call metal_eco_input,$(LEDGER_BUILD)/ledger_top/final/ledger_top)
+
+metal-eco-top: $(metal_eco_top_dir)/final/ledger_top.gds
+
+$(metal_eco_top_dir)/final/ledger_top.gds: $(metal_eco_dir)/metal_eco.done $(metal_eco_released_top).def $(metal_eco_released_top).gds \
+                                           $(LEDGER_ROOT)/flow/common/gds_replace.py
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(metal_eco_released_top).def $(@D)/ledger_top.def
+	$(FLOW_PYTHON) $(LEDGER_ROOT)/flow/common/gds_replace.py $(metal_eco_released_top).gds $(metal_eco_level) \
+	  $(metal_eco_dir)/gds/$(metal_eco_level).gds $(@D)/ledger_top.new.gds
+	mv $(@D)/ledger_top.new.gds $@
+
+# ----------------------------------------------------------------------------
+# Hand-off of the change
+# ----------------------------------------------------------------------------
+
+# The changed partition's views, final netlist, parasitics, SDC of both
+# modes, GDS and scan chains, and the top's GDS with it, go into a folder of
+# their own beside the released views, with their own SHA256SUMS. The
+# released hand-off is written first where it is this build's, since it
+# empties its folder.
+metal_eco_handoff = $(LEDGER_BUILD)/handoff/$(metal_eco_name)
+metal_eco_handed  = $(metal_eco_dir)/views/$(metal_eco_level).lef \
+                    $(foreach corner,$(FLOW_CORNERS),$(metal_eco_dir)/views/$(metal_eco_level)_$(corner).lib) \
+                    $(addprefix $(metal_eco_dir)/final/$(metal_eco_level),.v .spef $(foreach mode,$(FLOW_MODES),.$(mode).sdc)) \
+                    $(metal_eco_dir)/gds/$(metal_eco_level).gds \
+                    $(addprefix $(metal_eco_dir)/views/scan/,scan_chains.txt scan_chains.order)
+
+metal-eco-handoff: $(metal_eco_dir)/handoff.done
+
+$(metal_eco_dir)/handoff.done: $(metal_eco_dir)/views.done $(metal_eco_top_dir)/final/ledger_top.gds \
+                               $(if $(filter $(LEDGER_BUILD),$(METAL_ECO_RELEASE)),$(call flow_stamp,ledger_top,handoff.done))
+	rm -rf $(metal_eco_handoff)
+	mkdir -p $(metal_eco_handoff)/$(metal_eco_level) $(metal_eco_handoff)/ledger_top
+	cp $(metal_eco_handed) $(metal_eco_handoff)/$(metal_eco_level)
+	cp $(metal_eco_top_dir)/final/ledger_top.gds $(metal_eco_handoff)/ledger_top
+	cd $(metal_eco_handoff) && find . -type f ! -name SHA256SUMS -printf '%P\n' | LC_ALL=C sort | xargs sha256sum > SHA256SUMS
+	cat $(metal_eco_handoff)/SHA256SUMS
+	touch $@
+
+# In the default build, make handoff writes the release's metal-only
+# change beside the released views.
+ifeq ($(CONFIG_SUFFIX),)
+handoff: metal-eco-handoff
+endif
+endif
+
+# Sign-off takes the case and the released build folder as variables.
+metal_eco_signoff_vars = -D case=$(metal_eco_name) -D release=$(patsubst $(LEDGER_ROOT)/%,%,$(METAL_ECO_RELEASE))
 else
-metal-eco metal-eco-synth metal-eco-designs metal-eco-bench metal-eco-gatesim:
+metal-eco metal-eco-synth metal-eco-designs metal-eco-bench metal-eco-gatesim metal-eco-views metal-eco-clock \
+metal-eco-top metal-eco-handoff:
 	@echo "$@: METAL_ECO_LEVEL and METAL_ECO_CASE name the level and the change"; exit 1
 endif

@@ -306,6 +306,10 @@ set width [expr {abs($high - $low) + 1}]
 set table [open $out_dir/scan_chains.txt w]
 set arguments [list "+chain_count=$width"]
 puts $table [format "%-6s %8s %10s  %s" chain flops inversions ends]
+
+# Every flop of every chain in shift order, scan input first
+set order [open $out_dir/scan_chains.order w]
+puts $order [format "%-6s %8s  %s" chain position flop]
 set on_chain [dict create]
 set traced 0
 for {set index 0} {$index < $width} {incr index} {
@@ -330,9 +334,14 @@ for {set index 0} {$index < $width} {incr index} {
     dict set on_chain $flop $index
   }
   puts $table [format "%-6d %8d %10d  %s ... %s" $index $length $inversions [lindex $flops 0] [lindex $flops end]]
+  set position 0
+  foreach flop $flops {
+    puts $order [format "%-6d %8d  %s" $index [incr position] $flop]
+  }
   lappend arguments "+length_$index=$length" "+invert_$index=[expr {$inversions % 2}]"
 }
 close $table
+close $order
 
 # Every flop of the hierarchy must be a scan flop on a chain.
 proc flop_count {module {kind flops}} {
