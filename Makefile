@@ -69,7 +69,7 @@ help:
 	@echo "make metal-eco METAL_ECO_LEVEL=L METAL_ECO_CASE=DIR"
 	@echo "                       metal-only change of level L on its spares, and the changed"
 	@echo "                       RTL's netlist (also metal-eco-bench, metal-eco-gatesim,"
-	@echo "                       metal-eco-views, metal-eco-clock, metal-eco-top);"
+	@echo "                       metal-eco-views, metal-eco-clock, metal-eco-top, checks-eco);"
 	@echo "                       the default build's change is book_lane and eco/dropped"
 	@echo "make handoff           hand-off views, with the default build's metal-only change"
 
@@ -85,6 +85,7 @@ include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
 include flow/metal_eco.mk
+include scripts/checks_eco.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off function groups

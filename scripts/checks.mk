@@ -51,21 +51,23 @@ SCAN_NETLISTS_ledger_top       = $(FINAL_NETLIST_ledger_top) $(FINAL_NETLIST_boo
 
 scan-sim: $(addprefix scan-sim-,$(CHECK_LEVELS))
 
+# $(call scan_sim_rules,LEVEL,TARGET,FOLDER,NETLISTS VARIABLE) traces and
+# flushes LEVEL's chains in FOLDER.
 define scan_sim_rules
-scan-sim-$(1): $(BUILD)/$(1)/checks/scan/pass
+$(2): $(3)/pass
 
-$(BUILD)/$(1)/checks/scan/pass: scripts/scan_chains.tcl tb/scan_shift_tb.sv $(CELL_MODELS) $(MACRO_MODELS) $$(SCAN_NETLISTS_$(1))
-	rm -rf $(BUILD)/$(1)/checks/scan
-	mkdir -p $(BUILD)/$(1)/checks/scan
-	$$(TCLSH) scripts/scan_chains.tcl $(1) $(SCAN_CHAINS_$(1)) $(BUILD)/$(1)/checks/scan $$(SCAN_NETLISTS_$(1))
-	cat $(BUILD)/$(1)/checks/scan/scan_chains.txt
-	$$(call simulate,scan_shift_tb,SCAN_TOP=$(1) SCAN_WIDTH=$(SCAN_CHAINS_$(1)),$(CELL_MODELS) $(MACRO_MODELS) $$(SCAN_NETLISTS_$(1)) tb/scan_shift_tb.sv,$(BUILD)/$(1)/checks/scan/scan_chains.args,$(BUILD)/$(1)/checks/scan/sim.log) \
-	    || (tail -30 $(BUILD)/$(1)/checks/scan/sim.log; exit 1)
-	grep '^chain' $(BUILD)/$(1)/checks/scan/sim.log
-	grep -q '^SCAN PASS' $(BUILD)/$(1)/checks/scan/sim.log
+$(3)/pass: scripts/scan_chains.tcl tb/scan_shift_tb.sv $(CELL_MODELS) $(MACRO_MODELS) $$($(4))
+	rm -rf $(3)
+	mkdir -p $(3)
+	$$(TCLSH) scripts/scan_chains.tcl $(1) $(SCAN_CHAINS_$(1)) $(3) $$($(4))
+	cat $(3)/scan_chains.txt
+	$$(call simulate,scan_shift_tb,SCAN_TOP=$(1) SCAN_WIDTH=$(SCAN_CHAINS_$(1)),$(CELL_MODELS) $(MACRO_MODELS) $$($(4)) tb/scan_shift_tb.sv,$(3)/scan_chains.args,$(3)/sim.log) \
+	    || (tail -30 $(3)/sim.log; exit 1)
+	grep '^chain' $(3)/sim.log
+	grep -q '^SCAN PASS' $(3)/sim.log
 	touch $$@
 endef
-$(foreach level,$(CHECK_LEVELS),$(eval $(call scan_sim_rules,$(level))))
+$(foreach level,$(CHECK_LEVELS),$(eval $(call scan_sim_rules,$(level),scan-sim-$(level),$(BUILD)/$(level)/checks/scan,SCAN_NETLISTS_$(level))))
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation
@@ -75,16 +77,21 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call scan_sim_rules,$(level))))
 # changed copy of the RTL.
 XCHECK_SOURCES ?= $(SOURCES_ledger_top)
 
-xcheck: $(BUILD)/checks/xcheck/pass
+# $(call xcheck_rules,TARGET,FOLDER,SOURCES,TESTBENCH) runs the simulation
+# in FOLDER.
+define xcheck_rules
+$(1): $(2)/pass
 
-$(BUILD)/checks/xcheck/pass: tb/xcheck_tb.sv $(CELL_MODELS) $(MACRO_MODELS) $(XCHECK_SOURCES)
-	rm -rf $(BUILD)/checks/xcheck
-	mkdir -p $(BUILD)/checks/xcheck
-	$(call simulate,xcheck_tb,,$(CELL_MODELS) $(MACRO_MODELS) $(XCHECK_SOURCES) tb/xcheck_tb.sv,,$(BUILD)/checks/xcheck/sim.log) \
-	    || (tail -30 $(BUILD)/checks/xcheck/sim.log; exit 1)
-	tail -2 $(BUILD)/checks/xcheck/sim.log
-	grep -q '^XCHECK PASS' $(BUILD)/checks/xcheck/sim.log
-	touch $@
+$(2)/pass: $(4) $(CELL_MODELS) $(MACRO_MODELS) $(3)
+	rm -rf $(2)
+	mkdir -p $(2)
+	$$(call simulate,xcheck_tb,,$(CELL_MODELS) $(MACRO_MODELS) $(3) $(4),,$(2)/sim.log) \
+	    || (tail -30 $(2)/sim.log; exit 1)
+	tail -2 $(2)/sim.log
+	grep -q '^XCHECK PASS' $(2)/sim.log
+	touch $$@
+endef
+$(eval $(call xcheck_rules,xcheck,$(BUILD)/checks/xcheck,$(XCHECK_SOURCES),tb/xcheck_tb.sv))
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -104,14 +111,16 @@ FLAT_LIBERTY_FF   = $(subst _SS_,_FF_,$(LIBERTY))
 $(foreach level,$(CHECK_LEVELS),$(foreach corner,SS FF,$(eval FLAT_SPEF_$(level)_$(corner) ?= build/signoff/$(level)$(CONFIG_SUFFIX)/parasitics/$(corner).spef)))
 FLAT_SPEFS = $(foreach level,$(CHECK_LEVELS),$(foreach corner,SS FF,$(FLAT_SPEF_$(level)_$(corner))))
 
-# $(call flat_run,CORNER,MODE) times one corner and mode, and marks a
-# failure in the shell variable status.
-flat_run = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_OUT=$(BUILD)/checks/flat \
-           FLAT_LIBERTY="$(FLAT_LIBERTY_$(1))" FLAT_NETLISTS="$(FLAT_NETLISTS)" \
-           FLAT_SDC=constraints/ledger_top.$(2).sdc FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) \
-           $(foreach level,$(CHECK_LEVELS),FLAT_SPEF_$(level)=$(FLAT_SPEF_$(level)_$(1))) \
+# $(call flat_run,CORNER,MODE,FOLDER,NETLISTS,SPEF PREFIX,SETUP CORNERS)
+# times one corner and mode, and marks a failure in the shell variable
+# status. The parasitics of each level are PREFIX_LEVEL_CORNER, and setup
+# is timed at the corners listed, hold at every corner.
+flat_run = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_OUT=$(3) \
+           FLAT_LIBERTY="$(FLAT_LIBERTY_$(1))" FLAT_NETLISTS="$(4)" \
+           FLAT_SDC=constraints/ledger_top.$(2).sdc FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) FLAT_SETUP_CORNERS="$(6)" \
+           $(foreach level,$(CHECK_LEVELS),FLAT_SPEF_$(level)=$($(5)_$(level)_$(1))) \
            timeout 1800 $(FLAT_TIMING_TOOL) -no_splash -exit -threads 4 scripts/flat_timing.tcl \
-           > $(BUILD)/checks/flat/$(1).$(2).log 2>&1 || { status=1; tail -5 $(BUILD)/checks/flat/$(1).$(2).log; };
+           > $(3)/$(1).$(2).log 2>&1 || { status=1; tail -5 $(3)/$(1).$(2).log; };
 
 .PHONY: flat-timing
 flat-timing: $(BUILD)/checks/flat/pass
@@ -120,10 +129,10 @@ $(BUILD)/checks/flat/pass: scripts/flat_timing.tcl $(FLAT_NETLISTS) $(FLAT_SPEFS
 	rm -rf $(BUILD)/checks/flat
 	mkdir -p $(BUILD)/checks/flat
 	status=0; \
-	$(call flat_run,SS,func) \
-	$(call flat_run,SS,shift) \
-	$(call flat_run,FF,func) \
-	$(call flat_run,FF,shift) \
+	$(call flat_run,SS,func,$(BUILD)/checks/flat,$(FLAT_NETLISTS),FLAT_SPEF,SS) \
+	$(call flat_run,SS,shift,$(BUILD)/checks/flat,$(FLAT_NETLISTS),FLAT_SPEF,SS) \
+	$(call flat_run,FF,func,$(BUILD)/checks/flat,$(FLAT_NETLISTS),FLAT_SPEF,SS) \
+	$(call flat_run,FF,shift,$(BUILD)/checks/flat,$(FLAT_NETLISTS),FLAT_SPEF,SS) \
 	cat $(BUILD)/checks/flat/*.summary; \
 	exit $$status
 	touch $@

@@ -107,9 +107,11 @@ if {$endpoints > 0} {
   error "flat timing: $endpoints register endpoints unconstrained, listed in $unconstrained"
 }
 
-# Setup at SS only, hold at SS and FF.
+# Setup at the corners that FLAT_SETUP_CORNERS lists (SS alone unless it
+# is set), hold at SS and FF.
 set report $out_dir/$corner.$mode.rpt
-set checks [expr {$corner eq "SS" ? {max min} : {min}}]
+set setup_corners [expr {[info exists ::env(FLAT_SETUP_CORNERS)] && $::env(FLAT_SETUP_CORNERS) ne "" ? $::env(FLAT_SETUP_CORNERS) : "SS"}]
+set checks [expr {$corner in $setup_corners ? {max min} : {min}}]
 report_checks -path_delay min_max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report
 
 set failed 0
