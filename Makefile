@@ -168,11 +168,23 @@ configs-check:
 # SIGNOFF_ARGS can add --record, which renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
+# The default build then makes its metal-only change on the layouts just
+# signed off, with its testbenches, views and hand-off, signs off the
+# changed lane and the top with it, and runs the change's own checks. The
+# first sign-off of a change needs SIGNOFF_ARGS=--record, since the record
+# check has no row of it in runs/signoff.csv until then.
+SIGNOFF_ECO_CONFIGS = $(if $(CONFIG_SUFFIX),,book_lane_dropped ledger_top_dropped)
+
 signoff:
 	rm -f $(BUILD)/signoff.failed
 	$(MAKE) --no-print-directory -k flow-build || echo flow-build >> $(BUILD)/signoff.failed
 	for level in $(DESIGN_LEVELS); do signoff run signoff/$${level}$(CONFIG_SUFFIX).toml -j $(JOBS) $(SIGNOFF_ARGS) || echo $$level >> $(BUILD)/signoff.failed; done
 	$(MAKE) --no-print-directory -k checks || echo checks >> $(BUILD)/signoff.failed
+ifeq ($(CONFIG_SUFFIX),)
+	$(MAKE) --no-print-directory -k metal-eco metal-eco-bench metal-eco-gatesim handoff || echo metal-eco >> $(BUILD)/signoff.failed
+	for config in $(SIGNOFF_ECO_CONFIGS); do signoff run signoff/$$config.toml -j $(JOBS) $(SIGNOFF_ARGS) $(metal_eco_signoff_vars) || echo $$config >> $(BUILD)/signoff.failed; done
+	$(MAKE) --no-print-directory -k checks-eco || echo checks-eco >> $(BUILD)/signoff.failed
+endif
 	if test -s $(BUILD)/signoff.failed; then echo "failed: $$(tr '\n' ' ' < $(BUILD)/signoff.failed)"; exit 1; fi
 
 # Each build cleans its own folders and sign-off runs only.
