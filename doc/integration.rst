@@ -143,6 +143,10 @@ layouts of another build folder without building them again.
    * - ``SHA256SUMS``
      - checksums of every file above
 
+In the 976.5625 MHz three-level build ``make handoff`` also writes the views
+of release 1.5's metal-only change of the lane into ``build/handoff/dropped``,
+as section 13 describes.
+
 LEVEL stands for ``ledger_top``, ``book_lane`` and ``dispatch_reorder``. The
 ``.tcl`` pin files hold one ``place_pin`` command per port and the ``.csv``
 files the same pins as a table (order, pin, edge, layer, x, y, width and height
@@ -1333,3 +1337,141 @@ released design.
 Sign-off's DRC on a further sample of windows (seed 2) passed at the derivative's
 lane (68 of 340 windows) and DR (36 of 160) with no judged marker. The top was
 judged on sign-off's own sample only.
+
+13 Release 1.5: the lane's dropped register
+===========================================
+
+Release 1.5 adds the lane register ``dropped`` (0x04, interface specification,
+section 7.3) to the 976.5625 MHz three-level build. It is made by a metal-only
+change of release 1.4's routed lane on its spares (section 10, specification,
+section 18), whose case is ``eco/dropped``. The change takes spare flip-flops,
+which join the lane's scan chains, so the lane's chains grow. Every cell of
+release 1.4 keeps its master and place, and the lane keeps its outline and pins.
+The top's own layout and the DR are those of release 1.4, and all four lane
+instances take the changed lane. The 1,074.21875 MHz grade and the four-level
+derivative are not changed.
+
+13.1 Hand-off files
+-------------------
+
+``make handoff`` writes release 1.4's views into ``build/handoff`` as section
+1.3 lists them, and the change's views into ``build/handoff/dropped`` with a
+``SHA256SUMS`` list of their own. The files of ``build/handoff/dropped`` are
+listed below. Each replaces the file of the same name under ``build/handoff``
+for release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - File (under ``build/handoff/dropped``)
+     - Content
+   * - ``ledger_top/ledger_top.gds``
+     - GDS of the block, with the changed lane in all four lane instances
+   * - ``book_lane/book_lane.gds``
+     - GDS of the changed lane, with via cells under the lane's own names
+   * - ``book_lane/book_lane.v``
+     - final netlist of the changed lane, without taps, fillers and decaps
+   * - ``book_lane/book_lane.spef``
+     - parasitics of the changed lane, extracted from its final layout
+   * - ``book_lane/book_lane.func.sdc``, ``book_lane/book_lane.shift.sdc``
+     - constraints of each mode of the changed lane, with every budget's
+       reference pin resolved on its tree
+   * - ``book_lane/book_lane.lef``
+     - abstract of the changed lane
+   * - ``book_lane/book_lane_{slow,fast,typical}.lib``
+     - Liberty of the changed lane at SS, FF and TT, timed in the func mode,
+       each corner written in a session of its own
+   * - ``book_lane/scan_chains.txt``
+     - each of the lane's four chains with its flops, inversions and end flops,
+       traced on the changed netlist
+   * - ``book_lane/scan_chains.order``
+     - every flop of each chain in shift order, from ``scan_in`` on
+   * - ``SHA256SUMS``
+     - checksums of every file above
+
+The block's abstract, Liberty, netlist, SPEF and SDC, the DR's views, the pin
+files and the top floorplan file are taken from ``build/handoff`` unchanged. The
+block's Liberty was written on release 1.4's lane views and is not written again
+for the change, so its arcs through the lanes rest on release 1.4's lane. The
+change's own checks time the block flat with the changed lane (section 13.3).
+The ``book_lane.gds`` under ``build/handoff`` is release 1.4's lane and must not
+be merged into release 1.5's block.
+
+13.2 Scan
+---------
+
+A used spare flip-flop is stitched into one of the lane's chains, so chains 0 to
+15 of the block are longer than section 8 lists by the spare flip-flops that the
+change put on each lane chain. The DR's and the top's own chains are unchanged.
+``book_lane/scan_chains.txt`` and ``scan_chains.order`` give the lane's chains,
+and each lane instance carries them on its own chains of the block, in the order
+of section 8.
+
+13.3 Make targets and sign-off
+------------------------------
+
+The change is made and judged by the targets listed below, each with
+``METAL_ECO_LEVEL=book_lane METAL_ECO_CASE=eco/dropped``, which the 976.5625 MHz
+three-level build takes by default. ``METAL_ECO_RELEASE`` names a release 1.4
+build folder to read from in place of ``build/``.
+
+=========================  ==========================================================
+Target                     Work
+=========================  ==========================================================
+``metal-eco``              the change on the lane's routed database, and synthesis
+                           of the patched RTL
+``metal-eco-bench``        the patched testbench on the patched and the released RTL
+``metal-eco-gatesim``      the same on the change's and the released final netlists
+``metal-eco-designs``      design descriptions of the patched lane and top
+``metal-eco-views``        the changed lane's abstract, Liberty and scan chains
+``metal-eco-clock``        clock reports of the changed lane in both modes at SS, TT
+                           and FF
+``metal-eco-top``          the top's DEF and its GDS with the changed lane
+``metal-eco-handoff``      ``build/handoff/dropped``; ``make handoff`` runs it
+``checks-eco``             scan shift simulation at the lane and the top, the
+                           four-state simulation of the patched top, flat timing
+                           with the changed lane, the lane's SLVT share, the clock
+                           reports and the release targets (``eco-targets``)
+=========================  ==========================================================
+
+``signoff/book_lane_dropped.toml`` signs off the changed lane: its design is the
+patched RTL, its synthesised netlist that of the patched RTL, and its
+``[frozen]`` table holds the base layers, pins and outline to release 1.4's DEF.
+``signoff/ledger_top_dropped.toml`` signs off the top with the changed lane's
+views and its sign-off report, the DR's views and report of release 1.4, the
+patched RTL as its design and the GDS of section 13.1. Its ``[frozen]`` table
+holds the top's netlist, clock tree, placement, base layers, ports, pins, pin
+order, outline and every routing layer to release 1.4's top. Both take the case
+and the release 1.4 build folder as ``-D case=NAME`` and ``-D release=FOLDER``.
+``make signoff`` runs, after the build's own levels and checks, the change, its
+testbenches, the hand-off, both configurations and ``checks-eco``.
+
+The release's own targets are held as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Held by
+   * - Setup at SS at least +10 ps and hold at FF at least +10 ps, in both
+       modes, at the lane and at the top
+     - ``[[goal]]`` entries of both sign-off configurations
+   * - Lane skew at most 27.9 ps
+     - ``[[goal]]`` on sign-off's ``clock_skew_ns`` of the lane
+   * - No cell added, moved, removed or resized
+     - ``[[goal]]`` entries and the frozen check of the lane
+   * - Lane SRAM clock pins 10 to 39 ps after the register mean at SS
+     - ``eco-targets``, from the lane's clock report in the func mode
+   * - Flat setup at least +10 ps and flat hold at least 0, at SS and FF in
+       both modes
+     - ``eco-targets``, from the flat timing of ``checks-eco``
+   * - No flat figure more than 3 ps below release 1.4's
+     - ``eco-targets``, against the figures of ``make checks`` in clean-8
+   * - Routing, DRC and LVS clean
+     - sign-off of both configurations
+   * - Scan shift through every chain
+     - ``checks-eco``, at the lane and at the top
+   * - Four-state simulation of the patched RTL
+     - ``checks-eco``
