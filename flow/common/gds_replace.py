@@ -23,6 +23,7 @@ top = tops[0]
 if not layout.has_cell(level):
     sys.exit(f"gds_replace: {source} holds no cell {level}")
 instances = layout.cell(level).parent_cells()
+extent = layout.cell(level).bbox()
 placements = sum(1 for _ in layout.cell(top).each_inst() if _.cell.name == level)
 
 partition = db.Layout()
@@ -58,8 +59,8 @@ if layout.cell(level).parent_cells() != instances:
     errors.append(f"{level} has {layout.cell(level).parent_cells()} parent cells, {instances} before")
 if sum(1 for _ in layout.cell(top).each_inst() if _.cell.name == level) != placements:
     errors.append(f"{top} no longer places {level} {placements} times")
-if layout.cell(level).bbox() != partition.cell(level).bbox():
-    errors.append(f"{level} spans {layout.cell(level).bbox()}, its new layout {partition.cell(level).bbox()}")
+if layout.cell(level).bbox() != extent:
+    errors.append(f"{level} now spans {layout.cell(level).bbox()}, and spanned {extent}")
 
 # Only the macros that the kit has no layout of may be empty, as in the
 # flow's own merge.
