@@ -69,7 +69,8 @@ help:
 	@echo "make metal-eco METAL_ECO_LEVEL=L METAL_ECO_CASE=DIR"
 	@echo "                       metal-only change of level L on its spares, and the changed"
 	@echo "                       RTL's netlist (also metal-eco-bench, metal-eco-gatesim,"
-	@echo "                       metal-eco-views, metal-eco-clock, metal-eco-top, checks-eco);"
+	@echo "                       metal-eco-views, metal-eco-clock, metal-eco-top, metal-eco-top-views,"
+	@echo "                       checks-eco);"
 	@echo "                       the default build's change is book_lane and eco/dropped"
 	@echo "make handoff           hand-off views, with the default build's metal-only change"
 

@@ -21,7 +21,7 @@ endif
 METAL_ECO_RELEASE ?= $(LEDGER_BUILD)
 
 .PHONY: metal-eco metal-eco-synth metal-eco-designs metal-eco-bench metal-eco-gatesim metal-eco-views metal-eco-clock \
-        metal-eco-top metal-eco-handoff
+        metal-eco-top metal-eco-top-views metal-eco-handoff
 
 ifneq ($(METAL_ECO_CASE),)
 ifeq ($(METAL_ECO_LEVEL),)
@@ -263,16 +263,49 @@ $(metal_eco_top_dir)/final/ledger_top.gds: $(metal_eco_dir)/metal_eco.done $(met
 	  $(metal_eco_dir)/gds/$(metal_eco_level).gds $(@D)/ledger_top.new.gds
 	mv $(@D)/ledger_top.new.gds $@
 
+# The top's abstract and Liberty are written again from a copy of its
+# released database and parasitics, with the changed partition's Liberty
+# in place of the released one, so that the block's arcs through that
+# partition are the change's. Each corner has a session of its own.
+metal_eco_top_work     = $(LEDGER_ROOT)/$(metal_eco_top_dir)/flow
+metal_eco_top_results  = $(metal_eco_top_work)/results/asap7/ledger_top/metal_eco
+metal_eco_released_db  = $(call metal_eco_input,$(call flow_layout,ledger_top))
+metal_eco_top_partviews = $(foreach partition,$(FLOW_PARTITIONS),$(if $(filter $(partition),$(metal_eco_level)), \
+                            $(LEDGER_ROOT)/$(metal_eco_dir)/views/$(partition), \
+                            $(call metal_eco_input,$(LEDGER_BUILD)/$(partition)/views/$(partition))))
+metal_eco_top_make     = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                         DESIGN_CONFIG=$(LEDGER_ROOT)/flow/ledger_top/config.mk \
+                         WORK_HOME=$(metal_eco_top_work) \
+                         NUM_CORES=$(FLOW_CORES) \
+                         OPENROAD_EXE=$(OPENROAD_EXE) \
+                         FLOW_VARIANT=metal_eco \
+                         LEDGER_VIEWS="$(strip $(metal_eco_top_partviews))"
+
+metal-eco-top-views: $(metal_eco_top_dir)/views.done
+
+$(metal_eco_top_dir)/views.done: $(metal_eco_dir)/views.done $(addprefix $(metal_eco_released_db)/,6_final.odb 6_final.spef) \
+                                 $(LEDGER_ROOT)/flow/common/views.tcl constraints/ledger_top.func.sdc
+	rm -rf $(metal_eco_top_dir)/views $(metal_eco_top_work)
+	mkdir -p $(metal_eco_top_results)
+	cp $(addprefix $(metal_eco_released_db)/,6_final.odb 6_final.spef) $(metal_eco_top_results)
+	$(foreach corner,$(FLOW_CORNERS),$(metal_eco_top_make) run RUN_SCRIPT=$(LEDGER_ROOT)/flow/common/views.tcl \
+	  LEDGER_VIEW_CORNER=$(corner) RUN_LOG_NAME_STEM=views_$(corner) &&) true
+	rm -rf $(metal_eco_top_results)
+	touch $@
+
 # ----------------------------------------------------------------------------
 # Hand-off of the change
 # ----------------------------------------------------------------------------
 
 # The changed partition's views, final netlist, parasitics, SDC of both
-# modes, GDS and scan chains, and the top's GDS with it, go into a folder of
+# modes, GDS and scan chains, and the top's GDS, abstract and Liberty with
+# it, go into a folder of
 # their own beside the released views, with their own SHA256SUMS. The
 # released hand-off is written first where it is this build's, since it
 # empties its folder.
 metal_eco_handoff = $(LEDGER_BUILD)/handoff/$(metal_eco_name)
+metal_eco_top_handed = $(metal_eco_top_dir)/final/ledger_top.gds $(metal_eco_top_dir)/views/ledger_top.lef \
+                       $(foreach corner,$(FLOW_CORNERS),$(metal_eco_top_dir)/views/ledger_top_$(corner).lib)
 metal_eco_handed  = $(metal_eco_dir)/views/$(metal_eco_level).lef \
                     $(foreach corner,$(FLOW_CORNERS),$(metal_eco_dir)/views/$(metal_eco_level)_$(corner).lib) \
                     $(addprefix $(metal_eco_dir)/final/$(metal_eco_level),.v .spef $(foreach mode,$(FLOW_MODES),.$(mode).sdc)) \
@@ -281,12 +314,12 @@ metal_eco_handed  = $(metal_eco_dir)/views/$(metal_eco_level).lef \
 
 metal-eco-handoff: $(metal_eco_dir)/handoff.done
 
-$(metal_eco_dir)/handoff.done: $(metal_eco_dir)/views.done $(metal_eco_top_dir)/final/ledger_top.gds \
+$(metal_eco_dir)/handoff.done: $(metal_eco_dir)/views.done $(metal_eco_top_dir)/final/ledger_top.gds $(metal_eco_top_dir)/views.done \
                                $(if $(filter $(LEDGER_BUILD),$(METAL_ECO_RELEASE)),$(call flow_stamp,ledger_top,handoff.done))
 	rm -rf $(metal_eco_handoff)
 	mkdir -p $(metal_eco_handoff)/$(metal_eco_level) $(metal_eco_handoff)/ledger_top
 	cp $(metal_eco_handed) $(metal_eco_handoff)/$(metal_eco_level)
-	cp $(metal_eco_top_dir)/final/ledger_top.gds $(metal_eco_handoff)/ledger_top
+	cp $(metal_eco_top_handed) $(metal_eco_handoff)/ledger_top
 	cd $(metal_eco_handoff) && find . -type f ! -name SHA256SUMS -printf '%P\n' | LC_ALL=C sort | xargs sha256sum > SHA256SUMS
 	cat $(metal_eco_handoff)/SHA256SUMS
 	touch $@
@@ -302,6 +335,6 @@ endif
 metal_eco_signoff_vars = -D case=$(metal_eco_name) -D release=$(patsubst $(LEDGER_ROOT)/%,%,$(METAL_ECO_RELEASE))
 else
 metal-eco metal-eco-synth metal-eco-designs metal-eco-bench metal-eco-gatesim metal-eco-views metal-eco-clock \
-metal-eco-top metal-eco-handoff:
+metal-eco-top metal-eco-top-views metal-eco-handoff:
 	@echo "$@: METAL_ECO_LEVEL and METAL_ECO_CASE name the level and the change"; exit 1
 endif
