@@ -1368,6 +1368,11 @@ for release 1.5.
      - Content
    * - ``ledger_top/ledger_top.gds``
      - GDS of the block, with the changed lane in all four lane instances
+   * - ``ledger_top/ledger_top.lef``
+     - abstract of the block, written again from its release 1.4 database
+   * - ``ledger_top/ledger_top_{slow,fast,typical}.lib``
+     - Liberty of the block at SS, FF and TT, timed in the func mode on the
+       changed lane's Liberty, each corner written in a session of its own
    * - ``book_lane/book_lane.gds``
      - GDS of the changed lane, with via cells under the lane's own names
    * - ``book_lane/book_lane.v``
@@ -1390,13 +1395,11 @@ for release 1.5.
    * - ``SHA256SUMS``
      - checksums of every file above
 
-The block's abstract, Liberty, netlist, SPEF and SDC, the DR's views, the pin
-files and the top floorplan file are taken from ``build/handoff`` unchanged. The
-block's Liberty was written on release 1.4's lane views and is not written again
-for the change, so its arcs through the lanes rest on release 1.4's lane. The
-change's own checks time the block flat with the changed lane (section 13.3).
-The ``book_lane.gds`` under ``build/handoff`` is release 1.4's lane and must not
-be merged into release 1.5's block.
+The block's netlist, SPEF and SDC, the DR's views, the pin files and the top
+floorplan file are taken from ``build/handoff`` unchanged, because the top's own
+layout and the DR are release 1.4's. The block's Liberty under ``build/handoff``
+was timed on release 1.4's lane, and the GDS files there hold release 1.4's
+lane, so none of them may be mixed with release 1.5's files.
 
 13.2 Scan
 ---------
@@ -1428,6 +1431,8 @@ Target                     Work
 ``metal-eco-clock``        clock reports of the changed lane in both modes at SS, TT
                            and FF
 ``metal-eco-top``          the top's DEF and its GDS with the changed lane
+``metal-eco-top-views``    the block's abstract and Liberty on the changed lane's
+                           Liberty
 ``metal-eco-handoff``      ``build/handoff/dropped``; ``make handoff`` runs it
 ``checks-eco``             scan shift simulation at the lane and the top, the
                            four-state simulation of the patched top, flat timing
@@ -1442,10 +1447,16 @@ patched RTL, its synthesised netlist that of the patched RTL, and its
 views and its sign-off report, the DR's views and report of release 1.4, the
 patched RTL as its design and the GDS of section 13.1. Its ``[frozen]`` table
 holds the top's netlist, clock tree, placement, base layers, ports, pins, pin
-order, outline and every routing layer to release 1.4's top. Both take the case
-and the release 1.4 build folder as ``-D case=NAME`` and ``-D release=FOLDER``.
-``make signoff`` runs, after the build's own levels and checks, the change, its
-testbenches, the hand-off, both configurations and ``checks-eco``.
+order, outline and every routing layer to release 1.4's top. Its start is the
+DEF that the flow wrote of release 1.4's top database, because its final DEF is a
+copy of release 1.4's sign-off DEF and sign-off refuses a start that equals the
+final layout byte for byte. Both configurations take the case as ``-D
+case=NAME``, and the top takes the release 1.4 build folder as ``-D
+release=FOLDER``. The lane's run must pass whole before the top's, whose levels
+check reads its report. ``make signoff`` runs, after the build's own levels and
+checks, the change, its testbenches, the hand-off, both configurations and
+``checks-eco``. The first run of each configuration needs
+``SIGNOFF_ARGS=--record``, since ``runs/signoff.csv`` has no row of it before.
 
 The release's own targets are held as listed below.
 
