@@ -165,3 +165,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 20261225-release-1.4,book_lane_levels4,signoff,29.1,0.0,14.9,,0,32051,61cf214
 20261225-release-1.4,dispatch_reorder_levels4,signoff,68.3,0.0,20.3,,0,15528,61cf214
 20261225-release-1.4,ledger_top_levels4,signoff,25.1,0.0,13.3,,0,167085,61cf214
+20261225-release-1.5-integration,book_lane_dropped,signoff,35.6,0.0,15.4,,0,30976,036651e
+20261225-release-1.5-integration,ledger_top_dropped,signoff,34.1,0.0,14.7,,0,164414,036651e
