@@ -107,6 +107,8 @@ set gates       {}
 set disconnects {}
 set connects    {}
 
+set spare_choice nearest
+
 proc spare {kind name inputs outputs} {
   lappend ::gates [list $kind $name $inputs $outputs]
 }
@@ -120,6 +122,9 @@ proc connect {inst pin net} {
 }
 
 source $changes
+if {$spare_choice ni {nearest farthest}} {
+  error "metal_eco: spare_choice is nearest or farthest, not $spare_choice"
+}
 puts "metal_eco: [llength $gates] gates, [llength $disconnects] pins disconnected and [llength $connects] connected by $changes"
 
 proc find_iterm {block inst pin} {
@@ -147,7 +152,7 @@ foreach gate $gates {
 foreach gate $gates {
   lassign $gate kind name inputs outputs
   foreach {pin net} $inputs {
-    if {[$block findNet $net] eq "NULL"} {
+    if {$net ne "tie" && [$block findNet $net] eq "NULL"} {
       error "metal_eco: no net $net for $name/$pin"
     }
   }
@@ -207,7 +212,7 @@ foreach gate $gates {
   }
   set points {}
   foreach {pin net} [concat $inputs $outputs] {
-    if {$pin eq "CLK"} {
+    if {$pin eq "CLK" || $net eq "tie"} {
       continue
     }
     set point [net_point $block $net $planned]
@@ -221,19 +226,23 @@ foreach gate $gates {
   set target_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
   set target_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
 
+  # A change list may ask for the farthest spares, to see the stage's
+  # timing gate fail.
   set best      {}
   set best_dist {}
   foreach inst [dict get $free_spares $kind] {
     lassign [center $inst] x y
     set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
-    if {$best_dist eq {} || $distance < $best_dist} {
+    if {$best_dist eq {} || ($spare_choice eq "farthest" ? $distance > $best_dist : $distance < $best_dist)} {
       set best      $inst
       set best_dist $distance
     }
   }
   dict set free_spares $kind [lsearch -all -inline -not -exact [dict get $free_spares $kind] $best]
   foreach {pin net} [concat $inputs $outputs] {
-    dict lappend planned $net [center $best]
+    if {$net ne "tie"} {
+      dict lappend planned $net [center $best]
+    }
   }
   lappend mapping [list $name $kind $best $target_x $target_y $best_dist]
 }
@@ -322,6 +331,7 @@ foreach change $disconnects {
   [find_iterm $block $inst $pin] disconnect
 }
 
+set stitched {}
 set report [open $::env(REPORTS_DIR)/metal_eco_spares.txt w]
 puts $report [format "%-16s %-6s %-22s %9s %9s %9s  %s" gate kind spare x_um y_um dist_um clock]
 foreach entry $mapping gate $gates {
@@ -341,7 +351,11 @@ foreach entry $mapping gate $gates {
     }
   }
   foreach {pin net} $inputs {
-    [find_iterm $block [$inst getName] $pin] connect [$block findNet $net]
+    if {$net eq "tie"} {
+      [find_iterm $block [$inst getName] $pin] connect $tie_net
+    } else {
+      [find_iterm $block [$inst getName] $pin] connect [$block findNet $net]
+    }
   }
   set clock {}
   if {$kind eq "dff"} {
@@ -354,6 +368,9 @@ foreach entry $mapping gate $gates {
       if {$pin ni $named} {
         [$inst findITerm $pin] connect $tie_net
       }
+    }
+    if {"SI" ni $named && "SE" ni $named} {
+      lappend stitched [list $inst [dict get $outputs QN]]
     }
   }
   foreach iterm [$inst getITerms] {
@@ -385,27 +402,185 @@ foreach change $connects {
 }
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# A used flip-flop joins the chain of the nearest scan flip-flop, ahead of
+# it: its SI takes that flop's scan input net and its SE that flop's enable,
+# and the flop's SI moves to the spare's QN. The chain so gains one
+# inversion, which the chain trace counts.
+proc scan_flops {block} {
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set enable [[$inst findITerm SE] getNet]
+    set input  [[$inst findITerm SI] getNet]
+    if {$enable ne "NULL" && $input ne "NULL" && ![string match *_tie_lo [$input getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+set scan_report {}
+set scan_next   {}
+if {[llength $stitched]} {
+  set flops [scan_flops $block]
+  foreach entry $stitched {
+    lassign $entry inst output
+    lassign [center $inst] spare_x spare_y
+    set next      {}
+    set next_dist {}
+    foreach flop $flops {
+      lassign [center $flop] x y
+      set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+      if {$next_dist eq {} || $distance < $next_dist} {
+        set next      $flop
+        set next_dist $distance
+      }
+    }
+    set input  [[$next findITerm SI] getNet]
+    set enable [[$next findITerm SE] getNet]
+    set tie_net [[$inst findITerm SI] getNet]
+    $inst setDoNotTouch 0
+    $tie_net setDoNotTouch 0
+    foreach pin {SI SE} net [list $input $enable] {
+      [$inst findITerm $pin] disconnect
+      [$inst findITerm $pin] connect $net
+    }
+    $inst setDoNotTouch 1
+    $tie_net setDoNotTouch 1
+    [$next findITerm SI] disconnect
+    [$next findITerm SI] connect [$block findNet $output]
+    set line [format "%-22s before %-44s %7.2f um  SI %s, SE %s" [$inst getName] [$next getName] \
+      [expr {double($next_dist) / $dbu}] [$input getName] [$enable getName]]
+    lappend scan_report $line
+    lappend scan_next [$next getName]
+    puts "metal_eco: scan $line"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Incremental route
 # ----------------------------------------------------------------------------
 
 # A net is routed again if its pins changed. The tie nets of the used
 # spares are among them, since their wires still reach the freed inputs.
-set pins_after [net_pins $block]
-set touched    {}
-dict for {name pins} $pins_after {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    lappend touched $name
+proc route_changes {block pins_before round} {
+  set pins_after [net_pins $block]
+  set touched    {}
+  dict for {name pins} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      lappend touched $name
+    }
+  }
+  set rerouted 0
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "metal_eco: round $round, [llength $touched] nets changed, wires of $rerouted destroyed: [lsort $touched]"
+  global_route -end_incremental
+  set route_report $::env(REPORTS_DIR)/metal_eco_drc_$round.rpt
+  detailed_route -output_drc $route_report -droute_end_iter 64 -verbose 1
+  if {[file exists $route_report] && [file size $route_report] > 0} {
+    error "metal_eco: detailed routing left violations, see $route_report"
+  }
+  return $touched
+}
+
+set changed_nets [route_changes $block $pins_before 0]
+
+# ----------------------------------------------------------------------------
+# Timing on extracted parasitics
+# ----------------------------------------------------------------------------
+
+# The stage's bars are the release's targets for a changed level: setup at
+# the slow corner and hold at the fast one. Hold misses at the change's own
+# flop inputs, and at the scan inputs that it moved, are mended on spare
+# buffers and metal, never by repair that adds or moves cells.
+set setup_target [expr {[info exists ::env(LEDGER_METAL_ECO_SETUP_PS)] ? $::env(LEDGER_METAL_ECO_SETUP_PS) : 0.0}]
+set hold_target  [expr {[info exists ::env(LEDGER_METAL_ECO_HOLD_PS)] ? $::env(LEDGER_METAL_ECO_HOLD_PS) : 0.0}]
+
+set endpoints {}
+foreach entry $mapping {
+  lassign $entry name kind inst
+  if {$kind eq "dff"} {
+    lappend endpoints [list [$inst getName] D] [list [$inst getName] SI]
   }
 }
-set rerouted 0
-foreach name $touched {
-  set net [$block findNet $name]
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
+foreach next $scan_next {
+  lappend endpoints [list $next SI]
 }
-puts "metal_eco: [llength $touched] nets changed, wires of $rerouted destroyed: [lsort $touched]"
+
+proc pin_hold {inst pin} {
+  set name [string map {[ \\[ ] \\]} $inst/$pin]
+  set slack [get_property [get_pins $name] slack_min]
+  if {$slack eq "" || $slack eq "INF"} {
+    error "metal_eco: no hold slack at $inst/$pin"
+  }
+  return $slack
+}
+
+set hold_buffers {}
+for {set round 1} {$round <= 3} {incr round} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  set short {}
+  foreach endpoint $endpoints {
+    set slack [pin_hold {*}$endpoint]
+    puts [format "metal_eco: round %d, hold %.1f ps at %s" $round $slack [join $endpoint /]]
+    if {$slack < $hold_target} {
+      lappend short $endpoint
+    }
+  }
+  if {![llength $short]} {
+    break
+  }
+  if {![dict exists $free_spares buf] || [llength [dict get $free_spares buf]] < [llength $short]} {
+    error "metal_eco: [llength $short] hold misses and too few free spare buffers"
+  }
+  set pins_before [net_pins $block]
+  global_route -start_incremental
+  foreach endpoint $short {
+    lassign $endpoint load_name load_pin
+    set load [$block findInst $load_name]
+    set iterm [$load findITerm $load_pin]
+    set net [$iterm getNet]
+    lassign [center $load] load_x load_y
+    set best {}
+    set best_dist {}
+    foreach inst [dict get $free_spares buf] {
+      lassign [center $inst] x y
+      set distance [expr {abs($x - $load_x) + abs($y - $load_y)}]
+      if {$best_dist eq {} || $distance < $best_dist} {
+        set best      $inst
+        set best_dist $distance
+      }
+    }
+    dict set free_spares buf [lsearch -all -inline -not -exact [dict get $free_spares buf] $best]
+    set delayed [odb::dbNet_create $block eco_hold_[llength $hold_buffers]]
+    set tie_net [[$best findITerm A] getNet]
+    $best setDoNotTouch 0
+    $tie_net setDoNotTouch 0
+    [$best findITerm A] disconnect
+    [$best findITerm A] connect $net
+    [$best findITerm Y] connect $delayed
+    $best setDoNotTouch 1
+    $tie_net setDoNotTouch 1
+    $iterm disconnect
+    $iterm connect $delayed
+    set line [format "%-22s ahead of %s, %.2f um" [$best getName] [join $endpoint /] [expr {double($best_dist) / $dbu}]]
+    lappend hold_buffers $line
+    puts "metal_eco: hold buffer $line"
+  }
+  lappend changed_nets {*}[route_changes $block $pins_before $round]
+}
+set changed_nets [lsort -unique $changed_nets]
 
 # Instances are listed if anything but the change list moved or added
 # them, which the frozen check of sign-off then judges.
@@ -423,23 +598,14 @@ dict for {name place} $places_before {
   }
 }
 
-global_route -end_incremental
-set route_report $::env(REPORTS_DIR)/metal_eco_drc.rpt
-detailed_route -output_drc $route_report -droute_end_iter 64 -verbose 1
-if {[file size $route_report] > 0} {
-  error "metal_eco: detailed routing left violations, see $route_report"
-}
-
 # The flow's report and GDS steps take this database as their filled one.
 write_db  $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $start/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # ----------------------------------------------------------------------------
-# Result on extracted parasitics
+# Report
 # ----------------------------------------------------------------------------
 
-# A miss is mended by a further change on spare buffers or inverters and
-# metal, never by repair that adds or moves cells, so the stage stops here.
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 report_slack after
 foreach entry $mapping gate $gates {
@@ -450,10 +616,49 @@ foreach entry $mapping gate $gates {
     report_checks -path_delay min -through [get_nets $net] -format end
   }
 }
+
+# Spares used and left in each cluster
+set report [open $::env(REPORTS_DIR)/metal_eco_spares.txt a]
+puts $report "\nscan"
+foreach line $scan_report {
+  puts $report $line
+}
+puts $report "\nhold buffers"
+foreach line $hold_buffers {
+  puts $report $line
+}
+set used [dict create]
+set left [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([0-9]+)_([a-z0-9]+)_[0-9]+$} [$inst getName] -> cluster kind]} {
+    continue
+  }
+  set tie_net [[[$block findInst spare_${cluster}_tie] findITerm L] getNet]
+  set free 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne $tie_net} {
+      set free 0
+    }
+  }
+  dict lappend [expr {$free ? "left" : "used"}] $cluster $kind
+}
+puts $report "\ncluster  used                                      left"
+foreach cluster [lsort [dict keys $left]] {
+  set cluster_used [expr {[dict exists $used $cluster] ? [lsort [dict get $used $cluster]] : "-"}]
+  puts $report [format "%-8s %-41s %s" $cluster $cluster_used [lsort [dict get $left $cluster]]]
+}
+puts $report "\nnets changed: [llength $changed_nets]"
+close $report
+
+report_check_types -max_slew -max_capacitance -violators
 set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "metal_eco: $violations slew and capacitance violations"
-set setup [sta::worst_slack -max]
-set hold  [sta::worst_slack -min]
-if {$setup < 0 || $hold < 0 || $violations > 0} {
-  error "metal_eco: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps and $violations electrical violations after the change"
+lassign $::env(CORNERS) slow_corner fast_corner
+set setup [sta::worst_slack -max -corner $slow_corner]
+set hold  [sta::worst_slack -min -corner $fast_corner]
+set hold_slow [sta::worst_slack -min -corner $slow_corner]
+puts [format "metal_eco: setup %.1f ps at the slow corner, hold %.1f ps at the fast corner and %.1f ps at the slow one" $setup $hold $hold_slow]
+if {$setup < $setup_target || $hold < $hold_target || $hold_slow < 0 || $violations > 0} {
+  error [format "metal_eco: setup %.1f ps (bar %.1f), hold %.1f ps (bar %.1f) and %d electrical violations after the change" \
+    $setup $setup_target $hold $hold_target $violations]
 }
