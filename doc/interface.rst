@@ -294,8 +294,9 @@ Reg      Name                  Access  Reset                   Function
 0x01     scratch               RW      0                       64 bits
 0x02     applied               RO      0                       events applied (actions 0 to 4), both streams
 0x03     stalls                RO      0                       issue cycles held by a full write buffer
-0x04     dropped               RW      0                       bit 0 bid, bit 1 ask: the side lost depth;
-                                                               a write clears the bits set in data 1:0
+0x04     dropped               RW1C    0                       bit 0 bid, bit 1 ask: an add met a full
+                                                               side; a write clears the bits set in
+                                                               data 1:0
 =======  ====================  ======  ======================  =====================================
 
 Register 0x04 exists in the 976.5625 MHz three-level build from release 1.5, where
@@ -365,11 +366,11 @@ Where requests can meet on one address or resource, the outcome is listed below.
      - Events and configuration packets of both streams take their place in the
        lane's issue order (one request per cycle). A read of register 0x04 returns
        every bit set by the events issued before it, from either stream, including
-       the event issued in the cycle just before it. A clearing write clears what
-       those events set, and events issued after it set bits again. A bit is set
-       at the end of its event's write stage and cleared at the end of the write's
-       own write stage, so an event and a write never take effect in the same
-       cycle. The logic gives the set precedence, so the bit would stay set.
+       the event issued in the cycle just before it, and none set by later events.
+       A clearing write clears what those events set, and events issued after it
+       set bits again. The register takes an event and a write in the same order,
+       so the two never take effect in one cycle. Were they to, the set would win
+       and the bit would stay set.
    * - Reset against the ``dropped`` register
      - Reset clears both bits, whatever events were in flight, so a read issued in
        the first cycle after reset returns zero.

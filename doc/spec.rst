@@ -842,15 +842,19 @@ The stage works on a copy of the released database in a build folder of its own:
    nets, lose their protection from repair, and their inputs leave the tie net.
 2. A spare flip-flop's clock pin joins the nearest leaf net of the ungated tree,
    found by the walk of section 2.4, and the stage stops unless that net traces to
-   the clock port through buffers alone. The flip-flop stays off the scan chains,
-   since joining it would cut a chain, so the scan trace counts it as a register on
-   no chain and fails, and such a change lists the register as a scan miss.
+   the clock port through buffers alone. Unless the change list names its scan
+   pins, the flip-flop joins the chain of the nearest scan flip-flop ahead of it,
+   in metal (section 18.4).
 3. Logic that the change leaves without a load stays in place, its output open.
 4. Every net whose pins changed loses its wires and is routed again, by an
    incremental global route and a detailed route of the changed nets.
-5. The stage repairs no timing itself. It stops on any setup, hold, slew or
+5. Hold under the stage's bar at a used flip-flop's inputs, or at a scan input
+   that the change moved, takes the nearest free spare buffer ahead of it, and the
+   changed nets are routed again (section 18.5). The stage stops on any other
+   miss of its setup or hold bar, at the slow and the fast corner, or on a slew or
    capacitance miss, and the change list then takes a further spare, such as a
-   buffer on a long net or an inverter on a port's extra load.
+   buffer on a long net or an inverter on a port's extra load. A change list may
+   ask for the farthest spares instead of the nearest, to see the bar fail.
 6. The database, GDS, netlist, extraction, DEF and the constraints of each mode are
    written beside it.
 
@@ -1311,3 +1315,150 @@ release 1.3's less 3 ps: the lane moved by -0.2 and -0.4 ps at 976.5625 MHz and 
 +0.7 ps. A first whole run with the top's hold repair margin of 12 ps on the paths
 from the DR left the 1,074 MHz top 6.1 ps of hold at FF, so that margin became
 18 ps at every build before these runs.
+
+18 The dropped-level register
+=============================
+
+A feed handler must know when a lane's book has lost depth, so that it can ask the
+exchange for a snapshot. Release 1.5 adds register 0x04, ``dropped``, to the lane of
+the 976.5625 MHz three-level design (interface document, sections 7.3 and 8). A
+side's bit is set by an add that meets a full side with a price that the side does
+not hold, whether the price is inserted and the last level pushed out or the add is
+ignored, and a configuration write clears the bits that are 1 in its data. The
+released design is treated as taped out, so the change is made on release 1.4's
+routed lane by a metal-only change on its spares (section 15.3). Its base layers,
+pins and outline stay, and the top's own layout is unchanged. The 1,074.21875 MHz
+grade and the four-level derivative keep release 1.4's function, in which register
+0x04 is unknown.
+
+``rtl/`` and ``tb/`` stay as released, so that ``make`` rebuilds release 1.4's
+databases unchanged. The change is kept in ``eco/dropped/``. ``design.patch``
+holds the lane RTL, the reference model, the testbenches and the reference model's
+cases, and ``make`` applies it to a copy of ``rtl/``, ``tb/``, ``model/`` and
+``tests/``. ``changes.tcl`` is the gate-level change on release 1.4's lane netlist.
+
+18.1 Where the condition is taken
+---------------------------------
+
+The write register holds the side after the event and level 0 of the side before
+it. That cannot tell an insert into a full side from an insert into a side with one
+empty level, since both leave a full side with the new price in it. The condition
+therefore needs the occupancy of the old last level, which exists only inside the
+update stage's one-cycle loop. The RTL takes it as
+
+    ``write_dropped <= update_valid && insert && occupied[LEVELS-1]``
+
+in the write register, where ``occupied[LEVELS-1]`` is the last level of the
+forwarded side non-empty. Since non-empty levels come before empty ones, that is a
+full side. ``insert`` is an add of a non-zero quantity of a price that no level
+holds. The register has no reset, as ``write_not_found`` beside it.
+
+The two loop nets are tapped for this register alone, whose input then has most of
+a cycle. In the released netlist they are ``_12476_`` (no insert) and ``_11946_``
+(level 2 of the side empty). Each gains one gate input, and the loop's own paths
+keep their slack (section 18.5). The sticky bits are set from ``write_dropped`` and
+the write register's side bit at the end of the event's write stage, and a
+configuration request forms its result from the bits in its own write stage, one
+cycle or more later. A read or a clearing write issued in the cycle after a
+dropping event therefore sees the bit, and the choice costs nothing in read
+ordering. An event and a clearing write never take effect in the same cycle. The
+logic gives the set precedence all the same.
+
+The sticky bits are
+
+    ``dropped <= dropped & ~dropped_clear | dropped_set``
+
+with ``dropped_set`` the condition register on the event's side and
+``dropped_clear`` a configuration write of register 4 with data bits 1:0. Register 4
+reads the two bits with status 5, and a write returns zero with status 5.
+
+18.2 Reset
+----------
+
+The spare flip-flops have no reset pin, and the lane's reset is synchronous, through
+the reset register ``rst_n_q``. Each sticky bit's input is ``rst_n_q`` AND its next
+state, from a positive leaf of the reset register's buffer tree next to the
+configuration decode, so that reset clears both bits as the RTL's reset branch does.
+The condition register is not reset. ``update_valid`` is low from the second cycle
+of a reset, so the register is low from the third, and the minimum reset of 16
+cycles (section 2.2) clears every bit that an event in flight may set.
+
+18.3 Gates, spares and tapped nets
+----------------------------------
+
+The change takes the gates listed below, on the nets of the released netlist that
+the change list names. The nets were found by simulating the released final netlist
+beside the RTL on the lane's random run and matching each net with an RTL signal in
+every cycle, and then read in the netlist. Synthesis names them, so they hold for
+any layout of the released netlist.
+
+===========================  ======================================  ====================
+Function                     Gates                                   Released nets tapped
+===========================  ======================================  ====================
+Register 4 and its read      2 NAND2, 2 NOR2, AO22 as AND2, AOI22    ``_00146_ _00147_``
+                             and OAI21 each as a NAND2               ``_00148_ _00149_``
+                                                                     ``_10482_ _10561_``
+Read data into ask bits 0    AO22 into the status input of ask bit   ``_10485_ _10590_``
+and 1                        0's configuration product, AOI21 and
+                             INV into ask bit 1's configuration OR
+Status 5 in place of 6       AO22 as AND2, behind the error flag     ``_10486_``
+Clear                        AOI21 as NOR2, NOR2, AO22 as AND2       ``_05943_ _10444_``
+                                                                     ``_00139_``
+Sticky bits (each)           flip-flop, AO22 (reset and next         ``_00154_ _00155_``
+                             state), AOI21, AOI22 as NOR2, 2 INV     ``_00218_``
+Condition register           flip-flop, 2 NOR2, INV                  ``_12476_ _11946_``
+                                                                     ``_05961_``
+===========================  ======================================  ====================
+
+Synthesis itself joins input pairs of AO332 and AO32 cells, and the change list does
+the same where a cluster lacks the kind that it needs: an AO22 with one pair tied
+low is an AND2, and an AOI21 or AOI22 with its inputs paired is a NOR2. Each gate
+takes the nearest free spare of its kind, in the order of the change list, so the
+register-4 decode and the read terms come first and take the cluster beside the
+write register (``spare_09``, 1 to 7 um from its targets), and the clear and sticky
+logic take the next clusters. The read terms join the configuration inputs of the
+result's ask multiplexers, not their outputs, because an OR behind the multiplexer
+lies on the read-out and event paths to the output queues and its first placement
+missed setup there by 84 ps.
+
+18.4 Scan
+---------
+
+Each used flip-flop joins the chain of its nearest scan flip-flop, ahead of it. Its
+scan input takes that flop's scan input net and its enable that flop's enable net,
+and the flop's scan input moves to the spare's output, all in metal. SDFHx1 has only
+QN, so every element of a chain inverts, and each spare adds one inversion, which
+the scan trace counts. The chains of the changed lane and of the top are listed in
+section 18.7, with their lengths before and after.
+
+18.5 Timing
+-----------
+
+The stage's own timing runs on the extraction of the changed layout at the slow and
+fast corners. Its bars are this release's targets of setup at SS of at least +10 ps
+and hold at FF of at least +10 ps. Hold at the change's flip-flop inputs and at the
+scan inputs that it moved is mended before the gate: where one is under the bar,
+the nearest free spare buffer is put ahead of it and the changed nets are routed
+again, for up to three rounds. Setup is not repaired in the stage. A miss there
+moves the gates, as above, or takes a spare buffer to isolate a tap.
+
+The targets of the changed lane and of the top with it are listed below. The
+configurations ``book_lane_dropped`` and ``ledger_top_dropped`` and ``make checks``
+hold them.
+
+==========================================  ==============================================
+Target                                      Limit
+==========================================  ==============================================
+Setup at SS, lane and top                   at least +10 ps
+Hold at FF, lane and top                    at least +10 ps
+Flat setup, SS                              at least +10 ps, and not more than 3 ps below
+                                            release 1.4's
+Flat hold, SS and FF, both modes            at least 0, and not more than 3 ps below
+                                            release 1.4's
+Lane skew                                   at most 27.9 ps
+Lane SRAM clock pins                        10 to 39 ps after the register mean at SS
+Cells added, moved or removed               none
+Routing, DRC, LVS                           clean
+Scan shift, lane and top                    every chain, with the new lengths
+Four-state simulation                       no control output unknown after reset
+==========================================  ==============================================
