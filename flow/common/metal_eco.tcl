@@ -107,7 +107,8 @@ set gates       {}
 set disconnects {}
 set connects    {}
 
-set spare_choice nearest
+set spare_choice    nearest
+set endpoint_hold_ps {}
 
 proc spare {kind name inputs outputs} {
   lappend ::gates [list $kind $name $inputs $outputs]
@@ -507,6 +508,13 @@ set changed_nets [route_changes $block $pins_before 0]
 set setup_target [expr {[info exists ::env(LEDGER_METAL_ECO_SETUP_PS)] ? $::env(LEDGER_METAL_ECO_SETUP_PS) : 0.0}]
 set hold_target  [expr {[info exists ::env(LEDGER_METAL_ECO_HOLD_PS)] ? $::env(LEDGER_METAL_ECO_HOLD_PS) : 0.0}]
 
+# A change list may hold its own flip-flop and scan inputs to a higher hold
+# bar than the level's.
+set mend_target $hold_target
+if {$endpoint_hold_ps ne {} && $endpoint_hold_ps > $mend_target} {
+  set mend_target $endpoint_hold_ps
+}
+
 set endpoints {}
 foreach entry $mapping {
   lassign $entry name kind inst
@@ -534,7 +542,7 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach endpoint $endpoints {
     set slack [pin_hold {*}$endpoint]
     puts [format "metal_eco: round %d, hold %.1f ps at %s" $round $slack [join $endpoint /]]
-    if {$slack < $hold_target} {
+    if {$slack < $mend_target} {
       lappend short $endpoint
     }
   }
@@ -572,8 +580,11 @@ for {set round 1} {$round <= 3} {incr round} {
     [$best findITerm Y] connect $delayed
     $best setDoNotTouch 1
     $tie_net setDoNotTouch 1
+    set load_touch [$load isDoNotTouch]
+    $load setDoNotTouch 0
     $iterm disconnect
     $iterm connect $delayed
+    $load setDoNotTouch $load_touch
     set line [format "%-22s ahead of %s, %.2f um" [$best getName] [join $endpoint /] [expr {double($best_dist) / $dbu}]]
     lappend hold_buffers $line
     puts "metal_eco: hold buffer $line"
