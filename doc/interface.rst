@@ -364,13 +364,20 @@ Where requests can meet on one address or resource, the outcome is listed below.
      - Every event, request, result and record in flight is dropped.
    * - A lane's ``dropped`` register against events of that lane
      - Events and configuration packets of both streams take their place in the
-       lane's issue order (one request per cycle). A read of register 0x04 returns
-       every bit set by the events issued before it, from either stream, including
-       the event issued in the cycle just before it, and none set by later events.
-       A clearing write clears what those events set, and events issued after it
-       set bits again. The register takes an event and a write in the same order,
-       so the two never take effect in one cycle. Were they to, the set would win
-       and the bit would stay set.
+       lane's issue order (one request per cycle), and each stream's order is kept
+       (row above). A read of register 0x04 returns every bit set by the events of
+       its own stream ahead of it, and none set by events behind it. A clearing
+       write clears what those events set, and events behind it set bits again.
+       Against events of the other stream, the lane issues the two streams' requests
+       in an order that its ports do not show (a bank's write buffer or a full
+       result queue can hold one stream), so the outcome is free, except that an
+       event whose result left the lane before the read or write reached the
+       lane's request port is always seen by it (at the top, an event whose record
+       retired before the packet entered its decoder port). An event issued in the
+       cycle just before a read, from either stream, is seen by the read. The
+       register takes an event and a write in issue order, so the two never take
+       effect in one cycle. Were they to, the set would win and the bit would stay
+       set.
    * - Reset against the ``dropped`` register
      - Reset clears both bits, whatever events were in flight, so a read issued in
        the first cycle after reset returns zero.

@@ -839,7 +839,8 @@ The stage works on a copy of the released database in a build folder of its own:
 
 1. Each added gate takes the nearest free spare of its kind, by Manhattan distance
    from the pins that it joins. The spares that the change uses, and their tie
-   nets, lose their protection from repair, and their inputs leave the tie net.
+   nets, lose their protection from repair for the edit alone, and their inputs
+   leave the tie net.
 2. A spare flip-flop's clock pin joins the nearest leaf net of the ungated tree,
    found by the walk of section 2.4, and the stage stops unless that net traces to
    the clock port through buffers alone. Unless the change list names its scan
@@ -1355,8 +1356,10 @@ holds. The register has no reset, as ``write_not_found`` beside it.
 
 The two loop nets are tapped for this register alone, whose input then has most of
 a cycle. In the released netlist they are ``_12476_`` (no insert) and ``_11946_``
-(level 2 of the side empty). Each gains one gate input, and the loop's own paths
-keep their slack (section 18.5). The sticky bits are set from ``write_dropped`` and
+(level 2 of the side empty). Each gains one gate input, on a spare about 16 um from
+the loop's gates, and that wire is what the loop pays (section 18.5). A spare
+buffer would not shorten it, since the nearest buffers lie in the same clusters.
+The sticky bits are set from ``write_dropped`` and
 the write register's side bit at the end of the event's write stage, and a
 configuration request forms its result from the bits in its own write stage, one
 cycle or more later. A read or a clearing write issued in the cycle after a
@@ -1405,7 +1408,8 @@ Status 5 in place of 6       AO22 as AND2, behind the error flag     ``_10486_``
 Clear                        AOI21 as NOR2, NOR2, AO22 as AND2       ``_05943_ _10444_``
                                                                      ``_00139_``
 Sticky bits (each)           flip-flop, AO22 (reset and next         ``_00154_ _00155_``
-                             state), AOI21, AOI22 as NOR2, 2 INV     ``_00218_``
+                             state), AOI21, AOI22 as NOR2, 2 INV,    ``_00218_``
+                             and one INV of the side bit for both
 Condition register           flip-flop, 2 NOR2, INV                  ``_12476_ _11946_``
                                                                      ``_05961_``
 ===========================  ======================================  ====================
@@ -1415,8 +1419,8 @@ the same where a cluster lacks the kind that it needs: an AO22 with one pair tie
 low is an AND2, and an AOI21 or AOI22 with its inputs paired is a NOR2. Each gate
 takes the nearest free spare of its kind, in the order of the change list, so the
 register-4 decode and the read terms come first and take the cluster beside the
-write register (``spare_09``, 1 to 7 um from its targets), and the clear and sticky
-logic take the next clusters. The read terms join the configuration inputs of the
+write register (``spare_09``), and the clear and sticky logic take the next
+clusters. The read terms join the configuration inputs of the
 result's ask multiplexers, not their outputs, because an OR behind the multiplexer
 lies on the read-out and event paths to the output queues and its first placement
 missed setup there by 84 ps.
@@ -1439,8 +1443,11 @@ fast corners. Its bars are this release's targets of setup at SS of at least +10
 and hold at FF of at least +10 ps. Hold at the change's flip-flop inputs and at the
 scan inputs that it moved is mended before the gate: where one is under the bar,
 the nearest free spare buffer is put ahead of it and the changed nets are routed
-again, for up to three rounds. Setup is not repaired in the stage. A miss there
-moves the gates, as above, or takes a spare buffer to isolate a tap.
+again, for up to three rounds. The endpoints are measured again after each round,
+and hold still under the bar after three rounds stops the stage. Setup is not
+repaired in the stage. A miss there moves the gates, as above, or takes a spare
+buffer to isolate a tap. The stage reports the worst setup through every released
+net that the change taps, before and after it.
 
 The targets of the changed lane and of the top with it are listed below. The
 configurations ``book_lane_dropped`` and ``ledger_top_dropped`` and ``make checks``

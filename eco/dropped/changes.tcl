@@ -19,7 +19,12 @@
 #   _05943_ _05961_                          inverses of write_valid, update_valid
 #   _10486_                                  a configuration request answered
 #                                            with status 6
-#   _10573_ _10596_                          the result's ask bits 0 and 1
+#   _10485_                                  the register is known and, on a
+#                                            write, writable (A3 of the AO332
+#                                            _22836_ that forms ask bit 0)
+#   _10590_                                  ask bit 1's configuration term, a
+#                                            read of scratch or applied (B of
+#                                            the OR3 _22859_)
 #   _12476_                                  no insert (update stage)
 #   _11946_                                  level 2 of the side is empty
 #                                            (update stage)

@@ -165,6 +165,30 @@ foreach change $connects {
   }
 }
 
+# Released nets that the change taps, with their worst setup before it
+proc worst_through {net} {
+  set paths [find_timing_paths -through [get_nets $net] -path_delay max]
+  if {![llength $paths]} {
+    return {}
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set taps {}
+foreach gate $gates {
+  lassign $gate kind name inputs outputs
+  foreach {pin net} $inputs {
+    if {$net ne "tie" && [$block findNet $net] ne "NULL" && ![string match eco_* $net]} {
+      lappend taps $net
+    }
+  }
+}
+set taps [lsort -unique $taps]
+set taps_before [dict create]
+foreach net $taps {
+  dict set taps_before $net [worst_through $net]
+}
+
 # ----------------------------------------------------------------------------
 # Spare choice
 # ----------------------------------------------------------------------------
@@ -370,7 +394,10 @@ foreach entry $mapping gate $gates {
         [$inst findITerm $pin] connect $tie_net
       }
     }
-    if {"SI" ni $named && "SE" ni $named} {
+    if {("SI" in $named) != ("SE" in $named)} {
+      error "metal_eco: $name names one scan pin of a flip-flop; name both or neither"
+    }
+    if {"SI" ni $named} {
       lappend stitched [list $inst [dict get $outputs QN]]
     }
   }
@@ -505,8 +532,13 @@ set changed_nets [route_changes $block $pins_before 0]
 # the slow corner and hold at the fast one. Hold misses at the change's own
 # flop inputs, and at the scan inputs that it moved, are mended on spare
 # buffers and metal, never by repair that adds or moves cells.
-set setup_target [expr {[info exists ::env(LEDGER_METAL_ECO_SETUP_PS)] ? $::env(LEDGER_METAL_ECO_SETUP_PS) : 0.0}]
-set hold_target  [expr {[info exists ::env(LEDGER_METAL_ECO_HOLD_PS)] ? $::env(LEDGER_METAL_ECO_HOLD_PS) : 0.0}]
+foreach bar {LEDGER_METAL_ECO_SETUP_PS LEDGER_METAL_ECO_HOLD_PS} {
+  if {![info exists ::env($bar)] || ![string is double -strict $::env($bar)]} {
+    error "metal_eco: $bar is not set"
+  }
+}
+set setup_target $::env(LEDGER_METAL_ECO_SETUP_PS)
+set hold_target  $::env(LEDGER_METAL_ECO_HOLD_PS)
 
 # A change list may hold its own flip-flop and scan inputs to a higher hold
 # bar than the level's.
@@ -514,6 +546,8 @@ set mend_target $hold_target
 if {$endpoint_hold_ps ne {} && $endpoint_hold_ps > $mend_target} {
   set mend_target $endpoint_hold_ps
 }
+puts [format "metal_eco: bars setup %.1f ps at the slow corner, hold %.1f ps at the fast corner, %.1f ps at the change's inputs" \
+  $setup_target $hold_target $mend_target]
 
 set endpoints {}
 foreach entry $mapping {
@@ -535,8 +569,9 @@ proc pin_hold {inst pin} {
   return $slack
 }
 
+# Three rounds of buffers at most, each measured again after its route
 set hold_buffers {}
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
   extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
   set short {}
   foreach endpoint $endpoints {
@@ -548,6 +583,9 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   if {![llength $short]} {
     break
+  }
+  if {$round == 4} {
+    error "metal_eco: hold under [format %.1f $mend_target] ps after three rounds at [join [lmap endpoint $short {join $endpoint /}] {, }]"
   }
   if {![dict exists $free_spares buf] || [llength [dict get $free_spares buf]] < [llength $short]} {
     error "metal_eco: [llength $short] hold misses and too few free spare buffers"
@@ -628,8 +666,15 @@ foreach entry $mapping gate $gates {
   }
 }
 
-# Spares used and left in each cluster
+# Spares used and left in each cluster, and the taps' worst setup
 set report [open $::env(REPORTS_DIR)/metal_eco_spares.txt a]
+puts $report "\ntap                worst setup before (ps)  after (ps)"
+foreach net $taps {
+  set before [dict get $taps_before $net]
+  set after  [worst_through $net]
+  puts $report [format "%-18s %23s %11s" $net [expr {$before eq {} ? "-" : [format %.1f $before]}] \
+    [expr {$after eq {} ? "-" : [format %.1f $after]}]]
+}
 puts $report "\nscan"
 foreach line $scan_report {
   puts $report $line
