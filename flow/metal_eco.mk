@@ -20,6 +20,11 @@ endif
 
 METAL_ECO_RELEASE ?= $(LEDGER_BUILD)
 
+# The stage's timing bars, setup at the slow corner and hold at the fast
+# one, are a changed level's targets (specification, section 18.5).
+METAL_ECO_SETUP_PS ?= 10
+METAL_ECO_HOLD_PS  ?= 10
+
 .PHONY: metal-eco metal-eco-synth metal-eco-designs metal-eco-bench metal-eco-gatesim metal-eco-views metal-eco-clock \
         metal-eco-top metal-eco-top-views metal-eco-handoff
 
@@ -187,7 +192,8 @@ $(metal_eco_dir)/metal_eco.done: $(metal_eco_dir)/metal_eco.sum
 	mkdir -p $(metal_eco_dir)/start $(metal_eco_dir)/gds
 	cp $(metal_eco_def) $(metal_eco_dir)/start/$(metal_eco_level).def
 	$(metal_eco_make) run RUN_SCRIPT=$(LEDGER_ROOT)/flow/common/metal_eco.tcl RUN_LOG_NAME_STEM=5_metal_eco \
-	  LEDGER_METAL_ECO_START=$(metal_eco_start) LEDGER_METAL_ECO_CHANGES=$(metal_eco_changes)
+	  LEDGER_METAL_ECO_START=$(metal_eco_start) LEDGER_METAL_ECO_CHANGES=$(metal_eco_changes) \
+	  LEDGER_METAL_ECO_SETUP_PS=$(METAL_ECO_SETUP_PS) LEDGER_METAL_ECO_HOLD_PS=$(METAL_ECO_HOLD_PS)
 	$(metal_eco_make) do-6_report do-gds
 	cp $(metal_eco_results)/6_1_fill.sdc $(metal_eco_results)/6_final.sdc
 	$(metal_eco_make) run RUN_SCRIPT=$(LEDGER_ROOT)/flow/common/final.tcl RUN_LOG_NAME_STEM=final
