@@ -165,28 +165,53 @@ configs-check:
 	  signoff validate $$config > /dev/null || { echo "configs-check: $$config"; exit 1; }; \
 	done
 
-# Every level from a clean checkout to its hand-off views, each level's sign-off in turn, then the own checks.
-# SIGNOFF_ARGS can add --record, which renews runs/signoff.csv.
+# Every level from a clean checkout to its hand-off views, then each level's
+# sign-off and the own checks. SIGNOFF_ARGS can add --record, which renews
+# runs/signoff.csv, or --release.
 SIGNOFF_ARGS ?=
 
-# The default build then makes its metal-only change on the layouts just
-# signed off, with its testbenches, views and hand-off, signs off the
-# changed lane and the top with it, and runs the change's own checks. The
-# first sign-off of a change needs SIGNOFF_ARGS=--record, since the record
-# check has no row of it in runs/signoff.csv until then.
+# The default build then makes its metal-only change on the layouts, with
+# its testbenches, views and hand-off, signs off the changed lane and the
+# top with it, and runs the change's own checks. The first sign-off of a
+# change needs --record, since the record check has no row of it in
+# runs/signoff.csv until then, so its configurations take SIGNOFF_ECO_ARGS.
+SIGNOFF_ECO_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_ECO_CONFIGS = $(if $(CONFIG_SUFFIX),,book_lane_dropped ledger_top_dropped)
 
+# The runs go side by side where their inputs allow, SIGNOFF_PARALLEL at a
+# time with JOBS each. The top's levels check reads the partitions' runs,
+# and the changed top's reads the changed lane's and the DR's.
+SIGNOFF_PARALLEL ?= 3
+signoff_failed    = $(BUILD)/signoff.failed
+signoff_targets   = signoff-ledger_top$(CONFIG_SUFFIX) signoff-checks \
+                    $(if $(CONFIG_SUFFIX),,signoff-ledger_top_dropped signoff-checks-eco)
+
+.PHONY: signoff signoff-runs signoff-checks signoff-metal-eco signoff-checks-eco
+
 signoff:
-	rm -f $(BUILD)/signoff.failed
-	$(MAKE) --no-print-directory -k flow-build || echo flow-build >> $(BUILD)/signoff.failed
-	for level in $(DESIGN_LEVELS); do signoff run signoff/$${level}$(CONFIG_SUFFIX).toml -j $(JOBS) $(SIGNOFF_ARGS) || echo $$level >> $(BUILD)/signoff.failed; done
-	$(MAKE) --no-print-directory -k checks || echo checks >> $(BUILD)/signoff.failed
-ifeq ($(CONFIG_SUFFIX),)
-	$(MAKE) --no-print-directory -k metal-eco metal-eco-bench metal-eco-gatesim handoff || echo metal-eco >> $(BUILD)/signoff.failed
-	for config in $(SIGNOFF_ECO_CONFIGS); do signoff run signoff/$$config.toml -j $(JOBS) $(SIGNOFF_ARGS) $(metal_eco_signoff_vars) || echo $$config >> $(BUILD)/signoff.failed; done
-	$(MAKE) --no-print-directory -k checks-eco || echo checks-eco >> $(BUILD)/signoff.failed
-endif
-	if test -s $(BUILD)/signoff.failed; then echo "failed: $$(tr '\n' ' ' < $(BUILD)/signoff.failed)"; exit 1; fi
+	rm -f $(signoff_failed)
+	$(MAKE) --no-print-directory -k -j 2 flow-build || echo flow-build >> $(signoff_failed)
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) signoff-runs
+	if test -s $(signoff_failed); then echo "failed: $$(tr '\n' ' ' < $(signoff_failed))"; exit 1; fi
+
+signoff-runs: $(signoff_targets)
+
+signoff-ledger_top$(CONFIG_SUFFIX): signoff-book_lane$(CONFIG_SUFFIX) signoff-dispatch_reorder$(CONFIG_SUFFIX)
+signoff-book_lane_dropped: signoff-metal-eco
+signoff-ledger_top_dropped: signoff-book_lane_dropped signoff-dispatch_reorder
+
+signoff-%:
+	signoff run signoff/$*.toml -j $(JOBS) $(if $(filter $*,$(SIGNOFF_ECO_CONFIGS)),$(SIGNOFF_ECO_ARGS) $(metal_eco_signoff_vars_$*),$(SIGNOFF_ARGS)) \
+	  || echo $* >> $(signoff_failed)
+
+signoff-checks:
+	$(MAKE) --no-print-directory -k checks || echo checks >> $(signoff_failed)
+
+signoff-metal-eco:
+	$(MAKE) --no-print-directory -k metal-eco metal-eco-bench metal-eco-gatesim handoff || echo metal-eco >> $(signoff_failed)
+
+signoff-checks-eco: signoff-metal-eco
+	$(MAKE) --no-print-directory -k checks-eco || echo checks-eco >> $(signoff_failed)
 
 # Each build cleans its own folders and sign-off runs only.
 clean:

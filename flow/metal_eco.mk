@@ -337,8 +337,10 @@ handoff: metal-eco-handoff
 endif
 endif
 
-# Sign-off takes the case and the released build folder as variables.
-metal_eco_signoff_vars = -D case=$(metal_eco_name) -D release=$(patsubst $(LEDGER_ROOT)/%,%,$(METAL_ECO_RELEASE))
+# Sign-off takes the case, and at the top the released build folder, as
+# variables.
+metal_eco_signoff_vars_book_lane_dropped  = -D case=$(metal_eco_name)
+metal_eco_signoff_vars_ledger_top_dropped = -D case=$(metal_eco_name) -D release=$(patsubst $(LEDGER_ROOT)/%,%,$(METAL_ECO_RELEASE))
 else
 metal-eco metal-eco-synth metal-eco-designs metal-eco-bench metal-eco-gatesim metal-eco-views metal-eco-clock \
 metal-eco-top metal-eco-top-views metal-eco-handoff:
