@@ -294,8 +294,9 @@ Reg      Name                  Access  Reset                   Function
 0x01     scratch               RW      0                       64 bits
 0x02     applied               RO      0                       events applied (actions 0 to 4), both streams
 0x03     stalls                RO      0                       issue cycles held by a full write buffer
-0x04     dropped               RW      0                       bit 0 bid, bit 1 ask: the side lost depth;
-                                                               a write clears the bits set in data 1:0
+0x04     dropped               RW1C    0                       bit 0 bid, bit 1 ask: an add met a full
+                                                               side; a write clears the bits set in
+                                                               data 1:0
 =======  ====================  ======  ======================  =====================================
 
 Register 0x04 exists in the 976.5625 MHz three-level build from release 1.5, where
@@ -363,13 +364,20 @@ Where requests can meet on one address or resource, the outcome is listed below.
      - Every event, request, result and record in flight is dropped.
    * - A lane's ``dropped`` register against events of that lane
      - Events and configuration packets of both streams take their place in the
-       lane's issue order (one request per cycle). A read of register 0x04 returns
-       every bit set by the events issued before it, from either stream, including
-       the event issued in the cycle just before it. A clearing write clears what
-       those events set, and events issued after it set bits again. A bit is set
-       at the end of its event's write stage and cleared at the end of the write's
-       own write stage, so an event and a write never take effect in the same
-       cycle. The logic gives the set precedence, so the bit would stay set.
+       lane's issue order (one request per cycle), and each stream's order is kept
+       (row above). A read of register 0x04 returns every bit set by the events of
+       its own stream ahead of it, and none set by events behind it. A clearing
+       write clears what those events set, and events behind it set bits again.
+       Against events of the other stream, the lane issues the two streams' requests
+       in an order that its ports do not show (a bank's write buffer or a full
+       result queue can hold one stream), so the outcome is free, except that an
+       event whose result left the lane before the read or write reached the
+       lane's request port is always seen by it (at the top, an event whose record
+       retired before the packet entered its decoder port). An event issued in the
+       cycle just before a read, from either stream, is seen by the read. The
+       register takes an event and a write in issue order, so the two never take
+       effect in one cycle. Were they to, the set would win and the bit would stay
+       set.
    * - Reset against the ``dropped`` register
      - Reset clears both bits, whatever events were in flight, so a read issued in
        the first cycle after reset returns zero.
