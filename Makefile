@@ -204,13 +204,15 @@ signoff-%:
 	signoff run signoff/$*.toml -j $(JOBS) $(if $(filter $*,$(SIGNOFF_ECO_CONFIGS)),$(SIGNOFF_ECO_ARGS) $(metal_eco_signoff_vars_$*),$(SIGNOFF_ARGS)) \
 	  || echo $* >> $(signoff_failed)
 
-signoff-checks:
+# Flat timing reads the parasitics that each level's own run extracted,
+# and the change's flat timing those of the changed lane's run.
+signoff-checks: signoff-ledger_top$(CONFIG_SUFFIX) signoff-book_lane$(CONFIG_SUFFIX) signoff-dispatch_reorder$(CONFIG_SUFFIX)
 	$(MAKE) --no-print-directory -k checks || echo checks >> $(signoff_failed)
 
 signoff-metal-eco:
 	$(MAKE) --no-print-directory -k metal-eco metal-eco-bench metal-eco-gatesim handoff || echo metal-eco >> $(signoff_failed)
 
-signoff-checks-eco: signoff-metal-eco
+signoff-checks-eco: signoff-metal-eco signoff-book_lane_dropped signoff-ledger_top signoff-dispatch_reorder
 	$(MAKE) --no-print-directory -k checks-eco || echo checks-eco >> $(signoff_failed)
 
 # Each build cleans its own folders and sign-off runs only.
