@@ -1406,7 +1406,8 @@ lane, so none of them may be mixed with release 1.5's files.
 
 A used spare flip-flop is stitched into one of the lane's chains, so chains 0 to
 15 of the block are longer than section 8 lists by the spare flip-flops that the
-change put on each lane chain. The DR's and the top's own chains are unchanged.
+change put on each lane chain. Each such flip-flop shifts out its inverse, so it
+also turns the chain's parity. The DR's and the top's own chains are unchanged.
 ``book_lane/scan_chains.txt`` and ``scan_chains.order`` give the lane's chains,
 and each lane instance carries them on its own chains of the block, in the order
 of section 8.
