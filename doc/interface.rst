@@ -310,10 +310,11 @@ covers both outcomes of section 4.1: the price is inserted and the last level is
 pushed out, or the price is worse than every level and the add changes nothing.
 Nothing else sets a bit. In particular an add to a side with an empty level, an add
 to a price that a level holds, an add of quantity 0, modify, delete, execute, clear,
-and a migration's write-in beats and commit leave it unchanged. An event with the
+and a migration's read-out beats, write-in beats and commit leave it unchanged. An event with the
 new-book flag is applied to an empty book and never sets it. A read returns the two
-bits in data bits 1:0 and zero above. A write clears each bit that is 1 in data
-bits 1:0, ignores data bits 63:2, and returns zero data with status 5. The record of
+bits in data bits 1:0 and zero above, and ignores its own data field. A write
+clears each bit that is 1 in data bits 1:0, ignores data bits 63:2, and returns zero
+data with status 5. The record of
 the event, and every other register, are the same as without the register.
 
 8 Ordering and conflicts
@@ -371,13 +372,14 @@ Where requests can meet on one address or resource, the outcome is listed below.
        Against events of the other stream, the lane issues the two streams' requests
        in an order that its ports do not show (a bank's write buffer or a full
        result queue can hold one stream), so the outcome is free, except that an
-       event whose result left the lane before the read or write reached the
-       lane's request port is always seen by it (at the top, an event whose record
-       retired before the packet entered its decoder port). An event issued in the
+       event or a clearing write whose result left the lane before the read or
+       write reached the lane's request port is always ahead of it (at the top, one
+       whose record retired before the packet entered its decoder port). An event issued in the
        cycle just before a read, from either stream, is seen by the read. The
        register takes an event and a write in issue order, so the two never take
        effect in one cycle. Were they to, the set would win and the bit would stay
        set.
    * - Reset against the ``dropped`` register
      - Reset clears both bits, whatever events were in flight, so a read issued in
-       the first cycle after reset returns zero.
+       the first cycle after reset returns zero (at the top, the first cycle in
+       which the decoder port holds a credit, section 1.1).
