@@ -59,11 +59,13 @@ help:
 	@echo "make ci                CI: lock, design and bench at every level, book_lane placed,"
 	@echo "                       equivalence of its netlist, early sign-off, floorplan check,"
 	@echo "                       and book_lane placed and signed off early at GRADE=1074 and,"
-	@echo "                       with its bench group, at LEVELS=4"
+	@echo "                       with its bench group, at LEVELS=4; reference model cases at"
+	@echo "                       both level counts"
 	@echo "GRADE=1074             any target at the 1,074.21875 MHz grade, in build/1074"
 	@echo "LEVELS=4               any target of the four-level derivative, in build/levels4"
 	@echo "make bench             sign-off lock, design and bench groups at every level"
 	@echo "make early             sign-off early checks at every level"
+	@echo "make ref-model         reference model cases at the build's level count"
 	@echo "make model             protocol models (outside CI)"
 	@echo "make signoff           every level from a clean checkout to GDS, then sign-off"
 	@echo "make metal-eco METAL_ECO_LEVEL=L METAL_ECO_CASE=DIR"
@@ -104,16 +106,41 @@ early-%:
 	signoff run signoff/$*$(CONFIG_SUFFIX).toml -j $(JOBS) --early $(EARLY_INPUT_$*) --out $(BUILD)/signoff/$*.early
 
 # ----------------------------------------------------------------------------
+# Reference model cases
+# ----------------------------------------------------------------------------
+
+# The model's book cases at the build's level count and its record cases.
+# REF_MODEL_CASES can name another file of cases for every level count.
+REF_MODEL_CASES   ?= tests/cases/ref_model_cases.memh
+REF_MODEL_SOURCES := rtl/levels/ledger_levels$(LEDGER_LEVELS).sv rtl/ledger_pkg.sv model/ledger_ref_pkg.sv tests/ref/ref_model_tb.sv
+REF_MODEL_FOLDER  := $(BUILD)/checks/ref_model
+
+.PHONY: ref-model
+ref-model:
+	rm -rf $(REF_MODEL_FOLDER)
+	mkdir -p $(REF_MODEL_FOLDER)
+	test -f $(REF_MODEL_CASES)
+	test -f tests/cases/ref_model_cases_levels$(LEDGER_LEVELS).memh
+	echo +cases=$(REF_MODEL_CASES) > $(REF_MODEL_FOLDER)/cases.args
+	$(call simulate,ref_model_tb,,$(REF_MODEL_SOURCES),$(REF_MODEL_FOLDER)/cases.args,$(REF_MODEL_FOLDER)/sim.log) \
+	    || (tail -30 $(REF_MODEL_FOLDER)/sim.log; exit 1)
+	grep -E '^(MISMATCH|  after|  expected|.*: [0-9]+ cases|book cases)' $(REF_MODEL_FOLDER)/sim.log
+	! grep -q '^MISMATCH' $(REF_MODEL_FOLDER)/sim.log
+	grep -q '^BENCH PASS' $(REF_MODEL_FOLDER)/sim.log
+
+# ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
 
 # CI places only the lane, so the floorplan check and the scan shift
 # simulation take the lane's placed design. The four-level lane gets its
-# bench group, synthesis, placement and early sign-off too.
-ci: variant-designs-check derived-pins-check configs-check bench place-ci equivalence-ci early xcheck
+# bench group, synthesis, placement and early sign-off too, and the
+# reference model runs its cases at both level counts.
+ci: variant-designs-check derived-pins-check configs-check ref-model bench place-ci equivalence-ci early xcheck
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_LEVELS=book_lane
 	$(MAKE) --no-print-directory scan-sim-book_lane FINAL_NETLIST_book_lane=$(BUILD)/book_lane/checks/book_lane.placed.v
 	$(MAKE) --no-print-directory GRADE=1074 early-book_lane
+	$(MAKE) --no-print-directory LEVELS=4 ref-model
 	$(MAKE) --no-print-directory LEVELS=4 bench-book_lane BENCH_CHECKS_book_lane=lock,design,bench
 	$(MAKE) --no-print-directory LEVELS=4 early-book_lane
 
