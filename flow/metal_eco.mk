@@ -25,7 +25,7 @@ METAL_ECO_RELEASE ?= $(LEDGER_BUILD)
 METAL_ECO_SETUP_PS ?= 10
 METAL_ECO_HOLD_PS  ?= 10
 
-.PHONY: metal-eco metal-eco-synth metal-eco-designs metal-eco-bench metal-eco-gatesim metal-eco-views metal-eco-clock \
+.PHONY: metal-eco metal-eco-synth metal-eco-ref-model metal-eco-designs metal-eco-bench metal-eco-gatesim metal-eco-views metal-eco-clock \
         metal-eco-top metal-eco-top-views metal-eco-handoff
 
 ifneq ($(METAL_ECO_CASE),)
@@ -72,6 +72,24 @@ $(metal_eco_sources): $(metal_eco_dir)/source/applied ;
 $(eval $(call synth_netlist_rules,$(metal_eco_level),$(metal_eco_dir)/synth,$(metal_eco_sources)))
 
 metal-eco-synth: $(metal_eco_dir)/synth/$(metal_eco_level).v
+
+# ----------------------------------------------------------------------------
+# Reference model of the patched RTL
+# ----------------------------------------------------------------------------
+
+# The patched reference model runs its patched cases in the copy, since its
+# bench reads the level count's case file by its path in the tree.
+metal-eco-ref-model: $(metal_eco_dir)/ref_model/pass
+
+$(metal_eco_dir)/ref_model/pass: $(metal_eco_dir)/source/applied
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cd $(metal_eco_dir)/source && $(call simulate,ref_model_tb,,$(REF_MODEL_SOURCES),,$(metal_eco_work)/ref_model/sim.log) \
+	    || (tail -30 $(@D)/sim.log; exit 1)
+	grep -E '^(MISMATCH|  after|  expected|.*: [0-9]+ cases|book cases)' $(@D)/sim.log
+	! grep -q '^MISMATCH' $(@D)/sim.log
+	grep -q '^BENCH PASS' $(@D)/sim.log
+	touch $@
 
 # ----------------------------------------------------------------------------
 # Design descriptions of the patched RTL
@@ -342,7 +360,7 @@ endif
 metal_eco_signoff_vars_book_lane_dropped  = -D case=$(metal_eco_name)
 metal_eco_signoff_vars_ledger_top_dropped = -D case=$(metal_eco_name) -D release=$(patsubst $(LEDGER_ROOT)/%,%,$(METAL_ECO_RELEASE))
 else
-metal-eco metal-eco-synth metal-eco-designs metal-eco-bench metal-eco-gatesim metal-eco-views metal-eco-clock \
+metal-eco metal-eco-synth metal-eco-ref-model metal-eco-designs metal-eco-bench metal-eco-gatesim metal-eco-views metal-eco-clock \
 metal-eco-top metal-eco-top-views metal-eco-handoff:
 	@echo "$@: METAL_ECO_LEVEL and METAL_ECO_CASE name the level and the change"; exit 1
 endif
