@@ -122,8 +122,9 @@ metal_eco_patched_bench = $(addprefix $(metal_eco_dir)/source/,$(metal_eco_bench
 
 # $(call metal_eco_runs,FOLDER,DESIGN FILES,BENCH FILES) runs every test,
 # one log each, and writes the verdicts to FOLDER/verdicts.txt. A run
-# passes when it ends cleanly on the line BENCH PASS and never printed
-# BENCH FAIL, and fails when the testbench printed BENCH FAIL. Any other
+# passes when it ends cleanly on the line BENCH PASS, before any count of
+# the simulator's repeated warnings, and never printed BENCH FAIL, and
+# fails when the testbench printed BENCH FAIL. Any other
 # end, such as a compile error or a time-out, is an error, since the
 # testbench then judged nothing.
 define metal_eco_runs
@@ -132,7 +133,7 @@ for test in $(metal_eco_tests); do \
   name=$${test//[+=:]/_}; \
   echo "$${test//:/ }" | tr ' ' '\n' > $(1)/$$name.args; \
   if $(call simulate,$(metal_eco_top),,$(CELL_MODELS) $(2) $(3),$(1)/$$name.args,$(1)/$$name.log) \
-     && test "$$(tail -1 $(1)/$$name.log)" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $(1)/$$name.log; \
+     && test "$$(grep -v -E '^[a-z]+: warning: ' $(1)/$$name.log | tail -1)" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $(1)/$$name.log; \
   then echo "PASS $${test//:/ }"; \
   elif grep -q 'BENCH FAIL' $(1)/$$name.log; then echo "FAIL $${test//:/ }"; \
   else echo "ERROR $${test//:/ }"; fi >> $(1)/verdicts.txt; \
