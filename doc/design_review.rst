@@ -652,3 +652,89 @@ clean-10 that of the derivative (run record of release 1.4).
      - The documents give both values in terms of LEVELS. The limits files are
        locked and their comments are estimates, so they stay.
      - the documents named
+
+7 The dropped-level register
+============================
+
+The plan of the lane's dropped register (specification, section 18) was read
+against the requirements, the interface document, the released RTL, the patch's
+RTL and reference model, the change list and the metal-only stage, by a pass that
+had no part in it. It ran no flow, sign-off or simulator, and evaluated the
+released netlists with the change list's gates from the cells' Liberty functions
+on random and exhaustive vectors. Runs eco-a to eco-e are the development runs of
+the change (run record of the dropped register), and clean-11 is the whole run of
+release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The stage read its setup and hold bars from the environment and took 0 ps
+       when they were unset, and nothing set them, so a change that left +4 ps of
+       hold at a spare's input passed the stage and failed only at sign-off.
+     - medium
+     - The build passes the bars (10 ps, section 18.5), and the stage stops when
+       either is unset and prints both.
+     - eco-e's log (bars 10.0 ps); the farthest-spare case, which fails the bar
+   * - E2
+     - Hold mending ended after its third round without measuring again, so an
+       input still under the bar passed.
+     - low
+     - The inputs are measured after every round, and a fourth measurement under
+       the bar stops the stage.
+     - the 30 ps input-bar case (three buffers, all inputs over 30 ps after one
+       round)
+   * - E3
+     - A change list that named only one scan pin of a flip-flop left it off every
+       chain with no error.
+     - low
+     - The stage stops unless both scan pins or neither are named.
+     - the stage's check; the change names neither
+   * - E4
+     - Section 18.4 promised the chains' lengths before and after, and no document
+       gave them.
+     - low
+     - Section 18.7 gives them from the scan trace of the changed netlists.
+     - the scan shift simulation at the lane and the top in clean-11
+   * - E5
+     - The interface document ordered register 0x04 by the lane's issue order,
+       which no port shows: a bank hold or a full result queue lets a read of one
+       stream go ahead of an event of the other that arrived with it.
+     - low
+     - Section 8 gives the outcome per stream: exact for the own stream, free for
+       the other, except that an event or clearing write whose result left first
+       is always ahead.
+     - the lane and top testbenches' ordering cases, which accept either value
+       only inside that window
+   * - E6
+     - Section 18.1 said that the loop's paths keep their slack, and no bar measured
+       the paths through the tapped loop nets.
+     - low
+     - The stage reports the worst setup through every tapped net before and after
+       the change, and section 18.5 gives the loss.
+     - the stage's tap report in eco-e and clean-11
+   * - E7
+     - The change list's notes named two nets that it does not use and left out two
+       that it taps, the gate table left out the side inverter, section 15.3 said
+       that used spares lose their protection, and figures named no run.
+     - low
+     - Corrected, and the run record of the change gives every figure with its run.
+     - the documents named
+
+The pass worked the following cases through the plan and found them sound: a read
+or a clearing write one cycle behind a dropping event from either stream; an add
+of quantity 0, an add to a held price, a new-book event, read-out and write-in
+beats and the commit on a full book; an event whose slot bits equal 4; reset in
+mid-traffic and the first read after it; the DR and the agent passing register
+0x04 of a lane target to the lane; the clock walk, which never reaches a spare
+clocked behind a register or SRAM clock gate; two spares ahead of one scan flop;
+and every register number read and written against the patched RTL. It did not
+check timing, routing or the equivalence proof. A drop and a clearing write that
+take effect in one cycle cannot occur, because both take effect at the end of their
+own request's write stage, so the set's precedence is not tested.
