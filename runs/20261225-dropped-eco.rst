@@ -92,10 +92,11 @@ inv    nand2  nor2   aoi21   oai21   aoi22   ao22    dff     Sum
 7      2      5      4       1       3       6       3       31
 =====  =====  =====  ======  ======  ======  ======  ======  ====
 
-Cluster 9 gave 13 of them, cluster 8 nine, cluster 4 four, clusters 0 and 2 three
-each and clusters 5 and 6 one and two. Every kind is left in every cluster but
-cluster 9's NAND2s, NOR2s, AO22s, AOI21, AOI22, OAI21 and inverters, and cluster
-8's AO22s, AOI21 and inverters. The worst setup through the taps of the update
+Cluster 9 gave 12 of them, cluster 8 seven, cluster 4 four, cluster 2 three,
+clusters 0 and 6 two each and cluster 5 one, and the other 13 clusters are whole.
+Cluster 9 keeps two buffers, a flip-flop, an OAI22 and an XOR2, and cluster 8 has no
+AO22, AOI21 or inverter left. The stage's report lists each cluster's spares used
+and left. The worst setup through the taps of the update
 loop fell from +85.3 to +73.3 ps (``_12476_``) and from +93.5 to +73.3 ps
 (``_11946_``), through the wire to spare cluster 6, 18 um from the loop's gates.
 The other taps keep at least +99.7 ps.
