@@ -1469,3 +1469,24 @@ Routing, DRC, LVS                           clean
 Scan shift, lane and top                    every chain, with the new lengths
 Four-state simulation                       no control output unknown after reset
 ==========================================  ==============================================
+
+18.6 Sign-off and hand-off
+--------------------------
+
+``make signoff`` of the default build makes the change after release 1.4's layouts
+are rebuilt: the stage, the patched RTL's synthesis, the patched reference model on
+its patched cases, the patched testbenches on the patched and the released RTL and
+final netlists (every run must pass on the patched design and at least one must
+fail on the released one), the changed lane's views, clock reports and scan trace,
+and the top's block views and GDS with the changed lane in all four instances. The
+configuration ``book_lane_dropped`` then judges the changed lane with the patched
+RTL as its design, the patched RTL's netlist as ``files.synth`` and the released
+DEF as the frozen start, keeping base layers, pins and outline. The configuration
+``ledger_top_dropped`` judges the top with the changed lane's views and report, the
+released DR and the patched RTL, and freezes the top's own netlist, clock tree and
+layout to release 1.4's. Both include the level's locked limits unchanged and hold
+the targets of section 18.5 as goals. ``make checks-eco`` runs the scan shift
+simulation at the lane and at the top, the four-state simulation of the patched top,
+flat timing with the changed lane, and the flat targets of section 18.5. ``make
+handoff`` writes the change's views beside release 1.4's (integration notes,
+section 13).
