@@ -6,8 +6,8 @@ Release 1.5 adds the lane register ``dropped`` to the 976.5625 MHz three-level
 design by a metal-only change of release 1.4's routed lane (integration notes,
 section 13). The make targets, sign-off configurations and checks that carry such
 a change from the lane to the top and into the hand-off were run on a stand-in
-case while ``eco/dropped`` did not yet exist. None of the figures below is of
-``eco/dropped``.
+case while ``eco/dropped`` did not yet exist, and then on ``eco/dropped`` before its
+testbench cases (section 6). Only section 6 gives figures of ``eco/dropped``.
 
 1 Stand-in and release
 ======================
@@ -194,13 +194,59 @@ The extent check of the top's GDS first compared the new lane cell with its own
 file, and passed the taller four-level lane in the released top. It now compares
 with the released lane's extent (036651e).
 
-6 Not run
+6 Preview of eco/dropped
+========================
+
+``eco/dropped`` landed with the stage's spare flip-flop stitching and hold
+repair while the runs above finished, with the lane's RTL, reference model and
+model cases in its patch and without its testbench cases. Commit 2aa3cf1 was
+merged, and the same targets and configurations ran on it from clean-8's folder,
+the top without the levels check. The stage took 31 spares, three of them
+flip-flops stitched into chains 0 to 2, and changed 66 nets.
+
+The testbench targets failed as they must while the patch carries no testbench
+case: the released lane testbench fails ``config`` and both ``random`` runs on
+the patched RTL, where a read of register 4 no longer gives status 6::
+
+    ERROR test=config cycle 107: stream 1 result 9: request 70000000000000000020a,
+      configuration read of register 4: an unknown register gives status 6
+
+Both configurations failed bench, coverage, mutants and gate simulation for the
+same reason (the top's ``errors`` run), and the lane also its record check, and
+passed every other check that ran. Their figures are listed below.
+
+===============================  ==============  ==============
+Figure                           Release 1.4     eco/dropped
+===============================  ==============  ==============
+Lane setup, func, SS             +35.6 ps        +35.5 ps
+Lane hold, FF                    +15.4 ps        +15.4 ps
+Lane skew (sign-off)             23.0 ps         23.1 ps
+Cells added, moved, removed      -               0, 0, 0
+Lane nets rerouted               -               67
+Lane DRC markers of stock rules  36,932          36,965
+Top setup, func, SS              +34.1 ps        +34.1 ps
+Top hold, FF                     +14.7 ps        +14.7 ps
+Top DRC markers of stock rules   314,938         314,961
+===============================  ==============  ==============
+
+``make checks-eco`` passed. The lane's chains hold 1,492, 1,493, 1,492 and 1,492
+flops with parity even, odd, even and even, against 1,491, 1,492, 1,491 and 1,492
+with odd, even, odd and even in release 1.4, and the top's 24 chains flushed
+with no wrong bit. Flat timing read setup +38.7 ps at SS, and hold +21.6 ps at SS
+and +9.0 ps (func) and +8.5 ps (shift) at FF, every figure within 3 ps of
+release 1.4's. The lane's SRAM clock pins lie 16.0 to 28.1 ps after its register
+mean at SS.
+
+The top's power check counted the lanes at their Liberty power alone (76.2 mW for
+the block against 244.2 mW), because the lane report under
+``build/signoff/book_lane_dropped`` was the stand-in's. The top's power and IR
+figures hold only once the changed lane's own whole run has passed.
+
+7 Not run
 =========
 
-* ``eco/dropped`` itself, whose change, spare flip-flops on the chains and timing
-  repair on spare buffers were not available. The scan trace, the flat timing and
-  the chain lengths of section 13 of the integration notes were seen only without
-  a used spare flip-flop.
+* A whole run of ``eco/dropped`` at either level with its testbench cases, and
+  the top's levels check on it.
 * ``make signoff`` as a whole, and ``make handoff`` with the released hand-off in
   the same build folder. ``metal-eco-handoff`` wrote the stand-in's folder alone.
 * ``metal-eco-top-views`` was added after the runs above and ran once on
