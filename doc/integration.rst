@@ -1454,9 +1454,10 @@ copy of release 1.4's sign-off DEF and sign-off refuses a start that equals the
 final layout byte for byte. Both configurations take the case as ``-D
 case=NAME``, and the top takes the release 1.4 build folder as ``-D
 release=FOLDER``. The lane's run must pass whole before the top's, whose levels
-check reads its report. ``make signoff`` runs, after the build's own levels and
-checks, the change, its testbenches, the hand-off, both configurations and
-``checks-eco``. The first run of each configuration needs
+check reads its report. ``make signoff`` runs the change, its testbenches and
+the hand-off once the build's layouts exist, then the changed lane's sign-off,
+the top's after it and the DR's, and ``checks-eco`` after the changed lane's and
+the released top's and DR's runs, whose parasitics its flat timing reads. The first run of each configuration needs
 ``SIGNOFF_ARGS=--record``, since ``runs/signoff.csv`` has no row of it before.
 
 The release's own targets are held as listed below.
