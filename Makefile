@@ -237,7 +237,7 @@ signoff-checks: signoff-ledger_top$(CONFIG_SUFFIX) signoff-book_lane$(CONFIG_SUF
 	$(MAKE) --no-print-directory -k checks || echo checks >> $(signoff_failed)
 
 signoff-metal-eco:
-	$(MAKE) --no-print-directory -k metal-eco metal-eco-ref-model metal-eco-bench metal-eco-gatesim handoff || echo metal-eco >> $(signoff_failed)
+	$(MAKE) --no-print-directory -k metal-eco metal-eco-designs metal-eco-ref-model metal-eco-bench metal-eco-gatesim handoff || echo metal-eco >> $(signoff_failed)
 
 signoff-checks-eco: signoff-metal-eco signoff-book_lane_dropped signoff-ledger_top signoff-dispatch_reorder
 	$(MAKE) --no-print-directory -k checks-eco || echo checks-eco >> $(signoff_failed)
