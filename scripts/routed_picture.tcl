@@ -29,10 +29,21 @@ read_def $build/$level/final/$level.def
 # are drawn.
 set date    [clock format [clock seconds] -format %Y%m%d]
 set picture [expr {[info exists ::env(LAYOUT_PICTURE)] ? $::env(LAYOUT_PICTURE) : "$root/runs/pictures/$date-$level-route.png"}]
+# LAYOUT_HIGHLIGHT names nets, such as those of a metal-only change, which
+# are then drawn highlighted over the cells alone.
+set highlight [expr {[info exists ::env(LAYOUT_HIGHLIGHT)] ? $::env(LAYOUT_HIGHLIGHT) : {}}]
+set signals   [expr {$highlight eq {} ? "true" : "false"}]
 gui::show "
   gui::fit
   gui::set_display_controls {Nets/Power}  visible false
   gui::set_display_controls {Nets/Ground} visible false
+  gui::set_display_controls {Nets/Signal} visible $signals
+  gui::set_display_controls {Nets/Clock}  visible $signals
   gui::set_display_controls {Misc/Instances/names} visible false
+  foreach pattern [list $highlight] {
+    if {\$pattern ne {}} {
+      select -type Net -name \$pattern -highlight 0
+    }
+  }
   save_image -resolution 0.5 $picture
 " false
