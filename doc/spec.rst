@@ -1490,3 +1490,42 @@ simulation at the lane and at the top, the four-state simulation of the patched 
 flat timing with the changed lane, and the flat targets of section 18.5. ``make
 handoff`` writes the change's views beside release 1.4's (integration notes,
 section 13).
+
+18.7 Results
+------------
+
+The change was made and signed off in release 1.5's whole run, clean-11, and the
+runs after it (run record of release 1.5), on a layout identical to that of the
+development runs (run record of the dropped register). It took 31 spares in seven
+clusters (7 INV, 2 NAND2, 5 NOR2, 4 AOI21, 1 OAI21, 3 AOI22, 6 AO22 and 3
+flip-flops) and changed 66 nets, and no cell was added, moved or removed. The taps
+of the update loop lowered the worst setup through its two nets from +85.3 and
++93.5 ps to +73.3 ps, and the lane's worst paths stayed those of release 1.4. The
+lane's and the top's chains are listed below.
+
+===========  ================================  ================================
+Chains       Release 1.4 (flops)               Release 1.5 (flops)
+===========  ================================  ================================
+Lane 0 to 3  1,491, 1,492, 1,491, 1,492        1,492, 1,493, 1,492, 1,492
+Top 4k to    1,491, 1,492, 1,491, 1,492        1,492, 1,493, 1,492, 1,492
+4k+3
+Top 16 to    1,672, 1,673, 1,672, 1,673        the same
+19 (DR)
+Top 20 to    205 each                          the same
+23
+===========  ================================  ================================
+
+Each of the lane's chains 0 to 2 gains one flop and one inversion. The margins
+against the targets of section 18.5 are listed below.
+
+==========================================  ==================  ==================
+Figure                                      Release 1.4         Release 1.5
+==========================================  ==================  ==================
+Setup at SS, lane and top                   +35.6, +34.1 ps     +35.5, +34.1 ps
+Hold at FF, lane and top                    +15.4, +14.7 ps     +15.4, +14.7 ps
+Flat setup at SS                            +38.7 ps            +38.7 ps
+Flat hold at SS, func and shift             +23.9, +22.7 ps     +21.6, +22.6 ps
+Flat hold at FF, func and shift             +9.6, +8.5 ps       +9.0, +8.5 ps
+Lane skew (sign-off)                        23.0 ps             23.1 ps
+Lane SRAM clock pins after the mean, SS     +15.9 to +28.0 ps   +16.0 to +28.1 ps
+==========================================  ==================  ==================

@@ -13,7 +13,9 @@ built again, and each run took under a minute::
 
 The figures below are the stage's own timing on its extraction of the changed
 layout, at the slow corner for setup and the fast one for hold, before the bars
-came from the build in d8f7bb0.
+came from the build in d8f7bb0. eco-a to eco-c ran change lists that were not
+committed, on the stage of 6b15f94 with its first edits; eco-d's list is that of
+4fe28c8 and eco-e's that of 2ac964c.
 
 1 Nets of the change
 ====================

@@ -167,3 +167,13 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 20261225-release-1.4,ledger_top_levels4,signoff,25.1,0.0,13.3,,0,167085,61cf214
 20261225-release-1.5-integration,book_lane_dropped,signoff,35.6,0.0,15.4,,0,30976,036651e
 20261225-release-1.5-integration,ledger_top_dropped,signoff,34.1,0.0,14.7,,0,164414,036651e
+20261225-dropped-eco-a,book_lane,metal_eco,-83.9,-219.9,14.5,,,30976,6b15f94
+20261225-dropped-eco-b,book_lane,metal_eco,1.9,0.0,14.5,,,30976,6b15f94
+20261225-dropped-eco-c,book_lane,metal_eco,-103.7,-249.4,14.5,,,30976,6b15f94
+20261225-dropped-eco-d,book_lane,metal_eco,35.3,0.0,14.5,,,30976,4fe28c8
+20261225-dropped-eco-e,book_lane,metal_eco,35.3,0.0,14.5,,,30976,2ac964c
+20261225-release-1.5,book_lane,signoff,35.6,0.0,15.4,,0,30976,45eb213
+20261225-release-1.5,dispatch_reorder,signoff,68.6,0.0,21.9,,0,15023,45eb213
+20261225-release-1.5,ledger_top,signoff,34.1,0.0,14.7,,0,164414,45eb213
+20261225-release-1.5,book_lane_dropped,signoff,35.5,0.0,15.4,,0,30976,54c8355
+20261225-release-1.5,ledger_top_dropped,signoff,34.1,0.0,14.7,,0,164414,54c8355
