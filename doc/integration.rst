@@ -1406,7 +1406,8 @@ lane, so none of them may be mixed with release 1.5's files.
 
 A used spare flip-flop is stitched into one of the lane's chains, so chains 0 to
 15 of the block are longer than section 8 lists by the spare flip-flops that the
-change put on each lane chain. Each such flip-flop shifts out its inverse, so it
+change put on each lane chain: in release 1.5 one on each of the lane's chains 0
+to 2, which then hold 1,492, 1,493 and 1,492 flops, and chain 3 keeps 1,492. Each such flip-flop shifts out its inverse, so it
 also turns the chain's parity. The DR's and the top's own chains are unchanged.
 ``book_lane/scan_chains.txt`` and ``scan_chains.order`` give the lane's chains,
 and each lane instance carries them on its own chains of the block, in the order
@@ -1457,8 +1458,9 @@ release=FOLDER``. The lane's run must pass whole before the top's, whose levels
 check reads its report. ``make signoff`` runs the change, its testbenches and
 the hand-off once the build's layouts exist, then the changed lane's sign-off,
 the top's after it and the DR's, and ``checks-eco`` after the changed lane's and
-the released top's and DR's runs, whose parasitics its flat timing reads. The first run of each configuration needs
-``SIGNOFF_ARGS=--record``, since ``runs/signoff.csv`` has no row of it before.
+the released top's and DR's runs, whose parasitics its flat timing reads. The
+change's configurations take ``SIGNOFF_ECO_ARGS`` (``--record`` or ``--release``),
+and ``runs/signoff.csv`` holds their rows from release 1.5's runs.
 
 The release's own targets are held as listed below.
 
