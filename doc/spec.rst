@@ -1356,7 +1356,7 @@ holds. The register has no reset, as ``write_not_found`` beside it.
 
 The two loop nets are tapped for this register alone, whose input then has most of
 a cycle. In the released netlist they are ``_12476_`` (no insert) and ``_11946_``
-(level 2 of the side empty). Each gains one gate input, on a spare about 16 um from
+(level 2 of the side empty). Each gains one gate input, on a spare about 18 um from
 the loop's gates, and that wire is what the loop pays (section 18.5). A spare
 buffer would not shorten it, since the nearest buffers lie in the same clusters.
 The sticky bits are set from ``write_dropped`` and
