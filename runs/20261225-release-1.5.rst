@@ -178,7 +178,8 @@ a bench script::
     error run: the bench did not start: prlimit: failed to execute .../test=backpressure.sh: Text file busy
 
 It passed on a clean clone of 910fca9 (documents since 45eb213) in 24.8 minutes,
-under the same load. {CI_FINAL}
+under the same load. It passed on a clean clone of 4255307, the first record commit,
+in 16.5 minutes with the machine otherwise idle.
 
 6 Not checked
 =============
