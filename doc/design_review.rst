@@ -689,7 +689,7 @@ release 1.5.
      - The inputs are measured after every round, and a fourth measurement under
        the bar stops the stage.
      - the 30 ps input-bar case (three buffers, all inputs over 30 ps after one
-       round)
+       round) and the 300 ps case, which stops after three rounds
    * - E3
      - A change list that named only one scan pin of a flip-flop left it off every
        chain with no error.

@@ -138,7 +138,16 @@ The three rose from 23.1, 24.6 and 30.0 ps to 39.0, 42.3 and 46.1 ps, and the
 lane's figures stayed +35.3 and +14.5 ps. The change itself needs no buffer at
 the 10 ps bar.
 
-4.3 Script faults
+4.3 A hold bar out of reach
+---------------------------
+
+``tests/cases/metal_eco/dropped_hold_far`` asks 300 ps at the same inputs. The stage
+put 27 spare buffers in three rounds, nine a round, raised the nine inputs to 153.6
+to 219.3 ps, measured them a fourth time and stopped::
+
+    Error: metal_eco.tcl, 631 metal_eco: hold under 300.0 ps after three rounds at spare_08_dff_0/D, ...
+
+4.4 Script faults
 -----------------
 
 The first stitch stopped on the tie net's protection (ODB-0372), the first
@@ -157,4 +166,4 @@ before eco-d.
   whole sign-off is that of run clean-11 (run record of release 1.5).
 * The net matching is a simulation over one random run, not a proof. The change
   is proved equal to the patched RTL's netlist by sign-off's equivalence check.
-* The stage's hold mending is exercised only by the 30 ps test case.
+* The stage's hold mending is exercised only by the 30 ps and 300 ps test cases.
