@@ -168,6 +168,16 @@ gate enables and 48 SRAM clock gate enables known for 1,234 cycles), and all six
 clock reports of the changed lane passed. The patched reference model passed its
 147 book cases with no mismatch.
 
+4.1 A further DRC sample
+------------------------
+
+Sign-off's DRC was drawn on a second sample of windows (``--only drc --seed 2``,
+each with its own output folder) for the changed lane and the top with it, and
+passed both, with no marker in a judged rule::
+
+    PASS  drc          3 of 3 items passed, 771 s    (book_lane_dropped, 65 of 323 windows, 36,479 stock markers)
+    PASS  drc          3 of 3 items passed, 1266 s   (ledger_top_dropped, 337 of 1,681 windows, 309,305 stock markers)
+
 5 CI
 ====
 
@@ -187,7 +197,8 @@ in 16.5 minutes with the machine otherwise idle.
 * The change's sign-off passed in runs made after the whole run, in its build
   folder, at 54c8355, whose changes since 45eb213 are the make rule, the patched
   testbench and documents. The whole run itself did not sign off the change.
-* The further DRC seeds were not drawn on the changed lane or the top with it.
+* DRC rests on two samples of windows at the changed lane and the top (the default
+  seed and seed 2), not on every window.
 * The 1,074.21875 MHz grade and the four-level derivative were not built again;
   nothing that they use changed except the testbenches and the make rules, whose
   bench groups ran in CI at four levels.
