@@ -189,7 +189,8 @@ a bench script::
 
 It passed on a clean clone of 910fca9 (documents since 45eb213) in 24.8 minutes,
 under the same load. It passed on a clean clone of 4255307, the first record commit,
-in 16.5 minutes with the machine otherwise idle.
+in 16.5 minutes with the machine otherwise idle, and on 521b350, the record
+commit before the last, in 16.8 minutes.
 
 6 Not checked
 =============
