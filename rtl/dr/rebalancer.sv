@@ -112,6 +112,9 @@ module rebalancer (
   logic            auto_start;
   logic            auto_stream;
   logic [8:0]      auto_locate;
+  logic            auto_present;
+  logic [16:0]     hot_count;
+  logic [16:0]     light_count;
   logic [16:0]     difference;
 
   // Window
@@ -268,17 +271,22 @@ module rebalancer (
     end
   end
 
+  // The choice keeps its own window's counts and candidate, since with windows
+  // of 0 or 1 cycle the snapshot is loaded again before the choice is made.
   always_ff @(posedge clk) begin
-    hot_lane   <= hot_pick;
-    light_lane <= light_pick;
+    hot_lane     <= hot_pick;
+    light_lane   <= light_pick;
+    hot_count    <= snapshot_count[hot_pick];
+    light_count  <= snapshot_count[light_pick];
+    auto_stream  <= snapshot_stream[hot_pick];
+    auto_locate  <= snapshot_locate[hot_pick];
+    auto_present <= snapshot_present[hot_pick];
   end
 
-  assign difference  = snapshot_count[hot_lane] - snapshot_count[light_lane];
-  assign auto_stream = snapshot_stream[hot_lane];
-  assign auto_locate = snapshot_locate[hot_lane];
-  assign auto_start  = choice_valid & enable & (state == IDLE) & ~start &
-                       (hot_lane != light_lane) & snapshot_present[hot_lane] &
-                       (difference > {1'b0, threshold});
+  assign difference = hot_count - light_count;
+  assign auto_start = choice_valid & enable & (state == IDLE) & ~start &
+                      (hot_lane != light_lane) & auto_present &
+                      (difference > {1'b0, threshold});
 
   // Migration sequence
   assign beat        = beat_valid[stream];
