@@ -145,7 +145,7 @@ The findings are listed below.
        16 can wrap a counter sized for 8 and hang the stream.
      - medium
      - The trigger block holds at most 16 retire credits per stream, and the DR's
-       counter is sized for 16. Full rate needs at least 7 + n (section 4).
+       counter is sized for 16. Full rate needs at least 5 + n (section 4).
      - ``ledger_tb +test=backpressure`` with 8 and 16 credits
 
 2 Clock gates

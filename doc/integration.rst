@@ -346,8 +346,8 @@ Port                  First transfer     Shown by
                                          after each of the ten resets
 ``dec{s}_valid``      cycle 262          ``ledger_tb +test=reset``: the first event is sent
                                          and accepted in the cycle after the first credit
-``ret{s}_valid``      cycle 277          ``ledger_tb +test=latency``: event to record is 15
-                                         cycles on every lane and stream
+``ret{s}_valid``      cycle 269          no run shows it: at the earliest, a record
+                                         completed in the DR, 7 cycles after its event
 ====================  =================  =====================================================
 
 The DR's own testbench reads 259 for the same credit (figure
@@ -494,14 +494,14 @@ neighbour must keep are listed below, per stream.
        credits per stream, one per cycle, after its directory sweep (first in
        cycle 261 after reset, section 3), and then one for each event that
        leaves its entry FIFO, so the decoder's counter must hold 8. The credit
-       loop is 3 + n cycles over 8 entries, where n is the decoder's own
+       loop is 2 + n cycles over 8 entries, where n is the decoder's own
        cycles from a credit to the event that uses it, so the decoder keeps one
-       event per cycle for n up to 5.
+       event per cycle for n up to 6.
    * - Trigger block
      - Hold at most 16 retire credits per stream outstanding. The block's
        counter stops at 16, so a credit beyond that is lost. The first credit
        may be returned in cycle 1 after ``rst_n`` rises. One record per cycle
-       per stream needs at least 7 + n credits, where n is the trigger block's
+       per stream needs at least 5 + n credits, where n is the trigger block's
        cycles from a record to the credit that it returns.
 
 The measured throughput under these rules is listed below. In the withheld
@@ -519,9 +519,8 @@ Case                        Result                  Run
 ==========================  ======================  ==================================================
 
 All four runs belong to the design bench of the top's sign-off in clean-5
-(b8955b3). The specification (section 4) also records 6 credits sustaining the
-full rate with a turnaround of one cycle and 5 credits giving 1.69 events per
-cycle. No sign-off run covers fewer than 8 credits.
+(b8955b3). No sign-off run covers fewer than 8 credits. The specification (section
+4) gives the rate with fewer.
 
 A migration of a book between lanes also pauses a decoder. While it is open,
 its stream's dispatch stops at the instrument's first event, so no event

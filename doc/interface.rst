@@ -144,7 +144,8 @@ Bits       Field       Notes
 
 The status codes are listed below. Records with status 2, 3 or 4, and
 configuration records, carry changed 0. Records with status 2, 3, 4 and DR-side
-status 6 carry zeros in bits 127:0. A configuration write returns zero data.
+status 6 carry zeros in bits 127:0. A configuration write returns zero data. An
+action 5 or 6 returns status 4 whatever its locate.
 
 ======  ==========================  ==========================================
 Code    Meaning                     Record bits 127:0
@@ -239,8 +240,9 @@ as zero.
 
 Every register is 64 bits wide. An unknown register, or a write to a read-only
 register, returns status 6. A read returns the register in record bits 63:0, and a
-write returns zero there. Where a register counts per stream, it counts the stream
-on which the packet arrived.
+write returns zero there. Bits that a register does not list read as zero, and a
+write ignores them. Counters wrap at their width. Where a register counts per
+stream, it counts the stream on which the packet arrived.
 
 7.1 DR (target 0)
 -----------------
@@ -253,7 +255,8 @@ Reg      Name                  Access  Reset                   Function
 0x00     id                    RO      0x4C44520000000001      identifies the DR
 0x01     lane_enable           RW      0xF                     bits 3:0, lanes that allocation may choose
 0x02     rebalance_control     RW      0                       bit 0 enables automatic rebalancing
-0x03     rebalance_window      RW      1024                    bits 15:0, window in cycles
+0x03     rebalance_window      RW      1024                    bits 15:0, window in cycles, 0 acts
+                                                               as 1
 0x04     rebalance_threshold   RW      64                      bits 15:0, count difference that migrates
 0x05     migrate               RW      0                       write: bits 8:0 locate, bits 17:16 lane,
                                                                on the packet's stream; read: bit 0
@@ -262,11 +265,14 @@ Reg      Name                  Access  Reset                   Function
 0x09     occupancy1            RO      0                       lane 1
 0x0A     occupancy2            RO      0                       lane 2
 0x0B     occupancy3            RO      0                       lane 3
-0x0C     dispatched            RO      0                       events launched on this stream, bits 31:0
+0x0C     dispatched            RO      0                       bits 31:0, events of actions 0 to 4
+                                                               sent to a lane on this stream
 =======  ====================  ======  ======================  =====================================
 
 A write to ``migrate`` returns status 6 when a migration is open, the locate has no
-book, the lane is the instrument's own, or the lane has no free slot.
+book, the lane is the instrument's own, or the lane has no free slot. The lane may be
+one that ``lane_enable`` excludes. Records completed in the DR, packets and migration
+requests are not counted in ``dispatched``.
 
 7.2 Top agent (target 1)
 ------------------------
@@ -278,9 +284,17 @@ Reg      Name                  Access  Reset                   Function
 =======  ====================  ======  ======================  =====================================
 0x00     id                    RO      0x4C44540000000001      identifies the agent
 0x01     scratch               RW      0                       64 bits
-0x02     forwarded             RO      0                       requests forwarded on this stream
-0x03     returned              RO      0                       results returned on this stream
+0x02     forwarded             RO      0                       bits 31:0, requests forwarded on this
+                                                               stream
+0x03     returned              RO      0                       bits 31:0, results returned on this
+                                                               stream
 =======  ====================  ======  ======================  =====================================
+
+``forwarded`` counts every request on the stream's forward path: events, lane and
+agent packets, and a migration's read-out, write-in and commit requests.
+``returned`` counts every result on the stream's return path, including agent
+results and migration beats. The packet that reads either register is not counted in
+the value it returns.
 
 7.3 Lane (targets 2 to 5)
 -------------------------
@@ -292,12 +306,18 @@ Reg      Name                  Access  Reset                   Function
 =======  ====================  ======  ======================  =====================================
 0x00     id                    RO      0x4C444C0000000001      identifies a lane
 0x01     scratch               RW      0                       64 bits
-0x02     applied               RO      0                       events applied (actions 0 to 4), both streams
-0x03     stalls                RO      0                       issue cycles held by a full write buffer
+0x02     applied               RO      0                       bits 31:0, events of actions 0 to 4
+                                                               received, both streams, whatever
+                                                               their status
+0x03     stalls                RO      0                       bits 31:0, cycles in which a request
+                                                               is held at issue by a full write
+                                                               buffer and no request issues
 0x04     dropped               RW1C    0                       bit 0 bid, bit 1 ask: an add met a full
                                                                side; a write clears the bits set in
                                                                data 1:0
 =======  ====================  ======  ======================  =====================================
+
+Packets and migration beats are not counted in ``applied``.
 
 Register 0x04 exists in the 976.5625 MHz three-level build from release 1.5, where
 it is added to the lane by a metal-only change (specification, section 18). In the
@@ -332,8 +352,9 @@ Where requests can meet on one address or resource, the outcome is listed below.
      - Each event is applied to the book as left by the one before it, in feed
        order, at one event per cycle.
    * - Events of the two streams on one lane in one cycle
-     - The lane issues one per cycle, alternating between the streams. Each
-       stream's order is kept.
+     - The lane issues one per cycle, alternating between the streams. A stream
+       whose head cannot issue gives its turn to the other. Each stream's order is
+       kept.
    * - A read and a write in one bank in one cycle
      - The read goes ahead. The write waits in the bank's write buffer, and the
        read's data is corrected from the buffer and from W.

@@ -116,8 +116,8 @@ Port                    Top        DR         Condition
                                               then one credit per cycle up to 8
 ``dec{s}_valid``        cycle 262  cycle 261  at the earliest, the cycle after the first
                                               credit
-``ret{s}_valid``        cycle 277  cycle 276  at the earliest, the first record has passed
-                                              the pipeline, 15 cycles after its event
+``ret{s}_valid``        cycle 269  cycle 268  at the earliest, a record completed in the DR,
+                                              7 cycles after its event
 ======================  =========  =========  ==============================================
 
 The first decoder credit follows from the registers on its path, counted here at the
@@ -298,6 +298,11 @@ event to record at the top's ports and derives the round trip as that figure les
 cycles (3 from the port to the launch register, 3 from the ROB write to the port).
 The DR testbench checks the two depths at the DR's ports.
 
+Records that do not pass a lane are faster. With the stream idle, a record completed
+in the DR (status 2, 4, or 6 for an unknown target) leaves 7 cycles after its event.
+A DR packet leaves after 8 cycles, an agent packet after 10, and a lane packet after
+15, the same as an event.
+
 4 Flow control and buffer sizes
 ===============================
 
@@ -315,10 +320,10 @@ lane input queue          launch, forward register, lane input register,     7  
                           DR credit input register, DR counter
 lane output queue         reservation at issue, pipeline to the head         6       8
                           register, grant and pop, reservation free
-decoder entry FIFO        DR pop and credit register, decoder counter,       3 + n   8
+decoder entry FIFO        DR pop and credit register, decoder counter,       2 + n   8
                           decoder send (n cycles inside the decoder)
 ROB                       launch to retire, uncontended                      12      64
-retire credits            retire, record on the port, turnaround in the      7 + n   16 max
+retire credits            retire, record on the port, turnaround in the      5 + n   16 max
                           trigger block (n cycles), two input registers,
                           counter
 ========================  =================================================  ======  =======
@@ -329,10 +334,9 @@ is freed by a pop at the end of cycle 11 serves an issue at the end of cycle 12.
 
 The trigger block may hold at most 16 retire credits per stream outstanding, and
 the DR's counter is sized for 16. The counter stops at 16. One record per cycle per
-stream needs at least 7 + n credits, where n is the trigger block's turnaround from
-record to credit. With a turnaround of one cycle, 6 credits were seen to sustain
-the full rate and 5 gave 1.69 events per cycle over both streams. The testbench runs
-with 8 and with 16.
+stream needs at least 5 + n credits, where n is the trigger block's turnaround from
+record to credit. With a turnaround of one cycle, 6 credits sustain the full rate and
+5 give five sixths of it. The testbench runs with 8 and with 16.
 
 5 Throughput
 ============
@@ -393,8 +397,9 @@ buffer's update. The buffer drains in a cycle in which its bank has no read.
 
 A read is held at issue for one cycle only when, in the cycle of that read, the
 bank's buffer would be full with another slot than that of the write then due to
-the same bank. One book with an event every cycle therefore never stalls, because
-each W replaces the buffer entry of the same slot.
+the same bank. The condition is tested again in every cycle. One book with an event
+every cycle therefore never stalls, because each W replaces the buffer entry of the
+same slot.
 
 7 Dispatch and reorder
 ======================
@@ -416,15 +421,15 @@ entry. Configuration packets never write the directory.
 7.2 Allocation
 --------------
 
-An event whose locate has no entry allocates a book. The allocation is made at
-the launch stage, also when the launch itself must then wait for a lane credit or a
-ROB slot, and the event keeps its new-book flag while it waits. A directory write
-holds every lookup of its stream for that cycle. The slot allocator keeps a
-256-bit free map and an occupancy count per lane, and chooses the least-loaded
-enabled lane, with ties to the lowest index. It makes one allocation per cycle for
-both streams. When no enabled lane has a free slot the event completes in the DR
-with status 3, except while a migration is open, when the stream stalls until the
-migration frees its old slot.
+An event of actions 0 to 4 whose locate has no entry allocates a book (actions 5 and
+6 allocate none). The allocation is made at the launch stage, also when the launch
+itself must then wait for a lane credit or a ROB slot, and the event keeps its
+new-book flag while it waits. A directory write holds every lookup of its stream for
+that cycle. The slot allocator keeps a 256-bit free map and an occupancy count per
+lane, and chooses the least-loaded enabled lane, with ties to the lowest index. It
+makes one allocation per cycle for both streams. When no enabled lane has a free
+slot the event completes in the DR with status 3, except while a migration is open,
+when the stream stalls until the migration frees its old slot.
 
 7.3 Migration
 -------------
@@ -434,13 +439,20 @@ majority candidate per lane. At the end of a window, when enabled, it migrates t
 hottest lane's candidate to the lightest lane if the counts differ by more than the
 threshold and the lightest lane has a free slot. When the votes in the hottest lane
 have cancelled out, that lane holds no candidate and no migration starts at the end
-of the window. The DR's migrate register starts a migration of a named instrument
-for test. One migration is open at a time.
+of the window. A candidate that has moved since it was counted moves from its
+current lane, and no migration starts when that lane is the lightest. The choice is
+made from the window's own counts two cycles after its last cycle, and a window
+whose choice meets an open migration starts none. The DR's migrate register starts a
+migration of a named instrument for test. One migration is open at a time.
 
 The window is counted in cycles from the end of reset, whether rebalancing is
 enabled or not, and ends in the cycle in which the count reaches the window
 register's value. A write of a shorter window therefore ends the current window at
-once if its count has passed the new value. Among lanes of equal count, the hottest
+once if its count has passed the new value. The window's cycles are counted from
+cycle 1 at the DR's ports (section 2.2), and an event counts in the window of the
+cycle in which it loads the launch register (section 3). With window W unchanged
+since reset, an event sent on ``dec{s}`` in cycle c at the top's ports counts in
+window k when (k - 1) W - 1 <= c <= k W - 2. Among lanes of equal count, the hottest
 and the lightest are each the lowest lane index, and only enabled lanes can be the
 lightest.
 
