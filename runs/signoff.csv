@@ -58,18 +58,18 @@ dispatch_reorder,bench_dr_retire_rate_credits_16_stream0,1
 dispatch_reorder,bench_dr_retire_rate_credits_16_stream1,1
 dispatch_reorder,bench_dr_retire_rate_credits_8_stream0,1
 dispatch_reorder,bench_dr_retire_rate_credits_8_stream1,1
-dispatch_reorder,cell_area_um2,5556.7
+dispatch_reorder,cell_area_um2,5593.49
 dispatch_reorder,core_area_um2,14100
 dispatch_reorder,die_area_um2,15022.8
 dispatch_reorder,excepted_endpoints,0
 dispatch_reorder,exceptions,2
-dispatch_reorder,hold_slack_ns,0.0219
+dispatch_reorder,hold_slack_ns,0.015202
 dispatch_reorder,period_ns,1.024
-dispatch_reorder,power_mw,71.2864
-dispatch_reorder,setup_slack_ns,0.068627
-dispatch_reorder,synth_cells,27238
-dispatch_reorder,timed_endpoints,28992
-dispatch_reorder,wire_length_um,285454
+dispatch_reorder,power_mw,71.4464
+dispatch_reorder,setup_slack_ns,0.068055
+dispatch_reorder,synth_cells,27883
+dispatch_reorder,timed_endpoints,29172
+dispatch_reorder,wire_length_um,293646
 dispatch_reorder_1074,bench_dr_first_credit_cycles,259
 dispatch_reorder_1074,bench_dr_in_path_cycles,4
 dispatch_reorder_1074,bench_dr_retire_cycles,3
