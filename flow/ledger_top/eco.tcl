@@ -10,16 +10,19 @@ source $::env(LEDGER_ECO_TCL)
 # ----------------------------------------------------------------------------
 
 # The tree's repair works on placement estimates, and routing took up to
-# 10 ps of hold from the forward request paths out of the DR. Sign-off then
-# reads these paths about 6 ps worse than this extraction, so they are
-# repaired again on the routed database to an 18 ps margin. At 12 ps the
-# 1,074.21875 MHz top of release 1.4's first whole run kept 6.1 ps at FF
-# in sign-off, against 11.6 ps in release 1.3. Every other start
-# point and the outputs are held out. Let loose on every register path, the
-# repair put 637 buffers on 38 endpoints and broke the slew limit.
+# 10 ps of hold from the forward request paths out of the DR, so the paths
+# from the partitions are repaired again on the routed database. Sign-off's
+# extraction puts more delay on the deep branches of the band's tree that
+# clock the forward and return registers than this one does. After the
+# DR's rebalancer change a forward request path from the DR read +19.4 ps
+# here and +7.0 ps at FF in sign-off, and a return path from lane 0 +21.8
+# and +7.3 ps (clean-12), so the paths from the DR and the lanes are
+# repaired to a 28 ps margin. Every other start point and the outputs are
+# held out. Let loose on every register path, the repair put 637 buffers on
+# 38 endpoints and broke the slew limit.
 set top_registers {}
 foreach pin [get_pins -quiet [all_registers -clock_pins]] {
-  if {[get_full_name $pin] ne "u_dispatch/clk"} {
+  if {![string match {u_dispatch/clk} [get_full_name $pin]] && ![string match {u_lane[0-3]/clk} [get_full_name $pin]]} {
     lappend top_registers $pin
   }
 }
@@ -31,7 +34,7 @@ set pins_before   [net_pins $block]
 
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin 18 -setup_margin 25 -verbose
+repair_timing -hold -hold_margin 28 -setup_margin 25 -verbose
 unset_path_exceptions -hold -to [all_outputs]
 unset_path_exceptions -hold -from [all_inputs]
 unset_path_exceptions -hold -from $top_registers
