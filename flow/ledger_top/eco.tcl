@@ -87,8 +87,12 @@ unset_path_exceptions -hold -from [all_inputs]
 # The configuration agent decodes the forward stations' requests of both
 # streams over wires of the spine band's length. The flow's estimate after
 # routing read those paths 10 ps short, so the routed database gets a setup
-# round to a 20 ps margin, with hold kept.
-repair_timing -setup -setup_margin 20 -hold_margin 0 -verbose
+# round to a 20 ps margin, with hold kept. At the 1,074.21875 MHz grade
+# sign-off read the return valid into the DR and the return mask paths
+# 11.6 ps worse than this flow after the rebalancer change, and the round
+# aims 35 ps there.
+set setup_margin [expr {$::env(LEDGER_GRADE) eq "1074" ? 35 : 20}]
+repair_timing -setup -setup_margin $setup_margin -hold_margin 0 -verbose
 
 set locked {}
 foreach inst [$block getInsts] {
