@@ -84,11 +84,11 @@ dispatch_reorder_1074,excepted_endpoints,0
 dispatch_reorder_1074,exceptions,2
 dispatch_reorder_1074,hold_slack_ns,0.017232
 dispatch_reorder_1074,period_ns,0.9309
-dispatch_reorder_1074,power_mw,78.4082
+dispatch_reorder_1074,power_mw,78.4589
 dispatch_reorder_1074,setup_slack_ns,0.062478
-dispatch_reorder_1074,synth_cells,27804
+dispatch_reorder_1074,synth_cells,28194
 dispatch_reorder_1074,timed_endpoints,28992
-dispatch_reorder_1074,wire_length_um,298419
+dispatch_reorder_1074,wire_length_um,298123
 dispatch_reorder_levels4,bench_dr_first_credit_cycles,259
 dispatch_reorder_levels4,bench_dr_in_path_cycles,4
 dispatch_reorder_levels4,bench_dr_retire_cycles,3
@@ -103,11 +103,11 @@ dispatch_reorder_levels4,excepted_endpoints,0
 dispatch_reorder_levels4,exceptions,2
 dispatch_reorder_levels4,hold_slack_ns,0.020271
 dispatch_reorder_levels4,period_ns,1.024
-dispatch_reorder_levels4,power_mw,71.4757
+dispatch_reorder_levels4,power_mw,71.495
 dispatch_reorder_levels4,setup_slack_ns,0.068343
-dispatch_reorder_levels4,synth_cells,28248
+dispatch_reorder_levels4,synth_cells,28300
 dispatch_reorder_levels4,timed_endpoints,29504
-dispatch_reorder_levels4,wire_length_um,295046
+dispatch_reorder_levels4,wire_length_um,297283
 ledger_top,bench_event_to_record_cycles,15
 ledger_top,bench_events_per_cycle,2
 ledger_top,bench_one_book_events_per_cycle,1
@@ -139,7 +139,7 @@ ledger_top_1074,power_mw,268.076
 ledger_top_1074,setup_slack_ns,0.022565
 ledger_top_1074,synth_cells,2985
 ledger_top_1074,timed_endpoints,6558
-ledger_top_1074,wire_length_um,190695
+ledger_top_1074,wire_length_um,189613
 ledger_top_dropped,bench_event_to_record_cycles,15
 ledger_top_dropped,bench_events_per_cycle,2
 ledger_top_dropped,bench_one_book_events_per_cycle,1
@@ -171,4 +171,4 @@ ledger_top_levels4,power_mw,248.316
 ledger_top_levels4,setup_slack_ns,0.02505
 ledger_top_levels4,synth_cells,2985
 ledger_top_levels4,timed_endpoints,6558
-ledger_top_levels4,wire_length_um,194263
+ledger_top_levels4,wire_length_um,193446
