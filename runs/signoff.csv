@@ -128,7 +128,7 @@ ledger_top_1074,bench_event_to_record_cycles,15
 ledger_top_1074,bench_events_per_cycle,2
 ledger_top_1074,bench_one_book_events_per_cycle,1
 ledger_top_1074,bench_round_trip_cycles,9
-ledger_top_1074,cell_area_um2,762.928
+ledger_top_1074,cell_area_um2,784.943
 ledger_top_1074,core_area_um2,162563
 ledger_top_1074,die_area_um2,164414
 ledger_top_1074,excepted_endpoints,0
@@ -160,7 +160,7 @@ ledger_top_levels4,bench_event_to_record_cycles,15
 ledger_top_levels4,bench_events_per_cycle,2
 ledger_top_levels4,bench_one_book_events_per_cycle,1
 ledger_top_levels4,bench_round_trip_cycles,9
-ledger_top_levels4,cell_area_um2,764.575
+ledger_top_levels4,cell_area_um2,768.351
 ledger_top_levels4,core_area_um2,165208
 ledger_top_levels4,die_area_um2,167085
 ledger_top_levels4,excepted_endpoints,0
