@@ -112,7 +112,7 @@ ledger_top,bench_event_to_record_cycles,15
 ledger_top,bench_events_per_cycle,2
 ledger_top,bench_one_book_events_per_cycle,1
 ledger_top,bench_round_trip_cycles,9
-ledger_top,cell_area_um2,763.161
+ledger_top,cell_area_um2,800.267
 ledger_top,core_area_um2,162563
 ledger_top,die_area_um2,164414
 ledger_top,excepted_endpoints,0
@@ -123,7 +123,7 @@ ledger_top,power_mw,244.18
 ledger_top,setup_slack_ns,0.03408
 ledger_top,synth_cells,2985
 ledger_top,timed_endpoints,6558
-ledger_top,wire_length_um,187836
+ledger_top,wire_length_um,192569
 ledger_top_1074,bench_event_to_record_cycles,15
 ledger_top_1074,bench_events_per_cycle,2
 ledger_top_1074,bench_one_book_events_per_cycle,1
@@ -144,7 +144,7 @@ ledger_top_dropped,bench_event_to_record_cycles,15
 ledger_top_dropped,bench_events_per_cycle,2
 ledger_top_dropped,bench_one_book_events_per_cycle,1
 ledger_top_dropped,bench_round_trip_cycles,9
-ledger_top_dropped,cell_area_um2,763.161
+ledger_top_dropped,cell_area_um2,800.267
 ledger_top_dropped,core_area_um2,162563
 ledger_top_dropped,die_area_um2,164414
 ledger_top_dropped,excepted_endpoints,0
@@ -155,7 +155,7 @@ ledger_top_dropped,power_mw,243.12
 ledger_top_dropped,setup_slack_ns,0.03408
 ledger_top_dropped,synth_cells,2985
 ledger_top_dropped,timed_endpoints,6558
-ledger_top_dropped,wire_length_um,187836
+ledger_top_dropped,wire_length_um,192569
 ledger_top_levels4,bench_event_to_record_cycles,15
 ledger_top_levels4,bench_events_per_cycle,2
 ledger_top_levels4,bench_one_book_events_per_cycle,1
