@@ -42,14 +42,15 @@ unset_path_exceptions -hold -from $top_registers
 # Flat timing counts the scan inputs' budget from the mean arrival over
 # every register, which lies about 48 ps ahead of a lane's registers at FF.
 # The lanes' scan inputs met hold by about 20 ps through the views and
-# missed it flat by 1.1 ps, so the paths from the top's ports into the
-# partitions' chains are repaired to a 40 ps margin. They have half the
+# missed it flat by 1.1 ps, and the top's own chains start at band
+# registers clocked up to 67 ps after the mean. The paths from the top's
+# ports into every chain are repaired to a 40 ps margin. They have half the
 # period as setup budget in the functional mode, and the repair keeps a
 # 25 ps setup margin.
 set chain_inputs {}
 set other_inputs {}
 foreach port [all_inputs] {
-  if {[regexp {^scan_in\[([0-9]+)\]$} [get_full_name $port] -> chain] && $chain < 20} {
+  if {[regexp {^scan_in\[[0-9]+\]$} [get_full_name $port]]} {
     lappend chain_inputs $port
   } else {
     lappend other_inputs $port
