@@ -80,17 +80,18 @@ check-slvt-eco: $(eco_partition)
 # Release targets
 # ----------------------------------------------------------------------------
 
-# Release 1.5 holds flat setup to +10 ps and flat hold to 0 at SS and FF in
-# both modes, and no flat figure more than 3 ps below release 1.4's, as
-# make checks of run clean-8 measured them. The lane's SRAM
+# The change holds flat setup to +10 ps and flat hold to 0 at SS and FF in
+# both modes, and no flat figure more than 3 ps below the released build's,
+# as make checks of release 1.6 measured them (clean-13, with the top
+# rebuilt at 46f89c5). The lane's SRAM
 # clock pins lie 10 to 39 ps after its register mean at SS (specification,
 # section 2.4). Setup and hold of each level, skew and the frozen cells are
 # held by the change's sign-off configurations.
 ECO_FLAT_SETUP_PS := 10
 ECO_FLAT_HOLD_PS  := 0
 ECO_FLAT_LOSS_PS  := 3
-ECO_FLAT_RELEASE  := SS.func.setup=38.7 SS.func.hold=23.9 SS.shift.setup=7563.5 SS.shift.hold=22.7 \
-                     FF.func.hold=9.6 FF.shift.hold=8.5
+ECO_FLAT_RELEASE  := SS.func.setup=23.9 SS.func.hold=29.2 SS.shift.setup=7553.0 SS.shift.hold=29.1 \
+                     FF.func.hold=8.4 FF.shift.hold=7.8
 ECO_SRAM_WINDOW_PS_book_lane := 10 39
 
 .PHONY: eco-targets
