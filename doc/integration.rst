@@ -14,10 +14,18 @@ levels as 512-bit records in the four-level derivative. The ports
 and fields are given in the interface specification, and the pipeline and
 budgets are derived in the specification.
 
-The layouts handed off are those of release 1.4, which ``make signoff`` built
-from clean checkouts of commit 5192a1b into empty build folders: run clean-8 at
-976.5625 MHz, clean-9 at 1,074.21875 MHz and clean-10 for the four-level
-derivative of section 12. In release 1.4 the DR's layouts are identical to release
+The layouts handed off are those of release 1.6 at both grades. Its lanes are
+release 1.4's, and its DR and top were laid out again for the rebalancer's
+registered choice: run clean-13 at 976.5625 MHz and clean-14 at 1,074.21875 MHz,
+with the top rebuilt from its ECO stage at 46f89c5 in each (README and the run
+record "Release 1.6: the rebalancer's window choice"). The DR's and the top's
+timing, power and size figures in sections 1 to 11 are those of the runs that they
+name, from release 1.5 and earlier, and the release 1.6 figures are given in the
+README. The four-level derivative of section 12 is release 1.4's (clean-10), with
+the earlier rebalancer. Release 1.4 was built by ``make signoff`` from clean
+checkouts of commit 5192a1b into empty build folders: run clean-8 at 976.5625 MHz,
+clean-9 at 1,074.21875 MHz and clean-10 for the four-level derivative. In release
+1.4 the DR's layouts are identical to release
 1.3's, and the lane and the top changed by the lane's answer to read-out beats past
 the book and by the top's hold repair margin. Their release 1.4 figures are given
 in the README and in the run record "Release 1.4: the four-level derivative", and
@@ -1346,9 +1354,9 @@ change of release 1.4's routed lane on its spares (section 10, specification,
 section 18), whose case is ``eco/dropped``. The change takes spare flip-flops,
 which join the lane's scan chains, so the lane's chains grow. Every cell of
 release 1.4 keeps its master and place, and the lane keeps its outline and pins.
-The top's own layout and the DR are those of release 1.4, and all four lane
-instances take the changed lane. The 1,074.21875 MHz grade and the four-level
-derivative are not changed.
+The top's own layout and the DR are those of the build (release 1.6's), and all
+four lane instances take the changed lane. The 1,074.21875 MHz grade and the
+four-level derivative are not changed.
 
 13.1 Hand-off files
 -------------------
@@ -1368,7 +1376,7 @@ for release 1.5.
    * - ``ledger_top/ledger_top.gds``
      - GDS of the block, with the changed lane in all four lane instances
    * - ``ledger_top/ledger_top.lef``
-     - abstract of the block, written again from its release 1.4 database
+     - abstract of the block, written again from the build's top database
    * - ``ledger_top/ledger_top_{slow,fast,typical}.lib``
      - Liberty of the block at SS, FF and TT, timed in the func mode on the
        changed lane's Liberty, each corner written in a session of its own
@@ -1396,9 +1404,9 @@ for release 1.5.
 
 The block's netlist, SPEF and SDC, the DR's views, the pin files and the top
 floorplan file are taken from ``build/handoff`` unchanged, because the top's own
-layout and the DR are release 1.4's. The block's Liberty under ``build/handoff``
-was timed on release 1.4's lane, and the GDS files there hold release 1.4's
-lane, so none of them may be mixed with release 1.5's files.
+layout and the DR are the build's. The block's Liberty under ``build/handoff``
+was timed on the lane without the change, and the GDS files there hold that
+lane, so none of them may be mixed with the change's files.
 
 13.2 Scan
 ---------
@@ -1445,14 +1453,14 @@ Target                     Work
 patched RTL, its synthesised netlist that of the patched RTL, and its
 ``[frozen]`` table holds the base layers, pins and outline to release 1.4's DEF.
 ``signoff/ledger_top_dropped.toml`` signs off the top with the changed lane's
-views and its sign-off report, the DR's views and report of release 1.4, the
+views and its sign-off report, the build's DR views and report, the
 patched RTL as its design and the GDS of section 13.1. Its ``[frozen]`` table
 holds the top's netlist, clock tree, placement, base layers, ports, pins, pin
-order, outline and every routing layer to release 1.4's top. Its start is the
-DEF that the flow wrote of release 1.4's top database, because its final DEF is a
-copy of release 1.4's sign-off DEF and sign-off refuses a start that equals the
+order, outline and every routing layer to the build's top. Its start is the
+DEF that the flow wrote of the build's top database, because its final DEF is a
+copy of the build's sign-off DEF and sign-off refuses a start that equals the
 final layout byte for byte. Both configurations take the case as ``-D
-case=NAME``, and the top takes the release 1.4 build folder as ``-D
+case=NAME``, and the top takes the build folder as ``-D
 release=FOLDER``. The lane's run must pass whole before the top's, whose levels
 check reads its report. ``make signoff`` runs the change, its testbenches and
 the hand-off once the build's layouts exist, then the changed lane's sign-off,
@@ -1481,8 +1489,9 @@ The release's own targets are held as listed below.
    * - Flat setup at least +10 ps and flat hold at least 0, at SS and FF in
        both modes
      - ``eco-targets``, from the flat timing of ``checks-eco``
-   * - No flat figure more than 3 ps below release 1.4's
-     - ``eco-targets``, against the figures of ``make checks`` in clean-8
+   * - No flat figure more than 3 ps below the released build's
+     - ``eco-targets``, against the figures of ``make checks`` of release 1.6
+       (clean-13, top rebuilt at 46f89c5)
    * - Routing, DRC and LVS clean
      - sign-off of both configurations
    * - Scan shift through every chain

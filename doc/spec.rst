@@ -680,7 +680,10 @@ comment. From the freeze on, an RTL change needs a reason from a report, a revie
 a failing test, named in its commit message. Release 1.4 is built from the content
 of ``rtl/`` in commit 3184b9e: the frozen RTL with the level count in a package of
 its own (``rtl/levels/``) and the lane's answer to read-out beats past the book
-(section 17.1).
+(section 17.1). Release 1.6 is built from the content of ``rtl/`` in commit 8fb5ba8,
+which adds the rebalancer's registered choice of section 7.3 (45 flops in the DR):
+the hot and light lanes' counts and the hot lane's candidate are taken from the
+window's own snapshot in the cycle in which the lanes are picked.
 
 Utilisation is the area of the standard cells, taps and macros over the core area,
 as sign-off counts it on a layout, measured on the placement after repair and
@@ -1327,7 +1330,9 @@ release 1.3's less 3 ps: the lane moved by -0.2 and -0.4 ps at 976.5625 MHz and 
 +4.2 and -1.0 ps at 1,074 MHz, and the top by +9.7 and +1.3 ps and by +5.9 and
 +0.7 ps. A first whole run with the top's hold repair margin of 12 ps on the paths
 from the DR left the 1,074 MHz top 6.1 ps of hold at FF, so that margin became
-18 ps at every build before these runs.
+18 ps at every build before these runs. Release 1.6 repairs the paths from the DR
+and the lanes to 28 ps and every scan input to 40 ps, and aims the routed setup
+round at 35 ps at the 1,074 MHz grade (run record of release 1.6).
 
 18 The dropped-level register
 =============================
@@ -1463,7 +1468,9 @@ net that the change taps, before and after it.
 
 The targets of the changed lane and of the top with it are listed below. The
 configurations ``book_lane_dropped`` and ``ledger_top_dropped`` and ``make checks``
-hold them.
+hold them. The released build is the one that the change is made on, release 1.4's
+lane with release 1.6's DR and top, and its flat figures are those that ``make
+checks`` measured for release 1.6 (run clean-13, top rebuilt at 46f89c5).
 
 ==========================================  ==============================================
 Target                                      Limit
@@ -1471,9 +1478,9 @@ Target                                      Limit
 Setup at SS, lane and top                   at least +10 ps
 Hold at FF, lane and top                    at least +10 ps
 Flat setup, SS                              at least +10 ps, and not more than 3 ps below
-                                            release 1.4's
+                                            the released build's
 Flat hold, SS and FF, both modes            at least 0, and not more than 3 ps below
-                                            release 1.4's
+                                            the released build's
 Lane skew                                   at most 27.9 ps
 Lane SRAM clock pins                        10 to 39 ps after the register mean at SS
 Cells added, moved or removed               none

@@ -177,3 +177,22 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 20261225-release-1.5,ledger_top,signoff,34.1,0.0,14.7,,0,164414,45eb213
 20261225-release-1.5,book_lane_dropped,signoff,35.5,0.0,15.4,,0,30976,54c8355
 20261225-release-1.5,ledger_top_dropped,signoff,34.1,0.0,14.7,,0,164414,54c8355
+20261226-dev-dr,dispatch_reorder,signoff-timing,68.1,0.0,15.2,,,15023,8842867
+20261226-dev-dr,dispatch_reorder_1074,signoff-timing,64.7,0.0,18.6,,,15023,8842867
+20261226-dev-dr,dispatch_reorder_levels4,signoff-timing,66.7,0.0,20.7,,,15528,8842867
+20261226-clean-12,book_lane,signoff,35.6,0.0,15.4,,0,30976,c09af32
+20261226-clean-12,book_lane_dropped,signoff,35.5,0.0,15.4,,0,30976,c09af32
+20261226-clean-12,dispatch_reorder,signoff,68.1,0.0,15.2,,0,15023,c09af32
+20261226-clean-12,ledger_top_dropped,signoff,,,7.0,,0,164414,c09af32
+20261226-dev-top,ledger_top,signoff-slack,23.3,0.0,11.5,,,164414,9575438
+20261226-dev-top,ledger_top_1074,signoff-slack,7.7,0.0,13.3,,,164414,9575438
+20261226-dev-top,ledger_top_levels4,signoff-slack,19.9,0.0,12.2,,,167085,9575438
+20261226-dev-top-e2,ledger_top_1074,signoff-slack,7.5,0.0,13.2,,,164414,9575438 (trial edit: routed hold round on the DR paths at 18 ps)
+20261226-dev-top-e3,ledger_top_1074,signoff-slack,21.2,0.0,13.5,,,164414,cdcb85d
+20261226-clean-13,book_lane,signoff,35.6,0.0,15.4,,0,30976,9575438
+20261226-clean-13,book_lane_dropped,signoff,35.5,0.0,15.4,,0,30976,9575438
+20261226-clean-13,dispatch_reorder,signoff,68.1,0.0,15.2,,0,15023,9575438
+20261226-clean-13,ledger_top,signoff,23.3,0.0,11.5,,0,164414,9575438
+20261226-clean-13,ledger_top_dropped,signoff,23.3,0.0,11.5,,0,164414,9575438
+20261226-clean-14,book_lane_1074,signoff,34.1,0.0,15.1,,0,30976,235e7b8
+20261226-clean-14,dispatch_reorder_1074,signoff,64.7,0.0,18.6,,0,15023,235e7b8
