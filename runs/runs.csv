@@ -196,3 +196,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 20261226-clean-13,ledger_top_dropped,signoff,23.3,0.0,11.5,,0,164414,9575438
 20261226-clean-14,book_lane_1074,signoff,34.1,0.0,15.1,,0,30976,235e7b8
 20261226-clean-14,dispatch_reorder_1074,signoff,64.7,0.0,18.6,,0,15023,235e7b8
+20261226-clean-13-top,ledger_top,signoff,23.9,0.0,11.6,,0,164414,46f89c5
+20261226-clean-13-top,ledger_top_dropped,signoff,23.9,0.0,11.6,,0,164414,46f89c5
+20261226-clean-14,ledger_top_1074,signoff,19.2,0.0,13.4,,0,164414,46f89c5
