@@ -240,5 +240,5 @@ minutes, while the tops of clean-13 and the DR of clean-14 were being signed off
   further seed was drawn.
 * The flow-to-sign-off hold gap on the band's deep clock branches is covered by the
   repair margin, and its cause in the extraction was not studied further.
-* The DR's utilisation at placement misses the floorplan check by less than 0.05
-  point, and stays listed.
+* The DR's utilisation at placement misses the floorplan check by at most 0.15
+  point at both grades (55.0% and 55.1%), and stays listed.
