@@ -226,7 +226,9 @@ build without the change. The 1,074 MHz DR's and top's skew figures of release
 ====
 
 ``.ci/run`` passed on a clean clone of 46f89c5 with an empty home folder in 21.2
-minutes, while the tops of clean-13 and the DR of clean-14 were being signed off.
+minutes, while the tops of clean-13 and the DR of clean-14 were being signed off,
+and on 5005393 (records and documents since) in 18.9 minutes with the machine
+otherwise idle.
 
 7 Not checked
 =============
