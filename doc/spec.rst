@@ -298,7 +298,7 @@ event to record at the top's ports and derives the round trip as that figure les
 cycles (3 from the port to the launch register, 3 from the ROB write to the port).
 The DR testbench checks the two depths at the DR's ports.
 
-Records that do not pass a lane are faster. With the stream idle, a record completed
+Records that do not pass a lane are faster. With both streams idle, a record completed
 in the DR (status 2, 4, or 6 for an unknown target) leaves 7 cycles after its event.
 A DR packet leaves after 8 cycles, an agent packet after 10, and a lane packet after
 15, the same as an event.
