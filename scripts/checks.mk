@@ -13,7 +13,7 @@ MACRO_MODELS := tb/macros/fakeram7_64x256.v tb/macros/fakeram7_256x32.v tb/macro
 
 .PHONY: checks scan-sim xcheck $(addprefix scan-sim-,$(CHECK_LEVELS))
 
-checks: scan-sim xcheck flat-timing check-slvt
+checks: scan-sim xcheck flat-timing check-slvt netlist-bench
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -92,6 +92,44 @@ $(2)/pass: $(4) $(CELL_MODELS) $(MACRO_MODELS) $(3)
 	touch $$@
 endef
 $(eval $(call xcheck_rules,xcheck,$(BUILD)/checks/xcheck,$(XCHECK_SOURCES),tb/xcheck_tb.sv))
+
+# ----------------------------------------------------------------------------
+# Top testbench on the final netlists
+# ----------------------------------------------------------------------------
+
+# Sign-off's gate simulation of the top links the top's netlist with the
+# partitions' RTL. Here every run of the top testbench, as the design file
+# lists them, runs on the top's final netlist linked with both partitions'
+# final netlists, in four states, at the build's clock period, one
+# simulation each. A run passes when it ends on BENCH PASS with no BENCH
+# FAIL; every run is made, and the check fails if any run fails.
+NETLIST_BENCH_DIR      := $(BUILD)/ledger_top/checks/netlist_bench
+NETLIST_BENCH_DESIGN   := designs/ledger_top$(CONFIG_SUFFIX).json
+NETLIST_BENCH_NETLISTS  = $(FINAL_NETLIST_ledger_top) $(FINAL_NETLIST_book_lane) $(FINAL_NETLIST_dispatch_reorder)
+NETLIST_BENCH_PACKAGES := rtl/levels/ledger_levels$(LEDGER_LEVELS).sv rtl/ledger_pkg.sv
+NETLIST_BENCH_FILES    := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(NETLIST_BENCH_DESIGN))
+
+.PHONY: netlist-bench
+netlist-bench: $(NETLIST_BENCH_DIR)/pass
+
+$(NETLIST_BENCH_DIR)/pass: $(NETLIST_BENCH_DESIGN) $(CELL_MODELS) $(NETLIST_BENCH_NETLISTS) $(NETLIST_BENCH_PACKAGES) $(NETLIST_BENCH_FILES)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
+	  [open("%s/run%02d.args" % (sys.argv[2], n), "w").write("--timescale 1ns/1ps\n" + "\n".join(a.split()) + "\n+period_ns=%s\n" % sys.argv[3]) \
+	   for n, a in enumerate(runs, 1)]; print(len(runs), "runs")' $(NETLIST_BENCH_DESIGN) $(@D) $(GRADE_PERIOD_NS)
+	status=0; \
+	for args in $(@D)/run*.args; do \
+	  log=$${args%.args}.log; \
+	  if $(call simulate,ledger_tb,,$(CELL_MODELS) $(NETLIST_BENCH_NETLISTS) $(NETLIST_BENCH_PACKAGES) $(NETLIST_BENCH_FILES),$$args,$$log) \
+	     && test "$$(tail -n 1 $$log)" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "netlist bench PASS $$(grep -v '^--\|^1ns' $$args | tr '\n' ' ')"; \
+	  else \
+	    echo "netlist bench FAIL $$(grep -v '^--\|^1ns' $$args | tr '\n' ' ')"; tail -n 5 $$log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+	touch $@
 
 # ----------------------------------------------------------------------------
 # Flat timing
