@@ -199,3 +199,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 20261226-clean-13-top,ledger_top,signoff,23.9,0.0,11.6,,0,164414,46f89c5
 20261226-clean-13-top,ledger_top_dropped,signoff,23.9,0.0,11.6,,0,164414,46f89c5
 20261226-clean-14,ledger_top_1074,signoff,19.2,0.0,13.4,,0,164414,46f89c5
+20261226-clean-20,book_lane_levels4,signoff,29.1,0.0,14.9,,0,32051,e530de6
+20261226-clean-20,dispatch_reorder_levels4,signoff,66.7,0.0,20.7,,0,15528,e530de6
+20261226-clean-20,ledger_top_levels4,signoff,19.6,0.0,12.3,,0,167085,e530de6
