@@ -14,15 +14,16 @@ levels as 512-bit records in the four-level derivative. The ports
 and fields are given in the interface specification, and the pipeline and
 budgets are derived in the specification.
 
-The layouts handed off are those of release 1.6 at both grades. Its lanes are
+The layouts handed off are those of release 1.6 in all three builds. Its lanes are
 release 1.4's, and its DR and top were laid out again for the rebalancer's
 registered choice: run clean-13 at 976.5625 MHz and clean-14 at 1,074.21875 MHz,
 with the top rebuilt from its ECO stage at 46f89c5 in each (README and the run
-record "Release 1.6: the rebalancer's window choice"). The DR's and the top's
-timing, power and size figures in sections 1 to 11 are those of the runs that they
-name, from release 1.5 and earlier, and the release 1.6 figures are given in the
-README. The four-level derivative of section 12 is release 1.4's (clean-10), with
-the earlier rebalancer. Release 1.4 was built by ``make signoff`` from clean
+record "Release 1.6: the rebalancer's window choice"), and run clean-20 for the
+four-level derivative of section 12 (run record "Release 1.6 of the four-level
+derivative (clean-20)"). The DR's and the top's timing, power and size figures in sections 1
+to 11 are those of the runs that they name, from release 1.5 and earlier, and the
+release 1.6 figures are given in the README and, for the four-level derivative, in
+section 12. Release 1.4 was built by ``make signoff`` from clean
 checkouts of commit 5192a1b into empty build folders: run clean-8 at 976.5625 MHz,
 clean-9 at 1,074.21875 MHz and clean-10 for the four-level derivative. In release
 1.4 the DR's layouts are identical to release
@@ -1276,7 +1277,30 @@ bits, a migration puts 13 requests forward on its stream and brings 5 results ba
 and a lane answers read-out beats 0 to 3 with the book and higher beats with zero.
 ``make LEVELS=4`` builds it in ``build/levels4``, and ``make handoff LEVELS=4``
 writes its views into ``build/levels4/handoff`` in the layout of section 9. Its
-layouts come from run clean-10 of commit 5192a1b.
+layouts come from run clean-20, one ``make signoff LEVELS=4`` from a clean checkout
+of commit e530de6 into an empty build folder, whose flow wrote the hand-off and
+whose sign-off passed at the release bars at every level: ``book_lane_levels4`` and
+``dispatch_reorder_levels4`` with 29 checks each and ``ledger_top_levels4`` with 30.
+The lane's layout is that of release 1.4 (its final DEF equals that of release
+1.4's lane built again from commit 61cf214), and the DR and the top were laid out
+again with the RTL of section 13 of the specification.
+
+=====================  ==============  ==============  ==============
+Figure (clean-20)      ``book_lane``   DR              Top
+=====================  ==============  ==============  ==============
+Setup at SS            +29.1 ps        +66.7 ps        +19.6 ps
+Hold at FF             +14.9 ps        +20.7 ps        +12.3 ps
+Skew (sign-off)        27.2 ps         23.7 ps         22.8 ps
+Placed cells           30,529          40,437          6,298
+Power, TT              42.95 mW        71.49 mW        248.29 mW
+Static IR drop         0.18%           0.71%           1.01%
+=====================  ==============  ==============  ==============
+
+``make checks LEVELS=4`` in the same run passed: flat setup +21.0 ps at SS, flat
+hold +21.2 ps at SS and +6.7 and +7.8 ps at FF (func and shift), utilisation at
+placement 53.9% in the lane and the DR, SLVT shares of 8.4, 1.6 and 5.8%, the scan
+shift simulation of all 24 chains, the four-state simulation, the clock reports and
+the top testbench's twelve runs on the final netlists of all three levels.
 
 12.1 Outlines and die
 ---------------------
@@ -1334,16 +1358,16 @@ files, read with ``LEDGER_GRADE=976``.
 ------------------------
 
 The top of the derivative was timed on its partitions' Liberty views and flat with
-their netlists and parasitics (``make abstract-timing LEVELS=4`` on clean-10). The
-views read setup within 8.3 ps of flat timing, and hold up to 18.5 ps optimistic on
-the retire group at SS, 15.3 ps on the scan group at SS and 13.5 ps on the decoder
-inputs at SS (9.3 ps at FF). The worst flat hold is 4.1 ps on the decoder inputs at
-FF. Hold at the neighbours' ports is therefore judged by flat timing, as at the
-released design.
+their netlists and parasitics (``make abstract-timing LEVELS=4`` on clean-20's
+files). The views read setup within 11.5 ps of flat timing, 5.7 ps optimistic on
+the scan group at SS, and hold up to 21.4 ps optimistic on the decoder inputs at SS
+(10.2 ps at FF) and 18.4 ps on the scan group at SS. The worst flat hold is 6.7 ps
+on the decoder inputs at FF. Hold at the neighbours' ports is therefore judged by
+flat timing, as at the released design.
 
-Sign-off's DRC on a further sample of windows (seed 2) passed at the derivative's
-lane (68 of 340 windows) and DR (36 of 160) with no judged marker. The top was
-judged on sign-off's own sample only.
+Sign-off's DRC on a further sample of windows (seed 2, ``make drc-seeds LEVELS=4``
+on clean-20's files) passed at the derivative's lane (68 of 340 windows), DR (36 of
+160) and top (337 of 1,681) with no judged marker.
 
 13 Release 1.5: the lane's dropped register
 ===========================================

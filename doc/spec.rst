@@ -1258,10 +1258,10 @@ first placement at LEVELS = 4 on its outline met setup by 23.4 ps after repair a
 placement, in the flow's estimate at SS with scan, the clock gates, 5% OCV and 30 ps
 of uncertainty (ideal clocks), against 23.5 ps in size-1. Routed and signed off in
 the first build of the derivative (run levels4-a), the lane met setup by 28.6 ps at
-SS and hold by 14.9 ps at FF, and the DR by 68.3 and 20.3 ps. In the whole run of
-the derivative (clean-10) the lane met setup by 29.1 ps and hold by 14.9 ps, the DR
-by 68.3 and 20.3 ps and the top by 25.1 and 13.3 ps, and flat timing is given in
-section 17.6.
+SS and hold by 14.9 ps at FF, and the DR by 68.3 and 20.3 ps. In the derivative's
+whole run of release 1.6 (clean-20) the lane met setup by 29.1 ps and hold by 14.9
+ps, the DR by 66.7 and 20.7 ps and the top by 19.6 and 12.3 ps, and flat timing is
+given in section 17.6.
 
 The means are taken cheapest first: placement and buffering at the released
 settings, then the clock tree's balance, then SLVT cells within 25% of each level's
@@ -1300,39 +1300,34 @@ section 17.6.
 17.6 Results and the released design
 ------------------------------------
 
-The whole runs of release 1.4 (clean-8, clean-9 and clean-10 of commit 5192a1b)
-gave the figures listed below, setup at SS and hold at FF from sign-off, and flat
-timing from ``make checks``.
+The whole runs of release 1.6 (clean-13 at 976.5625 MHz and clean-14 at
+1,074 MHz, each with its top judged again after the run, and clean-20 for four
+levels) gave the figures listed below, setup at SS and hold at FF from sign-off,
+and flat timing from ``make checks``.
 
 =====================  ==============  ==============  ==============
 Figure                 976.5625 MHz    1,074 MHz       Four levels
 =====================  ==============  ==============  ==============
 lane setup, hold       +35.6, +15.4    +34.1, +15.1    +29.1, +14.9
-DR setup, hold         +68.6, +21.9    +62.5, +17.2    +68.3, +20.3
-top setup, hold        +34.1, +14.7    +22.6, +12.3    +25.1, +13.3
-flat setup (SS)        +38.7           +25.2           +26.3
-flat hold (FF, func)   +9.6            +5.4            +4.1
+DR setup, hold         +68.1, +15.2    +64.7, +18.6    +66.7, +20.7
+top setup, hold        +23.9, +11.6    +19.2, +13.4    +19.6, +12.3
+flat setup (SS)        +23.9           +19.1           +21.0
+flat hold (FF, func)   +8.4            +6.9            +6.7
 lane skew (sign-off)   23.0            21.3            27.2
 power lane (mW)        41.99           46.07           42.95
-power DR (mW)          71.29           78.41           71.48
-power block (mW)       244.18          268.08          248.32
+power DR (mW)          71.45           78.46           71.49
+power block (mW)       244.38          268.14          248.29
 IR drop lane (%)       0.24            0.23            0.18
 IR drop DR (%)         0.71            0.78            0.71
 IR drop top (%)        1.02            1.11            1.01
-SLVT lane, DR, top %   6.1, 1.2, 7.1   6.7, 3.1, 10.5  8.4, 1.2, 5.7
+SLVT lane, DR, top %   6.1, 1.7, 6.2   6.7, 2.9, 8.4   8.4, 1.6, 5.8
 =====================  ==============  ==============  ==============
 
-Four levels cost 2.3% of a lane's power on the same windows (0.96 mW, of which the
-clock takes 0.10 mW) and 1.7% of the block's. The released design's DR final DEF
-is identical to release 1.3's at 976.5625 MHz, and its figures equal release 1.3's
-at both grades. Its lane and top changed, and every margin stays at or above
-release 1.3's less 3 ps: the lane moved by -0.2 and -0.4 ps at 976.5625 MHz and by
-+4.2 and -1.0 ps at 1,074 MHz, and the top by +9.7 and +1.3 ps and by +5.9 and
-+0.7 ps. A first whole run with the top's hold repair margin of 12 ps on the paths
-from the DR left the 1,074 MHz top 6.1 ps of hold at FF, so that margin became
-18 ps at every build before these runs. Release 1.6 repairs the paths from the DR
-and the lanes to 28 ps and every scan input to 40 ps, and aims the routed setup
-round at 35 ps at the 1,074 MHz grade (run record of release 1.6).
+Four levels cost 2.3% of a lane's power on the same windows (0.96 mW) and 1.6% of
+the block's. The lanes' layouts are release 1.4's in every build. The top's ECO
+stage repairs the paths from the DR and the lanes to 28 ps of hold and every scan
+input to 40 ps, and aims the routed setup round at 35 ps at the 1,074 MHz grade
+(run record of release 1.6).
 
 18 The dropped-level register
 =============================
