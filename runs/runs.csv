@@ -202,3 +202,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 20261226-clean-20,book_lane_levels4,signoff,29.1,0.0,14.9,,0,32051,e530de6
 20261226-clean-20,dispatch_reorder_levels4,signoff,66.7,0.0,20.7,,0,15528,e530de6
 20261226-clean-20,ledger_top_levels4,signoff,19.6,0.0,12.3,,0,167085,e530de6
+20261227-agent-counters,ledger_top,bench,,,,,,,b45b261
+20261227-agent-counters,ledger_top_1074,bench,,,,,,,b45b261
+20261227-agent-counters,ledger_top_levels4,bench,,,,,,,b45b261
